@@ -1,0 +1,39 @@
+// Core reset: synchronized release, then a balanced pipeline to the top and the slices
+module pbuf_reset_ctrl (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       test_mode,
+  output logic       core_rst_n,
+  output logic [7:0] slice_rst_n,
+  output logic       core_ready
+);
+
+  logic synced_rst_n;
+  logic selected_rst_n;
+  logic stage1;
+  logic stage2;
+
+  pbuf_reset_sync u_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sync_rst_n (synced_rst_n)
+  );
+
+  // Scan takes the reset straight from the pin so that the tester controls it.
+  assign selected_rst_n = test_mode ? rst_n : synced_rst_n;
+
+  // pipeline, no reset pins
+  always_ff @(posedge clk) begin
+    stage1 <= selected_rst_n;
+    stage2 <= stage1;
+  end
+
+  // The last stage is replicated, one flop per load group. Synthesis must keep
+  // the copies apart, because each one is placed near its own slice.
+  always_ff @(posedge clk) begin
+    core_rst_n <= stage2;
+    slice_rst_n <= {8{stage2}};
+    core_ready <= stage2;
+  end
+
+endmodule
