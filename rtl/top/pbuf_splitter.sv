@@ -1,0 +1,729 @@
+// Ingress splitter. Each packet is admitted or dropped at its first beat from
+// header credits, chunk reserve, chunk availability and queue room. The header
+// beats are masked and sent to the destination slice, and the payload is
+// rotated by the header length so that every 256-byte chunk starts on a beat.
+// Chunks alternate between the rows, their indices are predicted from the
+// free-list status, and links and descriptors ride in the row queues.
+module pbuf_splitter
+  import pbuf_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic [511:0]      s_axis_tdata,
+  input  logic [63:0]       s_axis_tkeep,
+  input  logic              s_axis_tlast,
+  input  logic [3:0]        s_axis_tuser,
+  input  logic [2:0]        s_axis_tdest,
+  input  logic              s_axis_tvalid,
+  input  logic [127:0]      class_hlen,
+  input  logic [5:0]        reserve,
+  input  logic              admit_stop,
+  output logic [IG_W-1:0]   ig_north,
+  output logic [IG_W-1:0]   ig_south,
+  input  logic [FS_W-1:0]   fs_north,
+  input  logic [FS_W-1:0]   fs_south,
+  output logic [7:0]        admit_event,
+  output logic [7:0]        drop_event,
+  output logic              trunc_event,
+  output logic [7:0]        hdr_credit_full,
+  output logic              idle
+);
+
+  localparam int unsigned QUEUE_DEPTH = 8;
+  localparam int unsigned QCW = $clog2(QUEUE_DEPTH+1);
+
+  // ---------------------------------------------------------------------
+  // input register
+
+  logic         in_valid;
+  logic [511:0] in_data;
+  logic [63:0]  in_keep;
+  logic         in_last;
+  logic [3:0]   in_class_port;
+  logic [2:0]   in_dest_port;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= s_axis_tvalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= s_axis_tdata;
+    in_keep <= s_axis_tkeep;
+    in_last <= s_axis_tlast;
+    in_class_port <= s_axis_tuser;
+    in_dest_port <= s_axis_tdest;
+  end
+
+  // packet framing
+  logic       in_busy;
+  logic [7:0] in_index;
+  logic       in_sop;
+
+  assign in_sop = in_valid && !in_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_busy <= 1'b0;
+      in_index <= '0;
+    end else if (in_valid) begin
+      in_busy <= !in_last;
+      in_index <= in_last ? 8'd0 : in_index + 8'd1;
+    end
+  end
+
+  // packet attributes, taken at the first beat
+  logic [7:0] held_hlen;
+  logic [2:0] held_dest;
+  logic [3:0] held_class;
+  logic [5:0] held_reserve;
+  logic [7:0] in_hlen;
+  logic [2:0] in_dest;
+  logic [3:0] in_class;
+  logic [5:0] in_reserve;
+
+  assign in_hlen = in_sop ? class_hlen[8*in_class_port +: 8] : held_hlen;
+  assign in_dest = in_sop ? in_dest_port : held_dest;
+  assign in_class = in_sop ? in_class_port : held_class;
+  assign in_reserve = in_sop ? reserve : held_reserve;
+
+  always_ff @(posedge clk) begin
+    if (in_sop) begin
+      held_hlen <= in_hlen;
+      held_dest <= in_dest;
+      held_class <= in_class;
+      held_reserve <= in_reserve;
+    end
+  end
+
+  // last byte of the beat
+  logic [5:0] in_last_byte;
+
+  always_comb begin
+    in_last_byte = '0;
+    for (int k = 0; k < 64; k++) begin
+      logic edge_bit;
+      edge_bit = in_keep[k] && (k == 63 || !in_keep[(k+1) % 64]);
+      if (edge_bit) begin
+        in_last_byte = in_last_byte | k[5:0];
+      end
+    end
+  end
+
+  // payload beats that this input beat completes
+  logic [1:0] in_offset_beats;
+  logic [5:0] in_shift;
+  logic [7:0] in_tail_beat;
+  logic [7:0] in_join_beat;
+  logic [7:0] in_beat_limit;
+  logic       in_join;
+  logic       in_tail;
+  logic       in_header_one;
+
+  assign in_offset_beats = in_hlen[7:6];
+  assign in_shift = in_hlen[5:0];
+  assign in_tail_beat = in_index - {6'b0, in_offset_beats};
+  assign in_join_beat = in_tail_beat - 8'd1;
+  assign in_beat_limit = {in_reserve, 2'b00};
+  assign in_join = (in_index > {6'b0, in_offset_beats}) && (in_join_beat < in_beat_limit);
+  assign in_tail = in_last && (in_index >= {6'b0, in_offset_beats}) && (in_last_byte >= in_shift)
+                   && (in_tail_beat < in_beat_limit);
+  assign in_header_one = (in_index == 8'd1) && (in_hlen > 8'd64);
+
+  // ---------------------------------------------------------------------
+  // admission
+
+  logic [8*FS_SLOT_W-1:0] status;
+  logic [7:0]             freed;
+  logic [9:0]             available;
+  logic [1:0]             row_ready;
+  logic [6:0]             credit [8];
+  logic [10:0]            committed;
+
+  logic       split_admit;
+  logic [2:0] split_admit_dest;
+  logic [6:0] split_commit;
+
+  logic       maybe_payload;
+  logic       credit_ok;
+  logic       reserve_ok;
+  logic       row_ok;
+  logic       queue_ok;
+  logic       in_admit;
+  logic       in_drop;
+  logic [6:0] in_commit;
+  logic [QCW-1:0] free_north;
+  logic [QCW-1:0] free_south;
+  logic signed [12:0] margin;
+
+  assign maybe_payload = !(in_last && {2'b00, in_last_byte} < in_hlen);
+
+  // the admission of the previous cycle is not in the credits yet
+  always_comb begin
+    if (split_admit && split_admit_dest == in_dest) begin
+      credit_ok = (credit[in_dest] > 7'd1);
+    end else begin
+      credit_ok = (credit[in_dest] != 7'd0);
+    end
+  end
+
+  assign margin = $signed({3'b000, available}) - $signed({2'b00, committed})
+                - $signed({6'b0, split_admit ? split_commit : 7'd0}) - $signed({7'b0, reserve});
+  assign reserve_ok = (margin >= 0);
+  assign row_ok = !maybe_payload || row_ready[!in_dest[2]];
+  assign queue_ok = (free_north >= QCW'(4)) && (free_south >= QCW'(4));
+
+  assign in_admit = in_sop && credit_ok && reserve_ok && row_ok && queue_ok && !admit_stop;
+  assign in_drop = in_sop && !in_admit;
+
+  always_comb begin
+    if (!maybe_payload) begin
+      in_commit = '0;
+    end else if (in_last) begin
+      in_commit = 7'd1;
+    end else begin
+      in_commit = {1'b0, in_reserve};
+    end
+  end
+
+  logic held_accept;
+  logic in_accept;
+
+  assign in_accept = in_sop ? in_admit : held_accept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_accept <= 1'b0;
+    end else if (in_valid) begin
+      held_accept <= in_accept;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // split stage register
+
+  logic         split_valid;
+  logic         split_sop;
+  logic         split_last;
+  logic         split_accept;
+  logic         split_drop;
+  logic [511:0] split_data;
+  logic [7:0]   split_hlen;
+  logic [2:0]   split_dest;
+  logic [3:0]   split_class;
+  logic [5:0]   split_reserve;
+  logic [7:0]   split_index;
+  logic [5:0]   split_last_byte;
+  logic         split_join;
+  logic         split_tail;
+  logic [7:0]   split_join_beat;
+  logic [7:0]   split_tail_beat;
+  logic         split_header_one;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      split_valid <= 1'b0;
+      split_admit <= 1'b0;
+      split_drop <= 1'b0;
+    end else begin
+      split_valid <= in_valid;
+      split_admit <= in_admit;
+      split_drop <= in_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 64; k++) begin
+      split_data[8*k +: 8] <= in_keep[k] ? in_data[8*k +: 8] : 8'h00;
+    end
+    split_sop <= in_sop;
+    split_last <= in_last;
+    split_accept <= in_accept;
+    split_commit <= in_commit;
+    split_admit_dest <= in_dest;
+    split_hlen <= in_hlen;
+    split_dest <= in_dest;
+    split_class <= in_class;
+    split_reserve <= in_reserve;
+    split_index <= in_index;
+    split_last_byte <= in_last_byte;
+    split_join <= in_join;
+    split_tail <= in_tail;
+    split_join_beat <= in_join_beat;
+    split_tail_beat <= in_tail_beat;
+    split_header_one <= in_header_one;
+  end
+
+  // ---------------------------------------------------------------------
+  // chunk allocation
+
+  logic [6:0] packet_chunks;
+  logic       packet_stop;
+  logic [8:0] packet_current;
+  logic [8:0] packet_first;
+  logic [6:0] packet_commit;
+
+  logic [6:0] chunks_so_far;
+  logic       stop_so_far;
+  logic       beat_live;
+  logic       join_on;
+  logic       tail_on;
+  logic       join_opens;
+  logic       tail_opens;
+  logic       open_request;
+  logic       open_granted;
+  logic       open_failed;
+  logic [8:0] open_chunk;
+  logic       prefer_south;
+  logic       join_store;
+  logic       tail_store;
+  logic [8:0] join_chunk;
+  logic [8:0] tail_chunk;
+  logic       link_write;
+  logic [6:0] chunks_after;
+  logic [8:0] first_after;
+
+  assign chunks_so_far = split_sop ? 7'd0 : packet_chunks;
+  assign stop_so_far = split_sop ? 1'b0 : packet_stop;
+  assign beat_live = split_valid && split_accept && !stop_so_far;
+  assign join_on = beat_live && split_join;
+  assign tail_on = beat_live && split_tail;
+  assign join_opens = join_on && (split_join_beat[1:0] == 2'd0);
+  assign tail_opens = tail_on && (split_tail_beat[1:0] == 2'd0);
+  assign open_request = join_opens || tail_opens;
+  assign prefer_south = (chunks_so_far == 7'd0) ? !split_dest[2] : !packet_current[8];
+
+  pbuf_alloc u_alloc (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .status       (status),
+    .request      (open_request),
+    .prefer_south (prefer_south),
+    .granted      (open_granted),
+    .chunk        (open_chunk),
+    .available    (available),
+    .row_ready    (row_ready)
+  );
+
+  // a failed open ends the stored payload, and the packet is flagged truncated
+  assign open_failed = open_request && !open_granted;
+  assign join_store = join_on && !(join_opens && !open_granted);
+  assign tail_store = tail_on && !open_failed;
+  assign join_chunk = join_opens ? open_chunk : packet_current;
+  assign tail_chunk = open_request ? open_chunk : packet_current;
+  assign link_write = open_granted && (chunks_so_far != 7'd0);
+  assign chunks_after = chunks_so_far + {6'b0, open_granted};
+  assign first_after = (open_granted && chunks_so_far == 7'd0) ? open_chunk : (split_sop ? 9'd0 : packet_first);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_chunks <= '0;
+      packet_stop <= 1'b0;
+      packet_current <= '0;
+      packet_first <= '0;
+      packet_commit <= '0;
+    end else if (split_valid) begin
+      packet_chunks <= chunks_after;
+      packet_stop <= stop_so_far || open_failed;
+      if (open_granted) begin
+        packet_current <= open_chunk;
+      end
+      packet_first <= first_after;
+      if (split_sop) begin
+        packet_commit <= split_commit;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // descriptor
+
+  logic        describe;
+  logic [13:0] packet_length;
+  logic [13:0] payload_length;
+  logic [13:0] payload_limit;
+  logic        over_limit;
+  logic [7:0]  stored_hlen;
+  logic [13:0] stored_payload;
+  logic        truncated;
+  logic [6:0]  release_chunks;
+
+  assign describe = split_valid && split_accept && split_last;
+  assign packet_length = {split_index, split_last_byte} + 14'd1;
+  assign payload_length = (packet_length > {6'b0, split_hlen}) ? packet_length - {6'b0, split_hlen} : 14'd0;
+  assign payload_limit = {split_reserve, 8'h00};
+  assign over_limit = (payload_length > payload_limit);
+  assign stored_hlen = (packet_length < {6'b0, split_hlen}) ? packet_length[7:0] : split_hlen;
+  assign truncated = over_limit || stop_so_far || open_failed;
+
+  always_comb begin
+    if (stop_so_far || open_failed) begin
+      stored_payload = {chunks_after[5:0], 8'h00};
+    end else if (over_limit) begin
+      stored_payload = payload_limit;
+    end else begin
+      stored_payload = payload_length;
+    end
+  end
+
+  // the commitment of a single-beat packet is still in flight at its last beat
+  assign release_chunks = (split_sop ? split_commit : packet_commit) - chunks_after;
+
+  // ---------------------------------------------------------------------
+  // credits and commitments
+
+  logic       alloc_delayed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_delayed <= 1'b0;
+      committed <= '0;
+    end else begin
+      alloc_delayed <= open_granted;
+      committed <= committed + (split_admit ? {4'b0, split_commit} : 11'd0)
+                 - {10'b0, alloc_delayed} - (describe ? {4'b0, release_chunks} : 11'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 8; s++) begin
+        credit[s] <= 7'd64;
+      end
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        credit[s] <= credit[s] - {6'b0, split_admit && split_admit_dest == s[2:0]} + {6'b0, freed[s]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      hdr_credit_full[s] = (credit[s] == 7'd64);
+    end
+  end
+
+  // status capture
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status <= '0;
+    end else begin
+      status <= {fs_south, fs_north};
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      fs_slot_t slot;
+      slot = status[s*FS_SLOT_W +: FS_SLOT_W];
+      freed[s] = slot.hdr_freed;
+    end
+  end
+
+  // events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      admit_event <= '0;
+      drop_event <= '0;
+      trunc_event <= 1'b0;
+    end else begin
+      admit_event <= split_admit ? (8'd1 << split_dest) : 8'd0;
+      drop_event <= split_drop ? (8'd1 << split_dest) : 8'd0;
+      trunc_event <= describe && truncated;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // header mask and coarse rotation
+
+  logic [511:0] header_data;
+  logic [511:0] coarse_data;
+  logic [7:0]   header_bytes;
+
+  assign header_bytes = (split_index == 8'd0) ? split_hlen : split_hlen - 8'd64;
+
+  always_comb begin
+    logic [1023:0] doubled;
+    for (int k = 0; k < 64; k++) begin
+      header_data[8*k +: 8] = (k < header_bytes) ? split_data[8*k +: 8] : 8'h00;
+    end
+    doubled = {split_data, split_data} >> {split_hlen[5:3], 6'b000000};
+    coarse_data = doubled[511:0];
+  end
+
+  // ---------------------------------------------------------------------
+  // push stage register
+
+  logic         push_valid;
+  logic [511:0] push_coarse;
+  logic [511:0] push_header_data;
+  logic [5:0]   push_shift;
+  logic         push_header;
+  logic         push_header_one;
+  logic [2:0]   push_header_slice;
+  logic         push_join;
+  logic [8:0]   push_join_chunk;
+  logic [1:0]   push_join_row;
+  logic         push_tail;
+  logic [8:0]   push_tail_chunk;
+  logic [1:0]   push_tail_row;
+  logic         push_link;
+  logic [8:0]   push_link_chunk;
+  logic [8:0]   push_link_next;
+  logic         push_describe;
+  logic         push_describe_same;
+  logic [2:0]   push_dsc_slice;
+  logic         push_dsc_truncated;
+  logic [3:0]   push_dsc_class;
+  logic [7:0]   push_dsc_hdr_len;
+  logic [13:0]  push_dsc_pay_len;
+  logic [8:0]   push_dsc_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_valid <= 1'b0;
+      push_header <= 1'b0;
+      push_join <= 1'b0;
+      push_tail <= 1'b0;
+      push_link <= 1'b0;
+      push_describe <= 1'b0;
+    end else begin
+      push_valid <= split_valid;
+      push_header <= split_valid && split_accept && (split_sop || split_header_one);
+      push_join <= join_store;
+      push_tail <= tail_store;
+      push_link <= link_write;
+      push_describe <= describe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_coarse <= coarse_data;
+    push_header_data <= header_data;
+    push_shift <= split_hlen[5:0];
+    push_header_one <= !split_sop;
+    push_header_slice <= split_dest;
+    push_join_chunk <= join_chunk;
+    push_join_row <= split_join_beat[1:0];
+    push_tail_chunk <= tail_chunk;
+    push_tail_row <= split_tail_beat[1:0];
+    push_link_chunk <= packet_current;
+    push_link_next <= open_chunk;
+    push_describe_same <= split_sop;
+    push_dsc_slice <= split_dest;
+    push_dsc_truncated <= truncated;
+    push_dsc_class <= split_class;
+    push_dsc_hdr_len <= stored_hlen;
+    push_dsc_pay_len <= stored_payload;
+    push_dsc_first <= first_after;
+  end
+
+  // ---------------------------------------------------------------------
+  // fine rotation and payload beats
+
+  logic [511:0] rotated;
+  logic [511:0] previous;
+  logic [511:0] join_data;
+  logic [511:0] tail_data;
+
+  always_comb begin
+    logic [1023:0] doubled;
+    doubled = {push_coarse, push_coarse} >> {push_shift[2:0], 3'b000};
+    rotated = doubled[511:0];
+    for (int k = 0; k < 64; k++) begin
+      if (k + int'(push_shift) < 64) begin
+        join_data[8*k +: 8] = previous[8*k +: 8];
+        tail_data[8*k +: 8] = rotated[8*k +: 8];
+      end else begin
+        join_data[8*k +: 8] = rotated[8*k +: 8];
+        tail_data[8*k +: 8] = 8'h00;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      previous <= rotated;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // row words
+
+  ig_word_t header_word;
+  ig_word_t join_word;
+  ig_word_t tail_word;
+
+  always_comb begin
+    header_word = '0;
+    header_word.valid = 1'b1;
+    header_word.slice = push_header_slice;
+    header_word.payload = 1'b0;
+    header_word.first = !push_header_one;
+    header_word.beat = {1'b0, push_header_one};
+    header_word.data = push_header_data;
+
+    join_word = '0;
+    join_word.valid = 1'b1;
+    join_word.slice = push_join_chunk[8:6];
+    join_word.payload = 1'b1;
+    join_word.first = (push_join_row == 2'd0);
+    join_word.beat = push_join_row;
+    join_word.index = push_join_chunk[5:0];
+    join_word.data = join_data;
+
+    tail_word = '0;
+    tail_word.valid = 1'b1;
+    tail_word.slice = push_tail_chunk[8:6];
+    tail_word.payload = 1'b1;
+    tail_word.first = (push_tail_row == 2'd0);
+    tail_word.beat = push_tail_row;
+    tail_word.index = push_tail_chunk[5:0];
+    tail_word.data = tail_data;
+  end
+
+  logic     pending [2];
+  logic     pending_next [2];
+  ig_word_t pending_word [2];
+  ig_word_t pending_word_next [2];
+  ig_word_t row_words [2][3];
+  logic [1:0] row_count [2];
+  logic [QCW-1:0] free_places [2];
+  logic       queue_empty [2];
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      logic     has_header;
+      logic     has_join;
+      logic     has_tail;
+      logic     has_link;
+      logic     has_describe;
+      logic [1:0] items;
+      ig_word_t extras;
+      ig_word_t describe_word;
+
+      has_header = push_header && (push_header_slice[2] == r[0]);
+      has_join = push_join && (push_join_chunk[8] == r[0]);
+      has_tail = push_tail && (push_tail_chunk[8] == r[0]);
+      has_link = push_link && (push_link_chunk[8] == r[0]);
+      has_describe = push_describe && (push_dsc_slice[2] == r[0]);
+      items = {1'b0, has_header} + {1'b0, has_join} + {1'b0, has_tail};
+
+      describe_word = '0;
+      describe_word.dsc_valid = 1'b1;
+      describe_word.dsc_slice = push_dsc_slice;
+      describe_word.dsc_truncated = push_dsc_truncated;
+      describe_word.dsc_class = push_dsc_class;
+      describe_word.dsc_hdr_len = push_dsc_hdr_len;
+      describe_word.dsc_pay_len = push_dsc_pay_len;
+      describe_word.dsc_first_chunk = push_dsc_first;
+
+      // compact the beats of this row in order
+      row_words[r][0] = has_header ? header_word : (has_join ? join_word : tail_word);
+      row_words[r][1] = (has_header && has_join) ? join_word : tail_word;
+      row_words[r][2] = tail_word;
+
+      // link and descriptor fields go into the first word of the row
+      extras = '0;
+      if (has_link) begin
+        extras.lnk_valid = 1'b1;
+        extras.lnk_slice = push_link_chunk[8:6];
+        extras.lnk_index = push_link_chunk[5:0];
+        extras.lnk_next = push_link_next;
+      end
+      if (pending[r]) begin
+        extras = extras | pending_word[r];
+      end
+
+      // a descriptor must follow the word that popped its header slot
+      pending_next[r] = 1'b0;
+      pending_word_next[r] = describe_word;
+      if (has_describe && !push_describe_same) begin
+        extras = extras | describe_word;
+      end else if (has_describe && items >= 2'd2) begin
+        row_words[r][1] = row_words[r][1] | describe_word;
+      end else if (has_describe) begin
+        pending_next[r] = 1'b1;
+      end
+
+      if (items == 2'd0) begin
+        row_words[r][0] = extras;
+        row_count[r] = (extras.lnk_valid || extras.dsc_valid) ? 2'd1 : 2'd0;
+      end else begin
+        row_words[r][0] = row_words[r][0] | extras;
+        row_count[r] = items;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending[0] <= 1'b0;
+      pending[1] <= 1'b0;
+    end else begin
+      pending[0] <= pending_next[0];
+      pending[1] <= pending_next[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_word[0] <= pending_word_next[0];
+    pending_word[1] <= pending_word_next[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int r = 0; r < 2; r++) begin
+        assert (!(pending[r] && push_describe && push_dsc_slice[2] == r[0] && !push_describe_same));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // row queues and chain registers
+
+  pbuf_split_queue #(
+    .DEPTH (QUEUE_DEPTH)
+  ) u_queue_north (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push_count  (row_count[0]),
+    .push_word   (row_words[0]),
+    .out_word    (ig_north),
+    .free_places (free_places[0]),
+    .empty       (queue_empty[0])
+  );
+
+  pbuf_split_queue #(
+    .DEPTH (QUEUE_DEPTH)
+  ) u_queue_south (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push_count  (row_count[1]),
+    .push_word   (row_words[1]),
+    .out_word    (ig_south),
+    .free_places (free_places[1]),
+    .empty       (queue_empty[1])
+  );
+
+  assign free_north = free_places[0];
+  assign free_south = free_places[1];
+
+  // ---------------------------------------------------------------------
+  // idle
+
+  ig_word_t north_out;
+  ig_word_t south_out;
+
+  assign north_out = ig_north;
+  assign south_out = ig_south;
+
+  assign idle = !in_valid && !in_busy && !split_valid && !push_valid
+             && !pending[0] && !pending[1] && queue_empty[0] && queue_empty[1]
+             && !(north_out.valid || north_out.lnk_valid || north_out.dsc_valid)
+             && !(south_out.valid || south_out.lnk_valid || south_out.dsc_valid);
+
+endmodule
