@@ -1,0 +1,215 @@
+// Cluster transmit port. Each ring entry goes out as a descriptor beat read
+// from the ring, then its header in 256-bit beats read from one macro at a
+// time. Reads are issued only with room in a three-entry output buffer for
+// every read in flight, so the macro latency and cl_tx_ready never lose a beat.
+module pbuf_slice_cluster_tx (
+  input  logic             clk,
+  input  logic             init,
+  input  logic             enable,
+
+  // ring
+  input  logic             entry_valid,
+  input  logic [5:0]       entry,
+  output logic             ring_read,
+  input  logic             ring_grant,
+  input  logic             ring_data_valid,
+  input  logic [5:0]       desc_slot,
+  input  logic [7:0]       desc_hdr_len,
+  input  logic [13:0]      desc_pay_len,
+  input  logic             desc_truncated,
+  input  logic [3:0]       desc_class,
+
+  // header store
+  output logic             hdr_read,
+  output logic             hdr_bank,
+  output logic             hdr_half,
+  output logic [5:0]       hdr_addr,
+  input  logic             hdr_grant,
+  input  logic [3:0][255:0] hdr_rd,
+
+  // cluster port
+  output logic [255:0]     cl_tx_data,
+  output logic             cl_tx_last,
+  output logic             cl_tx_valid,
+  input  logic             cl_tx_ready,
+
+  output logic             busy
+);
+
+  typedef enum logic [1:0] {
+    TX_IDLE,
+    TX_DESC,
+    TX_HEADER
+  } tx_state_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic       from_ring;
+    logic [5:0] entry;
+    logic [1:0] macro;
+    logic       last;
+    logic [4:0] tail;
+  } tx_flight_t;
+
+  tx_state_t            state_q;
+  logic [5:0]           slot_q;
+  logic [1:0]           beat_q;
+  logic [1:0]           last_beat_q;
+  logic [4:0]           tail_q;
+  tx_flight_t           flight_q;
+  logic [2:0][255:0]    buffer_data_q;
+  logic [2:0]           buffer_last_q;
+  logic [1:0]           buffer_read_q;
+  logic [1:0]           buffer_write_q;
+  logic [1:0]           buffer_count_q;
+
+  logic                 room;
+  logic [7:0]           hdr_len_minus_one;
+  logic [255:0]         desc_beat;
+  logic [255:0]         header_word;
+  logic [255:0]         header_beat;
+  logic [255:0]         buffer_in;
+  logic                 buffer_push;
+  logic                 buffer_pop;
+
+  // one place for every read in flight
+  assign room = buffer_count_q == 2'd0 || buffer_count_q == 2'd1 || (buffer_count_q == 2'd2 && !flight_q.valid);
+
+  assign ring_read = enable && state_q == TX_IDLE && entry_valid && room;
+  assign hdr_read = enable && state_q == TX_HEADER && room;
+  assign hdr_bank = slot_q[0];
+  assign hdr_half = beat_q[0];
+  assign hdr_addr = {slot_q[5:1], beat_q[1]};
+
+  assign hdr_len_minus_one = desc_hdr_len - 8'd1;
+
+  // sequencing
+  always_ff @(posedge clk) begin
+    if (init) begin
+      state_q <= TX_IDLE;
+    end else begin
+      case (state_q)
+        TX_IDLE: begin
+          if (ring_read && ring_grant) begin
+            state_q <= TX_DESC;
+          end
+        end
+        TX_DESC: begin
+          if (ring_data_valid) begin
+            state_q <= TX_HEADER;
+          end
+        end
+        TX_HEADER: begin
+          if (hdr_read && hdr_grant && beat_q == last_beat_q) begin
+            state_q <= TX_IDLE;
+          end
+        end
+        default: begin
+          state_q <= TX_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_q == TX_DESC && ring_data_valid) begin
+      slot_q <= desc_slot;
+      last_beat_q <= hdr_len_minus_one[6:5];
+      tail_q <= hdr_len_minus_one[4:0];
+      beat_q <= 2'd0;
+    end else if (hdr_read && hdr_grant) begin
+      beat_q <= beat_q + 2'd1;
+    end
+  end
+
+  // read in flight
+  always_ff @(posedge clk) begin
+    if (init) begin
+      flight_q.valid <= 1'b0;
+    end else begin
+      flight_q.valid <= (ring_read && ring_grant) || (hdr_read && hdr_grant);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ring_read && ring_grant) begin
+      flight_q.from_ring <= 1'b1;
+      flight_q.entry <= entry;
+      flight_q.macro <= 2'd0;
+      flight_q.last <= 1'b0;
+      flight_q.tail <= 5'd31;
+    end else if (hdr_read && hdr_grant) begin
+      flight_q.from_ring <= 1'b0;
+      flight_q.macro <= {hdr_bank, hdr_half};
+      flight_q.last <= beat_q == last_beat_q;
+      flight_q.tail <= beat_q == last_beat_q ? tail_q : 5'd31;
+    end
+  end
+
+  // beat assembly
+  always_comb begin
+    desc_beat = '0;
+    desc_beat[5:0] = flight_q.entry;
+    desc_beat[13:6] = desc_hdr_len;
+    desc_beat[27:14] = desc_pay_len;
+    desc_beat[28] = desc_truncated;
+    desc_beat[32:29] = desc_class;
+  end
+
+  assign header_word = hdr_rd[flight_q.macro];
+
+  // bytes past the stored header length go out as zero
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      if (5'(j) <= flight_q.tail) begin
+        header_beat[8*j +: 8] = header_word[8*j +: 8];
+      end else begin
+        header_beat[8*j +: 8] = 8'd0;
+      end
+    end
+  end
+
+  assign buffer_in = flight_q.from_ring ? desc_beat : header_beat;
+
+  // output buffer
+  assign buffer_push = flight_q.valid;
+  assign buffer_pop = cl_tx_valid && cl_tx_ready;
+
+  always_ff @(posedge clk) begin
+    if (init) begin
+      buffer_read_q <= 2'd0;
+      buffer_write_q <= 2'd0;
+      buffer_count_q <= 2'd0;
+    end else begin
+      if (buffer_push) begin
+        buffer_write_q <= buffer_write_q == 2'd2 ? 2'd0 : buffer_write_q + 2'd1;
+      end
+      if (buffer_pop) begin
+        buffer_read_q <= buffer_read_q == 2'd2 ? 2'd0 : buffer_read_q + 2'd1;
+      end
+      buffer_count_q <= buffer_count_q + 2'(buffer_push) - 2'(buffer_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_push) begin
+      buffer_data_q[buffer_write_q] <= buffer_in;
+      buffer_last_q[buffer_write_q] <= flight_q.last;
+    end
+  end
+
+  assign cl_tx_valid = enable && buffer_count_q != 2'd0;
+  assign cl_tx_data = buffer_data_q[buffer_read_q];
+  assign cl_tx_last = buffer_last_q[buffer_read_q];
+
+  assign busy = state_q != TX_IDLE || flight_q.valid || buffer_count_q != 2'd0 || entry_valid;
+
+  always_ff @(posedge clk) begin
+    if (!init) begin
+      assert (!(state_q == TX_DESC && !ring_data_valid));
+      assert (!(state_q == TX_DESC && ring_data_valid && desc_hdr_len == 8'd0));
+      assert (!(buffer_push && buffer_count_q == 2'd3));
+    end
+  end
+
+endmodule

@@ -1,0 +1,112 @@
+// Free list FIFO in flops. The first HEAD_DEPTH entries sit in a shift register
+// so that the entry to pop is always a register output, and a backing circular
+// buffer refills the shift register as entries leave. Frees join the tail.
+module pbuf_slice_free_list #(
+  parameter int unsigned DEPTH = 64,
+  parameter int unsigned HEAD_DEPTH = 8
+) (
+  input  logic                      clk,
+  input  logic                      init,
+  input  logic                      pop,
+  input  logic                      push,
+  input  logic [5:0]                push_index,
+  output logic [HEAD_DEPTH-1:0][5:0] head,
+  output logic [6:0]                count
+);
+
+  localparam int unsigned PTR_W = $clog2(DEPTH);
+  localparam int unsigned HEAD_COUNT_W = $clog2(HEAD_DEPTH + 1);
+  localparam int unsigned BACK_START = DEPTH - HEAD_DEPTH;
+
+  logic [HEAD_DEPTH-1:0][5:0] head_q;
+  logic [HEAD_DEPTH-1:0][5:0] head_next;
+  logic [HEAD_COUNT_W-1:0]    head_count_q;
+  logic [HEAD_COUNT_W-1:0]    head_left;
+  logic [DEPTH-1:0][5:0]      store_q;
+  logic [PTR_W-1:0]           read_ptr_q;
+  logic [PTR_W-1:0]           write_ptr_q;
+  logic [6:0]                 back_count_q;
+  logic [6:0]                 count_q;
+  logic                       refill;
+  logic                       push_to_head;
+  logic                       push_to_back;
+  logic [5:0]                 refill_index;
+
+  // placement of the refill and the free
+  assign head_left = head_count_q - HEAD_COUNT_W'(pop);
+  assign refill = pop && back_count_q != 7'd0;
+  assign push_to_head = push && back_count_q == 7'd0 && head_left < HEAD_COUNT_W'(HEAD_DEPTH);
+  assign push_to_back = push && !push_to_head;
+  assign refill_index = store_q[read_ptr_q];
+
+  always_comb begin
+    for (int i = 0; i < HEAD_DEPTH; i++) begin
+      if (pop && i + 1 < HEAD_DEPTH) begin
+        head_next[i] = head_q[i + 1];
+      end else begin
+        head_next[i] = head_q[i];
+      end
+      if (refill && HEAD_COUNT_W'(i) == head_left) begin
+        head_next[i] = refill_index;
+      end else if (push_to_head && HEAD_COUNT_W'(i) == head_left) begin
+        head_next[i] = push_index;
+      end
+    end
+  end
+
+  // head registers
+  always_ff @(posedge clk) begin
+    if (init) begin
+      for (int i = 0; i < HEAD_DEPTH; i++) begin
+        head_q[i] <= 6'(i);
+      end
+      head_count_q <= HEAD_COUNT_W'(HEAD_DEPTH);
+    end else begin
+      head_q <= head_next;
+      head_count_q <= head_left + HEAD_COUNT_W'(refill) + HEAD_COUNT_W'(push_to_head);
+    end
+  end
+
+  // backing buffer
+  always_ff @(posedge clk) begin
+    if (init) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        store_q[j] <= 6'((j + HEAD_DEPTH) % DEPTH);
+      end
+      read_ptr_q <= '0;
+      write_ptr_q <= PTR_W'(BACK_START % DEPTH);
+      back_count_q <= 7'(BACK_START);
+    end else begin
+      if (push_to_back) begin
+        store_q[write_ptr_q] <= push_index;
+        write_ptr_q <= write_ptr_q == PTR_W'(DEPTH - 1) ? '0 : write_ptr_q + 1'b1;
+      end
+      if (refill) begin
+        read_ptr_q <= read_ptr_q == PTR_W'(DEPTH - 1) ? '0 : read_ptr_q + 1'b1;
+      end
+      back_count_q <= back_count_q + 7'(push_to_back) - 7'(refill);
+    end
+  end
+
+  // entries on the list
+  always_ff @(posedge clk) begin
+    if (init) begin
+      count_q <= 7'(DEPTH);
+    end else begin
+      count_q <= count_q + 7'(push) - 7'(pop);
+    end
+  end
+
+  assign head = head_q;
+  assign count = count_q;
+
+  // list discipline
+  always_ff @(posedge clk) begin
+    if (!init) begin
+      assert (!(pop && count_q == 7'd0));
+      assert (!(push && count_q == 7'(DEPTH) && !pop));
+      assert (back_count_q == 7'd0 || head_count_q == HEAD_COUNT_W'(HEAD_DEPTH));
+    end
+  end
+
+endmodule
