@@ -533,7 +533,8 @@ register. A read refused because an ingress write holds the macro returns
      - Meaning
    * - ``valid``, ``seq``
      - 1, 1
-     - Request present; ``seq`` toggles with every new request
+     - Request present; ``seq`` is 0 on the first request after reset
+       and toggles with every new request
    * - ``slot``, ``hdr_len``
      - 6, 8
      - Header slot and H'
