@@ -12,16 +12,13 @@ module fakeram7_128x64 (
 
   logic [64-1:0] mem [128];
 
-  logic [511:0] word_in;
-
   always_ff @(posedge clk) begin
     if (ce_in === 1'b1) begin
       if ((^addr_in === 1'bx) || (we_in !== 1'b0 && we_in !== 1'b1)) begin
         rd_out <= 'x;
       end else begin
         if (we_in) begin
-          word_in = sram_fault_pkg::enable ? sram_fault_pkg::apply($sformatf("%m"), 512'(wd_in), 32'(addr_in)) : 512'(wd_in);
-          mem[addr_in] <= word_in[64-1:0];
+          mem[addr_in] <= 64'(sram_fault_pkg::enable ? sram_fault_pkg::apply($sformatf("%m"), 512'(wd_in), 32'(addr_in)) : 512'(wd_in));
         end
         rd_out <= mem[addr_in];
       end
