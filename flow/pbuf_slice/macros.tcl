@@ -1,0 +1,51 @@
+# Slice macros: header store west, payload stripe back to back, ring above it
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set height [expr {[$die yMax] / double($dbu)}]
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc put_macro {name x y orientation} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+# Header store
+# Four 64x256 macros stacked against the west and north edges, pins facing
+# east (MY). The strip under them holds the west M4 chain pins.
+set header [macros_of fakeram7_64x256]
+if {[llength $header] != 4} { error "expected 4 header macros, found [llength $header]" }
+for {set i 0} {$i < 4} {incr i} {
+  put_macro [lindex $header $i] 0 [expr {$height - 46.8 * ($i + 1)}] MY
+}
+
+# Payload stripe
+# Two columns back to back, two macros high from the south edge: the west
+# column faces the logic beside the header store (R0), the east column the
+# logic at the east edge (MY). The west logic region is 44 um wide because
+# the header store and the west column both open into it; the east one is
+# 34 um. Positions are multiples of 0.048 um in y, so that the M4 pins sit
+# on tracks.
+set payload [macros_of fakeram_256x128]
+if {[llength $payload] != 4} { error "expected 4 payload macros, found [llength $payload]" }
+set west_column 77.598
+set east_column [expr {$west_column + 16.74}]
+put_macro [lindex $payload 0] $west_column 0 R0
+put_macro [lindex $payload 1] $west_column 84.0 R0
+put_macro [lindex $payload 2] $east_column 0 MY
+put_macro [lindex $payload 3] $east_column 84.0 MY
+
+# Descriptor ring, on the west payload column, pins west
+set ring [macros_of fakeram7_128x64]
+if {[llength $ring] != 1} { error "expected 1 ring macro, found [llength $ring]" }
+put_macro [lindex $ring 0] $west_column 168.0 R0
