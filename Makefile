@@ -1,0 +1,54 @@
+# Anhinga-PBUF build
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD_ROOT ?= $(PROJECT_ROOT)/build
+NUM_CORES ?= 4
+
+.PHONY: all
+all: slice-place
+
+include $(PROJECT_ROOT)/tools/flow.mk
+-include $(wildcard $(PROJECT_ROOT)/tools/top*.mk)
+
+# Floorplan and scan checks
+.PHONY: check-floorplan check-floorplan-bad
+FLOORPLAN_CASES = tests/cases/check_floorplan
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --def $(SLICE_PLACE_DEF) --config flow/pbuf_slice/config.mk
+
+check-floorplan-bad:
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASES)/pbuf_slice.def --config $(FLOORPLAN_CASES)/config.mk
+	! python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASES)/macro_r90.def --config $(FLOORPLAN_CASES)/config.mk \
+	  > $(SLICE_BUILD)/check_floorplan_r90.log
+	grep '^FAIL macro orientation' $(SLICE_BUILD)/check_floorplan_r90.log
+	! python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASES)/pbuf_slice.def --config $(FLOORPLAN_CASES)/layer_m7.mk \
+	  > $(SLICE_BUILD)/check_floorplan_m7.log
+	grep '^FAIL routing layers' $(SLICE_BUILD)/check_floorplan_m7.log
+
+# Picture of the placed slice
+.PHONY: slice-picture
+slice-picture:
+	env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$(SLICE_PLACE_DEF) PNG=$(PROJECT_ROOT)/doc/images/pbuf_slice_place.png \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
+
+# Early sign-off of the placed slice
+.PHONY: slice-early
+slice-early:
+	signoff run signoff/pbuf_slice.toml --early $(SLICE_PLACE_DEF)
+
+.PHONY: slice-lock
+slice-lock:
+	signoff run signoff/pbuf_slice.toml --only lock,design,bench
+
+# What CI runs for the flow
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) check-floorplan-bad
+	$(MAKE) slice-place
+	$(MAKE) slice-place-checks
+	$(MAKE) check-floorplan
+	$(MAKE) slice-equivalence
+	$(MAKE) slice-early
+
+# Models
