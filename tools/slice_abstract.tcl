@@ -1,0 +1,3 @@
+# Slice abstract LEF from the floorplan with pins
+read_db $::env(ODB)
+write_abstract_lef -bloat_occupied_layers $::env(LEF)
