@@ -1,0 +1,1578 @@
+// Self-checking top-level testbench of the packet buffer
+`timescale 1ns / 1ps
+
+module pbuf_tb;
+  import pbuf_ref_pkg::*;
+
+  // clocks and resets
+  real  clk_period = 0.8333;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic tck = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic trst_n = 1'b0;
+
+  // ingress
+  logic [511:0] s_axis_tdata = '0;
+  logic [63:0]  s_axis_tkeep = '0;
+  logic         s_axis_tlast = 1'b0;
+  logic [3:0]   s_axis_tuser = '0;
+  logic [2:0]   s_axis_tdest = '0;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+
+  // egress
+  logic [511:0] m_axis_tdata;
+  logic [63:0]  m_axis_tkeep;
+  logic         m_axis_tlast;
+  logic [16:0]  m_axis_tuser;
+  logic [2:0]   m_axis_tdest;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+
+  // clusters
+  logic [255:0] cl_tx_data  [CLUSTERS];
+  logic         cl_tx_last  [CLUSTERS];
+  logic         cl_tx_valid [CLUSTERS];
+  logic         cl_tx_ready [CLUSTERS];
+  logic [255:0] cl_rx_data  [CLUSTERS];
+  logic         cl_rx_last  [CLUSTERS];
+  logic         cl_rx_valid [CLUSTERS];
+  logic         cl_rx_ready [CLUSTERS];
+
+  // APB
+  logic        psel = 1'b0;
+  logic        penable = 1'b0;
+  logic        pwrite = 1'b0;
+  logic [11:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+
+  // TAP
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic tdo;
+
+  // test pins
+  logic [31:0] scan_out;
+
+  pbuf dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tdest  (s_axis_tdest),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tdest  (m_axis_tdest),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .cl0_tx_data   (cl_tx_data[0]),
+    .cl0_tx_last   (cl_tx_last[0]),
+    .cl0_tx_valid  (cl_tx_valid[0]),
+    .cl0_tx_ready  (cl_tx_ready[0]),
+    .cl0_rx_data   (cl_rx_data[0]),
+    .cl0_rx_last   (cl_rx_last[0]),
+    .cl0_rx_valid  (cl_rx_valid[0]),
+    .cl0_rx_ready  (cl_rx_ready[0]),
+    .cl1_tx_data   (cl_tx_data[1]),
+    .cl1_tx_last   (cl_tx_last[1]),
+    .cl1_tx_valid  (cl_tx_valid[1]),
+    .cl1_tx_ready  (cl_tx_ready[1]),
+    .cl1_rx_data   (cl_rx_data[1]),
+    .cl1_rx_last   (cl_rx_last[1]),
+    .cl1_rx_valid  (cl_rx_valid[1]),
+    .cl1_rx_ready  (cl_rx_ready[1]),
+    .cl2_tx_data   (cl_tx_data[2]),
+    .cl2_tx_last   (cl_tx_last[2]),
+    .cl2_tx_valid  (cl_tx_valid[2]),
+    .cl2_tx_ready  (cl_tx_ready[2]),
+    .cl2_rx_data   (cl_rx_data[2]),
+    .cl2_rx_last   (cl_rx_last[2]),
+    .cl2_rx_valid  (cl_rx_valid[2]),
+    .cl2_rx_ready  (cl_rx_ready[2]),
+    .cl3_tx_data   (cl_tx_data[3]),
+    .cl3_tx_last   (cl_tx_last[3]),
+    .cl3_tx_valid  (cl_tx_valid[3]),
+    .cl3_tx_ready  (cl_tx_ready[3]),
+    .cl3_rx_data   (cl_rx_data[3]),
+    .cl3_rx_last   (cl_rx_last[3]),
+    .cl3_rx_valid  (cl_rx_valid[3]),
+    .cl3_rx_ready  (cl_rx_ready[3]),
+    .cl4_tx_data   (cl_tx_data[4]),
+    .cl4_tx_last   (cl_tx_last[4]),
+    .cl4_tx_valid  (cl_tx_valid[4]),
+    .cl4_tx_ready  (cl_tx_ready[4]),
+    .cl4_rx_data   (cl_rx_data[4]),
+    .cl4_rx_last   (cl_rx_last[4]),
+    .cl4_rx_valid  (cl_rx_valid[4]),
+    .cl4_rx_ready  (cl_rx_ready[4]),
+    .cl5_tx_data   (cl_tx_data[5]),
+    .cl5_tx_last   (cl_tx_last[5]),
+    .cl5_tx_valid  (cl_tx_valid[5]),
+    .cl5_tx_ready  (cl_tx_ready[5]),
+    .cl5_rx_data   (cl_rx_data[5]),
+    .cl5_rx_last   (cl_rx_last[5]),
+    .cl5_rx_valid  (cl_rx_valid[5]),
+    .cl5_rx_ready  (cl_rx_ready[5]),
+    .cl6_tx_data   (cl_tx_data[6]),
+    .cl6_tx_last   (cl_tx_last[6]),
+    .cl6_tx_valid  (cl_tx_valid[6]),
+    .cl6_tx_ready  (cl_tx_ready[6]),
+    .cl6_rx_data   (cl_rx_data[6]),
+    .cl6_rx_last   (cl_rx_last[6]),
+    .cl6_rx_valid  (cl_rx_valid[6]),
+    .cl6_rx_ready  (cl_rx_ready[6]),
+    .cl7_tx_data   (cl_tx_data[7]),
+    .cl7_tx_last   (cl_tx_last[7]),
+    .cl7_tx_valid  (cl_tx_valid[7]),
+    .cl7_tx_ready  (cl_tx_ready[7]),
+    .cl7_rx_data   (cl_rx_data[7]),
+    .cl7_rx_last   (cl_rx_last[7]),
+    .cl7_rx_valid  (cl_rx_valid[7]),
+    .cl7_rx_ready  (cl_rx_ready[7]),
+    .psel          (psel),
+    .penable       (penable),
+    .pwrite        (pwrite),
+    .paddr         (paddr),
+    .pwdata        (pwdata),
+    .prdata        (prdata),
+    .pready        (pready),
+    .pslverr       (pslverr),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .scan_in       (32'd0),
+    .scan_out      (scan_out),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0)
+  );
+
+  // clock generation
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #1.7;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  initial begin
+    #3.1;
+    forever #20.0 tck = ~tck;
+  end
+
+  // bench state
+  longint unsigned cycle = 0;
+  longint unsigned last_activity = 0;
+  int unsigned errors = 0;
+  bit judging = 1'b0;
+  string test_name = "workload";
+  int unsigned seed = 1;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("BENCH FAIL at %0.3f ns (cycle %0d): %s", $realtime, cycle, message);
+  endfunction
+
+  // random source, seeded from the plusargs
+  longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic int unsigned rand32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[47:16];
+  endfunction
+
+  function automatic int unsigned urange(int unsigned low, int unsigned high);
+    if (high <= low) return low;
+    return low + rand32() % (high - low + 1);
+  endfunction
+
+  function automatic bit chance(int unsigned percent);
+    return (rand32() % 100) < percent;
+  endfunction
+
+  // register mirror, as the block must hold it
+  int unsigned hlen_mirror [CLASSES];
+  int unsigned reserve_mirror = RESERVE_DEFAULT;
+
+  function automatic void reset_mirror();
+    foreach (hlen_mirror[c]) hlen_mirror[c] = HLEN_DEFAULT;
+    reserve_mirror = RESERVE_DEFAULT;
+  endfunction
+
+  // scoreboard
+  packet mac_queue [$];
+  packet sent_queue [CLUSTERS][$];
+  packet pending [CLUSTERS][$];
+  packet egress_queue [CLUSTERS][$];
+  int unsigned next_id = 1;
+
+  int unsigned tally_admit [CLUSTERS];
+  int unsigned tally_drop [CLUSTERS];
+  int unsigned tally_trunc = 0;
+  int unsigned tally_egress = 0;
+  int unsigned tally_cl_drop = 0;
+  int unsigned total_lost = 0;
+  int unsigned total_transmitted = 0;
+
+  function automatic void clear_tallies();
+    foreach (tally_admit[n]) begin
+      tally_admit[n] = 0;
+      tally_drop[n] = 0;
+    end
+    tally_trunc = 0;
+    tally_egress = 0;
+    tally_cl_drop = 0;
+  endfunction
+
+  function automatic void lose(packet p);
+    if (p.state != PKT_CLUSTER_DROPPED && p.state != PKT_TRANSMITTED && p.state != PKT_LOST) begin
+      p.state = PKT_LOST;
+      total_lost++;
+    end
+  endfunction
+
+  // Everything inside the block is lost when rst_n acts, and the counters
+  // and registers return to their reset values.
+  function automatic void flush_core();
+    for (int n = 0; n < CLUSTERS; n++) begin
+      foreach (sent_queue[n][i]) lose(sent_queue[n][i]);
+      foreach (pending[n][i]) lose(pending[n][i]);
+      foreach (egress_queue[n][i]) lose(egress_queue[n][i]);
+      sent_queue[n].delete();
+      pending[n].delete();
+      egress_queue[n].delete();
+    end
+    clear_tallies();
+    reset_mirror();
+  endfunction
+
+  // cluster behaviour, set by the test sequence
+  int unsigned tx_ready_pct [CLUSTERS];
+  int unsigned answer_delay_max [CLUSTERS];
+  bit          answer_in_order [CLUSTERS];
+  int          answer_budget [CLUSTERS];
+  int unsigned drop_pct = 0;
+  int unsigned rewrite_pct = 0;
+  bit          rewrite_same_length = 1'b0;
+  int unsigned rx_gap_pct = 0;
+  longint unsigned last_completion_cycle = 0;
+
+  function automatic void clusters_prompt();
+    for (int n = 0; n < CLUSTERS; n++) begin
+      tx_ready_pct[n] = 100;
+      answer_delay_max[n] = 0;
+      answer_in_order[n] = 1'b1;
+      answer_budget[n] = -1;
+    end
+    rx_gap_pct = 0;
+  endfunction
+
+  function automatic void clusters_random(int unsigned ready_pct, int unsigned delay_max);
+    for (int n = 0; n < CLUSTERS; n++) begin
+      tx_ready_pct[n] = ready_pct;
+      answer_delay_max[n] = delay_max;
+      answer_in_order[n] = 1'b0;
+      answer_budget[n] = -1;
+    end
+    rx_gap_pct = 10;
+  endfunction
+
+  // traffic manager behaviour
+  int unsigned tm_ready_pct = 100;
+  int unsigned tm_stall_period = 0;
+  int unsigned tm_stall_length = 0;
+  bit          tm_edge_stalls = 1'b0;
+
+  // reset tracking
+  int unsigned reset_edges = 0;
+  int unsigned release_edges = 0;
+  bit          reset_acted = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges <= reset_edges + 1;
+      release_edges <= 0;
+      if (reset_edges >= 8) reset_acted <= 1'b1;
+      if (reset_edges == 0 && judging) flush_core();
+    end else begin
+      reset_edges <= 0;
+      if (release_edges < 1_000_000) release_edges <= release_edges + 1;
+    end
+  end
+
+  // While rst_n is in effect, and for four cycles after it ends, no port may
+  // accept or offer a transfer. The first edge after the assertion is
+  // allowed for, because a registered ready can only fall at that edge.
+  task automatic check_quiet(string when);
+    if (s_axis_tready !== 1'b0) fail($sformatf("s_axis_tready is %b %s", s_axis_tready, when));
+    if (m_axis_tvalid !== 1'b0) fail($sformatf("m_axis_tvalid is %b %s", m_axis_tvalid, when));
+    for (int n = 0; n < CLUSTERS; n++) begin
+      if (cl_rx_ready[n] !== 1'b0) fail($sformatf("cl%0d_rx_ready is %b %s", n, cl_rx_ready[n], when));
+      if (cl_tx_valid[n] !== 1'b0) fail($sformatf("cl%0d_tx_valid is %b %s", n, cl_tx_valid[n], when));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n && judging && reset_edges >= 1) check_quiet("while rst_n is low");
+    if (rst_n && reset_acted && release_edges < 4) check_quiet($sformatf("%0d cycles after rst_n was released", release_edges + 1));
+  end
+
+  // ingress driver (the MAC)
+  packet       mac_current = null;
+  int unsigned mac_beat = 0;
+  packet       ingress_log [$];
+  bit          log_ingress = 1'b0;
+
+  function automatic logic [511:0] beat_data(packet p, int unsigned beat);
+    logic [511:0] word;
+    word = '0;
+    for (int k = 0; k < BEAT_BYTES; k++) begin
+      if (beat * BEAT_BYTES + k < p.length) word[8*k +: 8] = p.data[beat * BEAT_BYTES + k];
+    end
+    return word;
+  endfunction
+
+  function automatic logic [63:0] beat_keep(packet p, int unsigned beat);
+    int unsigned remaining;
+    remaining = p.length - beat * BEAT_BYTES;
+    if (remaining >= BEAT_BYTES) return '1;
+    return (64'd1 << remaining) - 64'd1;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (mac_current != null && mac_beat > 0) begin
+        mac_current.state = PKT_LOST;
+        total_lost++;
+        mac_current = null;
+      end
+    end else if (s_axis_tvalid && s_axis_tready === 1'b1 && mac_current != null) begin
+      last_activity = cycle;
+      if (mac_beat == 0) begin
+        mac_current.split(hlen_mirror[mac_current.class_id], reserve_mirror);
+        mac_current.state = PKT_SENT;
+        mac_current.first_cycle = cycle;
+        sent_queue[mac_current.cluster].push_back(mac_current);
+        if (log_ingress) ingress_log.push_back(mac_current);
+      end
+      mac_beat++;
+      if (s_axis_tlast) mac_current = null;
+    end
+
+    if (mac_current == null && mac_queue.size() > 0) begin
+      mac_current = mac_queue.pop_front();
+      mac_beat = 0;
+    end
+
+    if (mac_current != null) begin
+      s_axis_tvalid <= 1'b1;
+      s_axis_tdata <= beat_data(mac_current, mac_beat);
+      s_axis_tkeep <= beat_keep(mac_current, mac_beat);
+      s_axis_tlast <= (mac_beat + 1) * BEAT_BYTES >= mac_current.length;
+      s_axis_tuser <= mac_current.class_id;
+      s_axis_tdest <= mac_current.cluster;
+    end else begin
+      s_axis_tvalid <= 1'b0;
+      s_axis_tdata <= '0;
+      s_axis_tkeep <= '0;
+      s_axis_tlast <= 1'b0;
+      s_axis_tuser <= '0;
+      s_axis_tdest <= '0;
+    end
+  end
+
+  // Match a message received by cluster n against the packets sent to it.
+  // Packets skipped on the way were dropped at ingress, because a cluster
+  // sees its packets in arrival order.
+  function automatic int find_delivered(int n, logic [255:0] descriptor, byte unsigned header [$], bit exact);
+    int unsigned h;
+    int unsigned id_bytes;
+    packet p;
+    bit same;
+    h = descriptor[13:6];
+    id_bytes = (h < 3) ? h : 3;
+    if (id_bytes > header.size()) id_bytes = header.size();
+    foreach (sent_queue[n][i]) begin
+      p = sent_queue[n][i];
+      same = (p.class_id == descriptor[32:29]) && (p.length >= id_bytes);
+      if (exact && p.hdr_len != h) same = 1'b0;
+      for (int k = 0; k < id_bytes && same; k++) begin
+        if (header[k] != p.data[k]) same = 1'b0;
+      end
+      if (same) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic void deliver(int n, logic [255:0] descriptor, byte unsigned header [$], int unsigned beats);
+    int unsigned h;
+    int index;
+    packet p;
+    logic [255:0] expected;
+    int unsigned wrong_bytes;
+
+    h = descriptor[13:6];
+    if (h == 0 || h > 128) fail($sformatf("cluster %0d: descriptor header length %0d out of range", n, h));
+    if (beats != 1 + (h + 31) / 32)
+      fail($sformatf("cluster %0d: message of %0d beats for header length %0d (expected %0d)", n, beats, h, 1 + (h + 31) / 32));
+
+    index = find_delivered(n, descriptor, header, 1'b1);
+    if (index < 0) index = find_delivered(n, descriptor, header, 1'b0);
+    if (index < 0) begin
+      fail($sformatf("cluster %0d: entry matches no packet sent to it (descriptor %h, first bytes %p)",
+                     n, descriptor[63:0], header[0:((header.size() < 4) ? header.size() : 4) - 1]));
+      return;
+    end
+
+    for (int i = 0; i < index; i++) begin
+      p = sent_queue[n].pop_front();
+      p.state = PKT_INGRESS_DROPPED;
+      tally_drop[n]++;
+      if (p.must_admit) fail($sformatf("%s was dropped at ingress with resources free", p.describe()));
+    end
+    p = sent_queue[n].pop_front();
+    if (p.must_drop) fail($sformatf("%s was admitted where it had to be dropped", p.describe()));
+
+    expected = p.descriptor(descriptor[5:0]);
+    if (descriptor !== expected)
+      fail($sformatf("cluster %0d: %s descriptor %h, expected %h (h %0d/%0d, P %0d/%0d, trunc %b/%b, class %0d/%0d)",
+                     n, p.describe(), descriptor[63:0], expected[63:0], descriptor[13:6], p.hdr_len,
+                     descriptor[27:14], p.pay_len, descriptor[28], p.truncated, descriptor[32:29], p.class_id));
+
+    wrong_bytes = 0;
+    foreach (header[k]) begin
+      if (k < p.hdr_len && header[k] != p.data[k]) wrong_bytes++;
+      if (k >= p.hdr_len && header[k] != 8'h00) wrong_bytes++;
+    end
+    if (wrong_bytes > 0) fail($sformatf("cluster %0d: %s header has %0d wrong bytes", n, p.describe(), wrong_bytes));
+
+    foreach (pending[n][i]) begin
+      if (pending[n][i].ring_index == descriptor[5:0])
+        fail($sformatf("cluster %0d: ring index %0d given to %s while packet %0d still holds it",
+                       n, descriptor[5:0], p.describe(), pending[n][i].id));
+    end
+
+    p.ring_index = descriptor[5:0];
+    p.state = PKT_DELIVERED;
+    p.due_cycle = cycle + urange(0, answer_delay_max[n]);
+    tally_admit[n]++;
+    if (p.truncated) tally_trunc++;
+    pending[n].push_back(p);
+    egress_queue[n].push_back(p);
+  endfunction
+
+  // clusters
+  for (genvar n = 0; n < CLUSTERS; n++) begin : g_cluster
+    logic [255:0] descriptor = '0;
+    byte unsigned header [$];
+    int unsigned  beats = 0;
+    logic [255:0] message_data [$];
+    bit           message_last [$];
+    packet        answering = null;
+
+    // delivery monitor
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        beats = 0;
+        header.delete();
+      end else if (judging) begin
+        if ($isunknown(cl_tx_valid[n])) fail($sformatf("cl%0d_tx_valid is unknown", n));
+        if (cl_tx_valid[n] === 1'b1 && cl_tx_ready[n]) begin
+          last_activity = cycle;
+          if (beats == 0) begin
+            descriptor = cl_tx_data[n];
+          end else begin
+            for (int k = 0; k < CLUSTER_BEAT_BYTES; k++) header.push_back(cl_tx_data[n][8*k +: 8]);
+          end
+          beats++;
+          if (cl_tx_last[n]) begin
+            deliver(n, descriptor, header, beats);
+            beats = 0;
+            header.delete();
+          end else if (beats > 5) begin
+            fail($sformatf("cluster %0d: message runs past five beats without last", n));
+            beats = 0;
+            header.delete();
+          end
+        end
+      end
+      cl_tx_ready[n] <= chance(tx_ready_pct[n]);
+    end
+
+    // completion driver
+    always @(posedge clk) begin
+      int pick;
+      logic [255:0] word;
+      int unsigned new_len;
+      bit transmit;
+      bit rewrite;
+
+      if (!rst_n) begin
+        message_data.delete();
+        message_last.delete();
+        answering = null;
+        cl_rx_valid[n] <= 1'b0;
+        cl_rx_last[n] <= 1'b0;
+        cl_rx_data[n] <= '0;
+      end else begin
+        if (cl_rx_valid[n] && cl_rx_ready[n] === 1'b1 && judging) begin
+          last_activity = cycle;
+          void'(message_data.pop_front());
+          if (message_last.pop_front()) begin
+            last_completion_cycle = cycle;
+            if (answering.transmit) begin
+              answering.state = PKT_COMPLETED;
+            end else begin
+              answering.state = PKT_CLUSTER_DROPPED;
+              tally_cl_drop++;
+            end
+            answering = null;
+          end
+        end
+
+        // pick the next entry to answer
+        if (answering == null && answer_budget[n] != 0 && pending[n].size() > 0) begin
+          pick = -1;
+          if (answer_in_order[n]) begin
+            if (pending[n][0].due_cycle <= cycle) pick = 0;
+          end else begin
+            for (int i = 0; i < pending[n].size(); i++) begin
+              if (pending[n][i].due_cycle <= cycle && (pick < 0 || chance(30))) pick = i;
+            end
+          end
+          if (pick >= 0) begin
+            answering = pending[n][pick];
+            pending[n].delete(pick);
+            if (answer_budget[n] > 0) answer_budget[n]--;
+            transmit = !chance(drop_pct);
+            rewrite = chance(rewrite_pct);
+            new_len = rewrite_same_length ? answering.hdr_len : urange(1, 128);
+            answering.complete(transmit, rewrite, new_len, 16'(rand32()));
+            word = {rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32()};
+            word[5:0] = answering.ring_index[5:0];
+            word[6] = transmit;
+            word[7] = rewrite;
+            if (rewrite) word[15:8] = new_len[7:0];
+            word[31:16] = answering.meta;
+            message_data.push_back(word);
+            message_last.push_back(!rewrite);
+            if (rewrite) begin
+              for (int b = 0; b < (new_len + 31) / 32; b++) begin
+                word = {rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32()};
+                for (int k = 0; k < CLUSTER_BEAT_BYTES; k++) begin
+                  if (b * 32 + k < new_len) word[8*k +: 8] = answering.out_hdr[b * 32 + k];
+                end
+                message_data.push_back(word);
+                message_last.push_back(b == (new_len + 31) / 32 - 1);
+              end
+            end
+          end
+        end
+
+        // a presented beat is held until it is taken
+        if (cl_rx_valid[n] && cl_rx_ready[n] !== 1'b1) begin
+          cl_rx_valid[n] <= 1'b1;
+        end else if (message_data.size() > 0 && !chance(rx_gap_pct)) begin
+          cl_rx_valid[n] <= 1'b1;
+          cl_rx_data[n] <= message_data[0];
+          cl_rx_last[n] <= message_last[0];
+        end else begin
+          cl_rx_valid[n] <= 1'b0;
+          cl_rx_last[n] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // traffic manager
+  logic tm_ready = 1'b1;
+  logic stall_first = 1'b0;
+  logic stall_last = 1'b0;
+  logic egress_at_first = 1'b1;
+
+  always @(posedge clk) begin
+    if (tm_stall_period > 0 && (cycle % tm_stall_period) < tm_stall_length) tm_ready <= 1'b0;
+    else tm_ready <= chance(tm_ready_pct);
+    stall_first <= tm_edge_stalls && chance(60);
+    stall_last <= tm_edge_stalls && chance(60);
+  end
+
+  assign m_axis_tready = tm_ready
+                       && !(stall_first && egress_at_first && m_axis_tvalid)
+                       && !(stall_last && m_axis_tlast && m_axis_tvalid);
+
+  // egress monitor
+  byte unsigned    egress_bytes [$];
+  logic [16:0]     egress_user = '0;
+  logic [2:0]      egress_dest = '0;
+  longint unsigned egress_end_cycles [$];
+  bit              hold_pending = 1'b0;
+  logic [511:0]    hold_data = '0;
+  logic [63:0]     hold_keep = '0;
+  logic            hold_last = 1'b0;
+  logic [16:0]     hold_user = '0;
+  logic [2:0]      hold_dest = '0;
+
+  function automatic void finish_egress(byte unsigned bytes [$], logic [16:0] user, logic [2:0] dest);
+    int found;
+    int waiting;
+    packet p;
+    int unsigned wrong;
+    int first_wrong;
+
+    found = -1;
+    waiting = -1;
+    foreach (egress_queue[dest][i]) begin
+      if (egress_queue[dest][i].state == PKT_COMPLETED && egress_queue[dest][i].transmit) begin
+        found = i;
+        break;
+      end
+      if (egress_queue[dest][i].state == PKT_DELIVERED && waiting < 0) waiting = i;
+    end
+    if (found < 0) begin
+      fail($sformatf("egress packet of %0d bytes for cluster %0d, first bytes %p, with no completed entry to match",
+                     bytes.size(), dest, bytes[0:((bytes.size() < 4) ? bytes.size() : 4) - 1]));
+      return;
+    end
+    p = egress_queue[dest][found];
+    if (waiting >= 0 && waiting < found)
+      fail($sformatf("cluster %0d: %s left before packet %0d, which arrived earlier and has no completion",
+                     dest, p.describe(), egress_queue[dest][waiting].id));
+    for (int i = found; i >= 0; i--) begin
+      if (i == found || egress_queue[dest][i].state == PKT_CLUSTER_DROPPED) egress_queue[dest].delete(i);
+    end
+
+    if (bytes.size() != p.egress_length())
+      fail($sformatf("%s left with %0d bytes, expected %0d (H' %0d + P %0d)",
+                     p.describe(), bytes.size(), p.egress_length(), p.out_hdr_len, p.pay_len));
+    wrong = 0;
+    first_wrong = -1;
+    foreach (bytes[k]) begin
+      if (k < p.egress_length() && bytes[k] != p.egress_byte(k)) begin
+        wrong++;
+        if (first_wrong < 0) first_wrong = k;
+      end
+    end
+    if (wrong > 0)
+      fail($sformatf("%s left with %0d wrong bytes, first at byte %0d: %h, expected %h (H' %0d)",
+                     p.describe(), wrong, first_wrong, bytes[first_wrong], p.egress_byte(first_wrong), p.out_hdr_len));
+    if (user !== p.egress_user())
+      fail($sformatf("%s left with tuser %h, expected %h", p.describe(), user, p.egress_user()));
+    p.state = PKT_TRANSMITTED;
+    tally_egress++;
+    total_transmitted++;
+  endfunction
+
+  always @(posedge clk) begin
+    int unsigned count;
+    if (!rst_n) begin
+      egress_bytes.delete();
+      hold_pending = 1'b0;
+      egress_at_first <= 1'b1;
+    end else if (judging) begin
+      if ($isunknown(m_axis_tvalid)) fail("m_axis_tvalid is unknown");
+      if (hold_pending) begin
+        if (m_axis_tvalid !== 1'b1) fail("m_axis_tvalid fell while the beat was stalled");
+        else if (m_axis_tdata !== hold_data || m_axis_tkeep !== hold_keep || m_axis_tlast !== hold_last
+                 || m_axis_tuser !== hold_user || m_axis_tdest !== hold_dest)
+          fail("m_axis beat changed while stalled");
+      end
+      hold_pending = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+      hold_data = m_axis_tdata;
+      hold_keep = m_axis_tkeep;
+      hold_last = m_axis_tlast;
+      hold_user = m_axis_tuser;
+      hold_dest = m_axis_tdest;
+
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+        last_activity = cycle;
+        if (egress_bytes.size() == 0) begin
+          egress_user = m_axis_tuser;
+          egress_dest = m_axis_tdest;
+        end else if (m_axis_tuser !== egress_user || m_axis_tdest !== egress_dest) begin
+          fail($sformatf("m_axis tuser/tdest changed inside a packet: %h/%0d then %h/%0d",
+                         egress_user, egress_dest, m_axis_tuser, m_axis_tdest));
+        end
+        if (!m_axis_tlast && m_axis_tkeep !== '1) fail($sformatf("m_axis_tkeep %h on a beat that is not the last", m_axis_tkeep));
+        count = 0;
+        while (count < BEAT_BYTES && m_axis_tkeep[count]) count++;
+        if (m_axis_tlast && (count == 0 || m_axis_tkeep !== (count == 64 ? '1 : (64'd1 << count) - 64'd1)))
+          fail($sformatf("m_axis_tkeep %h on the last beat is not contiguous from byte 0", m_axis_tkeep));
+        for (int k = 0; k < count; k++) egress_bytes.push_back(m_axis_tdata[8*k +: 8]);
+        if (m_axis_tlast) begin
+          finish_egress(egress_bytes, egress_user, egress_dest);
+          egress_end_cycles.push_back(cycle);
+          egress_bytes.delete();
+        end
+        egress_at_first <= m_axis_tlast;
+      end
+    end
+  end
+
+  // APB master
+  bit apb_abort = 1'b0;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, input bit immediate = 1'b0);
+    int unsigned waited;
+    if (!immediate) @(posedge pclk);
+    psel <= 1'b1;
+    penable <= 1'b0;
+    pwrite <= write;
+    paddr <= address;
+    pwdata <= wdata;
+    @(posedge pclk);
+    penable <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (pready !== 1'b1 && !apb_abort && waited < 400);
+    rdata = prdata;
+    error = pslverr;
+    if (waited >= 400) begin
+      fail($sformatf("APB %s of 0x%03h got no pready in 400 pclk cycles", write ? "write" : "read", address));
+      error = 1'b1;
+    end
+    psel <= 1'b0;
+    penable <= 1'b0;
+    pwrite <= 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
+    bit error;
+    apb_access(1'b0, address, '0, value, error);
+    if (error !== 1'b0) fail($sformatf("APB read of 0x%03h answered pslverr %b", address, error));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    bit error;
+    apb_access(1'b1, address, value, unused, error);
+    if (error !== 1'b0) fail($sformatf("APB write of 0x%03h with %h answered pslverr %b", address, value, error));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    apb_read(address, value);
+    if (value !== expected) fail($sformatf("%s (0x%03h) reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [11:0] address, input logic [31:0] wdata, input string what);
+    logic [31:0] unused;
+    bit error;
+    apb_access(write, address, wdata, unused, error);
+    if (error !== 1'b1) fail($sformatf("%s: pslverr %b, expected 1", what, error));
+  endtask
+
+  task automatic set_hlen(input int unsigned class_id, input int unsigned length);
+    apb_write(REG_CLASS_HLEN + 12'(4 * class_id), length);
+    hlen_mirror[class_id] = length;
+  endtask
+
+  task automatic set_reserve(input int unsigned chunks);
+    apb_write(REG_RESERVE, chunks);
+    reserve_mirror = chunks;
+  endtask
+
+  // TAP driver: tms and tdi change on the falling edge, tdo is taken on the rising one
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms <= tms_value;
+    tdi <= tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  // The controller sits in Test-Logic-Reset after trst_n until TMS is low at an edge
+  bit tap_at_reset = 1'b1;
+
+  task automatic tap_idle();
+    bit unused;
+    tap_step(1'b0, 1'b0, unused);
+    tap_at_reset = 1'b0;
+  endtask
+
+  task automatic tap_reset_by_tms();
+    bit unused;
+    for (int i = 0; i < 5; i++) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // From Run-Test/Idle to Run-Test/Idle through Shift-IR
+  task automatic tap_shift_ir(input logic [3:0] code);
+    bit unused;
+    logic [3:0] captured;
+    if (tap_at_reset) tap_idle();
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++) tap_step(i == 3, code[i], captured[i]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if (captured !== IR_CAPTURE) fail($sformatf("TAP IR captured %b, expected %b", captured, IR_CAPTURE));
+  endtask
+
+  task automatic tap_shift_dr(input int unsigned length, input logic [63:0] data_in, output logic [63:0] data_out);
+    bit unused;
+    data_out = '0;
+    if (tap_at_reset) tap_idle();
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) tap_step(i == length - 1, data_in[i], data_out[i]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_expect_idcode(input string when);
+    logic [63:0] value;
+    tap_shift_dr(32, 64'hFFFF_FFFF, value);
+    if (value[31:0] !== IDCODE) fail($sformatf("IDCODE %h %s, expected %h", value[31:0], when, IDCODE));
+  endtask
+
+  task automatic tap_read_status(output logic [17:0] status);
+    logic [63:0] value;
+    tap_shift_ir(IR_MBIST_STATUS);
+    tap_shift_dr(18, '0, value);
+    status = value[17:0];
+  endtask
+
+  task automatic tap_start_mbist();
+    logic [63:0] unused;
+    tap_shift_ir(IR_MBIST_START);
+    tap_shift_dr(1, 64'd1, unused);
+  endtask
+
+  // sequencing helpers
+  task automatic wait_cycles(input int unsigned count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic packet make_packet(int unsigned length, int unsigned class_id, int unsigned cluster);
+    packet p;
+    p = new(next_id, length, 4'(class_id), 3'(cluster));
+    next_id++;
+    return p;
+  endfunction
+
+  function automatic packet send(int unsigned length, int unsigned class_id, int unsigned cluster);
+    packet p;
+    p = make_packet(length, class_id, cluster);
+    mac_queue.push_back(p);
+    return p;
+  endfunction
+
+  task automatic wait_ingress_idle();
+    while (mac_queue.size() > 0 || mac_current != null) @(posedge clk);
+    wait_cycles(2);
+  endtask
+
+  function automatic int unsigned random_length(int unsigned max_length);
+    int unsigned roll;
+    roll = urange(0, 99);
+    if (roll < 35) return urange(1, 130);
+    if (roll < 70) return urange(131, 1600);
+    if (roll < 90) return urange(1601, (max_length < 9216) ? max_length : 9216);
+    return urange(1, max_length);
+  endfunction
+
+  function automatic bit inside_empty();
+    for (int n = 0; n < CLUSTERS; n++) begin
+      if (pending[n].size() > 0) return 1'b0;
+      foreach (egress_queue[n][i]) if (egress_queue[n][i].state != PKT_CLUSTER_DROPPED) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Wait until every admitted packet has left or been dropped, and the ports
+  // have been quiet long enough for anything still inside to show.
+  task automatic drain(input int unsigned limit);
+    longint unsigned start;
+    int unsigned outstanding;
+    wait_ingress_idle();
+    for (int n = 0; n < CLUSTERS; n++) begin
+      answer_budget[n] = -1;
+      if (tx_ready_pct[n] < 20) tx_ready_pct[n] = 50;
+    end
+    start = cycle;
+    while (!(inside_empty() && cycle - last_activity > 150) && cycle - start < limit) @(posedge clk);
+    if (!inside_empty() || cycle - last_activity <= 150) begin
+      outstanding = 0;
+      for (int n = 0; n < CLUSTERS; n++) begin
+        foreach (egress_queue[n][i]) begin
+          if (egress_queue[n][i].state != PKT_CLUSTER_DROPPED) begin
+            outstanding++;
+            if (outstanding <= 5)
+              fail($sformatf("not drained after %0d cycles: %s in state %s", limit,
+                             egress_queue[n][i].describe(), egress_queue[n][i].state.name()));
+          end
+        end
+      end
+      fail($sformatf("not drained after %0d cycles: %0d packets outstanding", limit, outstanding));
+    end
+  endtask
+
+  // After a drain, whatever a cluster never saw was dropped at ingress.
+  task automatic settle_scoreboard();
+    packet p;
+    for (int n = 0; n < CLUSTERS; n++) begin
+      while (sent_queue[n].size() > 0) begin
+        p = sent_queue[n].pop_front();
+        p.state = PKT_INGRESS_DROPPED;
+        tally_drop[n]++;
+        if (p.must_admit) fail($sformatf("%s was dropped at ingress with resources free", p.describe()));
+      end
+      foreach (egress_queue[n][i]) begin
+        if (egress_queue[n][i].state != PKT_CLUSTER_DROPPED)
+          fail($sformatf("%s never left (state %s)", egress_queue[n][i].describe(), egress_queue[n][i].state.name()));
+      end
+      egress_queue[n].delete();
+    end
+  endtask
+
+  task automatic check_counters(input string when);
+    int unsigned admitted;
+    for (int n = 0; n < CLUSTERS; n++) begin
+      apb_expect(REG_ADMIT_CNT + 12'(4 * n), tally_admit[n], $sformatf("ADMIT_CNT[%0d] %s", n, when));
+      apb_expect(REG_DROP_CNT + 12'(4 * n), tally_drop[n], $sformatf("DROP_CNT[%0d] %s", n, when));
+    end
+    apb_expect(REG_TRUNC_CNT, tally_trunc, $sformatf("TRUNC_CNT %s", when));
+    apb_expect(REG_EGRESS_CNT, tally_egress, $sformatf("EGRESS_CNT %s", when));
+    apb_expect(REG_CL_DROP_CNT, tally_cl_drop, $sformatf("CL_DROP_CNT %s", when));
+    admitted = 0;
+    foreach (tally_admit[n]) admitted += tally_admit[n];
+    if (admitted != tally_egress + tally_cl_drop)
+      fail($sformatf("%s: %0d admitted but %0d transmitted and %0d dropped by clusters",
+                     when, admitted, tally_egress, tally_cl_drop));
+  endtask
+
+  task automatic clear_counters();
+    for (int n = 0; n < CLUSTERS; n++) begin
+      apb_write(REG_ADMIT_CNT + 12'(4 * n), 32'h1);
+      apb_write(REG_DROP_CNT + 12'(4 * n), 32'h0);
+    end
+    apb_write(REG_TRUNC_CNT, 32'hFFFF_FFFF);
+    apb_write(REG_EGRESS_CNT, 32'h0);
+    apb_write(REG_CL_DROP_CNT, 32'h0);
+    clear_tallies();
+  endtask
+
+  task automatic finish_run();
+    drain(40000);
+    settle_scoreboard();
+    check_counters("at the end of the run");
+    $display("FIGURE cycles %0d", cycle);
+    $display("run %s: %0d packets made, %0d transmitted, %0d lost in resets, %0d errors",
+             test_name, next_id - 1, total_transmitted, total_lost, errors);
+    if (errors > 0) $display("BENCH FAIL %0d errors in run %s", errors, test_name);
+    else $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic wait_core_ready();
+    int unsigned waited;
+    waited = 0;
+    while (s_axis_tready !== 1'b1 && waited < 64) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (s_axis_tready !== 1'b1) fail("s_axis_tready not high 64 cycles after rst_n was released");
+  endtask
+
+  // traffic helpers
+  task automatic burst(input int unsigned count, input int unsigned max_length, input int unsigned clusters, input bit admit);
+    packet p;
+    for (int i = 0; i < count; i++) begin
+      p = send(random_length(max_length), urange(0, CLASSES - 1), urange(0, clusters - 1));
+      p.must_admit = admit;
+    end
+  endtask
+
+  task automatic wait_mbist(output logic [31:0] status);
+    longint unsigned start;
+    int unsigned polls;
+    bit seen_busy;
+    polls = 0;
+    seen_busy = 1'b0;
+    do begin
+      apb_read(REG_MBIST_STATUS, status);
+      seen_busy = status[STATUS_BUSY];
+      polls++;
+    end while (!seen_busy && polls < 30);
+    if (!seen_busy) fail($sformatf("MBIST_STATUS never showed busy after a start (last %h)", status));
+    start = cycle;
+    while (status[STATUS_BUSY] === 1'b1 && cycle - start < 100000) begin
+      wait_cycles(300);
+      apb_read(REG_MBIST_STATUS, status);
+    end
+    if (status[STATUS_BUSY] !== 1'b0) fail($sformatf("MBIST still busy %0d cycles after it started", cycle - start));
+    $display("MBIST finished in about %0d cycles, status %h", cycle - start, status);
+  endtask
+
+  task automatic check_mbist_status(input logic [31:0] status, input logic [7:0] fail_bits, input string when);
+    logic [31:0] expected;
+    logic [17:0] tap_status;
+    expected = '0;
+    expected[7:0] = 8'hFF;
+    expected[15:8] = fail_bits;
+    expected[STATUS_REINIT] = 1'b1;
+    if (status !== expected) fail($sformatf("MBIST_STATUS %h %s, expected %h", status, when, expected));
+    tap_read_status(tap_status);
+    if (tap_status !== status[17:0])
+      fail($sformatf("MBIST_STATUS through the TAP %h %s, through APB %h", tap_status, when, status[17:0]));
+  endtask
+
+  // Sustained minimum packets to every cluster at line rate
+  task automatic test_workload();
+    packet p;
+    int unsigned count;
+    int unsigned first;
+    int unsigned last;
+    int unsigned admitted;
+    int unsigned drops;
+    longint unsigned accept;
+    int unsigned latency;
+    int unsigned worst;
+    real ingress_rate;
+    real egress_rate;
+
+    count = 1600;
+    void'($value$plusargs("packets=%d", count));
+    clusters_prompt();
+    rewrite_pct = 50;
+    rewrite_same_length = 1'b1;
+    log_ingress = 1'b1;
+    egress_end_cycles.delete();
+    for (int i = 0; i < count; i++) begin
+      p = send(65, 0, i % CLUSTERS);
+      p.must_admit = 1'b1;
+    end
+    wait_ingress_idle();
+    log_ingress = 1'b0;
+    drain(20000);
+    settle_scoreboard();
+
+    // steady window over the middle half
+    first = count / 4;
+    last = 3 * count / 4;
+    admitted = 0;
+    drops = 0;
+    foreach (ingress_log[i]) begin
+      if (ingress_log[i].state == PKT_INGRESS_DROPPED) drops++;
+      else if (i >= first && i < last) admitted++;
+    end
+    if (ingress_log.size() != count) fail($sformatf("%0d of %0d workload packets entered", ingress_log.size(), count));
+    if (egress_end_cycles.size() < last + 1) begin
+      fail($sformatf("only %0d workload packets left the block", egress_end_cycles.size()));
+    end else begin
+      ingress_rate = real'(ingress_log[last].first_cycle - ingress_log[first].first_cycle) / real'((admitted > 0) ? admitted : 1);
+      egress_rate = real'(egress_end_cycles[last] - egress_end_cycles[first]) / real'(last - first);
+      $display("FIGURE window_start_ns %0.1f", real'(ingress_log[first].first_cycle) * clk_period);
+      $display("FIGURE window_end_ns %0.1f", real'(egress_end_cycles[last]) * clk_period);
+      $display("FIGURE ingress_cycles_per_packet %0.3f", ingress_rate);
+      $display("FIGURE egress_cycles_per_packet %0.3f", egress_rate);
+      if (ingress_rate > 2.0) fail($sformatf("ingress takes %0.3f cycles per packet", ingress_rate));
+      if (egress_rate > 2.0) fail($sformatf("egress takes %0.3f cycles per packet", egress_rate));
+    end
+    $display("FIGURE workload_drops %0d", drops);
+
+    // egress latency, one lone packet per cluster
+    worst = 0;
+    for (int n = 0; n < CLUSTERS; n++) begin
+      p = send(65, 0, n);
+      p.must_admit = 1'b1;
+      while (p.state != PKT_COMPLETED && p.state != PKT_TRANSMITTED && p.state != PKT_INGRESS_DROPPED) @(posedge clk);
+      accept = last_completion_cycle;
+      while (m_axis_tvalid !== 1'b1 && cycle - accept < 100) @(posedge clk);
+      latency = cycle - accept - 1;
+      if (latency > worst) worst = latency;
+      wait_cycles(20);
+    end
+    $display("FIGURE egress_latency_cycles %0d", worst);
+    if (worst > 11) fail($sformatf("egress latency %0d cycles, the limit is 11", worst));
+  endtask
+
+  // Clocks running, no traffic
+  task automatic test_idle();
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    for (int i = 0; i < 2000; i++) begin
+      @(posedge clk);
+      if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high with no traffic");
+      for (int n = 0; n < CLUSTERS; n++) begin
+        if (cl_tx_valid[n] !== 1'b0) fail($sformatf("cl%0d_tx_valid high with no traffic", n));
+      end
+    end
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    apb_expect(REG_ID, BLOCK_ID, "ID after the idle time");
+  endtask
+
+  // Lengths from 1 byte to past the reserve, every header length
+  task automatic test_mixed();
+    packet p;
+    clusters_random(85, 200);
+    drop_pct = 15;
+    rewrite_pct = 50;
+    tm_ready_pct = 90;
+    for (int set = 0; set < 2; set++) begin
+      wait_ingress_idle();
+      for (int c = 0; c < CLASSES; c++) set_hlen(c, (set == 0) ? 4 * (c + 1) : 68 + 4 * c);
+      for (int i = 0; i < 96; i++) begin
+        p = send(random_length(9216), i % CLASSES, urange(0, CLUSTERS - 1));
+      end
+      for (int i = 0; i < 4; i++) p = send(urange(1, 4), urange(0, CLASSES - 1), urange(0, CLUSTERS - 1));
+      p = send(urange(9216 + 129, MAX_LENGTH), urange(0, CLASSES - 1), urange(0, CLUSTERS - 1));
+      p = send(MAX_LENGTH, 0, urange(0, CLUSTERS - 1));
+    end
+  endtask
+
+  // Admission limits: header slots, chunks and the reserve
+  task automatic test_drops();
+    packet p;
+    packet second;
+    clusters_prompt();
+    drop_pct = 20;
+
+    // every header slot of cluster 5 taken
+    answer_budget[5] = 0;
+    for (int i = 0; i < 70; i++) begin
+      p = send(65, 0, 5);
+      p.must_admit = i < HEADER_SLOTS;
+      p.must_drop = i >= HEADER_SLOTS;
+    end
+    wait_ingress_idle();
+    wait_cycles(100);
+
+    // one slot given back, then two packets back to back
+    answer_budget[5] = 1;
+    while (answer_budget[5] != 0 || g_cluster[5].answering != null) @(posedge clk);
+    wait_cycles(150);
+    p = send(65, 0, 5);
+    p.must_admit = 1'b1;
+    second = send(65, 0, 5);
+    second.must_drop = 1'b1;
+    wait_ingress_idle();
+    wait_cycles(100);
+    drain(20000);
+    settle_scoreboard();
+
+    // truncation at a lowered reserve with chunks free
+    set_reserve(8);
+    p = send(9216, 0, 1);
+    p.must_admit = 1'b1;
+    p = send(64 + 8 * 256, 0, 2);
+    p.must_admit = 1'b1;
+    p = send(64 + 8 * 256 + 1, 0, 3);
+    p.must_admit = 1'b1;
+    drain(20000);
+    set_reserve(RESERVE_DEFAULT);
+
+    // chunks run out: 14 packets of 36 chunks leave 8 of 512 free
+    for (int n = 0; n < CLUSTERS; n++) answer_budget[n] = 0;
+    for (int i = 0; i < 16; i++) begin
+      p = send(9216, 0, i % CLUSTERS);
+      p.must_admit = i < 14;
+      p.must_drop = i >= 14;
+    end
+    p = send(32, 0, 6);
+    p.must_drop = 1'b1;
+    wait_ingress_idle();
+    wait_cycles(50);
+
+    // a lower reserve lets a header-only packet in again
+    set_reserve(4);
+    p = send(32, 0, 6);
+    p.must_admit = 1'b1;
+    wait_ingress_idle();
+    wait_cycles(50);
+    drain(30000);
+    settle_scoreboard();
+    set_reserve(RESERVE_DEFAULT);
+  endtask
+
+  // Free chunks crowded into one row while one cluster keeps reading and writing
+  task automatic test_oneslice();
+    packet p;
+    clusters_prompt();
+
+    // one-chunk packets for the north clusters, which hold them
+    for (int n = 0; n < 4; n++) answer_budget[n] = 0;
+    for (int i = 0; i < 4 * HEADER_SLOTS; i++) begin
+      p = send(64 + 256, 0, i % 4);
+    end
+    wait_ingress_idle();
+
+    // multi-chunk packets for the south clusters go through what is left
+    for (int n = 4; n < CLUSTERS; n++) begin
+      answer_delay_max[n] = 30;
+      answer_in_order[n] = 1'b0;
+    end
+    rewrite_pct = 40;
+    drop_pct = 10;
+    for (int i = 0; i < 60; i++) begin
+      p = send(urange(300, 3000), 0, 4 + i % 4);
+    end
+    wait_ingress_idle();
+
+    // the south clusters hold too, and cluster 4 circulates through the last chunks
+    for (int n = 5; n < CLUSTERS; n++) answer_budget[n] = 0;
+    for (int i = 0; i < 200; i++) begin
+      p = send(urange(700, 2000), 0, 5 + i % 3);
+    end
+    wait_ingress_idle();
+    for (int i = 0; i < 40; i++) begin
+      p = send(64 + 3 * 256, 0, 4);
+      if (i % 4 == 3) begin
+        wait_ingress_idle();
+        wait_cycles(urange(0, 40));
+      end
+    end
+    wait_ingress_idle();
+  endtask
+
+  // Back-pressure from the traffic manager
+  task automatic test_stalls();
+    packet p;
+    clusters_random(90, 40);
+    rewrite_pct = 40;
+    drop_pct = 10;
+    tm_ready_pct = 60;
+    tm_edge_stalls = 1'b1;
+    tm_stall_period = 1500;
+    tm_stall_length = 300;
+    for (int i = 0; i < 150; i++) begin
+      if (i % 30 == 29) p = send(9216, urange(0, 3), urange(0, CLUSTERS - 1));
+      else if (i % 3 == 0) p = send(urange(1, 64), urange(0, 3), urange(0, CLUSTERS - 1));
+      else p = send(urange(65, 1600), urange(0, 3), urange(0, CLUSTERS - 1));
+    end
+    wait_ingress_idle();
+    wait_cycles(2000);
+    tm_stall_period = 0;
+    tm_ready_pct = 100;
+    tm_edge_stalls = 1'b1;
+    for (int i = 0; i < 40; i++) p = send(urange(60, 200), 0, urange(0, CLUSTERS - 1));
+  endtask
+
+  // Each reset alone in mid-traffic, and an access right after each
+  task automatic test_resets();
+    packet p;
+    packet first_after;
+    logic [31:0] value;
+    bit error;
+    longint unsigned ready_cycle;
+
+    set_hlen(2, 20);
+    clusters_random(90, 60);
+    rewrite_pct = 30;
+    drop_pct = 10;
+
+    // presetn, with an access in flight
+    burst(100, 600, 6, 1'b1);
+    wait_cycles(150);
+    fork
+      apb_access(1'b0, REG_ID, '0, value, error);
+      begin
+        repeat (2) @(posedge pclk);
+        presetn <= 1'b0;
+        apb_abort = 1'b1;
+      end
+    join
+    apb_abort = 1'b0;
+    repeat (3) @(posedge pclk);
+    presetn <= 1'b1;
+    apb_access(1'b0, REG_CLASS_HLEN + 12'd8, '0, value, error, 1'b1);
+    if (error !== 1'b0 || value !== 32'd20)
+      fail($sformatf("first APB access after presetn: CLASS_HLEN[2] %h, pslverr %b (expected 00000014, 0)", value, error));
+
+    // trst_n with BYPASS selected
+    tap_shift_ir(IR_BYPASS);
+    @(negedge tck);
+    trst_n <= 1'b0;
+    repeat (2) @(negedge tck);
+    trst_n <= 1'b1;
+    tms <= 1'b0;
+    tap_at_reset = 1'b0;
+    tap_expect_idcode("in the first scan after trst_n");
+    wait_ingress_idle();
+
+    // rst_n with traffic inside and clusters 6 and 7 idle
+    burst(100, 600, 6, 1'b0);
+    wait_cycles(200);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    wait_cycles(8);
+    mac_queue.delete();
+    mac_current = null;
+    first_after = send(200, 2, 6);
+    first_after.must_admit = 1'b1;
+    answer_delay_max[6] = 0;
+    wait_cycles(6);
+    apb_expect_error(1'b0, REG_ID, '0, "APB read while rst_n is low");
+    apb_expect_error(1'b1, REG_CLASS_HLEN + 12'd8, 32'd40, "APB write while rst_n is low");
+    @(posedge clk);
+    rst_n <= 1'b1;
+    wait_core_ready();
+    ready_cycle = cycle;
+    wait_cycles(2);
+    if (first_after.state == PKT_QUEUED || first_after.first_cycle != ready_cycle)
+      fail($sformatf("first beat after rst_n taken at cycle %0d, s_axis_tready rose at %0d", first_after.first_cycle, ready_cycle));
+    apb_expect(REG_CLASS_HLEN + 12'd8, HLEN_DEFAULT, "CLASS_HLEN[2] after rst_n");
+    apb_expect(REG_RESERVE, RESERVE_DEFAULT, "RESERVE after rst_n");
+    drain(20000);
+    settle_scoreboard();
+
+    // every header slot of the idle clusters is free after the reset
+    answer_budget[6] = 0;
+    for (int i = 0; i < 65; i++) begin
+      p = send(65, 0, 6);
+      p.must_admit = i < HEADER_SLOTS;
+      p.must_drop = i >= HEADER_SLOTS;
+    end
+    for (int i = 0; i < 10; i++) begin
+      p = send(urange(65, 600), 0, 7);
+      p.must_admit = 1'b1;
+    end
+    wait_ingress_idle();
+    wait_cycles(100);
+  endtask
+
+  // MBIST from APB and from the TAP in mid-traffic, and a planted fault
+  task automatic test_mbist();
+    logic [31:0] status;
+    logic [17:0] tap_status;
+
+    clusters_random(90, 80);
+    rewrite_pct = 30;
+    drop_pct = 10;
+
+    // from APB
+    burst(120, 1500, CLUSTERS, 1'b0);
+    wait_cycles(200);
+    apb_write(REG_MBIST_CTRL, 32'd1);
+    wait_mbist(status);
+    check_mbist_status(status, 8'h00, "after a start from APB");
+    wait_ingress_idle();
+    burst(30, 1500, CLUSTERS, 1'b1);
+    wait_ingress_idle();
+
+    // from the TAP; a second start while busy is ignored
+    burst(80, 1500, CLUSTERS, 1'b0);
+    wait_cycles(100);
+    tap_start_mbist();
+    apb_read(REG_MBIST_STATUS, status);
+    if (status[STATUS_BUSY] !== 1'b1) fail($sformatf("MBIST_STATUS %h after a start from the TAP, busy expected", status));
+    apb_write(REG_MBIST_CTRL, 32'd1);
+    wait_mbist(status);
+    check_mbist_status(status, 8'h00, "after a start from the TAP");
+    wait_cycles(600);
+    apb_read(REG_MBIST_STATUS, status);
+    if (status[STATUS_BUSY] !== 1'b0) fail("a start written while MBIST was busy started a second test");
+    wait_ingress_idle();
+    burst(30, 1500, CLUSTERS, 1'b1);
+    drain(20000);
+
+    // stuck bit in the macros of slice 3
+    sram_fault_pkg::pattern = "u_slice3";
+    sram_fault_pkg::address = 5;
+    sram_fault_pkg::bit_index = 3;
+    sram_fault_pkg::stuck_value = 1'b1;
+    sram_fault_pkg::enable = 1'b1;
+    apb_write(REG_MBIST_CTRL, 32'd1);
+    wait_mbist(status);
+    sram_fault_pkg::enable = 1'b0;
+    check_mbist_status(status, 8'h08, "with a stuck bit planted in slice 3");
+
+    // rst_n clears the status, and the TAP reads zero meanwhile
+    @(posedge clk);
+    rst_n <= 1'b0;
+    wait_cycles(10);
+    tap_read_status(tap_status);
+    if (tap_status !== '0) fail($sformatf("MBIST_STATUS through the TAP %h while rst_n is low", tap_status));
+    @(posedge clk);
+    rst_n <= 1'b1;
+    wait_core_ready();
+    apb_expect(REG_MBIST_STATUS, 32'd0, "MBIST_STATUS after rst_n");
+    burst(30, 1500, CLUSTERS, 1'b1);
+  endtask
+
+  // TAP instructions and the APB register map
+  task automatic test_tap();
+    logic [63:0] value;
+    logic [63:0] pattern;
+    logic [3:0] codes [5];
+    logic [17:0] tap_status;
+    packet p;
+
+    // IDCODE is selected by trst_n and by five TMS ones
+    tap_idle();
+    tap_expect_idcode("after trst_n");
+    tap_shift_ir(IR_BYPASS);
+    tap_reset_by_tms();
+    tap_expect_idcode("after a reset by TMS");
+    tap_shift_ir(IR_IDCODE);
+    tap_expect_idcode("with IDCODE loaded");
+
+    // BYPASS and every unlisted code: one-bit delay that captures 0
+    codes = '{IR_BYPASS, 4'b0000, 4'b0111, 4'b1000, 4'b0100};
+    foreach (codes[i]) begin
+      tap_shift_ir(codes[i]);
+      pattern = {rand32(), rand32()};
+      tap_shift_dr(24, pattern, value);
+      if (value[23:0] !== {pattern[22:0], 1'b0})
+        fail($sformatf("IR %b: 24 bits out %h for %h in, expected %h", codes[i], value[23:0], pattern[23:0], {pattern[22:0], 1'b0}));
+    end
+    tap_read_status(tap_status);
+    if (tap_status !== '0) fail($sformatf("MBIST_STATUS through the TAP %h before any test", tap_status));
+
+    // reset values
+    apb_expect(REG_ID, BLOCK_ID, "ID");
+    apb_expect(REG_RESERVE, RESERVE_DEFAULT, "RESERVE after reset");
+    apb_expect(REG_MBIST_STATUS, 32'd0, "MBIST_STATUS after reset");
+    for (int c = 0; c < CLASSES; c++) apb_expect(REG_CLASS_HLEN + 12'(4 * c), HLEN_DEFAULT, $sformatf("CLASS_HLEN[%0d] after reset", c));
+    check_counters("after reset");
+
+    // writes, illegal values and unlisted addresses
+    set_reserve(17);
+    apb_expect(REG_RESERVE, 17, "RESERVE after a write");
+    set_hlen(5, 100);
+    set_hlen(9, 4);
+    set_hlen(12, 128);
+    apb_expect(REG_CLASS_HLEN + 12'd20, 100, "CLASS_HLEN[5] after a write");
+    apb_expect_error(1'b1, REG_RESERVE, 32'd0, "RESERVE written with 0");
+    apb_expect_error(1'b1, REG_RESERVE, 32'd64, "RESERVE written with 64");
+    apb_expect(REG_RESERVE, 17, "RESERVE after illegal writes");
+    apb_expect_error(1'b1, REG_CLASS_HLEN + 12'd20, 32'd0, "CLASS_HLEN written with 0");
+    apb_expect_error(1'b1, REG_CLASS_HLEN + 12'd20, 32'd3, "CLASS_HLEN written with 3");
+    apb_expect_error(1'b1, REG_CLASS_HLEN + 12'd20, 32'd6, "CLASS_HLEN written with 6");
+    apb_expect_error(1'b1, REG_CLASS_HLEN + 12'd20, 32'd132, "CLASS_HLEN written with 132");
+    apb_expect(REG_CLASS_HLEN + 12'd20, 100, "CLASS_HLEN[5] after illegal writes");
+    apb_expect_error(1'b1, REG_ID, 32'h1234_5678, "write to ID");
+    apb_expect_error(1'b1, REG_MBIST_STATUS, 32'hFFFF_FFFF, "write to MBIST_STATUS");
+    apb_expect_error(1'b0, 12'h01C, '0, "read of unlisted 0x01C");
+    apb_expect_error(1'b0, 12'h100, '0, "read of unlisted 0x100");
+    apb_expect_error(1'b1, 12'hFFC, 32'd1, "write to unlisted 0xFFC");
+    apb_expect(REG_ID, BLOCK_ID, "ID after a write");
+
+    // traffic through the new settings, then clear on write
+    clusters_random(90, 30);
+    rewrite_pct = 50;
+    drop_pct = 20;
+    for (int i = 0; i < 48; i++) begin
+      p = send((i % 4 == 3) ? 64 + 17 * 256 + urange(1, 500) : urange(1, 300), (i % 3 == 0) ? 5 : ((i % 3 == 1) ? 9 : 12), urange(0, CLUSTERS - 1));
+      p.must_admit = 1'b1;
+    end
+    drain(20000);
+    settle_scoreboard();
+    check_counters("after traffic");
+    clear_counters();
+    check_counters("after clearing");
+  endtask
+
+  // Seeded mix of everything
+  task automatic test_random();
+    packet p;
+    int unsigned phases;
+    phases = 4;
+    void'($value$plusargs("phases=%d", phases));
+    for (int phase = 0; phase < phases; phase++) begin
+      wait_ingress_idle();
+      if (chance(50)) set_reserve(urange(20, 63));
+      for (int c = 0; c < CLASSES; c++) if (chance(30)) set_hlen(c, 4 * urange(1, 32));
+      clusters_random(urange(30, 100), urange(0, 300));
+      drop_pct = urange(0, 40);
+      rewrite_pct = urange(0, 100);
+      rewrite_same_length = chance(20);
+      tm_ready_pct = urange(40, 100);
+      tm_edge_stalls = chance(50);
+      tm_stall_period = chance(30) ? urange(500, 1500) : 0;
+      tm_stall_length = urange(50, 300);
+      if (chance(40)) answer_budget[urange(0, CLUSTERS - 1)] = urange(0, 20);
+      for (int i = 0; i < 60; i++) begin
+        p = send(random_length(MAX_LENGTH), urange(0, CLASSES - 1), chance(25) ? 3 : urange(0, CLUSTERS - 1));
+      end
+    end
+    wait_ingress_idle();
+    tm_stall_period = 0;
+  endtask
+
+  // watchdog
+  initial begin
+    int unsigned limit_us;
+    limit_us = 200;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL watchdog: run %s still going after %0d us (cycle %0d)", test_name, limit_us, cycle);
+    $finish;
+  end
+
+  // main sequence
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    void'(rand32());
+    reset_mirror();
+    clear_tallies();
+    clusters_prompt();
+    for (int n = 0; n < CLUSTERS; n++) begin
+      cl_tx_ready[n] = 1'b0;
+      cl_rx_valid[n] = 1'b0;
+      cl_rx_last[n] = 1'b0;
+      cl_rx_data[n] = '0;
+    end
+
+    // power-on reset of all three domains
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    trst_n = 1'b0;
+    repeat (4) @(posedge pclk);
+    @(posedge tck);
+    @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge pclk);
+    presetn <= 1'b1;
+    @(negedge tck);
+    trst_n <= 1'b1;
+    wait_core_ready();
+    judging = 1'b1;
+    wait_cycles(4);
+
+    case (test_name)
+      "workload": test_workload();
+      "idle":     test_idle();
+      "mixed":    test_mixed();
+      "drops":    test_drops();
+      "oneslice": test_oneslice();
+      "stalls":   test_stalls();
+      "resets":   test_resets();
+      "mbist":    test_mbist();
+      "tap":      test_tap();
+      "random":   test_random();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
