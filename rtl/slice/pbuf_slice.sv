@@ -136,6 +136,8 @@ module pbuf_slice
   );
 
   // ingress chain hop
+  // The three valid bits run on the ungated clock so that they clear when the
+  // chain goes quiet; the rest of the word keeps its last value.
   always_ff @(posedge ig_clk) begin
     ig_word_q <= ig_in_word;
   end
@@ -376,13 +378,20 @@ module pbuf_slice
   logic [5:0]   rx_addr;
   logic [255:0] rx_data;
   logic         rx_busy;
+  logic         rx_enable;
 
+  // The port is ready only once the registered cl_rx_valid has opened the
+  // root gate, which costs one cycle at the start of each burst.
+  assign rx_enable = active && rx_valid_q;
+
+  // A header beat is written from the port in the cycle that accepts it, so
+  // the write of the message's last beat is done at the edge that completes it.
   assign rx_bank_busy = ig_bank_write | rj_bank_read;
 
   pbuf_slice_cluster_rx u_cluster_rx (
     .clk          (core_clk),
     .init         (init),
-    .enable       (active && rx_valid_q),
+    .enable       (rx_enable),
     .cl_rx_data   (cl_rx_data),
     .cl_rx_last   (cl_rx_last),
     .cl_rx_valid  (cl_rx_valid),
@@ -453,7 +462,7 @@ module pbuf_slice
     for (int m = 0; m < 4; m++) begin
       header_ce[m] = 1'b0;
       header_we[m] = 1'b0;
-      header_addr[m] = {tx_addr[5:1], tx_addr[0]};
+      header_addr[m] = tx_addr;
       header_wd[m] = rx_data;
       if (ig_bank_write[m / 2]) begin
         header_ce[m] = 1'b1;

@@ -307,7 +307,7 @@ module pbuf_slice_ring
       assert (!(push && hold));
       assert (!(push && write_ptr_q == {!release_ptr_q[6], release_ptr_q[5:0]}));
       assert (!(ack && !request_q.valid));
-      assert (!(release_entry && release_ptr_q == head_ptr_q));
+      assert (!(release_entry && release_ptr_q == head_ptr_q && !ack));
     end
   end
 

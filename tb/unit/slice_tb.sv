@@ -105,10 +105,13 @@ module slice_tb;
     repeat (n) @(negedge clk);
   endtask
 
-  // one ingress word, driven for a single cycle
+  // ingress words go out back to back until end_ig
   task automatic send_ig(input ig_word_t word);
     @(negedge clk);
     ig_in = word;
+  endtask
+
+  task automatic end_ig();
     @(negedge clk);
     ig_in = '0;
   endtask
@@ -152,6 +155,7 @@ module slice_tb;
       word.data = pattern_word(seed + b);
       send_ig(word);
     end
+    end_ig();
   endtask
 
   task automatic send_link(input int unsigned index, input logic [8:0] next);
@@ -162,6 +166,7 @@ module slice_tb;
     word.lnk_index = 6'(index);
     word.lnk_next = next;
     send_ig(word);
+    end_ig();
   endtask
 
   task automatic send_descriptor(input logic [7:0] hdr_len, input logic [13:0] pay_len, input logic [8:0] first_chunk, input logic truncated, input logic [3:0] class_id);
@@ -175,9 +180,11 @@ module slice_tb;
     word.dsc_truncated = truncated;
     word.dsc_class = class_id;
     send_ig(word);
+    end_ig();
   endtask
 
-  // whole header of a packet; returns the slot
+  // whole header of a packet, with bytes past its length left nonzero so that
+  // the transmit side must clear them
   task automatic send_header(input int unsigned seed, input int unsigned hdr_len, output int unsigned slot, output logic [1023:0] image);
     int unsigned beats;
     int unsigned unused;
@@ -186,18 +193,19 @@ module slice_tb;
     for (int b = 0; b < beats; b++) begin
       logic [511:0] data;
       data = pattern_word(seed + b);
+      image[512 * b +: 512] = data;
       for (int j = 0; j < 64; j++) begin
         if (64 * b + j >= hdr_len) begin
-          data[8 * j +: 8] = 8'd0;
+          image[512 * b + 8 * j +: 8] = 8'd0;
         end
       end
-      image[512 * b +: 512] = data;
       if (b == 0) begin
         send_header_beat(1'b1, b, data, slot);
       end else begin
         send_header_beat(1'b0, b, data, unused);
       end
     end
+    end_ig();
   endtask
 
   // cluster side: receive one message of 1 + ceil(h / 32) beats
@@ -411,6 +419,7 @@ module slice_tb;
     foreign.slice = 3'd2;
     foreign.data = pattern_word(77);
     send_ig(foreign);
+    end_ig();
     ig_seen = ig_word_t'(ig_out);
     check(ig_seen == foreign, "ingress chain not delayed by one cycle");
     @(negedge clk);
@@ -483,18 +492,15 @@ module slice_tb;
       word.data = pattern_word(500);
       ig_in = word;
       send_read(1'b1, 1'b1, 1'b0, 4'd9, {6'(chunk_a1), 2'd1});
-      @(negedge clk);
-      ig_in = '0;
-      rd_in = '0;
-      @(negedge clk);
-      @(negedge clk);
-      check(ret.valid && ret.miss && ret.tag == 4'd9 && ret.data == '0, "collision read must return miss");
       for (int b = 1; b < 4; b++) begin
         word.first = 1'b0;
         word.beat = 2'(b);
         word.data = pattern_word(500 + b);
         send_ig(word);
+        rd_in = '0;
       end
+      check(ret.valid && ret.miss && ret.tag == 4'd9 && ret.data == '0, "collision read must return miss");
+      end_ig();
     end
 
     // the reissued read succeeds
@@ -522,10 +528,32 @@ module slice_tb;
     @(negedge clk);
     check(!status.hdr_freed, "hdr_freed longer than one cycle");
 
-    // packets B and C; C completes first and waits in the ring
-    send_header(1000, 64, slot_b, image_b);
+    // packets B and C; C completes first and waits in the ring. A header read
+    // on the bank that B's first beat writes is refused, and one on the other
+    // bank during C's first beat is served.
+    fork
+      send_header(1000, 64, slot_b, image_b);
+      begin
+        @(negedge clk);
+        send_read(1'b0, 1'b1, 1'b0, 4'd11, {1'b0, 6'd3, 1'b0});
+        @(negedge clk);
+        rd_in = '0;
+      end
+    join
+    idle_cycles(2);
+    check(ret.valid && ret.miss && ret.tag == 4'd11, "header read on the bank written by ingress must return miss");
     send_descriptor(8'd64, 14'd0, 9'd0, 1'b0, 4'd1);
-    send_header(2000, 128, slot_c, image_c);
+    fork
+      send_header(2000, 128, slot_c, image_c);
+      begin
+        @(negedge clk);
+        send_read(1'b0, 1'b1, 1'b0, 4'd12, {1'b0, 6'(slot_b), 1'b0});
+        @(negedge clk);
+        rd_in = '0;
+      end
+    join
+    idle_cycles(1);
+    check(ret.valid && !ret.miss && ret.tag == 4'd12 && ret.data == image_b[511:0], "header read on the other bank during an ingress write");
     send_descriptor(8'd128, 14'd256, {SLICE, 6'(chunk_b0)}, 1'b1, 4'd15);
     check(slot_b == 1 && slot_c == 2, "header slots of B and C");
     check_message(1, 64, 0, 1'b0, 1, image_b);
