@@ -63,8 +63,12 @@ module pbuf_slice
   logic rd_hit_q;
   logic fr_hit_q;
   logic ack_hit_q;
-  logic rx_valid_q;
+  logic rx_ready_q;
+  logic rx_ready_next;
+  logic rx_allow_next;
+  logic rx_bank_busy_next;
   logic mbist_run_q;
+  logic reset_q;
   logic rd_in_hit;
   logic fr_in_hit;
   logic ack_in_hit;
@@ -72,6 +76,12 @@ module pbuf_slice
   assign rd_in_hit = rd_in_word.rd_valid && rd_in_word.rd_slice == slice_id;
   assign fr_in_hit = rd_in_word.fr_valid && rd_in_word.fr_slice == slice_id;
   assign ack_in_hit = rd_in_word.ack_valid && rd_in_word.ack_slice == slice_id;
+
+  // The core resets from a local copy of rst_n, so that its few thousand
+  // reset loads hang on a register instead of the port.
+  always_ff @(posedge clk) begin
+    reset_q <= !rst_n;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -84,7 +94,7 @@ module pbuf_slice
       rd_hit_q <= 1'b0;
       fr_hit_q <= 1'b0;
       ack_hit_q <= 1'b0;
-      rx_valid_q <= 1'b0;
+      rx_ready_q <= 1'b0;
       mbist_run_q <= 1'b0;
     end else begin
       ig_beat_valid_q <= ig_in_word.valid;
@@ -96,7 +106,7 @@ module pbuf_slice
       rd_hit_q <= rd_in_hit;
       fr_hit_q <= fr_in_hit;
       ack_hit_q <= ack_in_hit;
-      rx_valid_q <= cl_rx_valid;
+      rx_ready_q <= rx_ready_next;
       mbist_run_q <= mbist_run;
     end
   end
@@ -110,9 +120,9 @@ module pbuf_slice
   logic ig_enable;
   logic cmd_enable;
 
-  assign root_enable = !rst_n || beat_hit_q || lnk_hit_q || dsc_hit_q || rd_hit_q || fr_hit_q || ack_hit_q || rx_valid_q || mbist_run_q || core_busy;
-  assign ig_enable = !rst_n || ig_in_word.valid || ig_in_word.lnk_valid || ig_in_word.dsc_valid;
-  assign cmd_enable = !rst_n || rd_in_hit || fr_in_hit || ack_in_hit;
+  assign root_enable = reset_q || beat_hit_q || lnk_hit_q || dsc_hit_q || rd_hit_q || fr_hit_q || ack_hit_q || rx_ready_q || mbist_run_q || core_busy;
+  assign ig_enable = reset_q || ig_in_word.valid || ig_in_word.lnk_valid || ig_in_word.dsc_valid;
+  assign cmd_enable = reset_q || rd_in_hit || fr_in_hit || ack_in_hit;
 
   pbuf_clock_gate u_root_gate (
     .clk         (clk),
@@ -177,7 +187,7 @@ module pbuf_slice
 
   pbuf_slice_mbist u_mbist (
     .clk       (core_clk),
-    .reset     (!rst_n),
+    .reset     (reset_q),
     .run       (mbist_run_q),
     .hold      (mbist_hold),
     .finish    (mbist_finish),
@@ -199,8 +209,8 @@ module pbuf_slice
   logic init;
   logic active;
 
-  assign init = !rst_n || mbist_finish;
-  assign active = rst_n && !mbist_hold;
+  assign init = reset_q || mbist_finish;
+  assign active = !mbist_hold;
 
   // ingress decode
   logic       hdr_pop;
@@ -315,7 +325,7 @@ module pbuf_slice
 
   pbuf_slice_ring u_ring (
     .clk              (core_clk),
-    .reset            (!rst_n),
+    .reset            (reset_q),
     .init             (init),
     .hold             (mbist_hold),
     .push             (dsc_hit_q),
@@ -378,41 +388,44 @@ module pbuf_slice
   logic [5:0]   rx_addr;
   logic [255:0] rx_data;
   logic         rx_busy;
-  logic         rx_enable;
-
-  // The port is ready only once the registered cl_rx_valid has opened the
-  // root gate, which costs one cycle at the start of each burst.
-  assign rx_enable = active && rx_valid_q;
 
   // A header beat is written from the port in the cycle that accepts it, so
-  // the write of the message's last beat is done at the edge that completes it.
+  // the write of the message's last beat is done at the edge that completes
+  // it. The port takes a header beat only in a cycle with no ingress header
+  // write and no rejoiner header read, decoded one cycle ahead from the chain
+  // inputs for either bank. The ready register also holds the root gate open,
+  // and it rises one cycle after cl_rx_valid.
   assign rx_bank_busy = ig_bank_write | rj_bank_read;
+  assign rx_bank_busy_next = (ig_in_word.valid && ig_in_word.slice == slice_id && !ig_in_word.payload) || (rd_in_hit && rd_in_word.rd_data && !rd_in_word.rd_payload);
+  assign rx_allow_next = rst_n && !mbist_run && !mbist_hold;
+  assign cl_rx_ready = rx_ready_q;
 
   pbuf_slice_cluster_rx u_cluster_rx (
-    .clk          (core_clk),
-    .init         (init),
-    .enable       (rx_enable),
-    .cl_rx_data   (cl_rx_data),
-    .cl_rx_last   (cl_rx_last),
-    .cl_rx_valid  (cl_rx_valid),
-    .cl_rx_ready  (cl_rx_ready),
-    .bank_busy    (rx_bank_busy),
-    .bank_claim   (rx_bank_claim),
-    .lookup_index (lookup_index),
-    .lookup_slot  (lookup_slot),
-    .cmp_valid    (cmp_valid),
-    .cmp_index    (cmp_index),
-    .cmp_transmit (cmp_transmit),
-    .cmp_rewrite  (cmp_rewrite),
-    .cmp_hdr_len  (cmp_hdr_len),
-    .cmp_meta     (cmp_meta),
-    .cmp_taken    (cmp_taken),
-    .hdr_write    (rx_write),
-    .hdr_bank     (rx_bank),
-    .hdr_half     (rx_half),
-    .hdr_addr     (rx_addr),
-    .hdr_data     (rx_data),
-    .busy         (rx_busy)
+    .clk            (core_clk),
+    .init           (init),
+    .ready          (rx_ready_q),
+    .allow_next     (rx_allow_next),
+    .bank_busy_next (rx_bank_busy_next),
+    .ready_next     (rx_ready_next),
+    .cl_rx_data     (cl_rx_data),
+    .cl_rx_last     (cl_rx_last),
+    .cl_rx_valid    (cl_rx_valid),
+    .bank_claim     (rx_bank_claim),
+    .lookup_index   (lookup_index),
+    .lookup_slot    (lookup_slot),
+    .cmp_valid      (cmp_valid),
+    .cmp_index      (cmp_index),
+    .cmp_transmit   (cmp_transmit),
+    .cmp_rewrite    (cmp_rewrite),
+    .cmp_hdr_len    (cmp_hdr_len),
+    .cmp_meta       (cmp_meta),
+    .cmp_taken      (cmp_taken),
+    .hdr_write      (rx_write),
+    .hdr_bank       (rx_bank),
+    .hdr_half       (rx_half),
+    .hdr_addr       (rx_addr),
+    .hdr_data       (rx_data),
+    .busy           (rx_busy)
   );
 
   // cluster transmit
@@ -453,10 +466,19 @@ module pbuf_slice
   );
 
   // header store: bank b is macros 2b (bits 255:0) and 2b+1 (bits 511:256)
+  // A write-back takes its macro's address and data whenever the port is
+  // ready for a header beat, and only the enable waits for cl_rx_valid.
+  logic [3:0]        rx_claim;
   logic [3:0]        header_ce;
   logic [3:0]        header_we;
   logic [3:0][5:0]   header_addr;
   logic [3:0][255:0] header_wd;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      rx_claim[m] = rx_bank_claim[m / 2] && rx_half == 1'(m % 2);
+    end
+  end
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
@@ -472,8 +494,8 @@ module pbuf_slice
       end else if (rj_bank_read[m / 2]) begin
         header_ce[m] = 1'b1;
         header_addr[m] = {cmd_q.rd_addr[6:2], cmd_q.rd_addr[0]};
-      end else if (rx_write && rx_bank == 1'(m / 2) && rx_half == 1'(m % 2)) begin
-        header_ce[m] = 1'b1;
+      end else if (rx_claim[m]) begin
+        header_ce[m] = rx_write;
         header_we[m] = 1'b1;
         header_addr[m] = rx_addr;
       end else if (tx_grant && tx_bank == 1'(m / 2) && tx_half == 1'(m % 2)) begin
@@ -615,7 +637,7 @@ module pbuf_slice
 
   // pop count survives MBIST
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (reset_q) begin
       pop_count_q <= 4'd0;
     end else if (chunk_pop) begin
       pop_count_q <= pop_count_q + 4'd1;
@@ -648,10 +670,11 @@ module pbuf_slice
 
   // protocol checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!reset_q) begin
       assert (!(chunk_pop && chunk_head[0] != ig_q.index));
       assert (!(hdr_pop && hdr_count == 7'd0));
       assert (!(lnk_hit_q && 32'(ig_q.lnk_index) >= CHUNKS));
+      assert (!(rx_write && rx_bank_busy[rx_bank]));
     end
   end
 

@@ -1,20 +1,25 @@
 // Cluster receive port. A completion beat is held in the completion register
 // until the ring takes it, and the rewritten header beats that follow are
 // written straight from the port into the entry's header slot, one macro per
-// beat. cl_rx_ready is decoded from registers only.
+// beat. cl_rx_ready is a register on the ungated clock, loaded one cycle ahead
+// with a prediction that keeps every accepted header beat clear of ingress and
+// rejoiner accesses to the header store.
 module pbuf_slice_cluster_rx (
   input  logic         clk,
   input  logic         init,
-  input  logic         enable,
+
+  // ready register and its next value
+  input  logic         ready,
+  input  logic         allow_next,
+  input  logic         bank_busy_next,
+  output logic         ready_next,
 
   // cluster port
   input  logic [255:0] cl_rx_data,
   input  logic         cl_rx_last,
   input  logic         cl_rx_valid,
-  output logic         cl_rx_ready,
 
-  // header banks taken by ingress or the rejoiner in this cycle
-  input  logic [1:0]   bank_busy,
+  // header bank that a write-back may take in this cycle
   output logic [1:0]   bank_claim,
 
   // slot lookup
@@ -42,7 +47,8 @@ module pbuf_slice_cluster_rx (
 
   logic        header_phase_q;
   logic [1:0]  beat_q;
-  logic [5:0]  slot_q;
+  logic [5:0]  slot;
+  logic        capture;
   logic        cmp_valid_q;
   logic [5:0]  cmp_index_q;
   logic        cmp_transmit_q;
@@ -52,14 +58,23 @@ module pbuf_slice_cluster_rx (
   logic        accept;
   logic        accept_cmp;
   logic        accept_header;
+  logic        header_phase_next;
+  logic        cmp_busy_next;
 
-  // a completion beat needs a free completion register, a header beat its bank
-  assign cl_rx_ready = enable && (header_phase_q ? !bank_busy[slot_q[0]] : !cmp_valid_q);
-  assign accept = cl_rx_valid && cl_rx_ready;
+  // a completion beat needs a free completion register, a header beat a
+  // header store with no ingress write or rejoiner read in that cycle
+  assign header_phase_next = accept ? !cl_rx_last : header_phase_q;
+  assign cmp_busy_next = (cmp_valid_q && !cmp_taken) || (accept && cl_rx_last);
+  assign ready_next = allow_next && cl_rx_valid && (header_phase_next ? !bank_busy_next : !cmp_busy_next);
+
+  assign accept = cl_rx_valid && ready;
   assign accept_cmp = accept && !header_phase_q;
   assign accept_header = accept && header_phase_q;
 
-  assign lookup_index = cl_rx_data[5:0];
+  // The slot is looked up from the registered ring index rather than from
+  // the port, to keep the table multiplexer off the input path.
+  assign lookup_index = cmp_index_q;
+  assign slot = lookup_slot;
 
   always_ff @(posedge clk) begin
     if (init) begin
@@ -72,7 +87,6 @@ module pbuf_slice_cluster_rx (
   always_ff @(posedge clk) begin
     if (accept_cmp) begin
       beat_q <= 2'd0;
-      slot_q <= lookup_slot;
     end else if (accept_header) begin
       beat_q <= beat_q + 2'd1;
     end
@@ -89,8 +103,12 @@ module pbuf_slice_cluster_rx (
     end
   end
 
+  // The completion fields load whenever a completion beat could be taken,
+  // so that cl_rx_valid drives only the flag that marks them valid.
+  assign capture = ready && !header_phase_q;
+
   always_ff @(posedge clk) begin
-    if (accept_cmp) begin
+    if (capture) begin
       cmp_index_q <= cl_rx_data[5:0];
       cmp_transmit_q <= cl_rx_data[6];
       cmp_rewrite_q <= cl_rx_data[7];
@@ -108,13 +126,13 @@ module pbuf_slice_cluster_rx (
 
   // header write-back
   assign hdr_write = accept_header;
-  assign hdr_bank = slot_q[0];
+  assign hdr_bank = slot[0];
   assign hdr_half = beat_q[0];
-  assign hdr_addr = {slot_q[5:1], beat_q[1]};
+  assign hdr_addr = {slot[5:1], beat_q[1]};
   assign hdr_data = cl_rx_data;
 
-  assign bank_claim[0] = enable && header_phase_q && !slot_q[0] && !bank_busy[0];
-  assign bank_claim[1] = enable && header_phase_q && slot_q[0] && !bank_busy[1];
+  assign bank_claim[0] = ready && header_phase_q && !slot[0];
+  assign bank_claim[1] = ready && header_phase_q && slot[0];
 
   assign busy = cmp_valid_q;
 

@@ -2,6 +2,7 @@
 // from the ring, then its header in 256-bit beats read from one macro at a
 // time. Reads are issued only with room in a three-entry output buffer for
 // every read in flight, so the macro latency and cl_tx_ready never lose a beat.
+// The buffer shifts toward entry 0, which drives the port directly.
 module pbuf_slice_cluster_tx (
   input  logic             clk,
   input  logic             init,
@@ -59,9 +60,11 @@ module pbuf_slice_cluster_tx (
   tx_flight_t           flight_q;
   logic [2:0][255:0]    buffer_data_q;
   logic [2:0]           buffer_last_q;
-  logic [1:0]           buffer_read_q;
-  logic [1:0]           buffer_write_q;
   logic [1:0]           buffer_count_q;
+  logic [1:0]           buffer_count_next;
+  logic                 buffer_valid_q;
+  logic [3:0]           buffer_at;
+  logic [2:0]           buffer_fill;
 
   logic                 room;
   logic [7:0]           hdr_len_minus_one;
@@ -175,32 +178,42 @@ module pbuf_slice_cluster_tx (
   assign buffer_push = flight_q.valid;
   assign buffer_pop = cl_tx_valid && cl_tx_ready;
 
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      buffer_at[i] = buffer_count_q == 2'(i);
+    end
+    for (int i = 0; i < 3; i++) begin
+      buffer_fill[i] = buffer_pop ? buffer_at[i + 1] : buffer_at[i];
+    end
+  end
+
+  assign buffer_count_next = buffer_count_q + 2'(buffer_push) - 2'(buffer_pop);
+
   always_ff @(posedge clk) begin
     if (init) begin
-      buffer_read_q <= 2'd0;
-      buffer_write_q <= 2'd0;
       buffer_count_q <= 2'd0;
+      buffer_valid_q <= 1'b0;
     end else begin
-      if (buffer_push) begin
-        buffer_write_q <= buffer_write_q == 2'd2 ? 2'd0 : buffer_write_q + 2'd1;
-      end
-      if (buffer_pop) begin
-        buffer_read_q <= buffer_read_q == 2'd2 ? 2'd0 : buffer_read_q + 2'd1;
-      end
-      buffer_count_q <= buffer_count_q + 2'(buffer_push) - 2'(buffer_pop);
+      buffer_count_q <= buffer_count_next;
+      buffer_valid_q <= buffer_count_next != 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (buffer_push) begin
-      buffer_data_q[buffer_write_q] <= buffer_in;
-      buffer_last_q[buffer_write_q] <= flight_q.last;
+    for (int i = 0; i < 3; i++) begin
+      if (buffer_push && buffer_fill[i]) begin
+        buffer_data_q[i] <= buffer_in;
+        buffer_last_q[i] <= flight_q.last;
+      end else if (buffer_pop && i < 2) begin
+        buffer_data_q[i] <= buffer_data_q[i + 1];
+        buffer_last_q[i] <= buffer_last_q[i + 1];
+      end
     end
   end
 
-  assign cl_tx_valid = enable && buffer_count_q != 2'd0;
-  assign cl_tx_data = buffer_data_q[buffer_read_q];
-  assign cl_tx_last = buffer_last_q[buffer_read_q];
+  assign cl_tx_valid = buffer_valid_q;
+  assign cl_tx_data = buffer_data_q[0];
+  assign cl_tx_last = buffer_last_q[0];
 
   assign busy = state_q != TX_IDLE || flight_q.valid || buffer_count_q != 2'd0 || entry_valid;
 
@@ -209,6 +222,7 @@ module pbuf_slice_cluster_tx (
       assert (!(state_q == TX_DESC && !ring_data_valid));
       assert (!(state_q == TX_DESC && ring_data_valid && desc_hdr_len == 8'd0));
       assert (!(buffer_push && buffer_count_q == 2'd3));
+      assert (!(buffer_valid_q && !enable));
     end
   end
 

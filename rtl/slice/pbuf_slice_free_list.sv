@@ -21,7 +21,10 @@ module pbuf_slice_free_list #(
   logic [HEAD_DEPTH-1:0][5:0] head_q;
   logic [HEAD_DEPTH-1:0][5:0] head_next;
   logic [HEAD_COUNT_W-1:0]    head_count_q;
-  logic [HEAD_COUNT_W-1:0]    head_left;
+  logic [HEAD_DEPTH:0]        at_count;
+  logic [HEAD_DEPTH-1:0]      fill_here;
+  logic                       back_empty_q;
+  logic [6:0]                 back_count_next;
   logic [DEPTH-1:0][5:0]      store_q;
   logic [PTR_W-1:0]           read_ptr_q;
   logic [PTR_W-1:0]           write_ptr_q;
@@ -33,11 +36,21 @@ module pbuf_slice_free_list #(
   logic [5:0]                 refill_index;
 
   // placement of the refill and the free
-  assign head_left = head_count_q - HEAD_COUNT_W'(pop);
-  assign refill = pop && back_count_q != 7'd0;
-  assign push_to_head = push && back_count_q == 7'd0 && head_left < HEAD_COUNT_W'(HEAD_DEPTH);
+  // The position to fill is picked from count decodes with pop as the last
+  // select, because pop arrives late from the ingress decode.
+  assign refill = pop && !back_empty_q;
+  assign push_to_head = push && back_empty_q && (pop || !at_count[HEAD_DEPTH]);
   assign push_to_back = push && !push_to_head;
   assign refill_index = store_q[read_ptr_q];
+
+  always_comb begin
+    for (int i = 0; i <= HEAD_DEPTH; i++) begin
+      at_count[i] = head_count_q == HEAD_COUNT_W'(i);
+    end
+    for (int i = 0; i < HEAD_DEPTH; i++) begin
+      fill_here[i] = pop ? at_count[i + 1] : at_count[i];
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < HEAD_DEPTH; i++) begin
@@ -46,9 +59,9 @@ module pbuf_slice_free_list #(
       end else begin
         head_next[i] = head_q[i];
       end
-      if (refill && HEAD_COUNT_W'(i) == head_left) begin
+      if (fill_here[i] && refill) begin
         head_next[i] = refill_index;
-      end else if (push_to_head && HEAD_COUNT_W'(i) == head_left) begin
+      end else if (fill_here[i] && push_to_head) begin
         head_next[i] = push_index;
       end
     end
@@ -63,7 +76,7 @@ module pbuf_slice_free_list #(
       head_count_q <= HEAD_COUNT_W'(HEAD_DEPTH);
     end else begin
       head_q <= head_next;
-      head_count_q <= head_left + HEAD_COUNT_W'(refill) + HEAD_COUNT_W'(push_to_head);
+      head_count_q <= head_count_q + HEAD_COUNT_W'(push_to_head) - HEAD_COUNT_W'(pop && !refill);
     end
   end
 
@@ -76,6 +89,7 @@ module pbuf_slice_free_list #(
       read_ptr_q <= '0;
       write_ptr_q <= PTR_W'(BACK_START % DEPTH);
       back_count_q <= 7'(BACK_START);
+      back_empty_q <= BACK_START == 0;
     end else begin
       if (push_to_back) begin
         store_q[write_ptr_q] <= push_index;
@@ -84,9 +98,12 @@ module pbuf_slice_free_list #(
       if (refill) begin
         read_ptr_q <= read_ptr_q == PTR_W'(DEPTH - 1) ? '0 : read_ptr_q + 1'b1;
       end
-      back_count_q <= back_count_q + 7'(push_to_back) - 7'(refill);
+      back_count_q <= back_count_next;
+      back_empty_q <= back_count_next == 7'd0;
     end
   end
+
+  assign back_count_next = back_count_q + 7'(push_to_back) - 7'(refill);
 
   // entries on the list
   always_ff @(posedge clk) begin
@@ -106,6 +123,7 @@ module pbuf_slice_free_list #(
       assert (!(pop && count_q == 7'd0));
       assert (!(push && count_q == 7'(DEPTH) && !pop));
       assert (back_count_q == 7'd0 || head_count_q == HEAD_COUNT_W'(HEAD_DEPTH));
+      assert (back_empty_q == (back_count_q == 7'd0));
     end
   end
 

@@ -1,7 +1,7 @@
 // March C- controller for the nine macros of a slice. One address counter runs
 // over 256 addresses and each macro takes part while the address is below its
-// depth. Read data is compared one cycle after the read against the all-zero or
-// all-one word, and any difference sets the fail flag.
+// depth. The read word of each macro is reduced to a difference bit in the
+// cycle after the read, and the fail flag collects those bits a cycle later.
 module pbuf_slice_mbist (
   input  logic              clk,
   input  logic              reset,
@@ -38,6 +38,8 @@ module pbuf_slice_mbist (
   logic        check_header_q;
   logic        check_ring_q;
   logic        draining_q;
+  logic        settling_q;
+  logic [8:0]  diff_q;
   logic        done_q;
   logic        fail_q;
 
@@ -48,7 +50,6 @@ module pbuf_slice_mbist (
   logic        op_value;
   logic        last_op;
   logic        last_addr;
-  logic        mismatch;
   logic [3:0]  header_diff;
   logic [3:0]  stripe_diff;
   logic        ring_diff;
@@ -126,28 +127,43 @@ module pbuf_slice_mbist (
     end
   end
 
+  // The expected word is all zero or all one, so each macro needs only an OR
+  // and an AND of its bits, and the expected value picks one of the two.
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      header_diff[m] = |(header_rd[m] ^ {256{expect_q}});
-      stripe_diff[m] = |(stripe_rd[m] ^ {128{expect_q}});
+      header_diff[m] = expect_q ? !(&header_rd[m]) : |header_rd[m];
+      stripe_diff[m] = expect_q ? !(&stripe_rd[m]) : |stripe_rd[m];
     end
   end
 
-  assign ring_diff = |(ring_rd ^ {64{expect_q}});
-  assign mismatch = check_q && ((check_header_q && |header_diff) || |stripe_diff || (check_ring_q && ring_diff));
+  assign ring_diff = expect_q ? !(&ring_rd) : |ring_rd;
+
+  always_ff @(posedge clk) begin
+    if (reset || finish) begin
+      diff_q <= '0;
+    end else if (check_q) begin
+      diff_q[3:0] <= check_header_q ? header_diff : 4'd0;
+      diff_q[7:4] <= stripe_diff;
+      diff_q[8] <= check_ring_q && ring_diff;
+    end else begin
+      diff_q <= '0;
+    end
+  end
 
   // result, held until run falls
   always_ff @(posedge clk) begin
     if (reset || finish) begin
       draining_q <= 1'b0;
+      settling_q <= 1'b0;
       done_q <= 1'b0;
       fail_q <= 1'b0;
     end else begin
       draining_q <= running_q && last_op && last_addr && element_q == LAST_ELEMENT;
-      if (draining_q) begin
+      settling_q <= draining_q;
+      if (settling_q) begin
         done_q <= 1'b1;
       end
-      if (mismatch) begin
+      if (diff_q != 9'd0) begin
         fail_q <= 1'b1;
       end
     end

@@ -92,6 +92,7 @@ module pbuf_slice_ring
   logic [6:0]       head_ptr_q;
   logic [6:0]       release_ptr_q;
   logic [63:0]      complete_q;
+  logic             head_complete_q;
   logic [63:0][5:0] slot_table_q;
   read_owner_t      read_owner_q;
   read_owner_t      read_owner_next;
@@ -104,6 +105,7 @@ module pbuf_slice_ring
 
   logic             head_exists;
   logic [5:0]       head_index;
+  logic [5:0]       next_head_index;
   logic             cmp_for_head;
   logic             cmp_write;
   logic             read_desc;
@@ -119,12 +121,13 @@ module pbuf_slice_ring
 
   assign head_exists = head_ptr_q != write_ptr_q;
   assign head_index = head_ptr_q[5:0];
+  assign next_head_index = head_index + 6'd1;
   assign cmp_for_head = cmp_valid && head_exists && cmp_index == head_index;
 
   // ring macro requesters, highest first: push, completion, prefetch, transmit
   assign cmp_write = cmp_valid && !cmp_for_head && !push && !hold;
   assign read_desc = head_exists && !head_desc_valid_q && read_owner_q != READ_DESC && !request_q.valid && !push && !cmp_write && !hold;
-  assign read_cmp = head_exists && complete_q[head_index] && !head_cmp_valid_q && read_owner_q != READ_CMP && !request_q.valid && !push && !cmp_write && !read_desc && !hold;
+  assign read_cmp = head_exists && head_complete_q && !head_cmp_valid_q && read_owner_q != READ_CMP && !request_q.valid && !push && !cmp_write && !read_desc && !hold;
   assign tx_read_grant = tx_read && !push && !cmp_write && !read_desc && !read_cmp && !hold;
 
   assign push_desc.slot = push_slot;
@@ -225,6 +228,19 @@ module pbuf_slice_ring
     end
   end
 
+  // The head's complete bit is kept in its own register, loaded from the
+  // table when the head moves on, to keep the table lookup out of the ring
+  // macro's request chain.
+  always_ff @(posedge clk) begin
+    if (init) begin
+      head_complete_q <= 1'b0;
+    end else if (ack) begin
+      head_complete_q <= complete_q[next_head_index] || (cmp_taken && cmp_index == next_head_index);
+    end else if (cmp_taken && cmp_index == head_index) begin
+      head_complete_q <= 1'b1;
+    end
+  end
+
   // head prefetch
   always_ff @(posedge clk) begin
     if (init) begin
@@ -299,7 +315,7 @@ module pbuf_slice_ring
   assign tx_class = read_desc_row.class_id;
 
   // work that needs the clock
-  assign busy = cmp_valid || read_owner_q != READ_NONE || tx_entry_valid || (head_exists && !request_q.valid && (!head_desc_valid_q || complete_q[head_index] || head_cmp_valid_q));
+  assign busy = cmp_valid || read_owner_q != READ_NONE || tx_entry_valid || (head_exists && !request_q.valid && (!head_desc_valid_q || head_complete_q || head_cmp_valid_q));
 
   // protocol
   always_ff @(posedge clk) begin
