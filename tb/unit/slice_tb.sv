@@ -364,6 +364,8 @@ module slice_tb;
   int unsigned slot_a;
   int unsigned slot_b;
   int unsigned slot_c;
+  int unsigned slot_d;
+  int unsigned slot_e;
   int unsigned chunk_a0;
   int unsigned chunk_a1;
   int unsigned chunk_b0;
@@ -372,6 +374,9 @@ module slice_tb;
   logic [1023:0] image_a;
   logic [1023:0] image_b;
   logic [1023:0] image_c;
+  logic [1023:0] image_d;
+  logic [1023:0] image_e;
+  logic [1023:0] rewrite_d;
   logic [1023:0] rewrite_a;
   bit seq_a;
   bit done;
@@ -573,6 +578,45 @@ module slice_tb;
     send_free(1'b1, slot_b);
     send_free(1'b0, chunk_b0);
     send_free(1'b1, slot_c);
+    idle_cycles(4);
+
+    // packet D gets a four-beat rewritten header while packet E's header and
+    // descriptor arrive on the ingress chain
+    send_header(4000, 128, slot_d, image_d);
+    send_descriptor(8'd128, 14'd0, 9'd0, 1'b0, 4'd4);
+    check_message(3, 128, 0, 1'b0, 4, image_d);
+    for (int k = 0; k < 4; k++) begin
+      rewrite_d[256 * k +: 256] = pattern_word(6000 + k);
+    end
+    fork
+      begin
+        send_completion(3, 1'b1, 1'b1, 100, 16'h0D0D, rewrite_d, last_edge);
+        @(negedge clk);
+        check(request.valid && cycle == last_edge + 1 && request.hdr_len == 8'd100, "head request after a four-beat rewrite");
+      end
+      begin
+        idle_cycles(2);
+        send_header(5000, 64, slot_e, image_e);
+        send_descriptor(8'd64, 14'd0, 9'd0, 1'b0, 4'd5);
+      end
+    join
+    check(slot_d == 3 && slot_e == 4, "header slots of D and E");
+    for (int row = 0; row < 2; row++) begin
+      @(negedge clk);
+      send_read(1'b0, 1'b1, 1'b0, 4'(row), {1'b0, 6'(slot_d), 1'(row)});
+      @(negedge clk);
+      rd_in = '0;
+      idle_cycles(2);
+      check(ret.valid && !ret.miss && ret.data == rewrite_d[512 * row +: 512], $sformatf("rewritten header row %0d of packet D", row));
+    end
+    check_message(4, 64, 0, 1'b0, 5, image_e);
+    send_ack();
+    send_completion(4, 1'b1, 1'b0, 0, 16'h0E0E, '0, last_edge);
+    wait_request(4);
+    check(request.slot == 6'(slot_e) && request.hdr_len == 8'd64, "request fields of packet E");
+    send_ack();
+    send_free(1'b1, slot_d);
+    send_free(1'b1, slot_e);
     idle_cycles(4);
 
     // no traffic, no gated clock edges
