@@ -381,7 +381,7 @@ module pbuf_slice
 
   // cluster receive
   logic [1:0]   rx_bank_busy;
-  logic [1:0]   rx_bank_claim;
+  logic         rx_claim_any;
   logic         rx_write;
   logic         rx_bank;
   logic         rx_half;
@@ -410,7 +410,7 @@ module pbuf_slice
     .cl_rx_data     (cl_rx_data),
     .cl_rx_last     (cl_rx_last),
     .cl_rx_valid    (cl_rx_valid),
-    .bank_claim     (rx_bank_claim),
+    .claim          (rx_claim_any),
     .lookup_index   (lookup_index),
     .lookup_slot    (lookup_slot),
     .cmp_valid      (cmp_valid),
@@ -436,7 +436,9 @@ module pbuf_slice
   logic       tx_grant;
   logic       tx_busy;
 
-  assign tx_grant = tx_read && !rx_bank_busy[tx_bank] && !rx_bank_claim[tx_bank];
+  // The transmit side keeps off both banks while a write-back may come, so
+  // that its grant does not wait for the write-back's slot lookup.
+  assign tx_grant = tx_read && !rx_bank_busy[tx_bank] && !rx_claim_any;
 
   pbuf_slice_cluster_tx u_cluster_tx (
     .clk             (core_clk),
@@ -476,7 +478,7 @@ module pbuf_slice
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      rx_claim[m] = rx_bank_claim[m / 2] && rx_half == 1'(m % 2);
+      rx_claim[m] = rx_claim_any && rx_bank == 1'(m / 2) && rx_half == 1'(m % 2);
     end
   end
 

@@ -19,8 +19,8 @@ module pbuf_slice_cluster_rx (
   input  logic         cl_rx_last,
   input  logic         cl_rx_valid,
 
-  // header bank that a write-back may take in this cycle
-  output logic [1:0]   bank_claim,
+  // a write-back may take the header store in this cycle
+  output logic         claim,
 
   // slot lookup
   output logic [5:0]   lookup_index,
@@ -131,8 +131,7 @@ module pbuf_slice_cluster_rx (
   assign hdr_addr = {slot[5:1], beat_q[1]};
   assign hdr_data = cl_rx_data;
 
-  assign bank_claim[0] = ready && header_phase_q && !slot[0];
-  assign bank_claim[1] = ready && header_phase_q && slot[0];
+  assign claim = ready && header_phase_q;
 
   assign busy = cmp_valid_q;
 

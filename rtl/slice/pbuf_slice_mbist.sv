@@ -33,6 +33,7 @@ module pbuf_slice_mbist (
   logic [2:0]  element_q;
   logic        second_q;
   logic [7:0]  addr_q;
+  logic        last_addr_q;
   logic        check_q;
   logic        expect_q;
   logic        check_header_q;
@@ -49,7 +50,6 @@ module pbuf_slice_mbist (
   logic        read_op;
   logic        op_value;
   logic        last_op;
-  logic        last_addr;
   logic [3:0]  header_diff;
   logic [3:0]  stripe_diff;
   logic        ring_diff;
@@ -64,7 +64,6 @@ module pbuf_slice_mbist (
   assign read_op = element_q != 3'd0 && !second_q;
   assign op_value = read_op ? (element_q == 3'd2 || element_q == 3'd4) : (element_q == 3'd1 || element_q == 3'd3);
   assign last_op = !two_ops || second_q;
-  assign last_addr = descending ? addr_q == 8'd0 : addr_q == 8'd255;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -81,23 +80,27 @@ module pbuf_slice_mbist (
       element_q <= 3'd0;
       second_q <= 1'b0;
       addr_q <= 8'd0;
+      last_addr_q <= 1'b0;
     end else if (start) begin
       running_q <= 1'b1;
       element_q <= 3'd0;
       second_q <= 1'b0;
       addr_q <= 8'd0;
+      last_addr_q <= 1'b0;
     end else if (running_q) begin
       if (!last_op) begin
         second_q <= 1'b1;
       end else begin
         second_q <= 1'b0;
-        if (!last_addr) begin
+        if (!last_addr_q) begin
           addr_q <= descending ? addr_q - 8'd1 : addr_q + 8'd1;
+          last_addr_q <= descending ? addr_q == 8'd1 : addr_q == 8'd254;
         end else if (element_q == LAST_ELEMENT) begin
           running_q <= 1'b0;
         end else begin
           element_q <= element_q + 3'd1;
           addr_q <= (element_q == 3'd2 || element_q == 3'd3) ? 8'd255 : 8'd0;
+          last_addr_q <= 1'b0;
         end
       end
     end
@@ -158,7 +161,7 @@ module pbuf_slice_mbist (
       done_q <= 1'b0;
       fail_q <= 1'b0;
     end else begin
-      draining_q <= running_q && last_op && last_addr && element_q == LAST_ELEMENT;
+      draining_q <= running_q && last_op && last_addr_q && element_q == LAST_ELEMENT;
       settling_q <= draining_q;
       if (settling_q) begin
         done_q <= 1'b1;

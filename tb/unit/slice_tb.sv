@@ -647,6 +647,18 @@ module slice_tb;
     sram_fault_pkg::stuck_value = 1'b0;
     run_mbist(done, fail);
     check(done && fail, "MBIST missed a stuck bit in the ring macro");
+    sram_fault_pkg::pattern = "g_header[3].u_header_ram";
+    sram_fault_pkg::address = 63;
+    sram_fault_pkg::bit_index = 255;
+    sram_fault_pkg::stuck_value = 1'b1;
+    run_mbist(done, fail);
+    check(done && fail, "MBIST missed a stuck bit at the last header address");
+    sram_fault_pkg::pattern = "g_stripe[0].u_stripe_ram";
+    sram_fault_pkg::address = 255;
+    sram_fault_pkg::bit_index = 0;
+    sram_fault_pkg::stuck_value = 1'b0;
+    run_mbist(done, fail);
+    check(done && fail, "MBIST missed a stuck bit at the last stripe address");
     sram_fault_pkg::enable = 1'b0;
 
     // traffic after MBIST starts from the reinitialized lists
