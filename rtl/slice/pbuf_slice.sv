@@ -213,19 +213,19 @@ module pbuf_slice
   assign active = !mbist_hold;
 
   // ingress decode
-  logic       hdr_pop;
-  logic       chunk_pop;
-  logic [5:0] hdr_head;
-  logic [5:0] hdr_cur_q;
-  logic [5:0] hdr_slot;
+  logic            hdr_pop;
+  logic            chunk_pop;
+  logic [5:0]      hdr_head;
+  logic [5:0]      hdr_cur_q;
+  logic [5:0]      hdr_slot;
   logic [7:0][5:0] chunk_head;
-  logic [5:0] chunk_cur_q;
-  logic [5:0] chunk_index;
-  logic [6:0] hdr_count;
-  logic [6:0] chunk_count;
-  logic       ig_hdr_write;
-  logic       ig_stripe_write;
-  logic [1:0] ig_bank_write;
+  logic [5:0]      chunk_cur_q;
+  logic [5:0]      chunk_index;
+  logic [6:0]      hdr_count;
+  logic [6:0]      chunk_count;
+  logic            ig_hdr_write;
+  logic            ig_stripe_write;
+  logic [1:0]      ig_bank_write;
 
   assign hdr_pop = beat_hit_q && !ig_q.payload && ig_q.first;
   assign chunk_pop = beat_hit_q && ig_q.payload && ig_q.first;
@@ -251,8 +251,8 @@ module pbuf_slice
   end
 
   // free lists
-  logic        hdr_free;
-  logic        chunk_free;
+  logic            hdr_free;
+  logic            chunk_free;
   logic [0:0][5:0] hdr_head_list;
 
   assign hdr_free = fr_hit_q && cmd_q.fr_header;
@@ -625,8 +625,8 @@ module pbuf_slice
   end
 
   // status slot
-  fs_slot_t status;
-  logic     hdr_freed_q;
+  fs_slot_t   status;
+  logic       hdr_freed_q;
   logic [3:0] pop_count_q;
 
   always_ff @(posedge core_clk) begin
