@@ -414,7 +414,7 @@ module slice_tb;
     @(negedge clk);
     check(er_out[0 +: ER_SLOT_W] == {ER_SLOT_W{1'b1}} && er_out[2 * ER_SLOT_W +: 2 * ER_SLOT_W] == {2 * ER_SLOT_W{1'b1}}, "request chain other slots changed");
     check(!request.valid, "own request slot not replaced");
-    check(fs_out[0 +: FS_SLOT_W] == {FS_SLOT_W{1'b1}} && status.chunk_count == 7'd64, "status chain slots");
+    check(fs_out[0 +: FS_SLOT_W] == {FS_SLOT_W{1'b1}} && status.chunk_count == 7'(CHUNKS), "status chain slots");
     check(rt_out == rt_in, "return chain not passed through");
     er_in = '0;
     fs_in = '0;
@@ -585,6 +585,12 @@ module slice_tb;
     send_header(4000, 128, slot_d, image_d);
     send_descriptor(8'd128, 14'd0, 9'd0, 1'b0, 4'd4);
     check_message(3, 128, 0, 1'b0, 4, image_d);
+
+    // an entry delivered and waiting for its completion needs no clock
+    idle_cycles(4);
+    edges_before = core_edges + ig_edges + cmd_edges;
+    idle_cycles(10);
+    check(core_edges + ig_edges + cmd_edges == edges_before, "gated clocks toggled while waiting for a completion");
     for (int k = 0; k < 4; k++) begin
       rewrite_d[256 * k +: 256] = pattern_word(6000 + k);
     end
