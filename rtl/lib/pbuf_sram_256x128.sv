@@ -1,22 +1,22 @@
-// fakeram_256x128 with the MBIST input multiplexer
+// Payload stripe macro with its MBIST input multiplexer
 module pbuf_sram_256x128 (
-  input  logic         clk,
-  input  logic         ce,
-  input  logic         we,
-  input  logic [7:0]   addr,
-  input  logic [127:0] wd,
-  output logic [127:0] rd,
-  input  logic         mbist_sel,
-  input  logic         mbist_ce,
-  input  logic         mbist_we,
-  input  logic [7:0]   mbist_addr,
-  input  logic         mbist_data
+  input  logic          clk,
+  input  logic          ce,
+  input  logic          we,
+  input  logic [7:0]    addr,
+  input  logic [127:0]  wd,
+  output logic [127:0]  rd,
+  input  logic          mbist_sel,
+  input  logic          mbist_ce,
+  input  logic          mbist_we,
+  input  logic [7:0]    mbist_addr,
+  input  logic          mbist_data
 );
 
-  logic         macro_ce;
-  logic         macro_we;
-  logic [7:0]   macro_addr;
-  logic [127:0] macro_wd;
+  logic          macro_ce;
+  logic          macro_we;
+  logic [7:0]    macro_addr;
+  logic [127:0]  macro_wd;
 
   assign macro_ce = mbist_sel ? mbist_ce : ce;
   assign macro_we = mbist_sel ? mbist_we : we;
