@@ -256,9 +256,9 @@ module pbuf_tb;
   // and registers return to their reset values.
   function automatic void flush_core();
     for (int n = 0; n < CLUSTERS; n++) begin
-      foreach (sent_queue[n][i]) lose(sent_queue[n][i]);
-      foreach (pending[n][i]) lose(pending[n][i]);
-      foreach (egress_queue[n][i]) lose(egress_queue[n][i]);
+      for (int i = 0; i < sent_queue[n].size(); i++) lose(sent_queue[n][i]);
+      for (int i = 0; i < pending[n].size(); i++) lose(pending[n][i]);
+      for (int i = 0; i < egress_queue[n].size(); i++) lose(egress_queue[n][i]);
       sent_queue[n].delete();
       pending[n].delete();
       egress_queue[n].delete();
@@ -334,8 +334,10 @@ module pbuf_tb;
   endtask
 
   always @(posedge clk) begin
-    if (!rst_n && judging && reset_edges >= 1) check_quiet("while rst_n is low");
+    if (!rst_n && judging && reset_edges >= 1) check_quiet($sformatf("at edge %0d after rst_n fell", reset_edges + 1));
     if (rst_n && reset_acted && release_edges < 4) check_quiet($sformatf("%0d cycles after rst_n was released", release_edges + 1));
+    if (rst_n && judging && release_edges > 64 && s_axis_tready !== 1'b1)
+      fail($sformatf("s_axis_tready is %b %0d cycles after rst_n was released", s_axis_tready, release_edges + 1));
   end
 
   // ingress driver (the MAC)
@@ -413,7 +415,7 @@ module pbuf_tb;
     h = descriptor[13:6];
     id_bytes = (h < 3) ? h : 3;
     if (id_bytes > header.size()) id_bytes = header.size();
-    foreach (sent_queue[n][i]) begin
+    for (int i = 0; i < sent_queue[n].size(); i++) begin
       p = sent_queue[n][i];
       same = (p.class_id == descriptor[32:29]) && (p.length >= id_bytes);
       if (exact && p.hdr_len != h) same = 1'b0;
@@ -467,7 +469,7 @@ module pbuf_tb;
     end
     if (wrong_bytes > 0) fail($sformatf("cluster %0d: %s header has %0d wrong bytes", n, p.describe(), wrong_bytes));
 
-    foreach (pending[n][i]) begin
+    for (int i = 0; i < pending[n].size(); i++) begin
       if (pending[n][i].ring_index == descriptor[5:0])
         fail($sformatf("cluster %0d: ring index %0d given to %s while packet %0d still holds it",
                        n, descriptor[5:0], p.describe(), pending[n][i].id));
@@ -643,7 +645,7 @@ module pbuf_tb;
 
     found = -1;
     waiting = -1;
-    foreach (egress_queue[dest][i]) begin
+    for (int i = 0; i < egress_queue[dest].size(); i++) begin
       if (egress_queue[dest][i].state == PKT_COMPLETED && egress_queue[dest][i].transmit) begin
         found = i;
         break;
@@ -902,7 +904,7 @@ module pbuf_tb;
   function automatic bit inside_empty();
     for (int n = 0; n < CLUSTERS; n++) begin
       if (pending[n].size() > 0) return 1'b0;
-      foreach (egress_queue[n][i]) if (egress_queue[n][i].state != PKT_CLUSTER_DROPPED) return 1'b0;
+      for (int i = 0; i < egress_queue[n].size(); i++) if (egress_queue[n][i].state != PKT_CLUSTER_DROPPED) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -922,7 +924,7 @@ module pbuf_tb;
     if (!inside_empty() || cycle - last_activity <= 150) begin
       outstanding = 0;
       for (int n = 0; n < CLUSTERS; n++) begin
-        foreach (egress_queue[n][i]) begin
+        for (int i = 0; i < egress_queue[n].size(); i++) begin
           if (egress_queue[n][i].state != PKT_CLUSTER_DROPPED) begin
             outstanding++;
             if (outstanding <= 5)
@@ -945,7 +947,7 @@ module pbuf_tb;
         tally_drop[n]++;
         if (p.must_admit) fail($sformatf("%s was dropped at ingress with resources free", p.describe()));
       end
-      foreach (egress_queue[n][i]) begin
+      for (int i = 0; i < egress_queue[n].size(); i++) begin
         if (egress_queue[n][i].state != PKT_CLUSTER_DROPPED)
           fail($sformatf("%s never left (state %s)", egress_queue[n][i].describe(), egress_queue[n][i].state.name()));
       end
@@ -1011,25 +1013,44 @@ module pbuf_tb;
     end
   endtask
 
+  // Packets that start between a read showing busy and the last read still
+  // showing busy arrive while admission is stopped.
   task automatic wait_mbist(output logic [31:0] status);
     longint unsigned start;
+    longint unsigned busy_from;
+    longint unsigned busy_until;
+    longint unsigned read_start;
     int unsigned polls;
     bit seen_busy;
     polls = 0;
     seen_busy = 1'b0;
     do begin
+      read_start = cycle;
       apb_read(REG_MBIST_STATUS, status);
       seen_busy = status[STATUS_BUSY];
       polls++;
     end while (!seen_busy && polls < 30);
     if (!seen_busy) fail($sformatf("MBIST_STATUS never showed busy after a start (last %h)", status));
     start = cycle;
+    busy_from = cycle;
+    busy_until = cycle;
     while (status[STATUS_BUSY] === 1'b1 && cycle - start < 100000) begin
+      busy_until = read_start;
       wait_cycles(300);
+      read_start = cycle;
       apb_read(REG_MBIST_STATUS, status);
     end
     if (status[STATUS_BUSY] !== 1'b0) fail($sformatf("MBIST still busy %0d cycles after it started", cycle - start));
     $display("MBIST finished in about %0d cycles, status %h", cycle - start, status);
+
+    foreach (ingress_log[i]) begin
+      if (ingress_log[i].first_cycle > busy_from && ingress_log[i].first_cycle < busy_until) begin
+        if (ingress_log[i].state == PKT_SENT) ingress_log[i].must_drop = 1'b1;
+        else if (ingress_log[i].state != PKT_INGRESS_DROPPED && ingress_log[i].state != PKT_LOST)
+          fail($sformatf("%s was admitted at cycle %0d while MBIST was busy", ingress_log[i].describe(), ingress_log[i].first_cycle));
+      end
+    end
+    ingress_log.delete();
   endtask
 
   task automatic check_mbist_status(input logic [31:0] status, input logic [7:0] fail_bits, input string when);
@@ -1366,6 +1387,7 @@ module pbuf_tb;
     clusters_random(90, 80);
     rewrite_pct = 30;
     drop_pct = 10;
+    log_ingress = 1'b1;
 
     // from APB
     burst(120, 1500, CLUSTERS, 1'b0);
@@ -1393,8 +1415,8 @@ module pbuf_tb;
     burst(30, 1500, CLUSTERS, 1'b1);
     drain(20000);
 
-    // stuck bit in the macros of slice 3
-    sram_fault_pkg::pattern = "u_slice3";
+    // stuck bit in one payload macro of slice 3
+    sram_fault_pkg::pattern = "u_slice3.g_stripe[2]";
     sram_fault_pkg::address = 5;
     sram_fault_pkg::bit_index = 3;
     sram_fault_pkg::stuck_value = 1'b1;
