@@ -1,0 +1,42 @@
+# Top pbuf on ASAP7: the flow's settings, by stage
+
+export DESIGN_NAME = pbuf
+export DESIGN_NICKNAME = pbuf
+export PLATFORM = asap7
+
+PBUF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PBUF_FLOW := $(PBUF_ROOT)/flow/pbuf
+
+# Libraries and the hardened slice
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+SLICE_LEF ?= $(PBUF_ROOT)/build/pbuf_slice/abstract/pbuf_slice.lef
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SLICE_LIB)
+
+# Constraints
+export SDC_FILE = $(PBUF_ROOT)/constraints/pbuf.sdc
+
+# Floorplan: 700 x 440 um, slices between a west and an east column
+export DIE_AREA = 0 0 700 440
+export CORE_AREA = 1.08 1.08 698.92 438.92
+export WEST_COLUMN_UM = 44.0
+export SLICE_CHANNEL_UM = 10.4
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_FLOORPLAN_TCL = $(PBUF_FLOW)/slices.tcl
+export TAPCELL_TCL = $(PBUF_FLOW)/tapcell.tcl
+export PDN_TCL = $(PBUF_FLOW)/pdn.tcl
+
+# Routing layers: M7 is the only top layer over a slice, M8 and M9 carry supply
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Pins
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(PBUF_FLOW)/pins.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export SKIP_REPORT_METRICS = 1

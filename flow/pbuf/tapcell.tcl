@@ -1,0 +1,11 @@
+# Taps and end caps
+
+# Row pieces narrower than 14 um (the channels between slices) are dropped, so no cell
+# lands where the chains hop between abutting slice pins.
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width 14
