@@ -1,0 +1,39 @@
+# Top pbuf: synthesis with gatesyn, floorplan and placement with laypnr in the stock flow
+
+TOP_BUILD ?= build/pbuf
+TOP_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP_SLICE_LEF ?= build/pbuf_slice/abstract/pbuf_slice.lef
+TOP_SLICE_LIB ?= $(wildcard build/pbuf_slice/abstract/pbuf_slice_slow.lib)
+TOP_THREADS ?= 4
+
+TOP_ORFS_RESULTS = $(TOP_BUILD)/orfs/results/asap7/pbuf/base
+TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/pbuf/config.mk \
+  WORK_HOME=$(abspath $(TOP_BUILD)/orfs) \
+  OPENROAD_EXE=$(shell command -v laypnr) \
+  NUM_CORES=$(TOP_THREADS) \
+  SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
+  SLICE_LIB="$(abspath $(TOP_SLICE_LIB))" \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*" \
+  -o $(abspath $(TOP_ORFS_RESULTS))/1_2_yosys.v \
+  -o $(abspath $(TOP_ORFS_RESULTS))/1_2_yosys.sdc
+
+.PHONY: top-synth top-place top-clean
+
+top-synth: $(TOP_BUILD)/synth.v
+
+$(TOP_BUILD)/synth.v: tools/top_synth.tcl constraints/pbuf.sdc $(TOP_SOURCES)
+	mkdir -p $(TOP_BUILD)
+	printf '%s\n' $(TOP_SOURCES) > $(TOP_BUILD)/sources.f
+	gatesyn tools/top_synth.tcl $(TOP_BUILD) $(TOP_BUILD)/sources.f $(TOP_SLICE_LIB) > $(TOP_BUILD)/synth.log 2>&1
+	grep -E "Chip area|^ *Number of cells|wns|tns" $(TOP_BUILD)/synth_cells.rpt || true
+
+top-place: $(TOP_BUILD)/synth.v
+	mkdir -p $(TOP_ORFS_RESULTS)
+	cp $(TOP_BUILD)/synth.v $(TOP_ORFS_RESULTS)/1_2_yosys.v
+	cp constraints/pbuf.sdc $(TOP_ORFS_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) place
+	TOP_BUILD=$(TOP_BUILD) TOP_SLICE_LIB="$(TOP_SLICE_LIB)" laypnr -exit tools/top_place_def.tcl
+
+top-clean:
+	rm -rf $(TOP_BUILD)/orfs
