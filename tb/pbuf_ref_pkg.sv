@@ -85,6 +85,7 @@ package pbuf_ref_pkg;
     bit must_admit;
     bit must_drop;
     longint unsigned first_cycle;
+    longint unsigned last_cycle;
 
     // set by the cluster
     int unsigned ring_index;
@@ -111,6 +112,7 @@ package pbuf_ref_pkg;
       must_admit = 1'b0;
       must_drop = 1'b0;
       first_cycle = 0;
+      last_cycle = 0;
       ring_index = 0;
       transmit = 1'b0;
       rewrite = 1'b0;

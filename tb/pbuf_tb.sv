@@ -379,7 +379,10 @@ module pbuf_tb;
         if (log_ingress) ingress_log.push_back(mac_current);
       end
       mac_beat++;
-      if (s_axis_tlast) mac_current = null;
+      if (s_axis_tlast) begin
+        mac_current.last_cycle = cycle;
+        mac_current = null;
+      end
     end
 
     if (mac_current == null && mac_queue.size() > 0) begin
@@ -455,6 +458,8 @@ module pbuf_tb;
     end
     p = sent_queue[n].pop_front();
     if (p.must_drop) fail($sformatf("%s was admitted where it had to be dropped", p.describe()));
+    if (p.last_cycle == 0 || p.last_cycle >= cycle)
+      fail($sformatf("cluster %0d: %s delivered before its last beat was sent", n, p.describe()));
 
     expected = p.descriptor(descriptor[5:0]);
     if (descriptor !== expected)
@@ -849,6 +854,29 @@ module pbuf_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
+  // A scan that leaves Shift for Pause after pause_at bits and comes back
+  task automatic tap_scan_paused(input bit instruction, input int unsigned length, input int unsigned pause_at,
+                                 input logic [63:0] data_in, output logic [63:0] data_out);
+    bit unused;
+    data_out = '0;
+    if (tap_at_reset) tap_idle();
+    tap_step(1'b1, 1'b0, unused);
+    if (instruction) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1 || i == pause_at - 1, data_in[i], data_out[i]);
+      if (i == pause_at - 1 && i != length - 1) begin
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+      end
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
   task automatic tap_expect_idcode(input string when);
     logic [63:0] value;
     tap_shift_dr(32, 64'hFFFF_FFFF, value);
@@ -989,8 +1017,12 @@ module pbuf_tb;
     $display("FIGURE cycles %0d", cycle);
     $display("run %s: %0d packets made, %0d transmitted, %0d lost in resets, %0d errors",
              test_name, next_id - 1, total_transmitted, total_lost, errors);
-    if (errors > 0) $display("BENCH FAIL %0d errors in run %s", errors, test_name);
-    else $display("BENCH PASS");
+    if (errors > 0) begin
+      $display("BENCH FAIL %0d errors in run %s", errors, test_name);
+      $error("run %s failed", test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
     $finish;
   endtask
 
@@ -1357,6 +1389,8 @@ module pbuf_tb;
     wait_core_ready();
     ready_cycle = cycle;
     wait_cycles(2);
+    $display("packet %0d held through rst_n, first beat taken at cycle %0d, s_axis_tready high from cycle %0d",
+             first_after.id, first_after.first_cycle, ready_cycle);
     if (first_after.state == PKT_QUEUED || first_after.first_cycle != ready_cycle)
       fail($sformatf("first beat after rst_n taken at cycle %0d, s_axis_tready rose at %0d", first_after.first_cycle, ready_cycle));
     apb_expect(REG_CLASS_HLEN + 12'd8, HLEN_DEFAULT, "CLASS_HLEN[2] after rst_n");
@@ -1456,6 +1490,13 @@ module pbuf_tb;
     tap_shift_ir(IR_IDCODE);
     tap_expect_idcode("with IDCODE loaded");
 
+    // scans through Pause-IR and Pause-DR
+    tap_shift_ir(IR_BYPASS);
+    tap_scan_paused(1'b1, 4, 2, 64'(IR_IDCODE), value);
+    if (value[3:0] !== IR_CAPTURE) fail($sformatf("TAP IR captured %b in a paused scan, expected %b", value[3:0], IR_CAPTURE));
+    tap_scan_paused(1'b0, 32, 13, 64'hFFFF_FFFF, value);
+    if (value[31:0] !== IDCODE) fail($sformatf("IDCODE %h in a scan paused after 13 bits, expected %h", value[31:0], IDCODE));
+
     // BYPASS and every unlisted code: one-bit delay that captures 0
     codes = '{IR_BYPASS, 4'b0000, 4'b0111, 4'b1000, 4'b0100};
     foreach (codes[i]) begin
@@ -1546,6 +1587,7 @@ module pbuf_tb;
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1000.0);
     $display("BENCH FAIL watchdog: run %s still going after %0d us (cycle %0d)", test_name, limit_us, cycle);
+    $error("run %s hung", test_name);
     $finish;
   end
 
