@@ -15,15 +15,66 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8333, "target_ns": 0.8333}
+    {
+      "port": "clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "pbuf_tb",
+    "files": [
+      "rtl/lib/pbuf_reset_sync.sv",
+      "rtl/lib/pbuf_sync.sv",
+      "rtl/top/pbuf_alloc.sv",
+      "rtl/top/pbuf_apb_bridge.sv",
+      "rtl/top/pbuf_egress.sv",
+      "rtl/top/pbuf_mbist_ctrl.sv",
+      "rtl/top/pbuf_regs.sv",
+      "rtl/top/pbuf_rejoin_shift.sv",
+      "rtl/top/pbuf_reset_ctrl.sv",
+      "rtl/top/pbuf_return_arbiter.sv",
+      "rtl/top/pbuf_return_free_queue.sv",
+      "rtl/top/pbuf_split_queue.sv",
+      "rtl/top/pbuf_splitter.sv",
+      "rtl/top/pbuf_tap.sv",
+      "rtl/pbuf.sv",
+      "tb/pbuf_ref_pkg.sv",
+      "tb/pbuf_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": null,
-  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram7_128x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/pbuf_slice/config.mk", "sdc": ["constraints/pbuf_slice.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pbuf_slice/config.mk",
+    "sdc": [
+      "constraints/pbuf_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -34,6 +34,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # 145.152 x 205.2 um, whole 0.054 um sites and 0.27 um rows.
 export DIE_AREA = 0 0 145.152 205.2
 export CORE_AREA = 0 0 145.152 205.2
+export PRE_FLOORPLAN_TCL = $(SLICE_COMMON_DIR)/dont_use.tcl
 export FOOTPRINT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macros.tcl
@@ -55,6 +56,7 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(SLICE_COMMON_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(SLICE_COMMON_DIR)/place_repair.tcl
 export SLICE_SCAN_CHAINS = 4
 
 # Clock tree
