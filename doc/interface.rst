@@ -241,7 +241,9 @@ rewrite bit is set. ``clN_rx_last`` marks the message's final beat.
 Without rewrite the stored header is sent unchanged, with H' = h. A
 completion for an entry that was not delivered, or a second completion for
 one entry, is a protocol error of the cluster; its effect is undefined.
-The slice may hold ``clN_rx_ready`` low while its header store is busy.
+The slice may hold ``clN_rx_ready`` low while its header store is busy. It
+raises ready one cycle after ``clN_rx_valid`` rises, and keeps it low for at
+least one cycle between messages.
 
 APB registers
 -------------
@@ -468,7 +470,8 @@ identifier is {slice[2:0], index[5:0]}.
 
 A descriptor refers to the header slot popped most recently before its word,
 never to one popped in the same word. A slice acts on the beat, link and
-descriptor fields that name it, each independently.
+descriptor fields that name it, each independently. The fields of a group
+whose valid bit is low carry undefined data.
 
 .. list-table:: Read command (``rd_``), 34 bits
    :header-rows: 1
