@@ -11,7 +11,8 @@ module pbuf_alloc
   output logic                      granted,
   output logic [8:0]                chunk,
   output logic [9:0]                available,
-  output logic [1:0]                row_ready
+  output logic [1:0]                row_ready,
+  output logic [6:0]                openable
 );
 
   logic [3:0] pops [8];
@@ -25,6 +26,7 @@ module pbuf_alloc
   logic [5:0] index_now [8];
   logic [5:0] index_after [8];
   logic [6:0] free_chunks [8];
+  logic [3:0] open_slots [8];
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
@@ -42,6 +44,13 @@ module pbuf_alloc
         free_chunks[s] = slot.chunk_count - {3'b000, in_flight};
       end else begin
         free_chunks[s] = '0;
+      end
+      if (in_flight >= 4'd8) begin
+        open_slots[s] = '0;
+      end else if (free_chunks[s] < 7'd8) begin
+        open_slots[s] = free_chunks[s][3:0];
+      end else begin
+        open_slots[s] = 4'd8 - in_flight;
       end
     end
   end
@@ -101,6 +110,7 @@ module pbuf_alloc
     if (!rst_n) begin
       available <= '0;
       row_ready <= '0;
+      openable <= '0;
     end else begin
       available <= ({3'b000, free_chunks[0]} + {3'b000, free_chunks[1]})
                  + ({3'b000, free_chunks[2]} + {3'b000, free_chunks[3]})
@@ -108,6 +118,10 @@ module pbuf_alloc
                  + ({3'b000, free_chunks[6]} + {3'b000, free_chunks[7]});
       row_ready[0] <= |{free_chunks[0], free_chunks[1], free_chunks[2], free_chunks[3]};
       row_ready[1] <= |{free_chunks[4], free_chunks[5], free_chunks[6], free_chunks[7]};
+      openable <= ({3'b000, open_slots[0]} + {3'b000, open_slots[1]})
+                + ({3'b000, open_slots[2]} + {3'b000, open_slots[3]})
+                + ({3'b000, open_slots[4]} + {3'b000, open_slots[5]})
+                + ({3'b000, open_slots[6]} + {3'b000, open_slots[7]});
     end
   end
 

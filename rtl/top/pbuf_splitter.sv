@@ -140,6 +140,7 @@ module pbuf_splitter
   logic [7:0]             freed;
   logic [9:0]             available;
   logic [1:0]             row_ready;
+  logic [6:0]             openable;
   logic [6:0]             credit [8];
   logic [10:0]            committed;
 
@@ -173,7 +174,9 @@ module pbuf_splitter
   assign margin = $signed({3'b000, available}) - $signed({2'b00, committed})
                 - $signed({6'b0, split_admit ? split_commit : 7'd0}) - $signed({7'b0, reserve});
   assign reserve_ok = (margin >= 0);
-  assign row_ok = !maybe_payload || row_ready[!in_dest[2]];
+  // Beyond the opposite-row rule, a packet with payload also needs a chunk
+  // that some slice can open now. The count lags two grants, hence three.
+  assign row_ok = !maybe_payload || (row_ready[!in_dest[2]] && openable >= 7'd3);
   assign queue_ok = (free_north >= QCW'(4)) && (free_south >= QCW'(4));
 
   assign in_admit = in_sop && credit_ok && reserve_ok && row_ok && queue_ok && !admit_stop;
@@ -305,7 +308,8 @@ module pbuf_splitter
     .granted      (open_granted),
     .chunk        (open_chunk),
     .available    (available),
-    .row_ready    (row_ready)
+    .row_ready    (row_ready),
+    .openable     (openable)
   );
 
   // a failed open ends the stored payload, and the packet is flagged truncated
