@@ -1,0 +1,8 @@
+rtl/lib/pbuf_sync.sv
+rtl/lib/pbuf_reset_sync.sv
+rtl/top/pbuf_reset_ctrl.sv
+rtl/top/pbuf_apb_bridge.sv
+rtl/top/pbuf_regs.sv
+rtl/top/pbuf_tap.sv
+rtl/top/pbuf_mbist_ctrl.sv
+tb/unit/ctrl_tb.sv
