@@ -27,19 +27,22 @@ check-floorplan-bad:
 	grep '^FAIL routing layers' $(SLICE_BUILD)/check_floorplan_m7.log
 
 # Picture of the placed slice
+# The viewer leaves out cells under a pixel, so the picture is drawn large
+# enough to show them and then reduced to 64 colours (Debian's pngquant).
 .PHONY: slice-picture
 slice-picture:
-	env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$(SLICE_PLACE_DEF) PNG=$(PROJECT_ROOT)/doc/images/pbuf_slice_place.png \
+	env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$(SLICE_PLACE_DEF) PNG=$(SLICE_BUILD)/pbuf_slice_place.png \
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
+	pngquant --force --strip --speed 1 64 --output doc/images/pbuf_slice_place.png $(SLICE_BUILD)/pbuf_slice_place.png
 
 # Early sign-off of the placed slice
 .PHONY: slice-early
 slice-early:
-	signoff run signoff/pbuf_slice.toml --early $(SLICE_PLACE_DEF)
+	signoff run -j $(NUM_CORES) signoff/pbuf_slice.toml --early $(SLICE_PLACE_DEF)
 
 .PHONY: slice-lock
 slice-lock:
-	signoff run signoff/pbuf_slice.toml --only lock,design,bench
+	signoff run -j $(NUM_CORES) signoff/pbuf_slice.toml --only lock,design,bench
 
 # What CI runs for the flow
 .PHONY: ci-flow

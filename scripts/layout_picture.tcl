@@ -9,9 +9,13 @@ foreach macro {fakeram7_64x256 fakeram_256x128 fakeram7_128x64} {
 }
 read_def $::env(DEF)
 
-save_image -width 480 \
+save_image -width 640 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/M1 false} \
   -display_option {Layers/M2 false} \
+  -display_option {Layers/M3 false} \
+  -display_option {Layers/V1 false} \
+  -display_option {Layers/V2 false} \
+  -display_option {Misc/Instances/Pins false} \
   $::env(PNG)

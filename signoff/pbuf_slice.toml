@@ -24,6 +24,66 @@ sdc = ["constraints/pbuf_slice.sdc"]
 name = "mbist"
 sdc = ["constraints/pbuf_slice.sdc"]
 
+# Port budgets, as derived in the slice SDC
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["ig_in*"]
+input_ns = [0.03, 0.15]
+
+[[timing.port]]
+name = ["ig_out*"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["rd_in*"]
+input_ns = [0.03, 0.5]
+
+[[timing.port]]
+name = ["rd_out*"]
+output_ns = [0.0, 0.194]
+
+[[timing.port]]
+name = ["rt_in*", "er_in*", "fs_in*"]
+input_ns = [0.03, 0.194]
+
+[[timing.port]]
+name = ["rt_out*", "er_out*", "fs_out*"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["cl_rx_*", "cl_tx_ready", "rst_n", "mbist_run"]
+input_ns = [0.02, 0.417]
+
+[[timing.port]]
+name = ["cl_tx_data*", "cl_tx_last", "cl_tx_valid", "cl_rx_ready", "mbist_done", "mbist_fail"]
+output_ns = [0.0, 0.417]
+
+[[timing.port]]
+name = ["slice_id*"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+input_ns = [0.02, 0.4166]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.4166]
+
 # Macros
 [[macro]]
 name = "fakeram7_64x256"
