@@ -28,13 +28,19 @@ SLICE_MACRO_LIBS = $(foreach m,fakeram7_64x256 fakeram_256x128 fakeram7_128x64,$
 # scan twin (DFFHQx4 and DFFLQx4 have Q only, DFFASRHQNx1 a reset).
 SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
+# Layout repair would otherwise swap a third of the cells to SLVT. It may use
+# SLVT buffers and inverters, the repeaters of the chains, and keeps logic
+# gates to RVT and LVT.
+SLICE_SLVT_GATES = A C D F HA ICG M N O S T X
+SLICE_LAYOUT_DONT_USE = $(SLICE_DONT_USE) $(foreach f,$(SLICE_SLVT_GATES),$(f)*_ASAP7_75t_SL)
+
 comma := ,
 space := $(subst ,, )
 design_files = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(1))
 SLICE_FILES = $(call design_files,$(SLICE_DESIGN))
 
 # Synthesis
-$(SLICE_NETLIST): $(SLICE_FILES) $(SLICE_SDC) $(PROJECT_ROOT)/tools/slice_synth.tcl $(SLICE_DESIGN)
+$(SLICE_NETLIST): $(SLICE_FILES) $(SLICE_SDC) $(PROJECT_ROOT)/tools/slice_synth.tcl
 	mkdir -p $(SLICE_SYNTH)
 	cd $(PROJECT_ROOT) && env SYNTH_DIR=$(SLICE_SYNTH) NUM_CORES=$(NUM_CORES) DESIGN_TOP=pbuf_slice \
 	  SYNTH_FILES="$(SLICE_FILES)" SYNTH_LIBS="$(SLICE_SS_LIBS)" SYNTH_MACRO_LIBS="$(SLICE_MACRO_LIBS)" \
@@ -48,22 +54,27 @@ slice-synth: $(SLICE_NETLIST)
 
 # Layout
 # The flow takes the synthesized netlist as its own; -o keeps make from
-# running the flow's synthesis over it again.
+# running the flow's synthesis over it again. Because -o also hides a new
+# netlist from the later stages, a netlist that differs from the one laid
+# out clears their results, and an equal one leaves them.
 SLICE_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/pbuf_slice/config.mk \
   PROJECT_ROOT=$(PROJECT_ROOT) WORK_HOME=$(SLICE_ORFS) FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
-  SLICE_NETLIST=$(SLICE_NETLIST) DONT_USE_CELLS="$(SLICE_DONT_USE)" \
+  SLICE_NETLIST=$(SLICE_NETLIST) DONT_USE_CELLS="$(SLICE_LAYOUT_DONT_USE)" \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) $(SLICE_SDC)
-	mkdir -p $(SLICE_RESULTS)
-	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
-	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	if cmp -s $(SLICE_NETLIST) $@ && cmp -s $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc; then \
+	  touch $@; \
+	else \
+	  rm -rf $(SLICE_RESULTS) && mkdir -p $(SLICE_RESULTS) && \
+	  cp $(SLICE_NETLIST) $@ && cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc; \
+	fi
 
 SLICE_PLACE_DEF = $(SLICE_BUILD)/pbuf_slice_place.def
 
-.PHONY: slice-floorplan slice-place slice-cts slice-route slice-final
+.PHONY: slice-floorplan slice-place slice-cts slice-groute slice-route slice-final
 slice-floorplan: $(SLICE_RESULTS)/1_2_yosys.v
 	$(SLICE_ORFS_MAKE) $(SLICE_RESULTS)/2_floorplan.odb
 
@@ -76,7 +87,10 @@ slice-place: $(SLICE_RESULTS)/1_2_yosys.v
 slice-cts: slice-place
 	$(SLICE_ORFS_MAKE) $(SLICE_RESULTS)/4_cts.odb
 
-slice-route: slice-cts
+slice-groute: slice-cts
+	$(SLICE_ORFS_MAKE) $(SLICE_RESULTS)/5_1_grt.odb
+
+slice-route: slice-groute
 	$(SLICE_ORFS_MAKE) $(SLICE_RESULTS)/5_route.odb
 
 slice-final: slice-route
