@@ -87,6 +87,9 @@ module pbuf_apb_bridge (
       pready <= 1'b0;
       pslverr <= 1'b0;
       prdata <= 32'd0;
+      hold_write <= 1'b0;
+      hold_address <= 12'd0;
+      hold_wdata <= 32'd0;
       if (!bridge_active) begin
         request_toggle <= 1'b0;
       end

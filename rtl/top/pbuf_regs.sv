@@ -138,8 +138,19 @@ module pbuf_regs (
     end
   end
 
+  // The selects are reset so that a netlist started from unknown values agrees
+  // with the RTL, where access_valid alone keeps them unused.
   always_ff @(posedge clk) begin
-    if (reg_request) begin
+    if (!rst_n) begin
+      access_write <= 1'b0;
+      access_error <= 1'b0;
+      select_id <= 1'b0;
+      select_reserve <= 1'b0;
+      select_mbist_ctrl <= 1'b0;
+      select_mbist_status <= 1'b0;
+      select_class <= '0;
+      select_counter <= '0;
+    end else if (reg_request) begin
       access_write <= reg_write;
       access_error <= !hit_any || (reg_write && (read_only || illegal_value));
       access_wdata <= reg_wdata[7:0];
