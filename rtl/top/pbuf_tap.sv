@@ -82,13 +82,17 @@ module pbuf_tap (
       ir_shift <= IR_CAPTURE;
       instruction <= IR_IDCODE;
     end else begin
-      case (state)
-        TEST_LOGIC_RESET: instruction <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift <= IR_CAPTURE;
-        SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
-        UPDATE_IR:        instruction <= ir_shift;
-        default:          ir_shift <= ir_shift;
-      endcase
+      if (state == CAPTURE_IR) begin
+        ir_shift <= IR_CAPTURE;
+      end else if (state == SHIFT_IR) begin
+        ir_shift <= {tdi, ir_shift[3:1]};
+      end
+
+      if (state == TEST_LOGIC_RESET) begin
+        instruction <= IR_IDCODE;
+      end else if (state == UPDATE_IR) begin
+        instruction <= ir_shift;
+      end
     end
   end
 
