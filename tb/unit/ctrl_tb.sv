@@ -404,6 +404,15 @@ module ctrl_tb;
     end
     expect_write(ADDR_MBIST_CTRL, 32'd1);
     check(mbist_run, "a start while running ended the run");
+
+    // per-slice progress: slices 0 to 3 finish first
+    while (!slice_done[3]) begin
+      @(posedge clk);
+    end
+    repeat (3) @(posedge clk);
+    check(!slice_done[4], "slice model out of order");
+    check(mbist_status[17:0] == {2'b01, mask & 8'h0F, 8'h0F}, $sformatf("MBIST status 0x%05h part way through the run", mbist_status));
+
     while (mbist_run) begin
       @(posedge clk);
     end
