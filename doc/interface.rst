@@ -63,11 +63,14 @@ Each reset can be asserted alone. Its effect is confined to its own domain:
        request not yet passed to the core is lost.
      - Traffic and registers are unaffected.
 
-No port accepts a transfer while the logic behind it is in reset.
-``s_axis_tready`` and every ``clN_rx_ready`` are low from the assertion of
-``rst_n`` until four ``clk`` cycles after its synchronized release, and
-``m_axis_tvalid`` and every ``clN_tx_valid`` are low over the same time. The
-first transfer after that is accepted normally.
+No port accepts a transfer while the logic behind it is in reset. The core
+reset reaches the logic through a synchronizer and a three-stage pipeline, so
+``s_axis_tready`` and every ``clN_rx_ready`` fall within three ``clk`` edges
+of the assertion of ``rst_n`` and rise again at the fifth ``clk`` edge after
+its release. ``m_axis_tvalid`` and every ``clN_tx_valid`` are low over the
+same time. The first transfer after that is accepted normally. The register
+bridge expects ``clk`` to run at least four times faster than ``pclk``, and to
+keep running while the core is in reset.
 
 Ingress stream
 --------------
@@ -337,7 +340,8 @@ after launch, where the chip's TAP network retimes it.
      - 32 bits, the IDCODE value below
    * - 0010
      - MBIST_START
-     - 1 bit; Update-DR with a 1 shifted in starts MBIST
+     - 1 bit; Update-DR with a 1 shifted in sends a one-cycle start pulse
+       to the core
    * - 0011
      - MBIST_STATUS
      - 18 bits, captured from MBIST_STATUS
