@@ -105,23 +105,34 @@ module pbuf_alloc
     end
   end
 
-  // totals for admission
+  // totals for admission, summed a cycle after the per-slice counts
+  logic [6:0] free_held [8];
+  logic [3:0] open_held [8];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      for (int s = 0; s < 8; s++) begin
+        free_held[s] <= '0;
+        open_held[s] <= '0;
+      end
       available <= '0;
       row_ready <= '0;
       openable <= '0;
     end else begin
-      available <= ({3'b000, free_chunks[0]} + {3'b000, free_chunks[1]})
-                 + ({3'b000, free_chunks[2]} + {3'b000, free_chunks[3]})
-                 + ({3'b000, free_chunks[4]} + {3'b000, free_chunks[5]})
-                 + ({3'b000, free_chunks[6]} + {3'b000, free_chunks[7]});
-      row_ready[0] <= |{free_chunks[0], free_chunks[1], free_chunks[2], free_chunks[3]};
-      row_ready[1] <= |{free_chunks[4], free_chunks[5], free_chunks[6], free_chunks[7]};
-      openable <= ({3'b000, open_slots[0]} + {3'b000, open_slots[1]})
-                + ({3'b000, open_slots[2]} + {3'b000, open_slots[3]})
-                + ({3'b000, open_slots[4]} + {3'b000, open_slots[5]})
-                + ({3'b000, open_slots[6]} + {3'b000, open_slots[7]});
+      for (int s = 0; s < 8; s++) begin
+        free_held[s] <= free_chunks[s];
+        open_held[s] <= open_slots[s];
+      end
+      available <= ({3'b000, free_held[0]} + {3'b000, free_held[1]})
+                 + ({3'b000, free_held[2]} + {3'b000, free_held[3]})
+                 + ({3'b000, free_held[4]} + {3'b000, free_held[5]})
+                 + ({3'b000, free_held[6]} + {3'b000, free_held[7]});
+      row_ready[0] <= |{free_held[0], free_held[1], free_held[2], free_held[3]};
+      row_ready[1] <= |{free_held[4], free_held[5], free_held[6], free_held[7]};
+      openable <= ({3'b000, open_held[0]} + {3'b000, open_held[1]})
+                + ({3'b000, open_held[2]} + {3'b000, open_held[3]})
+                + ({3'b000, open_held[4]} + {3'b000, open_held[5]})
+                + ({3'b000, open_held[6]} + {3'b000, open_held[7]});
     end
   end
 

@@ -116,21 +116,22 @@ module pbuf_splitter
   // payload beats that this input beat completes
   logic [1:0] in_offset_beats;
   logic [5:0] in_shift;
-  logic [7:0] in_tail_beat;
-  logic [7:0] in_join_beat;
+  logic [1:0] in_tail_row;
+  logic [1:0] in_join_row;
   logic [7:0] in_beat_limit;
   logic       in_join;
   logic       in_tail;
   logic       in_header_one;
 
+  // payload beat j = index - offset is kept while j < 4 * reserve
   assign in_offset_beats = in_hlen[7:6];
   assign in_shift = in_hlen[5:0];
-  assign in_tail_beat = in_index - {6'b0, in_offset_beats};
-  assign in_join_beat = in_tail_beat - 8'd1;
-  assign in_beat_limit = {in_reserve, 2'b00};
-  assign in_join = (in_index > {6'b0, in_offset_beats}) && (in_join_beat < in_beat_limit);
-  assign in_tail = in_last && (in_index >= {6'b0, in_offset_beats}) && (in_last_byte >= in_shift)
-                   && (in_tail_beat < in_beat_limit);
+  assign in_tail_row = in_index[1:0] - in_offset_beats;
+  assign in_join_row = in_tail_row - 2'd1;
+  assign in_beat_limit = {in_reserve, in_offset_beats};
+  assign in_join = (in_index > {6'b0, in_offset_beats}) && (in_index <= in_beat_limit);
+  assign in_tail = in_last && (in_index >= {6'b0, in_offset_beats}) && ({2'b00, in_last_byte} >= {2'b00, in_shift})
+                   && (in_index < in_beat_limit);
   assign in_header_one = (in_index == 8'd1) && (in_hlen > 8'd64);
 
   // ---------------------------------------------------------------------
@@ -175,8 +176,8 @@ module pbuf_splitter
                 - $signed({6'b0, split_admit ? split_commit : 7'd0}) - $signed({7'b0, reserve});
   assign reserve_ok = (margin >= 0);
   // Beyond the opposite-row rule, a packet with payload also needs a chunk
-  // that some slice can open now. The count lags two grants, hence three.
-  assign row_ok = !maybe_payload || (row_ready[!in_dest[2]] && openable >= 7'd3);
+  // that some slice can open. The count lags three grants, so we ask for four.
+  assign row_ok = !maybe_payload || (row_ready[!in_dest[2]] && openable >= 7'd4);
   assign queue_ok = (free_north >= QCW'(4)) && (free_south >= QCW'(4));
 
   assign in_admit = in_sop && credit_ok && reserve_ok && row_ok && queue_ok && !admit_stop;
@@ -222,8 +223,8 @@ module pbuf_splitter
   logic [5:0]   split_last_byte;
   logic         split_join;
   logic         split_tail;
-  logic [7:0]   split_join_beat;
-  logic [7:0]   split_tail_beat;
+  logic [1:0]   split_join_row;
+  logic [1:0]   split_tail_row;
   logic         split_header_one;
 
   always_ff @(posedge clk) begin
@@ -255,8 +256,8 @@ module pbuf_splitter
     split_last_byte <= in_last_byte;
     split_join <= in_join;
     split_tail <= in_tail;
-    split_join_beat <= in_join_beat;
-    split_tail_beat <= in_tail_beat;
+    split_join_row <= in_join_row;
+    split_tail_row <= in_tail_row;
     split_header_one <= in_header_one;
   end
 
@@ -294,8 +295,8 @@ module pbuf_splitter
   assign beat_live = split_valid && split_accept && !stop_so_far;
   assign join_on = beat_live && split_join;
   assign tail_on = beat_live && split_tail;
-  assign join_opens = join_on && (split_join_beat[1:0] == 2'd0);
-  assign tail_opens = tail_on && (split_tail_beat[1:0] == 2'd0);
+  assign join_opens = join_on && (split_join_row == 2'd0);
+  assign tail_opens = tail_on && (split_tail_row == 2'd0);
   assign open_request = join_opens || tail_opens;
   assign prefer_south = (chunks_so_far == 7'd0) ? !split_dest[2] : !packet_current[8];
 
@@ -346,49 +347,42 @@ module pbuf_splitter
   // descriptor
 
   logic        describe;
-  logic [13:0] packet_length;
+  logic [13:0] last_offset;
+  logic [14:0] excess;
   logic [13:0] payload_length;
-  logic [13:0] payload_limit;
-  logic        over_limit;
   logic [7:0]  stored_hlen;
-  logic [13:0] stored_payload;
-  logic        truncated;
-  logic [6:0]  release_chunks;
+  logic [6:0]  release_base;
 
+  // payload length from L - 1 and H - 1, which saves an incrementer
   assign describe = split_valid && split_accept && split_last;
-  assign packet_length = {split_index, split_last_byte} + 14'd1;
-  assign payload_length = (packet_length > {6'b0, split_hlen}) ? packet_length - {6'b0, split_hlen} : 14'd0;
-  assign payload_limit = {split_reserve, 8'h00};
-  assign over_limit = (payload_length > payload_limit);
-  assign stored_hlen = (packet_length < {6'b0, split_hlen}) ? packet_length[7:0] : split_hlen;
-  assign truncated = over_limit || stop_so_far || open_failed;
-
-  always_comb begin
-    if (stop_so_far || open_failed) begin
-      stored_payload = {chunks_after[5:0], 8'h00};
-    end else if (over_limit) begin
-      stored_payload = payload_limit;
-    end else begin
-      stored_payload = payload_length;
-    end
-  end
+  assign last_offset = {split_index, split_last_byte};
+  assign excess = {1'b0, last_offset} - {7'b0, split_hlen - 8'd1};
+  assign payload_length = (excess[14] || excess == 15'd0) ? 14'd0 : excess[13:0];
+  assign stored_hlen = (last_offset < {6'b0, split_hlen - 8'd1}) ? last_offset[7:0] + 8'd1 : split_hlen;
 
   // the commitment of a single-beat packet is still in flight at its last beat
-  assign release_chunks = (split_sop ? split_commit : packet_commit) - chunks_after;
+  assign release_base = (split_sop ? split_commit : packet_commit) - chunks_so_far;
 
   // ---------------------------------------------------------------------
   // credits and commitments
 
-  logic       alloc_delayed;
+  logic [1:0] alloc_delayed;
+  logic       push_describe;
+  logic [6:0] push_release_base;
+  logic       push_granted;
+  logic [6:0] push_release;
+
+  // chunk totals lag the grants by two cycles, so the commitments do too
+  assign push_release = push_release_base - {6'b0, push_granted};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_delayed <= 1'b0;
+      alloc_delayed <= '0;
       committed <= '0;
     end else begin
-      alloc_delayed <= open_granted;
+      alloc_delayed <= {alloc_delayed[0], open_granted};
       committed <= committed + (split_admit ? {4'b0, split_commit} : 11'd0)
-                 - {10'b0, alloc_delayed} - (describe ? {4'b0, release_chunks} : 11'd0);
+                 - {10'b0, alloc_delayed[1]} - (push_describe ? {4'b0, push_release} : 11'd0);
     end
   end
 
@@ -427,6 +421,30 @@ module pbuf_splitter
     end
   end
 
+  // descriptor length and truncation, one stage later
+  logic [13:0] push_payload_length;
+  logic [5:0]  push_reserve;
+  logic [6:0]  push_chunks;
+  logic        push_stopped;
+  logic [13:0] push_limit;
+  logic        push_over;
+  logic        push_truncated;
+  logic [13:0] push_stored;
+
+  assign push_limit = {push_reserve, 8'h00};
+  assign push_over = (push_payload_length > push_limit);
+  assign push_truncated = push_over || push_stopped;
+
+  always_comb begin
+    if (push_stopped) begin
+      push_stored = {push_chunks[5:0], 8'h00};
+    end else if (push_over) begin
+      push_stored = push_limit;
+    end else begin
+      push_stored = push_payload_length;
+    end
+  end
+
   // events
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -436,7 +454,7 @@ module pbuf_splitter
     end else begin
       admit_event <= split_admit ? (8'd1 << split_dest) : 8'd0;
       drop_event <= split_drop ? (8'd1 << split_dest) : 8'd0;
-      trunc_event <= describe && truncated;
+      trunc_event <= push_describe && push_truncated;
     end
   end
 
@@ -477,13 +495,10 @@ module pbuf_splitter
   logic         push_link;
   logic [8:0]   push_link_chunk;
   logic [8:0]   push_link_next;
-  logic         push_describe;
   logic         push_describe_same;
   logic [2:0]   push_dsc_slice;
-  logic         push_dsc_truncated;
   logic [3:0]   push_dsc_class;
   logic [7:0]   push_dsc_hdr_len;
-  logic [13:0]  push_dsc_pay_len;
   logic [8:0]   push_dsc_first;
 
   always_ff @(posedge clk) begin
@@ -511,18 +526,22 @@ module pbuf_splitter
     push_header_one <= !split_sop;
     push_header_slice <= split_dest;
     push_join_chunk <= join_chunk;
-    push_join_row <= split_join_beat[1:0];
+    push_join_row <= split_join_row;
     push_tail_chunk <= tail_chunk;
-    push_tail_row <= split_tail_beat[1:0];
+    push_tail_row <= split_tail_row;
     push_link_chunk <= packet_current;
     push_link_next <= open_chunk;
     push_describe_same <= split_sop;
     push_dsc_slice <= split_dest;
-    push_dsc_truncated <= truncated;
     push_dsc_class <= split_class;
     push_dsc_hdr_len <= stored_hlen;
-    push_dsc_pay_len <= stored_payload;
     push_dsc_first <= first_after;
+    push_payload_length <= payload_length;
+    push_reserve <= split_reserve;
+    push_chunks <= chunks_after;
+    push_stopped <= stop_so_far || open_failed;
+    push_release_base <= release_base;
+    push_granted <= open_granted;
   end
 
   // ---------------------------------------------------------------------
@@ -619,10 +638,10 @@ module pbuf_splitter
       describe_word = '0;
       describe_word.dsc_valid = 1'b1;
       describe_word.dsc_slice = push_dsc_slice;
-      describe_word.dsc_truncated = push_dsc_truncated;
+      describe_word.dsc_truncated = push_truncated;
       describe_word.dsc_class = push_dsc_class;
       describe_word.dsc_hdr_len = push_dsc_hdr_len;
-      describe_word.dsc_pay_len = push_dsc_pay_len;
+      describe_word.dsc_pay_len = push_stored;
       describe_word.dsc_first_chunk = push_dsc_first;
 
       // compact the beats of this row in order

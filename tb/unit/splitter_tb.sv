@@ -569,6 +569,11 @@ module splitter_tb;
     for (int n = 0; n < 60; n++) begin
       send($urandom_range(900, 4000), $urandom_range(0, 15), $urandom_range(0, 7), 0, EXPECT_ANY);
     end
+    for (int c = 0; c < 16; c++) begin
+      for (int d = -1; d <= 1; d++) begin
+        send(hlen_of[c] + 1024 + d, c, $urandom_range(0, 7), 0, EXPECT_ANY);
+      end
+    end
     wait_drained("truncation");
     reserve <= 6'd36;
     @(posedge clk);
