@@ -30,10 +30,13 @@ module pbuf_egress
   localparam int unsigned PACKETS = 8;
 
   typedef struct packed {
-    logic [7:0]  hdr_len;
-    logic [13:0] pay_len;
-    logic [15:0] meta;
-    logic        truncated;
+    logic [5:0]  shift;
+    logic        shifted;
+    logic        two_rows;
+    logic [8:0]  shift_end;
+    logic [8:0]  last_beat;
+    logic [5:0]  last_bytes;
+    logic [16:0] user;
     logic [2:0]  dest;
   } packet_t;
 
@@ -98,12 +101,14 @@ module pbuf_egress
 
   logic [511:0]      buffer [ENTRIES];
   logic [ENTRIES-1:0] landed;
+  logic [ENTRIES-1:0] returned;
+  logic [ENTRIES-1:0] drain_take;
   logic [ENTRIES-1:0] retry;
   logic [ENTRIES-1:0] entry_row;
   logic [2:0]        entry_slice [ENTRIES];
   logic              entry_payload [ENTRIES];
   logic [7:0]        entry_addr [ENTRIES];
-  logic              entry_free [ENTRIES];
+  logic [ENTRIES-1:0] entry_free;
   logic              entry_free_header [ENTRIES];
   logic [5:0]        entry_free_index [ENTRIES];
 
@@ -126,6 +131,7 @@ module pbuf_egress
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
+      good[r] = rt_data_valid[r] && !rt_q[r].miss;
       for (int e = 0; e < ENTRIES; e++) begin
         arrive[r][e] = rt_data_valid[r] && !rt_q[r].miss && (rt_q[r].tag == 4'(e));
         missed[r][e] = rt_data_valid[r] && rt_q[r].miss && (rt_q[r].tag == 4'(e));
@@ -169,18 +175,24 @@ module pbuf_egress
   logic       reader_free_push;
   logic       reader_free_row;
   logic [9:0] reader_free_data;
+  logic       free_push_q;
+  logic       free_row_q;
+  logic [9:0] free_data_q;
   logic       done_push;
   logic       done_row;
   logic [9:0] done_data;
+  logic       done_push_q;
+  logic       done_row_q;
+  logic [9:0] done_data_q;
 
   for (genvar r = 0; r < 2; r++) begin : g_free
     pbuf_return_free_queue u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
-      .push_a     (reader_free_push && (reader_free_row == 1'(r))),
-      .data_a     (reader_free_data),
-      .push_b     (done_push && (done_row == 1'(r))),
-      .data_b     (done_data),
+      .push_a     (free_push_q && (free_row_q == 1'(r))),
+      .data_a     (free_data_q),
+      .push_b     (done_push_q && (done_row_q == 1'(r))),
+      .data_b     (done_data_q),
       .pop        (1'b1),
       .head_valid (free_head_valid[r]),
       .head       (free_head[r]),
@@ -190,14 +202,35 @@ module pbuf_egress
   end
 
   // in-order completion: a free rides on the last read of its header or chunk
-  logic [3:0] done_tag;
-  logic       done_step;
+  logic [ENTRIES-1:0] done_select;
+  logic               done_step;
 
-  assign done_tag = done_ptr[3:0];
-  assign done_row = entry_row[done_tag];
-  assign done_step = (done_used != '0) && landed[done_tag] && (!entry_free[done_tag] || free_room[done_row]);
-  assign done_push = done_step && entry_free[done_tag];
-  assign done_data = {entry_slice[done_tag], entry_free_header[done_tag], entry_free_index[done_tag]};
+  always_comb begin
+    done_row = 1'b0;
+    done_data = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (done_select[e]) begin
+        done_row |= entry_row[e];
+        done_data |= {entry_slice[e], entry_free_header[e], entry_free_index[e]};
+      end
+    end
+  end
+
+  assign done_step = (done_used != '0) && ((done_select & returned) != '0) && (((done_select & entry_free) == '0) || free_room[done_row]);
+  assign done_push = done_step && ((done_select & entry_free) != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_push_q <= 1'b0;
+    end else begin
+      done_push_q <= done_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_row_q <= done_row;
+    done_data_q <= done_data;
+  end
 
   // reader
 
@@ -312,8 +345,20 @@ module pbuf_egress
     end
   end
 
-  // A dropped chunk is freed in the cycle its link read is issued. The queue delays the free
-  // by at least a cycle, so the slice always reads the link before it sees the free.
+  // A dropped chunk is freed in the cycle its link read is issued. The register and the queue
+  // delay the free by two cycles or more, so the slice always reads the link first.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_push_q <= 1'b0;
+    end else begin
+      free_push_q <= reader_free_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_row_q <= reader_free_row;
+    free_data_q <= reader_free_data;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -342,15 +387,15 @@ module pbuf_egress
       reader_next_valid <= 1'b0;
       reader_link_wait <= 1'b0;
     end else begin
-      // link arrivals
+      // link arrivals: a link that comes while the chunk is unknown names it
+      reader_chunk <= chunk_id;
+      reader_chunk_known <= chunk_known;
       if (link_now) begin
         reader_link_wait <= 1'b0;
       end
-      if (!reader_chunk_known && link_avail) begin
-        reader_chunk <= link_id;
-        reader_chunk_known <= 1'b1;
+      if (!reader_chunk_known) begin
         reader_next_valid <= 1'b0;
-      end else if (reader_chunk_known && link_now) begin
+      end else if (link_now) begin
         reader_next <= rt_q[reader_link_row].lnk;
         reader_next_valid <= 1'b1;
       end
@@ -370,22 +415,13 @@ module pbuf_egress
         if (!reader_transmit) begin
           reader_rows_left <= more_chunks ? reader_rows_left - 9'd4 : '0;
           reader_chunk_known <= 1'b0;
-          reader_next_valid <= 1'b0;
         end else if (chunk_end_row) begin
           reader_rows_left <= reader_rows_left - 9'd1;
           reader_row <= '0;
-          if (reader_chunk_known) begin
-            reader_chunk <= link_id;
-            reader_chunk_known <= link_avail;
-          end else begin
-            reader_chunk_known <= 1'b0;
-          end
-          reader_next_valid <= 1'b0;
+          reader_chunk_known <= 1'b0;
         end else begin
           reader_rows_left <= reader_rows_left - 9'd1;
           reader_row <= reader_row + 2'd1;
-          reader_chunk <= chunk_id;
-          reader_chunk_known <= 1'b1;
         end
       end
     end
@@ -498,63 +534,135 @@ module pbuf_egress
     end
   end
 
+  // The entry's description is written a cycle after the read leaves. Nothing looks at it
+  // before the read returns, and the delay keeps arbitration off the entry decoders.
+  logic       write_step;
+  logic [3:0] write_tag;
+  logic       write_row;
+  logic [2:0] write_slice;
+  logic       write_payload;
+  logic [7:0] write_addr;
+  logic       write_free;
+  logic       write_free_header;
+  logic [5:0] write_free_index;
+
   always_ff @(posedge clk) begin
-    if (alloc_step) begin
-      entry_slice[alloc_tag] <= alloc_slice;
-      entry_payload[alloc_tag] <= alloc_payload;
-      entry_addr[alloc_tag] <= alloc_addr;
-      entry_free_header[alloc_tag] <= alloc_free_header;
-      entry_free_index[alloc_tag] <= alloc_free_index;
+    if (!rst_n) begin
+      write_step <= 1'b0;
+    end else begin
+      write_step <= alloc_step;
     end
   end
 
   always_ff @(posedge clk) begin
+    write_tag <= alloc_tag;
+    write_row <= alloc_row;
+    write_slice <= alloc_slice;
+    write_payload <= alloc_payload;
+    write_addr <= alloc_addr;
+    write_free <= alloc_free;
+    write_free_header <= alloc_free_header;
+    write_free_index <= alloc_free_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_step) begin
+      entry_slice[write_tag] <= write_slice;
+      entry_payload[write_tag] <= write_payload;
+      entry_addr[write_tag] <= write_addr;
+      entry_free_header[write_tag] <= write_free_header;
+      entry_free_index[write_tag] <= write_free_index;
+    end
+  end
+
+  // The drain and the completion pointer each keep a flag for a returned word and clear it as
+  // they pass, so both are clear before the entry is reused.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       landed <= '0;
+      returned <= '0;
       retry <= '0;
       entry_row <= '0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        entry_free[e] <= 1'b0;
-      end
+      entry_free <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (alloc_step && (alloc_tag == 4'(e))) begin
+        if (write_step && (write_tag == 4'(e))) begin
+          entry_row[e] <= write_row;
+          entry_free[e] <= write_free;
+        end
+        if (drain_take[e]) begin
           landed[e] <= 1'b0;
+        end else if (arrive[0][e] || arrive[1][e]) begin
+          landed[e] <= 1'b1;
+        end
+        if (done_step && done_select[e]) begin
+          returned[e] <= 1'b0;
+        end else if (arrive[0][e] || arrive[1][e]) begin
+          returned[e] <= 1'b1;
+        end
+        if (missed[0][e] || missed[1][e]) begin
+          retry[e] <= 1'b1;
+        end else if ((retry_sent[0] && (retry_entry[0] == 4'(e))) || (retry_sent[1] && (retry_entry[1] == 4'(e)))) begin
           retry[e] <= 1'b0;
-          entry_row[e] <= alloc_row;
-          entry_free[e] <= alloc_free;
-        end else begin
-          if (arrive[0][e] || arrive[1][e]) begin
-            landed[e] <= 1'b1;
-          end
-          if (missed[0][e] || missed[1][e]) begin
-            retry[e] <= 1'b1;
-          end else if ((retry_sent[0] && (retry_entry[0] == 4'(e))) || (retry_sent[1] && (retry_entry[1] == 4'(e)))) begin
-            retry[e] <= 1'b0;
-          end
         end
       end
     end
   end
 
-  // packets waiting for the drain
-
-  packet_t    packet_store [PACKETS];
-  logic [2:0] packet_write_ptr;
-  logic [2:0] packet_read_ptr;
-  logic [3:0] packet_count;
-  logic       packet_room;
-  logic       packet_pop;
-
-  assign packet_room = packet_count != 4'(PACKETS);
+  // packets waiting for the drain, sized a cycle after acceptance
+  logic        size_step;
+  logic [7:0]  size_hdr_len;
+  logic [13:0] size_pay_len;
+  logic [14:0] size_total;
+  logic [8:0]  size_pay_rows;
+  logic [16:0] size_user;
+  logic [2:0]  size_dest;
+  packet_t     size_packet;
 
   always_ff @(posedge clk) begin
-    if (accept_transmit) begin
-      packet_store[packet_write_ptr].hdr_len <= accept_request.hdr_len;
-      packet_store[packet_write_ptr].pay_len <= accept_request.pay_len;
-      packet_store[packet_write_ptr].meta <= accept_request.meta;
-      packet_store[packet_write_ptr].truncated <= accept_request.truncated;
-      packet_store[packet_write_ptr].dest <= accept_slice;
+    if (!rst_n) begin
+      size_step <= 1'b0;
+    end else begin
+      size_step <= accept_transmit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    size_hdr_len <= accept_request.hdr_len;
+    size_pay_len <= accept_request.pay_len;
+    size_user <= {accept_request.truncated, accept_request.meta};
+    size_dest <= accept_slice;
+  end
+
+  assign size_total = 15'(size_hdr_len) + 15'(size_pay_len);
+  assign size_pay_rows = 9'(size_pay_len[13:6]) + 9'(size_pay_len[5:0] != '0);
+
+  always_comb begin
+    size_packet.shift = size_hdr_len[5:0];
+    size_packet.shifted = (size_hdr_len[5:0] != '0) && (size_pay_len != '0);
+    size_packet.two_rows = size_hdr_len > 8'd64;
+    size_packet.shift_end = 9'(size_hdr_len > 8'd64) + size_pay_rows;
+    size_packet.last_beat = 9'((size_total - 15'd1) >> 6);
+    size_packet.last_bytes = size_total[5:0];
+    size_packet.user = size_user;
+    size_packet.dest = size_dest;
+  end
+
+  packet_t    packet_store [PACKETS];
+  logic [3:0] packet_write_ptr;
+  logic [3:0] packet_read_ptr;
+  logic [3:0] packet_count;
+  logic       packet_room;
+  logic       packet_waiting;
+  logic       packet_pop;
+
+  assign packet_count = packet_write_ptr - packet_read_ptr;
+  assign packet_room = packet_count < 4'(PACKETS - 1);
+  assign packet_waiting = packet_write_ptr != packet_read_ptr;
+
+  always_ff @(posedge clk) begin
+    if (size_step) begin
+      packet_store[packet_write_ptr[2:0]] <= size_packet;
     end
   end
 
@@ -562,11 +670,9 @@ module pbuf_egress
     if (!rst_n) begin
       packet_write_ptr <= '0;
       packet_read_ptr <= '0;
-      packet_count <= '0;
     end else begin
-      packet_write_ptr <= packet_write_ptr + 3'(accept_transmit);
-      packet_read_ptr <= packet_read_ptr + 3'(packet_pop);
-      packet_count <= packet_count + 4'(accept_transmit) - 4'(packet_pop);
+      packet_write_ptr <= packet_write_ptr + 4'(size_step);
+      packet_read_ptr <= packet_read_ptr + 4'(packet_pop);
     end
   end
 
@@ -574,72 +680,130 @@ module pbuf_egress
   assign allow = !reader_busy && packet_room && entry_avail && (free_room == 2'b11);
 
   // drain
-
-  packet_t    next_packet;
-  logic [5:0] next_shift;
-  logic [14:0] next_total;
-  logic [8:0] next_pay_rows;
-
-  assign next_packet = packet_store[packet_read_ptr];
-  assign next_shift = next_packet.hdr_len[5:0];
-  assign next_total = 15'(next_packet.hdr_len) + 15'(next_packet.pay_len);
-  assign next_pay_rows = 9'((15'(next_packet.pay_len) + 15'd63) >> 6);
-
+  packet_t     cur;
   logic        cur_valid;
-  logic [5:0]  cur_shift;
-  logic        cur_shifted;
-  logic        cur_two_rows;
-  logic [8:0]  cur_shift_end;
-  logic [8:0]  cur_last_beat;
-  logic [5:0]  cur_last_bytes;
-  logic [16:0] cur_user;
-  logic [2:0]  cur_dest;
   logic [8:0]  cur_beat;
+  logic [ENTRIES-1:0] head_select;
+  logic [ENTRIES-1:0] next_select;
+  logic [ENTRIES-1:0] source_select;
+  logic [1:0]         good;
+  logic [3:0]         head_tag;
+  logic [3:0]         next_tag;
+  logic               head_arrive;
+  logic               next_arrive;
 
-  logic        beat_plain;
-  logic        beat_split;
-  logic        beat_flush;
-  logic        beat_last;
-  logic [3:0]  head_tag;
-  logic [3:0]  head_tag_next;
-  logic        head_ready;
-  logic        next_ready;
-  logic        beat_ready;
-  logic        drain_fire;
-  logic        hold;
-  logic [1:0]  drain_step;
-  logic [511:0] port_head;
-  logic [511:0] port_next;
+  logic         beat_plain;
+  logic         beat_split;
+  logic         beat_flush;
+  logic         beat_last;
+  logic         head_ready;
+  logic         next_ready;
+  logic         beat_ready;
+  logic         drain_fire;
+  logic         hold;
+  logic [1:0]   drain_step;
+  logic [511:0] head_word;
+  logic [511:0] source_word;
   logic         shift_empty;
 
-  assign beat_plain = !cur_shifted || (cur_two_rows && (cur_beat == 9'd0));
-  assign beat_split = cur_shifted && (cur_beat == 9'(cur_two_rows));
-  assign beat_flush = cur_shifted && (cur_beat == cur_shift_end);
-  assign beat_last = cur_beat == cur_last_beat;
+  // beat kind, rotation and source entry, decided a cycle ahead
+  packet_t            pop_packet;
+  logic [8:0]         beat_after;
+  logic               plain_next;
+  logic               split_next;
+  logic               flush_next;
+  logic               last_next;
+  logic [5:0]         amount_next;
+  logic [ENTRIES-1:0] head_next;
+  logic [ENTRIES-1:0] after_next;
+  logic [5:0]         beat_amount;
 
+  assign pop_packet = packet_store[packet_read_ptr[2:0]];
+  assign beat_after = cur_beat + 9'd1;
+  assign next_select = {head_select[ENTRIES-2:0], head_select[ENTRIES-1]};
+  assign after_next = {next_select[ENTRIES-2:0], next_select[ENTRIES-1]};
+
+  always_comb begin
+    plain_next = beat_plain;
+    split_next = beat_split;
+    flush_next = beat_flush;
+    last_next = beat_last;
+    amount_next = beat_amount;
+    head_next = head_select;
+    if (drain_fire && beat_split) begin
+      head_next = after_next;
+    end else if (drain_fire && !beat_flush) begin
+      head_next = next_select;
+    end
+    if (packet_pop) begin
+      plain_next = !pop_packet.shifted || pop_packet.two_rows;
+      split_next = pop_packet.shifted && !pop_packet.two_rows;
+      flush_next = 1'b0;
+      last_next = pop_packet.last_beat == '0;
+      amount_next = plain_next ? 6'd0 : pop_packet.shift;
+    end else if (drain_fire) begin
+      plain_next = !cur.shifted;
+      split_next = cur.shifted && cur.two_rows && (cur_beat == '0);
+      flush_next = cur.shifted && (beat_after == cur.shift_end);
+      last_next = beat_after == cur.last_beat;
+      amount_next = plain_next ? 6'd0 : cur.shift;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_plain <= plain_next;
+    beat_split <= split_next;
+    beat_flush <= flush_next;
+    beat_last <= last_next;
+    beat_amount <= amount_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_select <= ENTRIES'(1);
+      source_select <= ENTRIES'(1);
+    end else begin
+      head_select <= head_next;
+      source_select <= split_next ? {head_next[ENTRIES-2:0], head_next[ENTRIES-1]} : head_next;
+    end
+  end
+
+  // a tag is outstanding on one row only, so both rows are compared without looking it up
   assign head_tag = drain_ptr[3:0];
-  assign head_tag_next = head_tag + 4'd1;
-  assign head_ready = (drain_used != '0) && (landed[head_tag] || arrive[entry_row[head_tag]][head_tag]);
-  assign next_ready = (drain_used > 5'd1) && (landed[head_tag_next] || arrive[entry_row[head_tag_next]][head_tag_next]);
+  assign next_tag = head_tag + 4'd1;
+  assign head_arrive = (good[0] && (rt_q[0].tag == head_tag)) || (good[1] && (rt_q[1].tag == head_tag));
+  assign next_arrive = (good[0] && (rt_q[0].tag == next_tag)) || (good[1] && (rt_q[1].tag == next_tag));
+  assign head_ready = (drain_used != '0) && (((head_select & landed) != '0) || head_arrive);
+  assign next_ready = (drain_used > 5'd1) && (((next_select & landed) != '0) || next_arrive);
   assign beat_ready = beat_flush || (head_ready && (!beat_split || next_ready));
   assign drain_fire = cur_valid && beat_ready && !hold;
   assign drain_step = beat_flush ? 2'd0 : (beat_split ? 2'd2 : 2'd1);
-  assign packet_pop = (packet_count != '0) && (!cur_valid || (drain_fire && beat_last));
+  assign packet_pop = packet_waiting && (!cur_valid || (drain_fire && beat_last));
+  assign drain_take = (drain_fire && !beat_flush) ? (head_select | (beat_split ? next_select : '0)) : '0;
 
-  // the word still in a return register has not reached the buffer yet
-  assign port_head = landed[head_tag] ? buffer[head_tag] : rt_q[entry_row[head_tag]].data;
-  assign port_next = landed[head_tag_next] ? buffer[head_tag_next] : rt_q[entry_row[head_tag_next]].data;
+  // A word still in a return register has not reached the buffer yet, so it is taken from
+  // there. The selects are one-hot registers to keep the 16-way read shallow.
+  function automatic logic [511:0] entry_word(logic [ENTRIES-1:0] select);
+    logic [511:0] stored;
+    logic [511:0] passing;
+    stored = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (select[e]) begin
+        stored = stored | buffer[e];
+      end
+    end
+    passing = ((select & entry_row) != '0) ? rt_q[1].data : rt_q[0].data;
+    return ((select & landed) != '0) ? stored : passing;
+  endfunction
+
+  always_comb begin
+    head_word = entry_word(head_select);
+    source_word = entry_word(source_select);
+  end
 
   always_ff @(posedge clk) begin
     if (packet_pop) begin
-      cur_shift <= next_shift;
-      cur_shifted <= (next_shift != '0) && (next_packet.pay_len != '0);
-      cur_two_rows <= next_packet.hdr_len > 8'd64;
-      cur_shift_end <= 9'(next_packet.hdr_len > 8'd64) + next_pay_rows;
-      cur_last_beat <= 9'((next_total + 15'd63) >> 6) - 9'd1;
-      cur_last_bytes <= next_total[5:0];
-      cur_user <= {next_packet.truncated, next_packet.meta};
-      cur_dest <= next_packet.dest;
+      cur <= pop_packet;
     end
   end
 
@@ -665,19 +829,17 @@ module pbuf_egress
   end
 
   // beat controls
-  logic [5:0]  beat_amount;
   logic [63:0] beat_low_mask;
   logic [63:0] beat_keep;
   logic [63:0] shift_mask;
 
   always_comb begin
     for (int j = 0; j < 64; j++) begin
-      shift_mask[j] = 6'(j) < cur_shift;
+      shift_mask[j] = 6'(j) < cur.shift;
     end
     for (int j = 0; j < 64; j++) begin
-      beat_keep[j] = !beat_last || (cur_last_bytes == '0) || (6'(j) < cur_last_bytes);
+      beat_keep[j] = !beat_last || (cur.last_bytes == '0) || (6'(j) < cur.last_bytes);
     end
-    beat_amount = beat_plain ? 6'd0 : cur_shift;
     if (beat_plain) begin
       beat_low_mask = '0;
     end else if (beat_flush) begin
@@ -691,16 +853,16 @@ module pbuf_egress
     .clk               (clk),
     .rst_n             (rst_n),
     .beat_valid        (drain_fire),
-    .beat_word         (beat_split ? port_next : port_head),
+    .beat_word         (source_word),
     .beat_amount       (beat_amount),
     .beat_low_mask     (beat_low_mask),
     .beat_update_carry (!beat_plain && !beat_flush),
     .beat_keep         (beat_keep),
     .beat_last         (beat_last),
-    .beat_user         (cur_user),
-    .beat_dest         (cur_dest),
+    .beat_user         (cur.user),
+    .beat_dest         (cur.dest),
     .carry_load        (cur_valid && beat_split),
-    .carry_word        (port_head),
+    .carry_word        (head_word),
     .hold              (hold),
     .empty             (shift_empty),
     .m_axis_tdata      (m_axis_tdata),
@@ -717,9 +879,13 @@ module pbuf_egress
     if (!rst_n) begin
       alloc_ptr <= '0;
       done_ptr <= '0;
+      done_select <= ENTRIES'(1);
     end else begin
       alloc_ptr <= alloc_ptr + 5'(alloc_step);
-      done_ptr <= done_ptr + 5'(done_step);
+      if (done_step) begin
+        done_ptr <= done_ptr + 5'd1;
+        done_select <= {done_select[ENTRIES-2:0], done_select[ENTRIES-1]};
+      end
     end
   end
 
@@ -731,7 +897,7 @@ module pbuf_egress
     end else begin
       egress_event <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
       cl_drop_event <= accept_drop;
-      idle <= !reader_busy && !accept && (packet_count == '0) && !cur_valid && (drain_used == '0) && (done_used == '0) && shift_empty && (free_empty == 2'b11);
+      idle <= !reader_busy && !accept && !size_step && !packet_waiting && !cur_valid && (drain_used == '0) && (done_used == '0) && shift_empty && (free_empty == 2'b11);
     end
   end
 

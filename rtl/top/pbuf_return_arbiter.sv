@@ -14,31 +14,43 @@ module pbuf_return_arbiter
   output logic [8:0]      accept_pay_rows
 );
 
+  er_slot_t          incoming [SLICES];
   er_slot_t          request [SLICES];
-  logic [SLICES-1:0] request_valid;
   logic [SLICES-1:0] expected_seq;
+  logic [SLICES-1:0] expected_next;
   logic [SLICES-1:0] eligible;
   logic [SLICES-1:0] two_rows;
   logic [8:0]        pay_rows [SLICES];
-  logic [2:0]        last_grant;
-  logic              found;
-  logic [2:0]        winner;
+  logic [SLICES-1:0] after_last;
+  logic [SLICES-1:0] masked;
+  logic [SLICES-1:0] candidates;
+  logic [SLICES-1:0] grant;
+  logic [SLICES-1:0] below_grant;
 
   // request registers after the chain
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int p = 0; p < 4; p++) begin
-      request[p] <= er_slot_t'(er_north[p*ER_SLOT_W +: ER_SLOT_W]);
-      request[p+4] <= er_slot_t'(er_south[p*ER_SLOT_W +: ER_SLOT_W]);
+      incoming[p] = er_slot_t'(er_north[p*ER_SLOT_W +: ER_SLOT_W]);
+      incoming[p+4] = er_slot_t'(er_south[p*ER_SLOT_W +: ER_SLOT_W]);
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      request[s] <= incoming[s];
+    end
+  end
+
+  // The sequence check is made on the way into the register, against the expected value
+  // after this cycle's grant, so the grant logic starts from a flop.
+  assign expected_next = accept ? (expected_seq ^ grant) : expected_seq;
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_valid <= '0;
+      eligible <= '0;
     end else begin
-      for (int p = 0; p < 4; p++) begin
-        request_valid[p] <= er_north[p*ER_SLOT_W + ER_SLOT_W - 1];
-        request_valid[p+4] <= er_south[p*ER_SLOT_W + ER_SLOT_W - 1];
+      for (int s = 0; s < SLICES; s++) begin
+        eligible[s] <= incoming[s].valid && (incoming[s].seq == expected_next[s]);
       end
     end
   end
@@ -46,37 +58,46 @@ module pbuf_return_arbiter
   // per-slot checks and sizes
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      eligible[s] = request_valid[s] && (request[s].seq == expected_seq[s]);
       two_rows[s] = request[s].hdr_len > 8'd64;
       pay_rows[s] = 9'((15'(request[s].pay_len) + 15'd63) >> 6);
     end
   end
 
-  // round robin after the last grant
+  // round robin: lowest eligible slice after the last grant, else the lowest overall
   always_comb begin
-    found = 1'b0;
-    winner = '0;
-    for (int k = 1; k <= SLICES; k++) begin
-      if (!found && eligible[3'(last_grant + 3'(k))]) begin
-        found = 1'b1;
-        winner = 3'(last_grant + 3'(k));
+    masked = eligible & after_last;
+    candidates = (masked != '0) ? masked : eligible;
+    below_grant = '0;
+    for (int s = 1; s < SLICES; s++) begin
+      below_grant[s] = below_grant[s-1] || candidates[s-1];
+    end
+    grant = candidates & ~below_grant;
+  end
+
+  always_comb begin
+    accept_request = '0;
+    accept_slice = '0;
+    accept_two_rows = 1'b0;
+    accept_pay_rows = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (grant[s]) begin
+        accept_request |= request[s];
+        accept_slice |= 3'(s);
+        accept_two_rows |= two_rows[s];
+        accept_pay_rows |= pay_rows[s];
       end
     end
   end
 
-  assign accept = allow && found;
-  assign accept_slice = winner;
-  assign accept_request = request[winner];
-  assign accept_two_rows = two_rows[winner];
-  assign accept_pay_rows = pay_rows[winner];
+  assign accept = allow && (eligible != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expected_seq <= '0;
-      last_grant <= 3'd7;
+      after_last <= '0;
     end else if (accept) begin
-      expected_seq[winner] <= ~expected_seq[winner];
-      last_grant <= winner;
+      expected_seq <= expected_next;
+      after_last <= below_grant;
     end
   end
 

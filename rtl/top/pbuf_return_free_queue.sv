@@ -54,7 +54,8 @@ module pbuf_return_free_queue #(
   assign head = store[read_ptr];
   assign empty = count == '0;
 
-  // both pushers check only this flag, so keep two places spare
-  assign room = count <= (PW+1)'(DEPTH - 2);
+  // Both pushers check only this flag and are registered in front of the queue, so four
+  // places are kept spare.
+  assign room = count <= (PW+1)'(DEPTH - 4);
 
 endmodule
