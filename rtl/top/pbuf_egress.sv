@@ -41,7 +41,6 @@ module pbuf_egress
   } packet_t;
 
   // return registers
-
   rt_word_t   rt_q [2];
   rt_word_t   rt_in [2];
   logic [1:0] rt_data_valid;
@@ -68,7 +67,6 @@ module pbuf_egress
   end
 
   // request arbitration
-
   logic        allow;
   logic        accept;
   logic [2:0]  accept_slice;
@@ -98,19 +96,18 @@ module pbuf_egress
   assign accept_row = accept_slice[2];
 
   // read buffer bookkeeping
-
-  logic [511:0]      buffer [ENTRIES];
+  logic [511:0]       buffer [ENTRIES];
   logic [ENTRIES-1:0] landed;
   logic [ENTRIES-1:0] returned;
   logic [ENTRIES-1:0] drain_take;
   logic [ENTRIES-1:0] retry;
   logic [ENTRIES-1:0] entry_row;
-  logic [2:0]        entry_slice [ENTRIES];
-  logic              entry_payload [ENTRIES];
-  logic [7:0]        entry_addr [ENTRIES];
+  logic [2:0]         entry_slice [ENTRIES];
+  logic               entry_payload [ENTRIES];
+  logic [7:0]         entry_addr [ENTRIES];
   logic [ENTRIES-1:0] entry_free;
-  logic              entry_free_header [ENTRIES];
-  logic [5:0]        entry_free_index [ENTRIES];
+  logic               entry_free_header [ENTRIES];
+  logic [5:0]         entry_free_index [ENTRIES];
 
   logic [4:0] alloc_ptr;
   logic [4:0] drain_ptr;
@@ -126,6 +123,7 @@ module pbuf_egress
   assign alloc_tag = alloc_ptr[3:0];
 
   // arrivals
+  logic [1:0]         good;
   logic [ENTRIES-1:0] arrive [2];
   logic [ENTRIES-1:0] missed [2];
 
@@ -133,7 +131,7 @@ module pbuf_egress
     for (int r = 0; r < 2; r++) begin
       good[r] = rt_data_valid[r] && !rt_q[r].miss;
       for (int e = 0; e < ENTRIES; e++) begin
-        arrive[r][e] = rt_data_valid[r] && !rt_q[r].miss && (rt_q[r].tag == 4'(e));
+        arrive[r][e] = good[r] && (rt_q[r].tag == 4'(e));
         missed[r][e] = rt_data_valid[r] && rt_q[r].miss && (rt_q[r].tag == 4'(e));
       end
     end
@@ -167,7 +165,6 @@ module pbuf_egress
   end
 
   // free queues, one per row
-
   logic [1:0] free_room;
   logic [1:0] free_empty;
   logic [1:0] free_head_valid;
@@ -233,7 +230,6 @@ module pbuf_egress
   end
 
   // reader
-
   logic        reader_transmit;
   logic [2:0]  reader_hslice;
   logic [5:0]  reader_hslot;
@@ -428,7 +424,6 @@ module pbuf_egress
   end
 
   // header row 0 at arbitration
-
   rd_cmd_t head_cmd;
 
   always_comb begin
@@ -442,7 +437,6 @@ module pbuf_egress
   end
 
   // command words
-
   rd_cmd_t    rd_next [2];
   rd_cmd_t    rd_q [2];
   logic [1:0] retry_sent;
@@ -686,7 +680,6 @@ module pbuf_egress
   logic [ENTRIES-1:0] head_select;
   logic [ENTRIES-1:0] next_select;
   logic [ENTRIES-1:0] source_select;
-  logic [1:0]         good;
   logic [3:0]         head_tag;
   logic [3:0]         next_tag;
   logic               head_arrive;
