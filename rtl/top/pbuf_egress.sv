@@ -761,13 +761,13 @@ module pbuf_egress
     end
   end
 
-  // a tag is outstanding on one row only, so both rows are compared without looking it up
+  // A tag is outstanding on one row only, so both rows are compared without looking it up.
+  // A landed or arriving word always belongs to an allocated entry, so no count is checked.
   assign head_tag = drain_ptr[3:0];
-  assign next_tag = head_tag + 4'd1;
   assign head_arrive = (good[0] && (rt_q[0].tag == head_tag)) || (good[1] && (rt_q[1].tag == head_tag));
   assign next_arrive = (good[0] && (rt_q[0].tag == next_tag)) || (good[1] && (rt_q[1].tag == next_tag));
-  assign head_ready = (drain_used != '0) && (((head_select & landed) != '0) || head_arrive);
-  assign next_ready = (drain_used > 5'd1) && (((next_select & landed) != '0) || next_arrive);
+  assign head_ready = ((head_select & landed) != '0) || head_arrive;
+  assign next_ready = ((next_select & landed) != '0) || next_arrive;
   assign beat_ready = beat_flush || (head_ready && (!beat_split || next_ready));
   assign drain_fire = cur_valid && beat_ready && !hold;
   assign drain_step = beat_flush ? 2'd0 : (beat_split ? 2'd2 : 2'd1);
@@ -805,6 +805,7 @@ module pbuf_egress
       cur_valid <= 1'b0;
       cur_beat <= '0;
       drain_ptr <= '0;
+      next_tag <= 4'd1;
     end else begin
       if (packet_pop) begin
         cur_valid <= 1'b1;
@@ -817,6 +818,7 @@ module pbuf_egress
       end
       if (drain_fire) begin
         drain_ptr <= drain_ptr + 5'(drain_step);
+        next_tag <= next_tag + 4'(drain_step);
       end
     end
   end
