@@ -148,17 +148,28 @@ module pbuf_egress
   end
 
   // retries, lowest entry first on each row
-  logic [1:0] retry_any;
-  logic [3:0] retry_entry [2];
+  logic [ENTRIES-1:0] retry_waiting [2];
+  logic [ENTRIES-1:0] retry_below [2];
+  logic [ENTRIES-1:0] retry_pick [2];
+  logic [1:0]         retry_any;
+  rd_cmd_t            retry_cmd [2];
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      retry_any[r] = 1'b0;
-      retry_entry[r] = '0;
-      for (int e = ENTRIES - 1; e >= 0; e--) begin
-        if (retry[e] && (entry_row[e] == 1'(r))) begin
-          retry_any[r] = 1'b1;
-          retry_entry[r] = 4'(e);
+      retry_waiting[r] = retry & (r == 0 ? ~entry_row : entry_row);
+      retry_below[r] = '0;
+      for (int e = 1; e < ENTRIES; e++) begin
+        retry_below[r][e] = retry_below[r][e-1] || retry_waiting[r][e-1];
+      end
+      retry_pick[r] = retry_waiting[r] & ~retry_below[r];
+      retry_any[r] = retry_waiting[r] != '0;
+      retry_cmd[r] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (retry_pick[r][e]) begin
+          retry_cmd[r].rd_slice |= entry_slice[e];
+          retry_cmd[r].rd_payload |= entry_payload[e];
+          retry_cmd[r].rd_tag |= 4'(e);
+          retry_cmd[r].rd_addr |= entry_addr[e];
         end
       end
     end
@@ -468,11 +479,11 @@ module pbuf_egress
       end else if (retry_any[r]) begin
         retry_sent[r] = 1'b1;
         rd_next[r].rd_valid = 1'b1;
-        rd_next[r].rd_slice = entry_slice[retry_entry[r]];
-        rd_next[r].rd_payload = entry_payload[retry_entry[r]];
+        rd_next[r].rd_slice = retry_cmd[r].rd_slice;
+        rd_next[r].rd_payload = retry_cmd[r].rd_payload;
         rd_next[r].rd_data = 1'b1;
-        rd_next[r].rd_tag = retry_entry[r];
-        rd_next[r].rd_addr = entry_addr[retry_entry[r]];
+        rd_next[r].rd_tag = retry_cmd[r].rd_tag;
+        rd_next[r].rd_addr = retry_cmd[r].rd_addr;
       end else if (reader_issue && (target_row == 1'(r))) begin
         rd_next[r].rd_valid = 1'b1;
         rd_next[r].rd_slice = reader_cmd.rd_slice;
@@ -596,7 +607,7 @@ module pbuf_egress
         end
         if (missed[0][e] || missed[1][e]) begin
           retry[e] <= 1'b1;
-        end else if ((retry_sent[0] && (retry_entry[0] == 4'(e))) || (retry_sent[1] && (retry_entry[1] == 4'(e)))) begin
+        end else if ((retry_sent[0] && retry_pick[0][e]) || (retry_sent[1] && retry_pick[1][e])) begin
           retry[e] <= 1'b0;
         end
       end
@@ -607,7 +618,6 @@ module pbuf_egress
   logic        size_step;
   logic [7:0]  size_hdr_len;
   logic [13:0] size_pay_len;
-  logic [14:0] size_total;
   logic [8:0]  size_pay_rows;
   logic [16:0] size_user;
   logic [2:0]  size_dest;
@@ -628,7 +638,6 @@ module pbuf_egress
     size_dest <= accept_slice;
   end
 
-  assign size_total = 15'(size_hdr_len) + 15'(size_pay_len);
   assign size_pay_rows = 9'(size_pay_len[13:6]) + 9'(size_pay_len[5:0] != '0);
 
   always_comb begin
@@ -636,8 +645,8 @@ module pbuf_egress
     size_packet.shifted = (size_hdr_len[5:0] != '0) && (size_pay_len != '0);
     size_packet.two_rows = size_hdr_len > 8'd64;
     size_packet.shift_end = 9'(size_hdr_len > 8'd64) + size_pay_rows;
-    size_packet.last_beat = 9'((size_total - 15'd1) >> 6);
-    size_packet.last_bytes = size_total[5:0];
+    size_packet.last_beat = 9'((15'(size_hdr_len - 8'd1) + 15'(size_pay_len)) >> 6);
+    size_packet.last_bytes = size_hdr_len[5:0] + size_pay_len[5:0];
     size_packet.user = size_user;
     size_packet.dest = size_dest;
   end
@@ -699,65 +708,80 @@ module pbuf_egress
   logic [511:0] source_word;
   logic         shift_empty;
 
-  // beat kind, rotation and source entry, decided a cycle ahead
+  // The kind, rotation and entries of the beat after this one are prepared from registers,
+  // so the fire decision only picks between them and the current values.
   packet_t            pop_packet;
   logic [8:0]         beat_after;
-  logic               plain_next;
-  logic               split_next;
-  logic               flush_next;
-  logic               last_next;
-  logic [5:0]         amount_next;
-  logic [ENTRIES-1:0] head_next;
-  logic [ENTRIES-1:0] after_next;
+  logic               first_plain;
+  logic               first_split;
+  logic               after_plain;
+  logic               after_split;
+  logic               after_flush;
+  logic               after_last;
+  logic [5:0]         after_amount;
+  logic [ENTRIES-1:0] head_after;
+  logic [ENTRIES-1:0] next_after;
+  logic [ENTRIES-1:0] source_after;
+  logic [ENTRIES-1:0] skip_select;
   logic [5:0]         beat_amount;
 
   assign pop_packet = packet_store[packet_read_ptr[2:0]];
   assign beat_after = cur_beat + 9'd1;
   assign next_select = {head_select[ENTRIES-2:0], head_select[ENTRIES-1]};
-  assign after_next = {next_select[ENTRIES-2:0], next_select[ENTRIES-1]};
+  assign skip_select = {next_select[ENTRIES-2:0], next_select[ENTRIES-1]};
+  assign first_plain = !pop_packet.shifted || pop_packet.two_rows;
+  assign first_split = pop_packet.shifted && !pop_packet.two_rows;
 
   always_comb begin
-    plain_next = beat_plain;
-    split_next = beat_split;
-    flush_next = beat_flush;
-    last_next = beat_last;
-    amount_next = beat_amount;
-    head_next = head_select;
-    if (drain_fire && beat_split) begin
-      head_next = after_next;
-    end else if (drain_fire && !beat_flush) begin
-      head_next = next_select;
+    if (beat_last) begin
+      after_plain = first_plain;
+      after_split = first_split;
+      after_flush = 1'b0;
+      after_last = pop_packet.last_beat == '0;
+      after_amount = first_plain ? 6'd0 : pop_packet.shift;
+    end else begin
+      after_plain = !cur.shifted;
+      after_split = cur.shifted && cur.two_rows && (cur_beat == '0);
+      after_flush = cur.shifted && (beat_after == cur.shift_end);
+      after_last = beat_after == cur.last_beat;
+      after_amount = after_plain ? 6'd0 : cur.shift;
     end
-    if (packet_pop) begin
-      plain_next = !pop_packet.shifted || pop_packet.two_rows;
-      split_next = pop_packet.shifted && !pop_packet.two_rows;
-      flush_next = 1'b0;
-      last_next = pop_packet.last_beat == '0;
-      amount_next = plain_next ? 6'd0 : pop_packet.shift;
-    end else if (drain_fire) begin
-      plain_next = !cur.shifted;
-      split_next = cur.shifted && cur.two_rows && (cur_beat == '0);
-      flush_next = cur.shifted && (beat_after == cur.shift_end);
-      last_next = beat_after == cur.last_beat;
-      amount_next = plain_next ? 6'd0 : cur.shift;
+    if (beat_split) begin
+      head_after = skip_select;
+    end else if (beat_flush) begin
+      head_after = head_select;
+    end else begin
+      head_after = next_select;
     end
+    next_after = {head_after[ENTRIES-2:0], head_after[ENTRIES-1]};
+    source_after = after_split ? next_after : head_after;
   end
 
   always_ff @(posedge clk) begin
-    beat_plain <= plain_next;
-    beat_split <= split_next;
-    beat_flush <= flush_next;
-    beat_last <= last_next;
-    beat_amount <= amount_next;
+    if (drain_fire) begin
+      beat_plain <= after_plain;
+      beat_split <= after_split;
+      beat_flush <= after_flush;
+      beat_last <= after_last;
+      beat_amount <= after_amount;
+    end else if (packet_pop) begin
+      beat_plain <= first_plain;
+      beat_split <= first_split;
+      beat_flush <= 1'b0;
+      beat_last <= pop_packet.last_beat == '0;
+      beat_amount <= first_plain ? 6'd0 : pop_packet.shift;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_select <= ENTRIES'(1);
       source_select <= ENTRIES'(1);
-    end else begin
-      head_select <= head_next;
-      source_select <= split_next ? {head_next[ENTRIES-2:0], head_next[ENTRIES-1]} : head_next;
+    end else if (drain_fire) begin
+      head_select <= head_after;
+      source_select <= source_after;
+    end else if (packet_pop) begin
+      source_select <= first_split ? next_select : head_select;
     end
   end
 
@@ -794,9 +818,17 @@ module pbuf_egress
     source_word = entry_word(source_select);
   end
 
+  // byte masks of the packet, decoded as it is taken
+  logic [63:0] cur_shift_mask;
+  logic [63:0] cur_last_keep;
+
   always_ff @(posedge clk) begin
     if (packet_pop) begin
       cur <= pop_packet;
+      for (int j = 0; j < 64; j++) begin
+        cur_shift_mask[j] <= 6'(j) < pop_packet.shift;
+        cur_last_keep[j] <= (pop_packet.last_bytes == '0) || (6'(j) < pop_packet.last_bytes);
+      end
     end
   end
 
@@ -826,21 +858,15 @@ module pbuf_egress
   // beat controls
   logic [63:0] beat_low_mask;
   logic [63:0] beat_keep;
-  logic [63:0] shift_mask;
 
   always_comb begin
-    for (int j = 0; j < 64; j++) begin
-      shift_mask[j] = 6'(j) < cur.shift;
-    end
-    for (int j = 0; j < 64; j++) begin
-      beat_keep[j] = !beat_last || (cur.last_bytes == '0) || (6'(j) < cur.last_bytes);
-    end
+    beat_keep = beat_last ? cur_last_keep : '1;
     if (beat_plain) begin
       beat_low_mask = '0;
     end else if (beat_flush) begin
       beat_low_mask = '1;
     end else begin
-      beat_low_mask = shift_mask;
+      beat_low_mask = cur_shift_mask;
     end
   end
 
