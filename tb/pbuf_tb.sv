@@ -234,6 +234,9 @@ module pbuf_tb;
   int unsigned tally_cl_drop = 0;
   int unsigned total_lost = 0;
   int unsigned total_transmitted = 0;
+  int unsigned total_truncated = 0;
+  int unsigned total_cluster_dropped = 0;
+  int unsigned total_ingress_dropped = 0;
 
   function automatic void clear_tallies();
     foreach (tally_admit[n]) begin
@@ -454,6 +457,7 @@ module pbuf_tb;
       p = sent_queue[n].pop_front();
       p.state = PKT_INGRESS_DROPPED;
       tally_drop[n]++;
+      total_ingress_dropped++;
       if (p.must_admit) fail($sformatf("%s was dropped at ingress with resources free", p.describe()));
     end
     p = sent_queue[n].pop_front();
@@ -484,7 +488,10 @@ module pbuf_tb;
     p.state = PKT_DELIVERED;
     p.due_cycle = cycle + urange(0, answer_delay_max[n]);
     tally_admit[n]++;
-    if (p.truncated) tally_trunc++;
+    if (p.truncated) begin
+      tally_trunc++;
+      total_truncated++;
+    end
     pending[n].push_back(p);
     egress_queue[n].push_back(p);
   endfunction
@@ -553,6 +560,7 @@ module pbuf_tb;
             end else begin
               answering.state = PKT_CLUSTER_DROPPED;
               tally_cl_drop++;
+              total_cluster_dropped++;
             end
             answering = null;
           end
@@ -973,6 +981,7 @@ module pbuf_tb;
         p = sent_queue[n].pop_front();
         p.state = PKT_INGRESS_DROPPED;
         tally_drop[n]++;
+        total_ingress_dropped++;
         if (p.must_admit) fail($sformatf("%s was dropped at ingress with resources free", p.describe()));
       end
       for (int i = 0; i < egress_queue[n].size(); i++) begin
@@ -1015,8 +1024,8 @@ module pbuf_tb;
     settle_scoreboard();
     check_counters("at the end of the run");
     $display("FIGURE cycles %0d", cycle);
-    $display("run %s: %0d packets made, %0d transmitted, %0d lost in resets, %0d errors",
-             test_name, next_id - 1, total_transmitted, total_lost, errors);
+    $display("run %s: %0d packets made, %0d transmitted, %0d truncated, %0d dropped by clusters, %0d dropped at ingress, %0d lost in resets, %0d errors",
+             test_name, next_id - 1, total_transmitted, total_truncated, total_cluster_dropped, total_ingress_dropped, total_lost, errors);
     if (errors > 0) begin
       $display("BENCH FAIL %0d errors in run %s", errors, test_name);
       $error("run %s failed", test_name);
