@@ -39,6 +39,7 @@ export FOOTPRINT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
+export SLICE_PAYLOAD_WEST = 89.964
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl

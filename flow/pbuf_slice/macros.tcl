@@ -32,13 +32,14 @@ for {set i 0} {$i < 4} {incr i} {
 # Payload stripe
 # Two columns back to back, two macros high from the south edge: the west
 # column faces the logic beside the header store (R0), the east column the
-# logic at the east edge (MY). The west logic region is 44 um wide because
-# the header store and the west column both open into it; the east one is
-# 34 um. Positions are multiples of 0.048 um in y, so that the M4 pins sit
-# on tracks.
+# logic at the east edge (MY). The west logic region is 56.7 um wide,
+# because the header store, the west column, the ring and the cluster port
+# all open into it and most cells gather there; the east one is 21.7 um
+# (SLICE_PAYLOAD_WEST). Positions are multiples of 0.048 um in y, so that
+# the M4 pins sit on tracks.
 set payload [macros_of fakeram_256x128]
 if {[llength $payload] != 4} { error "expected 4 payload macros, found [llength $payload]" }
-set west_column 77.598
+set west_column $::env(SLICE_PAYLOAD_WEST)
 set east_column [expr {$west_column + 16.74}]
 put_macro [lindex $payload 0] $west_column 0 R0
 put_macro [lindex $payload 1] $west_column 84.0 R0

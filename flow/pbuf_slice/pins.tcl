@@ -91,21 +91,32 @@ for {set i 0} {$i < $count} {incr i} {
   place_pin -pin_name [lindex $east_bits $i] -layer $layer -location [list $width $y] -force_to_die_boundary
 }
 
-# Cluster port, north edge, over the logic east of the header store
+# Logic region between the header store and the payload stripe
+set header_width [expr {[[[ord::get_db] findMaster fakeram7_64x256] getWidth] / double($dbu)}]
+set logic_left [expr {$header_width + 2.0}]
+set logic_right [expr {$::env(SLICE_PAYLOAD_WEST) - 2.0}]
+
+# Cluster port, north edge, over that logic region
+# The cluster logic and the header store's pins lie in that region, and only
+# M6 crosses the macros, so the port's 518 pins stay above it on M3 and M5.
 set m5_band [expr {2 * 0.12 + 0.072}]
-set north_slots [free_tracks M5 36.0 [expr {$width - 1.0}] 0 $m5_band $::env(SLICE_M5_OFFSET)]
+set north_slots [lsort -real -index 0 [concat \
+  [free_tracks M3 $logic_left $logic_right 0 0 0] \
+  [free_tracks M5 $logic_left $logic_right 0 $m5_band $::env(SLICE_M5_OFFSET)]]]
 set north_bits {}
 foreach name {cl_tx_data cl_tx_last cl_tx_valid cl_tx_ready cl_rx_ready cl_rx_valid cl_rx_last cl_rx_data} {
   lappend north_bits {*}[port_bits $name]
 }
 set count [llength $north_bits]
 for {set i 0} {$i < $count} {incr i} {
-  set x [lindex $north_slots [expr {int($i * [llength $north_slots] / double($count))}] 0]
-  place_pin -pin_name [lindex $north_bits $i] -layer M5 -location [list $x $height] -force_to_die_boundary
+  lassign [lindex $north_slots [expr {int($i * [llength $north_slots] / double($count))}]] x layer
+  place_pin -pin_name [lindex $north_bits $i] -layer $layer -location [list $x $height] -force_to_die_boundary
 }
 
-# Clock in the middle of the south edge, the other controls beside it
-set south_slots [free_tracks M5 40.0 [expr {$width - 40.0}] 0 $m5_band $::env(SLICE_M5_OFFSET)]
+# Clock in the middle of the south edge, the other controls west of it
+# The middle of the edge lies near the east side of the logic region, and
+# east of it the payload stripe stands on the edge.
+set south_slots [free_tracks M5 $logic_left $logic_right 0 $m5_band $::env(SLICE_M5_OFFSET)]
 set middle 0
 foreach slot $south_slots {
   if {[lindex $slot 0] <= $width / 2} { incr middle }
@@ -117,7 +128,6 @@ foreach name {rst_n scan_en test_mode mbist_run mbist_done mbist_fail slice_id s
 }
 set step 20
 for {set i 0} {$i < [llength $south_bits]} {incr i} {
-  set side [expr {$i % 2 ? 1 : -1}]
-  set index [expr {$middle + $side * $step * ($i / 2 + 1)}]
+  set index [expr {$middle - $step * ($i + 1)}]
   place_pin -pin_name [lindex $south_bits $i] -layer M5 -location [list [lindex $south_slots $index 0] 0] -force_to_die_boundary
 }
