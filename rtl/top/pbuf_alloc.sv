@@ -6,6 +6,7 @@ module pbuf_alloc
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic [8*FS_SLOT_W-1:0]    status,
+  input  logic                      resync,
   input  logic                      request,
   input  logic                      prefer_south,
   output logic                      granted,
@@ -16,8 +17,11 @@ module pbuf_alloc
 );
 
   logic [3:0] pops [8];
-  logic [7:0] can_open;
-  logic [5:0] predicted [8];
+  logic [7:0] granted_to;
+  logic [7:0] can_now_held;
+  logic [7:0] can_after_held;
+  logic [5:0] index_now_held [8];
+  logic [5:0] index_after_held [8];
   logic [1:0] next_position [2];
 
   // in-flight pops and predicted heads
@@ -25,59 +29,67 @@ module pbuf_alloc
   logic [7:0] can_after;
   logic [5:0] index_now [8];
   logic [5:0] index_after [8];
+  logic [3:0] in_flight [8];
   logic [6:0] free_chunks [8];
   logic [3:0] open_slots [8];
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      fs_slot_t   slot;
-      logic [3:0] in_flight;
-      logic [3:0] after;
+      fs_slot_t    slot;
+      logic [47:0] head_next;
       slot = status[s*FS_SLOT_W +: FS_SLOT_W];
-      in_flight = pops[s] - slot.pop_count;
-      after = in_flight + 4'd1;
-      can_now[s] = (in_flight < 4'd8) && ({3'b000, in_flight} < slot.chunk_count);
-      can_after[s] = (after < 4'd8) && ({3'b000, after} < slot.chunk_count);
-      index_now[s] = slot.chunk_head[6*in_flight[2:0] +: 6];
-      index_after[s] = slot.chunk_head[6*after[2:0] +: 6];
-      if (slot.chunk_count > {3'b000, in_flight}) begin
-        free_chunks[s] = slot.chunk_count - {3'b000, in_flight};
-      end else begin
-        free_chunks[s] = '0;
-      end
-      if (in_flight >= 4'd8) begin
-        open_slots[s] = '0;
-      end else if (free_chunks[s] < 7'd8) begin
-        open_slots[s] = free_chunks[s][3:0];
-      end else begin
-        open_slots[s] = 4'd8 - in_flight;
-      end
+      head_next = {6'b000000, slot.chunk_head[47:6]};
+      in_flight[s] = pops[s] - slot.pop_count;
+      can_now[s] = (in_flight[s] < 4'd8) && ({3'b000, in_flight[s]} < slot.chunk_count);
+      can_after[s] = (in_flight[s] < 4'd7) && (slot.chunk_count != 7'd0)
+                     && ({3'b000, in_flight[s]} < slot.chunk_count - 7'd1);
+      index_now[s] = slot.chunk_head[6*in_flight[s][2:0] +: 6];
+      index_after[s] = head_next[6*in_flight[s][2:0] +: 6];
     end
   end
 
-  // rotation within the preferred row, then the other row
+  // Both candidates are registered and the grant picks one a cycle later,
+  // which keeps the grant off the long status path.
+  logic [7:0] can_open;
+  logic [5:0] predicted [8];
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      can_open[s] = granted_to[s] ? can_after_held[s] : can_now_held[s];
+      predicted[s] = granted_to[s] ? index_after_held[s] : index_now_held[s];
+    end
+  end
+
+  // Rotation within the preferred row, then the other row. Both preferences
+  // are searched ahead so that the preference only picks the result.
+  logic       found_for [2];
+  logic [2:0] pick_for [2];
   logic       found;
   logic [2:0] pick;
 
   always_comb begin
-    found = 1'b0;
-    pick = '0;
-    for (int r = 0; r < 2; r++) begin
-      logic       row;
-      logic [1:0] position;
-      row = prefer_south ^ r[0];
-      for (int n = 0; n < 4; n++) begin
-        position = next_position[row] + n[1:0];
-        if (!found && can_open[{row, position}]) begin
-          found = 1'b1;
-          pick = {row, position};
+    for (int preference = 0; preference < 2; preference++) begin
+      found_for[preference] = 1'b0;
+      pick_for[preference] = '0;
+      for (int r = 0; r < 2; r++) begin
+        logic       row;
+        logic [1:0] position;
+        row = preference[0] ^ r[0];
+        for (int n = 0; n < 4; n++) begin
+          position = next_position[row] + n[1:0];
+          if (!found_for[preference] && can_open[{row, position}]) begin
+            found_for[preference] = 1'b1;
+            pick_for[preference] = {row, position};
+          end
         end
       end
     end
   end
 
+  assign found = prefer_south ? found_for[1] : found_for[0];
+  assign pick = prefer_south ? pick_for[1] : pick_for[0];
   assign granted = request && found;
-  assign chunk = {pick, predicted[pick]};
+  assign chunk = prefer_south ? {pick_for[1], predicted[pick_for[1]]} : {pick_for[0], predicted[pick_for[0]]};
 
   // state
   always_ff @(posedge clk) begin
@@ -87,52 +99,79 @@ module pbuf_alloc
       end
       next_position[0] <= '0;
       next_position[1] <= '0;
-      can_open <= '0;
+      granted_to <= '0;
+      can_now_held <= '0;
+      can_after_held <= '0;
     end else begin
-      if (granted) begin
+      if (resync) begin
+        for (int s = 0; s < 8; s++) begin
+          fs_slot_t slot;
+          slot = status[s*FS_SLOT_W +: FS_SLOT_W];
+          pops[s] <= slot.pop_count;
+        end
+      end else if (granted) begin
         pops[pick] <= pops[pick] + 4'd1;
         next_position[pick[2]] <= pick[1:0] + 2'd1;
       end
-      for (int s = 0; s < 8; s++) begin
-        can_open[s] <= (granted && pick == s[2:0]) ? can_after[s] : can_now[s];
-      end
+      granted_to <= granted ? (8'd1 << pick) : 8'd0;
+      can_now_held <= can_now;
+      can_after_held <= can_after;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
-      predicted[s] <= (granted && pick == s[2:0]) ? index_after[s] : index_now[s];
+      index_now_held[s] <= index_now[s];
+      index_after_held[s] <= index_after[s];
     end
   end
 
-  // totals for admission, summed a cycle after the per-slice counts
-  logic [6:0] free_held [8];
-  logic [3:0] open_held [8];
+  // Totals for admission take three stages: in-flight counts, sums over
+  // pairs of slices, then the sums. They see the grants up to four cycles back.
+  logic [3:0] flight_held [8];
+  logic [6:0] count_held [8];
+  logic [7:0] free_pair [4];
+  logic [4:0] open_pair [4];
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      free_chunks[s] = count_held[s] - {3'b000, flight_held[s]};
+      if (count_held[s] < 7'd8) begin
+        open_slots[s] = count_held[s][3:0] - flight_held[s];
+      end else begin
+        open_slots[s] = 4'd8 - flight_held[s];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < 8; s++) begin
-        free_held[s] <= '0;
-        open_held[s] <= '0;
+        flight_held[s] <= '0;
+        count_held[s] <= '0;
+      end
+      for (int q = 0; q < 4; q++) begin
+        free_pair[q] <= '0;
+        open_pair[q] <= '0;
       end
       available <= '0;
       row_ready <= '0;
       openable <= '0;
     end else begin
       for (int s = 0; s < 8; s++) begin
-        free_held[s] <= free_chunks[s];
-        open_held[s] <= open_slots[s];
+        fs_slot_t slot;
+        slot = status[s*FS_SLOT_W +: FS_SLOT_W];
+        flight_held[s] <= in_flight[s];
+        count_held[s] <= slot.chunk_count;
       end
-      available <= ({3'b000, free_held[0]} + {3'b000, free_held[1]})
-                 + ({3'b000, free_held[2]} + {3'b000, free_held[3]})
-                 + ({3'b000, free_held[4]} + {3'b000, free_held[5]})
-                 + ({3'b000, free_held[6]} + {3'b000, free_held[7]});
-      row_ready[0] <= |{free_held[0], free_held[1], free_held[2], free_held[3]};
-      row_ready[1] <= |{free_held[4], free_held[5], free_held[6], free_held[7]};
-      openable <= ({3'b000, open_held[0]} + {3'b000, open_held[1]})
-                + ({3'b000, open_held[2]} + {3'b000, open_held[3]})
-                + ({3'b000, open_held[4]} + {3'b000, open_held[5]})
-                + ({3'b000, open_held[6]} + {3'b000, open_held[7]});
+      for (int q = 0; q < 4; q++) begin
+        free_pair[q] <= {1'b0, free_chunks[2*q]} + {1'b0, free_chunks[2*q+1]};
+        open_pair[q] <= {1'b0, open_slots[2*q]} + {1'b0, open_slots[2*q+1]};
+      end
+      available <= ({2'b00, free_pair[0]} + {2'b00, free_pair[1]}) + ({2'b00, free_pair[2]} + {2'b00, free_pair[3]});
+      row_ready[0] <= |{free_pair[0], free_pair[1]};
+      row_ready[1] <= |{free_pair[2], free_pair[3]};
+      openable <= ({2'b00, open_pair[0]} + {2'b00, open_pair[1]}) + ({2'b00, open_pair[2]} + {2'b00, open_pair[3]});
     end
   end
 

@@ -18,7 +18,7 @@ module pbuf_split_queue
   localparam int unsigned CW = $clog2(DEPTH+1);
 
   ig_word_t        entries [DEPTH];
-  logic [PW-1:0]   write_pointer;
+  logic [DEPTH-1:0] write_select;
   logic [PW-1:0]   read_pointer;
   logic [CW-1:0]   count;
   logic            pop;
@@ -29,13 +29,21 @@ module pbuf_split_queue
   assign free_places = CW'(DEPTH) - count;
   assign count_next = {2'b00, count} + {{CW{1'b0}}, push_count} - {{CW+1{1'b0}}, pop};
 
-  // storage
+  // storage, addressed by a one-hot write pointer to keep the wide write short
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      logic [PW-1:0] offset;
-      offset = PW'(e) - write_pointer;
-      if ({{(CW-PW){1'b0}}, offset} < {{(CW-2){1'b0}}, push_count}) begin
-        entries[e] <= push_word[offset[1:0]];
+      logic first_here;
+      logic second_here;
+      logic third_here;
+      first_here = write_select[e];
+      second_here = write_select[(e + DEPTH - 1) % DEPTH];
+      third_here = write_select[(e + DEPTH - 2) % DEPTH];
+      if (first_here && push_count != 2'd0) begin
+        entries[e] <= push_word[0];
+      end else if (second_here && push_count >= 2'd2) begin
+        entries[e] <= push_word[1];
+      end else if (third_here && push_count == 2'd3) begin
+        entries[e] <= push_word[2];
       end
     end
   end
@@ -43,11 +51,16 @@ module pbuf_split_queue
   // pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
+      write_select <= DEPTH'(1);
       read_pointer <= '0;
       count <= '0;
     end else begin
-      write_pointer <= write_pointer + PW'(push_count);
+      case (push_count)
+        2'd1: write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+        2'd2: write_select <= {write_select[DEPTH-3:0], write_select[DEPTH-1:DEPTH-2]};
+        2'd3: write_select <= {write_select[DEPTH-4:0], write_select[DEPTH-1:DEPTH-3]};
+        default: write_select <= write_select;
+      endcase
       read_pointer <= read_pointer + PW'(pop);
       count <= count_next[CW-1:0];
     end

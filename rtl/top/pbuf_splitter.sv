@@ -84,11 +84,17 @@ module pbuf_splitter
   logic [2:0] in_dest;
   logic [3:0] in_class;
   logic [5:0] in_reserve;
+  logic [5:0] reserve_held;
+
+  // the reserve setting is static in use, so a register cuts its path
+  always_ff @(posedge clk) begin
+    reserve_held <= reserve;
+  end
 
   assign in_hlen = in_sop ? class_hlen[8*in_class_port +: 8] : held_hlen;
   assign in_dest = in_sop ? in_dest_port : held_dest;
   assign in_class = in_sop ? in_class_port : held_class;
-  assign in_reserve = in_sop ? reserve : held_reserve;
+  assign in_reserve = in_sop ? reserve_held : held_reserve;
 
   always_ff @(posedge clk) begin
     if (in_sop) begin
@@ -173,11 +179,11 @@ module pbuf_splitter
   end
 
   assign margin = $signed({3'b000, available}) - $signed({2'b00, committed})
-                - $signed({6'b0, split_admit ? split_commit : 7'd0}) - $signed({7'b0, reserve});
+                - $signed({6'b0, split_admit ? split_commit : 7'd0}) - $signed({7'b0, reserve_held});
   assign reserve_ok = (margin >= 0);
   // Beyond the opposite-row rule, a packet with payload also needs a chunk
-  // that some slice can open. The count lags three grants, so we ask for four.
-  assign row_ok = !maybe_payload || (row_ready[!in_dest[2]] && openable >= 7'd4);
+  // that some slice can open. The count lags four grants, so we ask for five.
+  assign row_ok = !maybe_payload || (row_ready[!in_dest[2]] && openable >= 7'd5);
   assign queue_ok = (free_north >= QCW'(4)) && (free_south >= QCW'(4));
 
   assign in_admit = in_sop && credit_ok && reserve_ok && row_ok && queue_ok && !admit_stop;
@@ -265,6 +271,7 @@ module pbuf_splitter
   // chunk allocation
 
   logic [6:0] packet_chunks;
+  logic       packet_opened;
   logic       packet_stop;
   logic [8:0] packet_current;
   logic [8:0] packet_first;
@@ -298,12 +305,30 @@ module pbuf_splitter
   assign join_opens = join_on && (split_join_row == 2'd0);
   assign tail_opens = tail_on && (split_tail_row == 2'd0);
   assign open_request = join_opens || tail_opens;
-  assign prefer_south = (chunks_so_far == 7'd0) ? !split_dest[2] : !packet_current[8];
+  // Pop counters are copied from the status after a long idle spell. This is
+  // normally a no-op, and it recovers from a free-list reinitialization.
+  logic [4:0] idle_cycles;
+  logic       resync;
+
+  assign resync = idle && idle_cycles[4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_cycles <= '0;
+    end else if (!idle) begin
+      idle_cycles <= '0;
+    end else if (!idle_cycles[4]) begin
+      idle_cycles <= idle_cycles + 5'd1;
+    end
+  end
+
+  assign prefer_south = (split_sop || !packet_opened) ? !split_dest[2] : !packet_current[8];
 
   pbuf_alloc u_alloc (
     .clk          (clk),
     .rst_n        (rst_n),
     .status       (status),
+    .resync       (resync),
     .request      (open_request),
     .prefer_south (prefer_south),
     .granted      (open_granted),
@@ -319,19 +344,21 @@ module pbuf_splitter
   assign tail_store = tail_on && !open_failed;
   assign join_chunk = join_opens ? open_chunk : packet_current;
   assign tail_chunk = open_request ? open_chunk : packet_current;
-  assign link_write = open_granted && (chunks_so_far != 7'd0);
+  assign link_write = open_granted && !split_sop && packet_opened;
   assign chunks_after = chunks_so_far + {6'b0, open_granted};
-  assign first_after = (open_granted && chunks_so_far == 7'd0) ? open_chunk : (split_sop ? 9'd0 : packet_first);
+  assign first_after = (open_granted && (split_sop || !packet_opened)) ? open_chunk : (split_sop ? 9'd0 : packet_first);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packet_chunks <= '0;
+      packet_opened <= 1'b0;
       packet_stop <= 1'b0;
       packet_current <= '0;
       packet_first <= '0;
       packet_commit <= '0;
     end else if (split_valid) begin
       packet_chunks <= chunks_after;
+      packet_opened <= (packet_opened && !split_sop) || open_granted;
       packet_stop <= stop_so_far || open_failed;
       if (open_granted) begin
         packet_current <= open_chunk;
@@ -366,13 +393,13 @@ module pbuf_splitter
   // ---------------------------------------------------------------------
   // credits and commitments
 
-  logic [1:0] alloc_delayed;
+  logic [2:0] alloc_delayed;
   logic       push_describe;
   logic [6:0] push_release_base;
   logic       push_granted;
   logic [6:0] push_release;
 
-  // chunk totals lag the grants by two cycles, so the commitments do too
+  // chunk totals lag the grants by three cycles, so the commitments do too
   assign push_release = push_release_base - {6'b0, push_granted};
 
   always_ff @(posedge clk) begin
@@ -380,9 +407,9 @@ module pbuf_splitter
       alloc_delayed <= '0;
       committed <= '0;
     end else begin
-      alloc_delayed <= {alloc_delayed[0], open_granted};
+      alloc_delayed <= {alloc_delayed[1:0], open_granted};
       committed <= committed + (split_admit ? {4'b0, split_commit} : 11'd0)
-                 - {10'b0, alloc_delayed[1]} - (push_describe ? {4'b0, push_release} : 11'd0);
+                 - {10'b0, alloc_delayed[2]} - (push_describe ? {4'b0, push_release} : 11'd0);
     end
   end
 
