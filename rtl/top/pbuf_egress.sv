@@ -147,7 +147,7 @@ module pbuf_egress
     end
   end
 
-  // retries, lowest entry first on each row
+  // retries per row
   logic [ENTRIES-1:0] retry_waiting [2];
   logic [ENTRIES-1:0] retry_below [2];
   logic [ENTRIES-1:0] retry_pick [2];
@@ -209,7 +209,8 @@ module pbuf_egress
     );
   end
 
-  // in-order completion: a free rides on the last read of its header or chunk
+  // A free rides on the last read of its header or chunk, and leaves once every entry up to
+  // that one has returned good data.
   logic [ENTRIES-1:0] done_select;
   logic               done_step;
 
@@ -338,7 +339,7 @@ module pbuf_egress
   assign reader_step = want && (!want_read || !retry_any[target_row]) && (!want_entry || entry_avail) && (!want_free || free_room[target_row]);
   assign reader_issue = reader_step && want_read;
 
-  // frees from the reader: a drop's header slot at acceptance, a dropped chunk with its link read
+  // reader frees
   always_comb begin
     reader_free_push = 1'b0;
     reader_free_row = accept_row;
@@ -394,7 +395,7 @@ module pbuf_egress
       reader_next_valid <= 1'b0;
       reader_link_wait <= 1'b0;
     end else begin
-      // link arrivals: a link that comes while the chunk is unknown names it
+      // link arrivals
       reader_chunk <= chunk_id;
       reader_chunk_known <= chunk_known;
       if (link_now) begin
@@ -468,7 +469,7 @@ module pbuf_egress
       rd_next[r].fr_header = free_head[r][6];
       rd_next[r].fr_index = free_head[r][5:0];
 
-      // read: header row 0, then a reissue, then the reader
+      // read priority
       if (accept_transmit && (accept_row == 1'(r))) begin
         rd_next[r].rd_valid = 1'b1;
         rd_next[r].rd_slice = head_cmd.rd_slice;
@@ -614,7 +615,7 @@ module pbuf_egress
     end
   end
 
-  // packets waiting for the drain, sized a cycle after acceptance
+  // packet sizes for the drain
   logic        size_step;
   logic [7:0]  size_hdr_len;
   logic [13:0] size_pay_len;
@@ -679,7 +680,7 @@ module pbuf_egress
     end
   end
 
-  // acceptance needs room for every kind of packet
+  // acceptance
   assign allow = !reader_busy && packet_room && entry_avail && (free_room == 2'b11);
 
   // drain
@@ -818,7 +819,7 @@ module pbuf_egress
     source_word = entry_word(source_select);
   end
 
-  // byte masks of the packet, decoded as it is taken
+  // packet byte masks
   logic [63:0] cur_shift_mask;
   logic [63:0] cur_last_keep;
 
@@ -895,7 +896,7 @@ module pbuf_egress
     .m_axis_tready     (m_axis_tready)
   );
 
-  // completion pointer, events and idle
+  // pointers, events and idle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_ptr <= '0;

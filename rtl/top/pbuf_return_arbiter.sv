@@ -63,7 +63,7 @@ module pbuf_return_arbiter
     end
   end
 
-  // round robin: lowest eligible slice after the last grant, else the lowest overall
+  // round-robin grant
   always_comb begin
     masked = eligible & after_last;
     candidates = (masked != '0) ? masked : eligible;
