@@ -62,34 +62,45 @@ module pbuf_alloc
 
   // Rotation within the preferred row, then the other row. Both preferences
   // are searched ahead so that the preference only picks the result.
-  logic       found_for [2];
-  logic [2:0] pick_for [2];
-  logic       found;
+  logic [7:0] choice_for [2];
+  logic [7:0] choice;
   logic [2:0] pick;
+  logic [5:0] pick_index;
 
   always_comb begin
     for (int preference = 0; preference < 2; preference++) begin
-      found_for[preference] = 1'b0;
-      pick_for[preference] = '0;
+      logic taken;
+      taken = 1'b0;
+      choice_for[preference] = '0;
       for (int r = 0; r < 2; r++) begin
         logic       row;
         logic [1:0] position;
         row = preference[0] ^ r[0];
         for (int n = 0; n < 4; n++) begin
           position = next_position[row] + n[1:0];
-          if (!found_for[preference] && can_open[{row, position}]) begin
-            found_for[preference] = 1'b1;
-            pick_for[preference] = {row, position};
+          if (!taken && can_open[{row, position}]) begin
+            taken = 1'b1;
+            choice_for[preference][{row, position}] = 1'b1;
           end
         end
       end
     end
   end
 
-  assign found = prefer_south ? found_for[1] : found_for[0];
-  assign pick = prefer_south ? pick_for[1] : pick_for[0];
-  assign granted = request && found;
-  assign chunk = prefer_south ? {pick_for[1], predicted[pick_for[1]]} : {pick_for[0], predicted[pick_for[0]]};
+  always_comb begin
+    choice = prefer_south ? choice_for[1] : choice_for[0];
+    pick = '0;
+    pick_index = '0;
+    for (int s = 0; s < 8; s++) begin
+      if (choice[s]) begin
+        pick = pick | s[2:0];
+        pick_index = pick_index | predicted[s];
+      end
+    end
+  end
+
+  assign granted = request && (choice != 8'd0);
+  assign chunk = {pick, pick_index};
 
   // state
   always_ff @(posedge clk) begin
@@ -109,11 +120,17 @@ module pbuf_alloc
           slot = status[s*FS_SLOT_W +: FS_SLOT_W];
           pops[s] <= slot.pop_count;
         end
-      end else if (granted) begin
-        pops[pick] <= pops[pick] + 4'd1;
-        next_position[pick[2]] <= pick[1:0] + 2'd1;
+      end else begin
+        for (int s = 0; s < 8; s++) begin
+          if (request && choice[s]) begin
+            pops[s] <= pops[s] + 4'd1;
+          end
+        end
+        if (granted) begin
+          next_position[pick[2]] <= pick[1:0] + 2'd1;
+        end
       end
-      granted_to <= granted ? (8'd1 << pick) : 8'd0;
+      granted_to <= request ? choice : 8'd0;
       can_now_held <= can_now;
       can_after_held <= can_after;
     end

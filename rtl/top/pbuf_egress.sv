@@ -87,11 +87,20 @@ module pbuf_egress
     .accept_pay_rows (accept_pay_rows)
   );
 
-  logic accept_transmit;
-  logic accept_drop;
-  logic accept_row;
+  logic    accept_transmit;
+  logic    accept_pair;
+  logic    first_row;
+  logic    entry_pair;
+  rd_cmd_t pair_cmd;
+  logic    accept_drop;
+  logic    accept_row;
 
   assign accept_transmit = accept && accept_request.transmit;
+  assign first_row = accept_request.first_chunk[8];
+
+  // A packet with one header row and its first chunk on the other row starts both reads at
+  // once, which leaves the reader spare cycles to absorb reissued reads.
+  assign accept_pair = accept_transmit && !accept_two_rows && (accept_pay_rows != '0) && (first_row != accept_row) && entry_pair;
   assign accept_drop = accept && !accept_request.transmit;
   assign accept_row = accept_slice[2];
 
@@ -120,6 +129,7 @@ module pbuf_egress
   assign drain_used = alloc_ptr - drain_ptr;
   assign done_used = alloc_ptr - done_ptr;
   assign entry_avail = !drain_used[4] && !done_used[4];
+  assign entry_pair = (drain_used < 5'd15) && (done_used < 5'd15);
   assign alloc_tag = alloc_ptr[3:0];
 
   // arrivals
@@ -388,12 +398,14 @@ module pbuf_egress
       reader_hslice <= accept_slice;
       reader_hslot <= accept_request.slot;
       reader_hdr_left <= accept_request.transmit && accept_two_rows;
-      reader_rows_left <= accept_pay_rows;
-      reader_row <= '0;
+      reader_rows_left <= accept_pair ? accept_pay_rows - 9'd1 : accept_pay_rows;
+      reader_row <= accept_pair ? 2'd1 : 2'd0;
       reader_chunk <= accept_request.first_chunk;
       reader_chunk_known <= 1'b1;
       reader_next_valid <= 1'b0;
-      reader_link_wait <= 1'b0;
+      reader_link_wait <= accept_pair && pair_cmd.rd_link;
+      reader_link_tag <= pair_cmd.rd_tag;
+      reader_link_row <= first_row;
     end else begin
       // link arrivals
       reader_chunk <= chunk_id;
@@ -448,6 +460,17 @@ module pbuf_egress
     head_cmd.rd_addr = {1'b0, accept_request.slot, 1'b0};
   end
 
+  always_comb begin
+    pair_cmd = '0;
+    pair_cmd.rd_valid = 1'b1;
+    pair_cmd.rd_slice = accept_request.first_chunk[8:6];
+    pair_cmd.rd_payload = 1'b1;
+    pair_cmd.rd_data = 1'b1;
+    pair_cmd.rd_link = accept_pay_rows > 9'd4;
+    pair_cmd.rd_tag = alloc_tag + 4'd1;
+    pair_cmd.rd_addr = {accept_request.first_chunk[5:0], 2'd0};
+  end
+
   // command words
   rd_cmd_t    rd_next [2];
   rd_cmd_t    rd_q [2];
@@ -477,6 +500,14 @@ module pbuf_egress
         rd_next[r].rd_data = head_cmd.rd_data;
         rd_next[r].rd_tag = head_cmd.rd_tag;
         rd_next[r].rd_addr = head_cmd.rd_addr;
+      end else if (accept_pair && (first_row == 1'(r))) begin
+        rd_next[r].rd_valid = 1'b1;
+        rd_next[r].rd_slice = pair_cmd.rd_slice;
+        rd_next[r].rd_payload = pair_cmd.rd_payload;
+        rd_next[r].rd_data = pair_cmd.rd_data;
+        rd_next[r].rd_link = pair_cmd.rd_link;
+        rd_next[r].rd_tag = pair_cmd.rd_tag;
+        rd_next[r].rd_addr = pair_cmd.rd_addr;
       end else if (retry_any[r]) begin
         retry_sent[r] = 1'b1;
         rd_next[r].rd_valid = 1'b1;
@@ -571,6 +602,32 @@ module pbuf_egress
     write_free_index <= alloc_free_index;
   end
 
+  // the paired first payload row takes the following entry
+  logic       pair_step;
+  logic [3:0] pair_tag;
+  logic       pair_row;
+  logic [2:0] pair_slice;
+  logic [7:0] pair_addr;
+  logic       pair_free;
+  logic [5:0] pair_free_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_step <= 1'b0;
+    end else begin
+      pair_step <= accept_pair;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_tag <= pair_cmd.rd_tag;
+    pair_row <= first_row;
+    pair_slice <= pair_cmd.rd_slice;
+    pair_addr <= pair_cmd.rd_addr;
+    pair_free <= accept_pay_rows == 9'd1;
+    pair_free_index <= accept_request.first_chunk[5:0];
+  end
+
   always_ff @(posedge clk) begin
     if (write_step) begin
       entry_slice[write_tag] <= write_slice;
@@ -578,6 +635,13 @@ module pbuf_egress
       entry_addr[write_tag] <= write_addr;
       entry_free_header[write_tag] <= write_free_header;
       entry_free_index[write_tag] <= write_free_index;
+    end
+    if (pair_step) begin
+      entry_slice[pair_tag] <= pair_slice;
+      entry_payload[pair_tag] <= 1'b1;
+      entry_addr[pair_tag] <= pair_addr;
+      entry_free_header[pair_tag] <= 1'b0;
+      entry_free_index[pair_tag] <= pair_free_index;
     end
   end
 
@@ -595,6 +659,10 @@ module pbuf_egress
         if (write_step && (write_tag == 4'(e))) begin
           entry_row[e] <= write_row;
           entry_free[e] <= write_free;
+        end
+        if (pair_step && (pair_tag == 4'(e))) begin
+          entry_row[e] <= pair_row;
+          entry_free[e] <= pair_free;
         end
         if (drain_take[e]) begin
           landed[e] <= 1'b0;
@@ -903,7 +971,7 @@ module pbuf_egress
       done_ptr <= '0;
       done_select <= ENTRIES'(1);
     end else begin
-      alloc_ptr <= alloc_ptr + 5'(alloc_step);
+      alloc_ptr <= alloc_ptr + 5'(alloc_step) + 5'(accept_pair);
       if (done_step) begin
         done_ptr <= done_ptr + 5'd1;
         done_select <= {done_select[ENTRIES-2:0], done_select[ENTRIES-1]};

@@ -166,6 +166,16 @@ module pbuf_splitter
   logic [QCW-1:0] free_north;
   logic [QCW-1:0] free_south;
   logic signed [12:0] margin;
+  logic signed [12:0] headroom;
+
+  // free chunks less the reserve, a cycle behind the totals
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      headroom <= '0;
+    end else begin
+      headroom <= $signed({3'b000, available}) - $signed({7'b0, reserve_held});
+    end
+  end
 
   assign maybe_payload = !(in_last && {2'b00, in_last_byte} < in_hlen);
 
@@ -178,8 +188,8 @@ module pbuf_splitter
     end
   end
 
-  assign margin = $signed({3'b000, available}) - $signed({2'b00, committed})
-                - $signed({6'b0, split_admit ? split_commit : 7'd0}) - $signed({7'b0, reserve_held});
+  assign margin = $signed(headroom) - $signed({2'b00, committed})
+                - $signed({6'b0, split_admit ? split_commit : 7'd0});
   assign reserve_ok = (margin >= 0);
   // Beyond the opposite-row rule, a packet with payload also needs a chunk
   // that some slice can open. The count lags four grants, so we ask for five.
@@ -393,13 +403,13 @@ module pbuf_splitter
   // ---------------------------------------------------------------------
   // credits and commitments
 
-  logic [2:0] alloc_delayed;
+  logic [3:0] alloc_delayed;
   logic       push_describe;
   logic [6:0] push_release_base;
   logic       push_granted;
   logic [6:0] push_release;
 
-  // chunk totals lag the grants by three cycles, so the commitments do too
+  // the headroom lags the grants by four cycles, so the commitments do too
   assign push_release = push_release_base - {6'b0, push_granted};
 
   always_ff @(posedge clk) begin
@@ -407,9 +417,9 @@ module pbuf_splitter
       alloc_delayed <= '0;
       committed <= '0;
     end else begin
-      alloc_delayed <= {alloc_delayed[1:0], open_granted};
+      alloc_delayed <= {alloc_delayed[2:0], open_granted};
       committed <= committed + (split_admit ? {4'b0, split_commit} : 11'd0)
-                 - {10'b0, alloc_delayed[2]} - (push_describe ? {4'b0, push_release} : 11'd0);
+                 - {10'b0, alloc_delayed[3]} - (push_describe ? {4'b0, push_release} : 11'd0);
     end
   end
 
@@ -509,7 +519,8 @@ module pbuf_splitter
   logic         push_valid;
   logic [511:0] push_coarse;
   logic [511:0] push_header_data;
-  logic [5:0]   push_shift;
+  logic [2:0]   push_fine [8];
+  logic [63:0]  push_low_bytes;
   logic         push_header;
   logic         push_header_one;
   logic [2:0]   push_header_slice;
@@ -549,7 +560,12 @@ module pbuf_splitter
   always_ff @(posedge clk) begin
     push_coarse <= coarse_data;
     push_header_data <= header_data;
-    push_shift <= split_hlen[5:0];
+    for (int lane = 0; lane < 8; lane++) begin
+      push_fine[lane] <= split_hlen[2:0];
+    end
+    for (int k = 0; k < 64; k++) begin
+      push_low_bytes[k] <= (k + int'(split_hlen[5:0]) < 64);
+    end
     push_header_one <= !split_sop;
     push_header_slice <= split_dest;
     push_join_chunk <= join_chunk;
@@ -579,12 +595,15 @@ module pbuf_splitter
   logic [511:0] join_data;
   logic [511:0] tail_data;
 
+  // The fine shift is held once per 8-byte lane to split its fanout.
   always_comb begin
-    logic [1023:0] doubled;
-    doubled = {push_coarse, push_coarse} >> {push_shift[2:0], 3'b000};
-    rotated = doubled[511:0];
     for (int k = 0; k < 64; k++) begin
-      if (k + int'(push_shift) < 64) begin
+      logic [5:0] source;
+      source = 6'(k) + {3'b000, push_fine[k/8]};
+      rotated[8*k +: 8] = push_coarse[8*source +: 8];
+    end
+    for (int k = 0; k < 64; k++) begin
+      if (push_low_bytes[k]) begin
         join_data[8*k +: 8] = previous[8*k +: 8];
         tail_data[8*k +: 8] = rotated[8*k +: 8];
       end else begin
