@@ -615,13 +615,45 @@ module egress_tb;
     end
   endfunction
 
+  // 320 packets of 65 bytes, first beat of the first to last beat of the last
+  task automatic measure_rate(output real per_packet);
+    int pid;
+    int rate_packets;
+    int rate_first;
+    int first_edge;
+    int last_edge;
+    rate_packets = 0;
+    for (int n = 0; n < 40; n++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        int hlen;
+        hlen = (n % 2 == 0) ? 64 : $urandom_range(1, 64);
+        pid = make_packet(s, hlen, 65 - hlen, 1'b1);
+        if (pid >= 0) begin
+          rate_packets++;
+        end
+      end
+    end
+    rate_first = packets - rate_packets;
+    wait_idle(4000);
+    first_edge = pk_first_edge[rate_first];
+    last_edge = pk_last_edge[rate_first];
+    for (int p = rate_first; p < packets; p++) begin
+      if (pk_first_edge[p] < first_edge) begin
+        first_edge = pk_first_edge[p];
+      end
+      if (pk_last_edge[p] > last_edge) begin
+        last_edge = pk_last_edge[p];
+      end
+    end
+    per_packet = real'(last_edge - first_edge + 1) / real'(rate_packets);
+    $display("rate with %0d%% refused reads: %0d packets of 65 bytes in %0d cycles, %0.3f cycles a packet", miss_percent, rate_packets, last_edge - first_edge + 1, per_packet);
+  endtask
+
   initial begin
     int pid;
     int start_edge;
-    int rate_packets;
-    int rate_first;
-    int rate_last;
     int created;
+    real per_packet;
 
     for (int s = 0; s < SLICES; s++) begin
       chunks_free[s] = MAX_CHUNKS;
@@ -663,39 +695,14 @@ module egress_tb;
     $display("latency: request register to tvalid in %0d cycles (plan %0d)", worst_latency, PLAN_LATENCY);
 
     // rate with 65-byte packets from all eight slices
-    rate_packets = 0;
-    for (int n = 0; n < 40; n++) begin
-      for (int s = 0; s < SLICES; s++) begin
-        int hlen;
-        hlen = (n % 2 == 0) ? 64 : $urandom_range(1, 64);
-        pid = make_packet(s, hlen, 65 - hlen, 1'b1);
-        if (pid >= 0) begin
-          rate_packets++;
-        end
-      end
+    measure_rate(per_packet);
+    if (per_packet > 2.02) begin
+      fail("65-byte packets leave slower than one every two cycles");
     end
-    rate_first = packets - rate_packets;
-    wait_idle(4000);
-    begin
-      int first_edge;
-      int last_edge;
-      real per_packet;
-      first_edge = pk_first_edge[rate_first];
-      last_edge = pk_last_edge[rate_first];
-      for (int p = rate_first; p < packets; p++) begin
-        if (pk_first_edge[p] < first_edge) begin
-          first_edge = pk_first_edge[p];
-        end
-        if (pk_last_edge[p] > last_edge) begin
-          last_edge = pk_last_edge[p];
-        end
-      end
-      per_packet = real'(last_edge - first_edge + 1) / real'(rate_packets);
-      $display("rate: %0d packets of 65 bytes in %0d cycles, %0.3f cycles a packet", rate_packets, last_edge - first_edge + 1, per_packet);
-      if (per_packet > 2.02) begin
-        fail("65-byte packets leave slower than one every two cycles");
-      end
-    end
+
+    // the same with refused reads, reported only
+    miss_percent = 10;
+    measure_rate(per_packet);
 
     // random lengths, drops, misses and stalls
     ready_mode = 1;
