@@ -185,6 +185,27 @@ module pbuf_egress
     end
   end
 
+  // A refused read goes straight back out when its row is free in the next word, and waits
+  // for a retry slot otherwise.
+  logic [1:0] refused;
+  logic [1:0] refused_sent;
+  rd_cmd_t    refused_cmd [2];
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      refused[r] = rt_data_valid[r] && rt_q[r].miss;
+      refused_cmd[r] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (rt_q[r].tag == 4'(e)) begin
+          refused_cmd[r].rd_slice = entry_slice[e];
+          refused_cmd[r].rd_payload = entry_payload[e];
+          refused_cmd[r].rd_tag = 4'(e);
+          refused_cmd[r].rd_addr = entry_addr[e];
+        end
+      end
+    end
+  end
+
   // free queues, one per row
   logic [1:0] free_room;
   logic [1:0] free_empty;
@@ -346,7 +367,7 @@ module pbuf_egress
     reader_cmd.rd_tag = alloc_tag;
   end
 
-  assign reader_step = want && (!want_read || !retry_any[target_row]) && (!want_entry || entry_avail) && (!want_free || free_room[target_row]);
+  assign reader_step = want && (!want_read || !(retry_any[target_row] || refused[target_row])) && (!want_entry || entry_avail) && (!want_free || free_room[target_row]);
   assign reader_issue = reader_step && want_read;
 
   // reader frees
@@ -481,6 +502,7 @@ module pbuf_egress
     for (int r = 0; r < 2; r++) begin
       rd_next[r] = '0;
       retry_sent[r] = 1'b0;
+      refused_sent[r] = 1'b0;
 
       // ack
       rd_next[r].ack_valid = accept && (accept_row == 1'(r));
@@ -516,6 +538,14 @@ module pbuf_egress
         rd_next[r].rd_data = 1'b1;
         rd_next[r].rd_tag = retry_cmd[r].rd_tag;
         rd_next[r].rd_addr = retry_cmd[r].rd_addr;
+      end else if (refused[r]) begin
+        refused_sent[r] = 1'b1;
+        rd_next[r].rd_valid = 1'b1;
+        rd_next[r].rd_slice = refused_cmd[r].rd_slice;
+        rd_next[r].rd_payload = refused_cmd[r].rd_payload;
+        rd_next[r].rd_data = 1'b1;
+        rd_next[r].rd_tag = refused_cmd[r].rd_tag;
+        rd_next[r].rd_addr = refused_cmd[r].rd_addr;
       end else if (reader_issue && (target_row == 1'(r))) begin
         rd_next[r].rd_valid = 1'b1;
         rd_next[r].rd_slice = reader_cmd.rd_slice;
@@ -674,7 +704,7 @@ module pbuf_egress
         end else if (arrive[0][e] || arrive[1][e]) begin
           returned[e] <= 1'b1;
         end
-        if (missed[0][e] || missed[1][e]) begin
+        if ((missed[0][e] && !refused_sent[0]) || (missed[1][e] && !refused_sent[1])) begin
           retry[e] <= 1'b1;
         end else if ((retry_sent[0] && retry_pick[0][e]) || (retry_sent[1] && retry_pick[1][e])) begin
           retry[e] <= 1'b0;
