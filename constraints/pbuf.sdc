@@ -50,28 +50,37 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# Ingress stream
+# Stream and cluster ports
 set core_clock [at_mean_arrival clk]
 set ingress [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tuser[*] s_axis_tdest[*] s_axis_tvalid}]
-set_input_delay {*}$core_clock -max 333 $ingress
-set_input_delay {*}$core_clock -min 0 $ingress
-set_output_delay {*}$core_clock -max 333 [get_ports s_axis_tready]
-set_output_delay {*}$core_clock -min 0 [get_ports s_axis_tready]
-
-# Egress stream
 set egress [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tdest[*] m_axis_tvalid}]
-set_output_delay {*}$core_clock -max 375 $egress
-set_output_delay {*}$core_clock -min 0 $egress
-set_input_delay {*}$core_clock -max 375 [get_ports m_axis_tready]
-set_input_delay {*}$core_clock -min 0 [get_ports m_axis_tready]
-
-# Cluster ports
 set cluster_in [get_ports {cl*_tx_ready cl*_rx_data[*] cl*_rx_last cl*_rx_valid}]
 set cluster_out [get_ports {cl*_tx_data[*] cl*_tx_last cl*_tx_valid cl*_rx_ready}]
-set_input_delay {*}$core_clock -max 417 $cluster_in
-set_input_delay {*}$core_clock -min 0 $cluster_in
-set_output_delay {*}$core_clock -max 417 $cluster_out
-set_output_delay {*}$core_clock -min 0 $cluster_out
+if {$mode ne "shift"} {
+  set_input_delay {*}$core_clock -max 333 $ingress
+  set_input_delay {*}$core_clock -min 0 $ingress
+  set_output_delay {*}$core_clock -max 333 [get_ports s_axis_tready]
+  set_output_delay {*}$core_clock -min 0 [get_ports s_axis_tready]
+
+  set_output_delay {*}$core_clock -max 375 $egress
+  set_output_delay {*}$core_clock -min 0 $egress
+  set_input_delay {*}$core_clock -max 375 [get_ports m_axis_tready]
+  set_input_delay {*}$core_clock -min 0 [get_ports m_axis_tready]
+
+  set_input_delay {*}$core_clock -max 417 $cluster_in
+  set_input_delay {*}$core_clock -min 0 $cluster_in
+  set_output_delay {*}$core_clock -max 417 $cluster_out
+  set_output_delay {*}$core_clock -min 0 $cluster_out
+} else {
+  # The budgets hold outside shift only. While the chains shift, the tester parks these
+  # ports, so each is bounded to one shift period from or to its pin instead.
+  set_max_delay $clk_period -from $ingress
+  set_max_delay $clk_period -from [get_ports m_axis_tready]
+  set_max_delay $clk_period -from $cluster_in
+  set_max_delay $clk_period -to $egress
+  set_max_delay $clk_period -to [get_ports s_axis_tready]
+  set_max_delay $clk_period -to $cluster_out
+}
 
 # APB
 set apb_clock [at_mean_arrival pclk]
@@ -93,17 +102,11 @@ set_output_delay {*}$tap_clock -clock_fall -max 20000 [get_ports tdo]
 set_output_delay {*}$tap_clock -clock_fall -min 0 [get_ports tdo]
 
 # Scan
-if {$mode eq "shift"} {
-  set scan_in_ports [get_ports {scan_in[*] scan_en test_mode}]
-  set_input_delay {*}$core_clock -max 4000 $scan_in_ports
-  set_input_delay {*}$core_clock -min 0 $scan_in_ports
-  set_output_delay {*}$core_clock -max 4000 [get_ports {scan_out[*]}]
-  set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
-} else {
-  # Outside shift the tester never samples scan_out, which only follows the last flop
-  # of each chain, so its paths are not timed in this mode.
-  set_false_path -to [get_ports {scan_out[*]}]
-}
+# The scan ports have no budget of their own, so each is bounded from or to its pin in
+# every mode. In shift this leaves 4 ns of the 10 ns period to the tester. Elsewhere the
+# chains hold functional data and the bound only keeps the ports timed.
+set_max_delay 6000 -from [get_ports {scan_in[*]}]
+set_max_delay 6000 -to [get_ports {scan_out[*]}]
 
 # Clock domain crossings
 # Each crossing is bounded to one core period, measured without clock latency, so the
