@@ -111,8 +111,8 @@ module pbuf_alloc
       next_position[0] <= '0;
       next_position[1] <= '0;
       granted_to <= '0;
-      can_now_held <= '0;
-      can_after_held <= '0;
+      can_now_held <= '1;
+      can_after_held <= '1;
     end else begin
       if (resync) begin
         for (int s = 0; s < 8; s++) begin
@@ -137,13 +137,20 @@ module pbuf_alloc
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 8; s++) begin
-      index_now_held[s] <= index_now[s];
-      index_after_held[s] <= index_after[s];
+    if (!rst_n) begin
+      for (int s = 0; s < 8; s++) begin
+        index_now_held[s] <= 6'd0;
+        index_after_held[s] <= 6'd1;
+      end
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        index_now_held[s] <= index_now[s];
+        index_after_held[s] <= index_after[s];
+      end
     end
   end
 
-  // Totals for admission take three stages: in-flight counts, sums over
+  // Totals for admission take three stages, reset to eight full lists: in-flight counts, sums over
   // pairs of slices, then the sums. They see the grants up to four cycles back.
   logic [3:0] flight_held [8];
   logic [6:0] count_held [8];
@@ -165,15 +172,15 @@ module pbuf_alloc
     if (!rst_n) begin
       for (int s = 0; s < 8; s++) begin
         flight_held[s] <= '0;
-        count_held[s] <= '0;
+        count_held[s] <= 7'(CHUNKS);
       end
       for (int q = 0; q < 4; q++) begin
-        free_pair[q] <= '0;
-        open_pair[q] <= '0;
+        free_pair[q] <= 8'(2 * CHUNKS);
+        open_pair[q] <= 5'd16;
       end
-      available <= '0;
-      row_ready <= '0;
-      openable <= '0;
+      available <= 10'(8 * CHUNKS);
+      row_ready <= 2'b11;
+      openable <= 7'd64;
     end else begin
       for (int s = 0; s < 8; s++) begin
         fs_slot_t slot;

@@ -441,10 +441,22 @@ module pbuf_splitter
     end
   end
 
-  // status capture
+  // Status capture. Reset loads the state of a freshly reset slice, whose
+  // list holds 0 to CHUNKS - 1 in order, so that the first packets after
+  // reset are admitted before the real status has come round.
+  fs_slot_t fresh_slot;
+
+  always_comb begin
+    fresh_slot = '0;
+    fresh_slot.chunk_count = 7'(CHUNKS);
+    for (int e = 0; e < 8; e++) begin
+      fresh_slot.chunk_head[6*e +: 6] = 6'(e);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status <= '0;
+      status <= {8{fresh_slot}};
     end else begin
       status <= {fs_south, fs_north};
     end

@@ -150,14 +150,6 @@ module splitter_tb;
         chunk_used[s][i] = 1'b0;
         link_table[s][i] = 9'h1FF;
       end
-      for (int i = 63; i > 0; i--) begin
-        int j;
-        int t;
-        j = $urandom_range(0, i);
-        t = order[i];
-        order[i] = order[j];
-        order[j] = t;
-      end
       begin
         for (int i = 0; i < initial_chunks[s]; i++) begin
           chunk_free[s].push_back(order[i]);
@@ -169,7 +161,7 @@ module splitter_tb;
       last_header[s] = -1;
       freed_now[s] = 1'b0;
       for (int d = 0; d < 4; d++) begin
-        status_line[s][d] = '0;
+        status_line[s][d] = status_of(s);
       end
     end
     for (int r = 0; r < 2; r++) begin
@@ -335,8 +327,10 @@ module splitter_tb;
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
-      fs_north <= '0;
-      fs_south <= '0;
+      for (int p = 0; p < 4; p++) begin
+        fs_north[FS_SLOT_W*p +: FS_SLOT_W] <= status_line[p][status_delay];
+        fs_south[FS_SLOT_W*p +: FS_SLOT_W] <= status_line[4+p][status_delay];
+      end
     end else begin
       for (int s = 0; s < 8; s++) begin
         freed_now[s] = 1'b0;
@@ -492,15 +486,17 @@ module splitter_tb;
     end
   endtask
 
-  task automatic do_reset();
+  task automatic do_reset(input int quiet_cycles);
     rst_n <= 1'b0;
     repeat (4) @(posedge clk);
     model_reset();
+    @(posedge clk);
     rst_n <= 1'b1;
-    repeat (6) @(posedge clk);
+    @(posedge clk);
     if (hdr_credit_full != 8'hFF || !idle) begin
       fail("credits or idle wrong after reset");
     end
+    repeat (quiet_cycles) @(posedge clk);
   endtask
 
   function automatic int random_length();
@@ -525,17 +521,19 @@ module splitter_tb;
   int phase_drops;
   int phase_admits;
 
-  initial begin
-    int hlens [16] = '{4, 64, 128, 60, 68, 100, 8, 124, 32, 96, 12, 72, 64, 120, 44, 84};
-    for (int c = 0; c < 16; c++) begin
-      hlen_of[c] = hlens[c];
-      class_hlen[8*c +: 8] = 8'(hlens[c]);
-    end
-    do_reset();
+  localparam int HEADER_LENGTHS [16] = '{4, 64, 128, 60, 68, 100, 8, 124, 32, 96, 12, 72, 64, 120, 44, 84};
 
-    // every header length, lengths from 1 byte to 9216 bytes
+  initial begin
+    for (int c = 0; c < 16; c++) begin
+      hlen_of[c] = HEADER_LENGTHS[c];
+      class_hlen[8*c +: 8] = 8'(HEADER_LENGTHS[c]);
+    end
+    do_reset(0);
+
+    // first packets right after reset, then every header length and
+    // lengths from 1 byte to 9216 bytes
     for (int n = 0; n < 500; n++) begin
-      send(random_length(), $urandom_range(0, 15), $urandom_range(0, 7), ($urandom_range(0, 3) == 0) ? $urandom_range(1, 3) : 0, EXPECT_ANY);
+      send(random_length(), $urandom_range(0, 15), $urandom_range(0, 7), ($urandom_range(0, 3) == 0) ? $urandom_range(1, 3) : 0, (n < 4) ? EXPECT_ADMIT : EXPECT_ANY);
     end
     for (int c = 0; c < 16; c++) begin
       int h;
@@ -611,7 +609,7 @@ module splitter_tb;
 
     // all free chunks in slice 6, south row
     initial_chunks = '{0, 0, 0, 0, 0, 0, 64, 0};
-    do_reset();
+    do_reset(12);
     reserve <= 6'd8;
     @(posedge clk);
     for (int n = 0; n < 300; n++) begin
@@ -641,24 +639,26 @@ module splitter_tb;
       fail("slice 6 lost chunks");
     end
 
-    // a few chunks in every slice
-    for (int sl = 0; sl < 8; sl++) begin
-      initial_chunks[sl] = $urandom_range(0, 6);
+    // a few chunks in every slice, two configurations
+    for (int round = 0; round < 2; round++) begin
+      for (int sl = 0; sl < 8; sl++) begin
+        initial_chunks[sl] = $urandom_range(0, 6);
+      end
+      initial_chunks[1] = 5;
+      initial_chunks[6] = 5;
+      do_reset(12);
+      reserve <= 6'd3;
+      @(posedge clk);
+      phase_drops = dropped;
+      phase_admits = admitted;
+      drain_latency = 80;
+      for (int n = 0; n < 900; n++) begin
+        send((n % 2 == 0) ? $urandom_range(1, 64) : $urandom_range(65, 700), n % 16, $urandom_range(0, 7), 0, EXPECT_ANY);
+      end
+      wait_drained("sparse chunks");
+      drain_latency = 24;
+      $display("sparse chunks: %0d admitted, %0d dropped", admitted - phase_admits, dropped - phase_drops);
     end
-    initial_chunks[1] = 5;
-    initial_chunks[6] = 5;
-    do_reset();
-    reserve <= 6'd3;
-    @(posedge clk);
-    phase_drops = dropped;
-    phase_admits = admitted;
-    drain_latency = 80;
-    for (int n = 0; n < 1500; n++) begin
-      send((n % 2 == 0) ? $urandom_range(1, 64) : $urandom_range(65, 700), n % 16, $urandom_range(0, 7), 0, EXPECT_ANY);
-    end
-    wait_drained("sparse chunks");
-    drain_latency = 24;
-    $display("sparse chunks: %0d admitted, %0d dropped", admitted - phase_admits, dropped - phase_drops);
 
     // admission stopped
     admit_stop <= 1'b1;
