@@ -48,7 +48,7 @@ switch $mode {
 # Port drivers and loads
 # A session that writes the timing views sets no_port_drivers, so that the
 # driver of the clock port is not counted into every arc of the view.
-if {![info exists no_port_drivers] || !$no_port_drivers} {
+if {![info exists ::no_port_drivers] || !$::no_port_drivers} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
@@ -95,8 +95,9 @@ set_input_delay {*}$outside -max 417 [get_ports {rst_n mbist_run}]
 set_input_delay {*}$outside -min 20 [get_ports {rst_n mbist_run}]
 set_output_delay {*}$outside -max 417 [get_ports {mbist_done mbist_fail}]
 set_output_delay {*}$outside -min 0 [get_ports {mbist_done mbist_fail}]
-# slice_id is tied at the top and settles long before any edge.
-set_input_delay {*}$outside -max 0 [get_ports {slice_id[*]}]
+# slice_id is tied at the top, so it never switches. A small budget keeps
+# its paths into the slot multiplexers timed without taking from the chains.
+set_input_delay {*}$outside -max 100 [get_ports {slice_id[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {slice_id[*]}]
 
 # Scan

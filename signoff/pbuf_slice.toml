@@ -64,7 +64,7 @@ output_ns = [0.0, 0.417]
 
 [[timing.port]]
 name = ["slice_id*"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["scan_in*", "scan_en", "test_mode"]
