@@ -114,6 +114,19 @@ slice-abstract:
 	cd $(SLICE_BUILD) && env ODB=$(SLICE_RESULTS)/2_floorplan.odb LEF=$(SLICE_BUILD)/abstract/pbuf_slice.lef \
 	  $(LAYOUT_EXE) -exit $(PROJECT_ROOT)/tools/slice_abstract.tcl > $(SLICE_BUILD)/abstract.log 2>&1
 
+# Timing views for the top, one session a corner, from the clock tree on
+SLICE_VIEW_SOURCE ?= $(SLICE_RESULTS)/4_cts.odb
+SLICE_FF_LIBS = $(subst _SS_,_FF_,$(SLICE_SS_LIBS))
+.PHONY: slice-views
+slice-views:
+	mkdir -p $(SLICE_BUILD)/abstract
+	cd $(SLICE_BUILD) && env ODB=$(SLICE_VIEW_SOURCE) SLICE_SDC=$(SLICE_SDC) FLOW_HOME=$(FLOW_HOME) CORNER=slow \
+	  LIBS="$(SLICE_SS_LIBS) $(SLICE_MACRO_LIBS)" LIB=$(SLICE_BUILD)/abstract/pbuf_slice_slow.lib \
+	  $(LAYOUT_EXE) -exit $(PROJECT_ROOT)/tools/slice_view.tcl > $(SLICE_BUILD)/view_slow.log 2>&1
+	cd $(SLICE_BUILD) && env ODB=$(SLICE_VIEW_SOURCE) SLICE_SDC=$(SLICE_SDC) FLOW_HOME=$(FLOW_HOME) CORNER=fast \
+	  LIBS="$(SLICE_FF_LIBS) $(SLICE_MACRO_LIBS)" LIB=$(SLICE_BUILD)/abstract/pbuf_slice_fast.lib \
+	  $(LAYOUT_EXE) -exit $(PROJECT_ROOT)/tools/slice_view.tcl > $(SLICE_BUILD)/view_fast.log 2>&1
+
 # Equivalence of the placed netlist with the RTL
 # The checker refuses inputs in its own folder and paths through links, so
 # it runs in the real build folder with its inputs one level below. Scan is
