@@ -9,3 +9,5 @@ groute,-0.1458,,,0,,16105.6,29867,0bf9a60
 place,-0.1147,-65.3,,,,,,0bf9a60
 cts,-0.1532,,0.0013,,,,,0bf9a60
 groute,-0.1166,,,0,,,,0bf9a60
+synth,,,,,,14571.4,19387,7840859
+place,-0.1112,-83.0,,,,15667.1,25595,7840859
