@@ -150,8 +150,9 @@ module pbuf_alloc
     end
   end
 
-  // Totals for admission take three stages, reset to eight full lists: in-flight counts, sums over
-  // pairs of slices, then the sums. They see the grants up to four cycles back.
+  // Totals for admission, reset to eight full lists. They take three stages
+  // (in-flight counts, pair sums, totals) and see the grants up to four
+  // cycles back.
   logic [3:0] flight_held [8];
   logic [6:0] count_held [8];
   logic [7:0] free_pair [4];

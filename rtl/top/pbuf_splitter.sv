@@ -1,9 +1,9 @@
 // Ingress splitter. Each packet is admitted or dropped at its first beat from
-// header credits, chunk reserve, chunk availability and queue room. The header
-// beats are masked and sent to the destination slice, and the payload is
+// header credits, chunk reserve, chunk availability and queue room. Its header
+// beats are masked and sent to the destination slice, and its payload is
 // rotated by the header length so that every 256-byte chunk starts on a beat.
-// Chunks alternate between the rows, their indices are predicted from the
-// free-list status, and links and descriptors ride in the row queues.
+// Chunk indices are predicted from the free-list status, so links and
+// descriptors travel in the row queues with the beats.
 module pbuf_splitter
   import pbuf_pkg::*;
 (
