@@ -53,62 +53,62 @@ reason = "the top's scan segments are stitched after global placement, ahead of 
 # own M9 strap under the 16 um pad (VDD strap 4 um west of the bump centre, VSS 4 um east)
 [power]
 sources.VDD = [
-  ["M9", 21.0, 39.0], ["M9", 21.0, 45.0], ["M9", 21.0, 51.0], ["M9", 21.0, 139.0], ["M9", 21.0, 145.0], ["M9", 21.0, 151.0],
-  ["M9", 21.0, 239.0], ["M9", 21.0, 245.0], ["M9", 21.0, 251.0], ["M9", 21.0, 339.0], ["M9", 21.0, 345.0], ["M9", 21.0, 351.0],
-  ["M9", 71.0, 89.0], ["M9", 71.0, 95.0], ["M9", 71.0, 101.0], ["M9", 71.0, 189.0], ["M9", 71.0, 195.0], ["M9", 71.0, 201.0],
-  ["M9", 71.0, 289.0], ["M9", 71.0, 295.0], ["M9", 71.0, 301.0], ["M9", 71.0, 389.0], ["M9", 71.0, 395.0], ["M9", 71.0, 401.0],
-  ["M9", 121.0, 39.0], ["M9", 121.0, 45.0], ["M9", 121.0, 51.0], ["M9", 121.0, 139.0], ["M9", 121.0, 145.0], ["M9", 121.0, 151.0],
-  ["M9", 121.0, 239.0], ["M9", 121.0, 245.0], ["M9", 121.0, 251.0], ["M9", 121.0, 339.0], ["M9", 121.0, 345.0], ["M9", 121.0, 351.0],
-  ["M9", 171.0, 89.0], ["M9", 171.0, 95.0], ["M9", 171.0, 101.0], ["M9", 171.0, 189.0], ["M9", 171.0, 195.0], ["M9", 171.0, 201.0],
-  ["M9", 171.0, 289.0], ["M9", 171.0, 295.0], ["M9", 171.0, 301.0], ["M9", 171.0, 389.0], ["M9", 171.0, 395.0], ["M9", 171.0, 401.0],
-  ["M9", 221.0, 39.0], ["M9", 221.0, 45.0], ["M9", 221.0, 51.0], ["M9", 221.0, 139.0], ["M9", 221.0, 145.0], ["M9", 221.0, 151.0],
-  ["M9", 221.0, 239.0], ["M9", 221.0, 245.0], ["M9", 221.0, 251.0], ["M9", 221.0, 339.0], ["M9", 221.0, 345.0], ["M9", 221.0, 351.0],
-  ["M9", 271.0, 89.0], ["M9", 271.0, 95.0], ["M9", 271.0, 101.0], ["M9", 271.0, 189.0], ["M9", 271.0, 195.0], ["M9", 271.0, 201.0],
-  ["M9", 271.0, 289.0], ["M9", 271.0, 295.0], ["M9", 271.0, 301.0], ["M9", 271.0, 389.0], ["M9", 271.0, 395.0], ["M9", 271.0, 401.0],
-  ["M9", 321.0, 39.0], ["M9", 321.0, 45.0], ["M9", 321.0, 51.0], ["M9", 321.0, 139.0], ["M9", 321.0, 145.0], ["M9", 321.0, 151.0],
-  ["M9", 321.0, 239.0], ["M9", 321.0, 245.0], ["M9", 321.0, 251.0], ["M9", 321.0, 339.0], ["M9", 321.0, 345.0], ["M9", 321.0, 351.0],
-  ["M9", 371.0, 89.0], ["M9", 371.0, 95.0], ["M9", 371.0, 101.0], ["M9", 371.0, 189.0], ["M9", 371.0, 195.0], ["M9", 371.0, 201.0],
-  ["M9", 371.0, 289.0], ["M9", 371.0, 295.0], ["M9", 371.0, 301.0], ["M9", 371.0, 389.0], ["M9", 371.0, 395.0], ["M9", 371.0, 401.0],
-  ["M9", 421.0, 39.0], ["M9", 421.0, 45.0], ["M9", 421.0, 51.0], ["M9", 421.0, 139.0], ["M9", 421.0, 145.0], ["M9", 421.0, 151.0],
-  ["M9", 421.0, 239.0], ["M9", 421.0, 245.0], ["M9", 421.0, 251.0], ["M9", 421.0, 339.0], ["M9", 421.0, 345.0], ["M9", 421.0, 351.0],
-  ["M9", 471.0, 89.0], ["M9", 471.0, 95.0], ["M9", 471.0, 101.0], ["M9", 471.0, 189.0], ["M9", 471.0, 195.0], ["M9", 471.0, 201.0],
-  ["M9", 471.0, 289.0], ["M9", 471.0, 295.0], ["M9", 471.0, 301.0], ["M9", 471.0, 389.0], ["M9", 471.0, 395.0], ["M9", 471.0, 401.0],
-  ["M9", 521.0, 39.0], ["M9", 521.0, 45.0], ["M9", 521.0, 51.0], ["M9", 521.0, 139.0], ["M9", 521.0, 145.0], ["M9", 521.0, 151.0],
-  ["M9", 521.0, 239.0], ["M9", 521.0, 245.0], ["M9", 521.0, 251.0], ["M9", 521.0, 339.0], ["M9", 521.0, 345.0], ["M9", 521.0, 351.0],
-  ["M9", 571.0, 89.0], ["M9", 571.0, 95.0], ["M9", 571.0, 101.0], ["M9", 571.0, 189.0], ["M9", 571.0, 195.0], ["M9", 571.0, 201.0],
-  ["M9", 571.0, 289.0], ["M9", 571.0, 295.0], ["M9", 571.0, 301.0], ["M9", 571.0, 389.0], ["M9", 571.0, 395.0], ["M9", 571.0, 401.0],
-  ["M9", 621.0, 39.0], ["M9", 621.0, 45.0], ["M9", 621.0, 51.0], ["M9", 621.0, 139.0], ["M9", 621.0, 145.0], ["M9", 621.0, 151.0],
-  ["M9", 621.0, 239.0], ["M9", 621.0, 245.0], ["M9", 621.0, 251.0], ["M9", 621.0, 339.0], ["M9", 621.0, 345.0], ["M9", 621.0, 351.0],
-  ["M9", 671.0, 89.0], ["M9", 671.0, 95.0], ["M9", 671.0, 101.0], ["M9", 671.0, 189.0], ["M9", 671.0, 195.0], ["M9", 671.0, 201.0],
-  ["M9", 671.0, 289.0], ["M9", 671.0, 295.0], ["M9", 671.0, 301.0], ["M9", 671.0, 389.0], ["M9", 671.0, 395.0], ["M9", 671.0, 401.0],
+  ["M9", 37.0, 39.0], ["M9", 37.0, 45.0], ["M9", 37.0, 51.0], ["M9", 37.0, 139.0], ["M9", 37.0, 145.0], ["M9", 37.0, 151.0],
+  ["M9", 37.0, 239.0], ["M9", 37.0, 245.0], ["M9", 37.0, 251.0], ["M9", 37.0, 339.0], ["M9", 37.0, 345.0], ["M9", 37.0, 351.0],
+  ["M9", 87.0, 89.0], ["M9", 87.0, 95.0], ["M9", 87.0, 101.0], ["M9", 87.0, 189.0], ["M9", 87.0, 195.0], ["M9", 87.0, 201.0],
+  ["M9", 87.0, 289.0], ["M9", 87.0, 295.0], ["M9", 87.0, 301.0], ["M9", 87.0, 389.0], ["M9", 87.0, 395.0], ["M9", 87.0, 401.0],
+  ["M9", 137.0, 39.0], ["M9", 137.0, 45.0], ["M9", 137.0, 51.0], ["M9", 137.0, 139.0], ["M9", 137.0, 145.0], ["M9", 137.0, 151.0],
+  ["M9", 137.0, 239.0], ["M9", 137.0, 245.0], ["M9", 137.0, 251.0], ["M9", 137.0, 339.0], ["M9", 137.0, 345.0], ["M9", 137.0, 351.0],
+  ["M9", 187.0, 89.0], ["M9", 187.0, 95.0], ["M9", 187.0, 101.0], ["M9", 187.0, 189.0], ["M9", 187.0, 195.0], ["M9", 187.0, 201.0],
+  ["M9", 187.0, 289.0], ["M9", 187.0, 295.0], ["M9", 187.0, 301.0], ["M9", 187.0, 389.0], ["M9", 187.0, 395.0], ["M9", 187.0, 401.0],
+  ["M9", 237.0, 39.0], ["M9", 237.0, 45.0], ["M9", 237.0, 51.0], ["M9", 237.0, 139.0], ["M9", 237.0, 145.0], ["M9", 237.0, 151.0],
+  ["M9", 237.0, 239.0], ["M9", 237.0, 245.0], ["M9", 237.0, 251.0], ["M9", 237.0, 339.0], ["M9", 237.0, 345.0], ["M9", 237.0, 351.0],
+  ["M9", 287.0, 89.0], ["M9", 287.0, 95.0], ["M9", 287.0, 101.0], ["M9", 287.0, 189.0], ["M9", 287.0, 195.0], ["M9", 287.0, 201.0],
+  ["M9", 287.0, 289.0], ["M9", 287.0, 295.0], ["M9", 287.0, 301.0], ["M9", 287.0, 389.0], ["M9", 287.0, 395.0], ["M9", 287.0, 401.0],
+  ["M9", 337.0, 39.0], ["M9", 337.0, 45.0], ["M9", 337.0, 51.0], ["M9", 337.0, 139.0], ["M9", 337.0, 145.0], ["M9", 337.0, 151.0],
+  ["M9", 337.0, 239.0], ["M9", 337.0, 245.0], ["M9", 337.0, 251.0], ["M9", 337.0, 339.0], ["M9", 337.0, 345.0], ["M9", 337.0, 351.0],
+  ["M9", 387.0, 89.0], ["M9", 387.0, 95.0], ["M9", 387.0, 101.0], ["M9", 387.0, 189.0], ["M9", 387.0, 195.0], ["M9", 387.0, 201.0],
+  ["M9", 387.0, 289.0], ["M9", 387.0, 295.0], ["M9", 387.0, 301.0], ["M9", 387.0, 389.0], ["M9", 387.0, 395.0], ["M9", 387.0, 401.0],
+  ["M9", 437.0, 39.0], ["M9", 437.0, 45.0], ["M9", 437.0, 51.0], ["M9", 437.0, 139.0], ["M9", 437.0, 145.0], ["M9", 437.0, 151.0],
+  ["M9", 437.0, 239.0], ["M9", 437.0, 245.0], ["M9", 437.0, 251.0], ["M9", 437.0, 339.0], ["M9", 437.0, 345.0], ["M9", 437.0, 351.0],
+  ["M9", 487.0, 89.0], ["M9", 487.0, 95.0], ["M9", 487.0, 101.0], ["M9", 487.0, 189.0], ["M9", 487.0, 195.0], ["M9", 487.0, 201.0],
+  ["M9", 487.0, 289.0], ["M9", 487.0, 295.0], ["M9", 487.0, 301.0], ["M9", 487.0, 389.0], ["M9", 487.0, 395.0], ["M9", 487.0, 401.0],
+  ["M9", 537.0, 39.0], ["M9", 537.0, 45.0], ["M9", 537.0, 51.0], ["M9", 537.0, 139.0], ["M9", 537.0, 145.0], ["M9", 537.0, 151.0],
+  ["M9", 537.0, 239.0], ["M9", 537.0, 245.0], ["M9", 537.0, 251.0], ["M9", 537.0, 339.0], ["M9", 537.0, 345.0], ["M9", 537.0, 351.0],
+  ["M9", 587.0, 89.0], ["M9", 587.0, 95.0], ["M9", 587.0, 101.0], ["M9", 587.0, 189.0], ["M9", 587.0, 195.0], ["M9", 587.0, 201.0],
+  ["M9", 587.0, 289.0], ["M9", 587.0, 295.0], ["M9", 587.0, 301.0], ["M9", 587.0, 389.0], ["M9", 587.0, 395.0], ["M9", 587.0, 401.0],
+  ["M9", 637.0, 39.0], ["M9", 637.0, 45.0], ["M9", 637.0, 51.0], ["M9", 637.0, 139.0], ["M9", 637.0, 145.0], ["M9", 637.0, 151.0],
+  ["M9", 637.0, 239.0], ["M9", 637.0, 245.0], ["M9", 637.0, 251.0], ["M9", 637.0, 339.0], ["M9", 637.0, 345.0], ["M9", 637.0, 351.0],
+  ["M9", 687.0, 89.0], ["M9", 687.0, 95.0], ["M9", 687.0, 101.0], ["M9", 687.0, 189.0], ["M9", 687.0, 195.0], ["M9", 687.0, 201.0],
+  ["M9", 687.0, 289.0], ["M9", 687.0, 295.0], ["M9", 687.0, 301.0], ["M9", 687.0, 389.0], ["M9", 687.0, 395.0], ["M9", 687.0, 401.0],
 ]
 sources.VSS = [
-  ["M9", 29.0, 89.0], ["M9", 29.0, 95.0], ["M9", 29.0, 101.0], ["M9", 29.0, 189.0], ["M9", 29.0, 195.0], ["M9", 29.0, 201.0],
-  ["M9", 29.0, 289.0], ["M9", 29.0, 295.0], ["M9", 29.0, 301.0], ["M9", 29.0, 389.0], ["M9", 29.0, 395.0], ["M9", 29.0, 401.0],
-  ["M9", 79.0, 39.0], ["M9", 79.0, 45.0], ["M9", 79.0, 51.0], ["M9", 79.0, 139.0], ["M9", 79.0, 145.0], ["M9", 79.0, 151.0],
-  ["M9", 79.0, 239.0], ["M9", 79.0, 245.0], ["M9", 79.0, 251.0], ["M9", 79.0, 339.0], ["M9", 79.0, 345.0], ["M9", 79.0, 351.0],
-  ["M9", 129.0, 89.0], ["M9", 129.0, 95.0], ["M9", 129.0, 101.0], ["M9", 129.0, 189.0], ["M9", 129.0, 195.0], ["M9", 129.0, 201.0],
-  ["M9", 129.0, 289.0], ["M9", 129.0, 295.0], ["M9", 129.0, 301.0], ["M9", 129.0, 389.0], ["M9", 129.0, 395.0], ["M9", 129.0, 401.0],
-  ["M9", 179.0, 39.0], ["M9", 179.0, 45.0], ["M9", 179.0, 51.0], ["M9", 179.0, 139.0], ["M9", 179.0, 145.0], ["M9", 179.0, 151.0],
-  ["M9", 179.0, 239.0], ["M9", 179.0, 245.0], ["M9", 179.0, 251.0], ["M9", 179.0, 339.0], ["M9", 179.0, 345.0], ["M9", 179.0, 351.0],
-  ["M9", 229.0, 89.0], ["M9", 229.0, 95.0], ["M9", 229.0, 101.0], ["M9", 229.0, 189.0], ["M9", 229.0, 195.0], ["M9", 229.0, 201.0],
-  ["M9", 229.0, 289.0], ["M9", 229.0, 295.0], ["M9", 229.0, 301.0], ["M9", 229.0, 389.0], ["M9", 229.0, 395.0], ["M9", 229.0, 401.0],
-  ["M9", 279.0, 39.0], ["M9", 279.0, 45.0], ["M9", 279.0, 51.0], ["M9", 279.0, 139.0], ["M9", 279.0, 145.0], ["M9", 279.0, 151.0],
-  ["M9", 279.0, 239.0], ["M9", 279.0, 245.0], ["M9", 279.0, 251.0], ["M9", 279.0, 339.0], ["M9", 279.0, 345.0], ["M9", 279.0, 351.0],
-  ["M9", 329.0, 89.0], ["M9", 329.0, 95.0], ["M9", 329.0, 101.0], ["M9", 329.0, 189.0], ["M9", 329.0, 195.0], ["M9", 329.0, 201.0],
-  ["M9", 329.0, 289.0], ["M9", 329.0, 295.0], ["M9", 329.0, 301.0], ["M9", 329.0, 389.0], ["M9", 329.0, 395.0], ["M9", 329.0, 401.0],
-  ["M9", 379.0, 39.0], ["M9", 379.0, 45.0], ["M9", 379.0, 51.0], ["M9", 379.0, 139.0], ["M9", 379.0, 145.0], ["M9", 379.0, 151.0],
-  ["M9", 379.0, 239.0], ["M9", 379.0, 245.0], ["M9", 379.0, 251.0], ["M9", 379.0, 339.0], ["M9", 379.0, 345.0], ["M9", 379.0, 351.0],
-  ["M9", 429.0, 89.0], ["M9", 429.0, 95.0], ["M9", 429.0, 101.0], ["M9", 429.0, 189.0], ["M9", 429.0, 195.0], ["M9", 429.0, 201.0],
-  ["M9", 429.0, 289.0], ["M9", 429.0, 295.0], ["M9", 429.0, 301.0], ["M9", 429.0, 389.0], ["M9", 429.0, 395.0], ["M9", 429.0, 401.0],
-  ["M9", 479.0, 39.0], ["M9", 479.0, 45.0], ["M9", 479.0, 51.0], ["M9", 479.0, 139.0], ["M9", 479.0, 145.0], ["M9", 479.0, 151.0],
-  ["M9", 479.0, 239.0], ["M9", 479.0, 245.0], ["M9", 479.0, 251.0], ["M9", 479.0, 339.0], ["M9", 479.0, 345.0], ["M9", 479.0, 351.0],
-  ["M9", 529.0, 89.0], ["M9", 529.0, 95.0], ["M9", 529.0, 101.0], ["M9", 529.0, 189.0], ["M9", 529.0, 195.0], ["M9", 529.0, 201.0],
-  ["M9", 529.0, 289.0], ["M9", 529.0, 295.0], ["M9", 529.0, 301.0], ["M9", 529.0, 389.0], ["M9", 529.0, 395.0], ["M9", 529.0, 401.0],
-  ["M9", 579.0, 39.0], ["M9", 579.0, 45.0], ["M9", 579.0, 51.0], ["M9", 579.0, 139.0], ["M9", 579.0, 145.0], ["M9", 579.0, 151.0],
-  ["M9", 579.0, 239.0], ["M9", 579.0, 245.0], ["M9", 579.0, 251.0], ["M9", 579.0, 339.0], ["M9", 579.0, 345.0], ["M9", 579.0, 351.0],
-  ["M9", 629.0, 89.0], ["M9", 629.0, 95.0], ["M9", 629.0, 101.0], ["M9", 629.0, 189.0], ["M9", 629.0, 195.0], ["M9", 629.0, 201.0],
-  ["M9", 629.0, 289.0], ["M9", 629.0, 295.0], ["M9", 629.0, 301.0], ["M9", 629.0, 389.0], ["M9", 629.0, 395.0], ["M9", 629.0, 401.0],
-  ["M9", 679.0, 39.0], ["M9", 679.0, 45.0], ["M9", 679.0, 51.0], ["M9", 679.0, 139.0], ["M9", 679.0, 145.0], ["M9", 679.0, 151.0],
-  ["M9", 679.0, 239.0], ["M9", 679.0, 245.0], ["M9", 679.0, 251.0], ["M9", 679.0, 339.0], ["M9", 679.0, 345.0], ["M9", 679.0, 351.0],
+  ["M9", 45.0, 89.0], ["M9", 45.0, 95.0], ["M9", 45.0, 101.0], ["M9", 45.0, 189.0], ["M9", 45.0, 195.0], ["M9", 45.0, 201.0],
+  ["M9", 45.0, 289.0], ["M9", 45.0, 295.0], ["M9", 45.0, 301.0], ["M9", 45.0, 389.0], ["M9", 45.0, 395.0], ["M9", 45.0, 401.0],
+  ["M9", 95.0, 39.0], ["M9", 95.0, 45.0], ["M9", 95.0, 51.0], ["M9", 95.0, 139.0], ["M9", 95.0, 145.0], ["M9", 95.0, 151.0],
+  ["M9", 95.0, 239.0], ["M9", 95.0, 245.0], ["M9", 95.0, 251.0], ["M9", 95.0, 339.0], ["M9", 95.0, 345.0], ["M9", 95.0, 351.0],
+  ["M9", 145.0, 89.0], ["M9", 145.0, 95.0], ["M9", 145.0, 101.0], ["M9", 145.0, 189.0], ["M9", 145.0, 195.0], ["M9", 145.0, 201.0],
+  ["M9", 145.0, 289.0], ["M9", 145.0, 295.0], ["M9", 145.0, 301.0], ["M9", 145.0, 389.0], ["M9", 145.0, 395.0], ["M9", 145.0, 401.0],
+  ["M9", 195.0, 39.0], ["M9", 195.0, 45.0], ["M9", 195.0, 51.0], ["M9", 195.0, 139.0], ["M9", 195.0, 145.0], ["M9", 195.0, 151.0],
+  ["M9", 195.0, 239.0], ["M9", 195.0, 245.0], ["M9", 195.0, 251.0], ["M9", 195.0, 339.0], ["M9", 195.0, 345.0], ["M9", 195.0, 351.0],
+  ["M9", 245.0, 89.0], ["M9", 245.0, 95.0], ["M9", 245.0, 101.0], ["M9", 245.0, 189.0], ["M9", 245.0, 195.0], ["M9", 245.0, 201.0],
+  ["M9", 245.0, 289.0], ["M9", 245.0, 295.0], ["M9", 245.0, 301.0], ["M9", 245.0, 389.0], ["M9", 245.0, 395.0], ["M9", 245.0, 401.0],
+  ["M9", 295.0, 39.0], ["M9", 295.0, 45.0], ["M9", 295.0, 51.0], ["M9", 295.0, 139.0], ["M9", 295.0, 145.0], ["M9", 295.0, 151.0],
+  ["M9", 295.0, 239.0], ["M9", 295.0, 245.0], ["M9", 295.0, 251.0], ["M9", 295.0, 339.0], ["M9", 295.0, 345.0], ["M9", 295.0, 351.0],
+  ["M9", 345.0, 89.0], ["M9", 345.0, 95.0], ["M9", 345.0, 101.0], ["M9", 345.0, 189.0], ["M9", 345.0, 195.0], ["M9", 345.0, 201.0],
+  ["M9", 345.0, 289.0], ["M9", 345.0, 295.0], ["M9", 345.0, 301.0], ["M9", 345.0, 389.0], ["M9", 345.0, 395.0], ["M9", 345.0, 401.0],
+  ["M9", 395.0, 39.0], ["M9", 395.0, 45.0], ["M9", 395.0, 51.0], ["M9", 395.0, 139.0], ["M9", 395.0, 145.0], ["M9", 395.0, 151.0],
+  ["M9", 395.0, 239.0], ["M9", 395.0, 245.0], ["M9", 395.0, 251.0], ["M9", 395.0, 339.0], ["M9", 395.0, 345.0], ["M9", 395.0, 351.0],
+  ["M9", 445.0, 89.0], ["M9", 445.0, 95.0], ["M9", 445.0, 101.0], ["M9", 445.0, 189.0], ["M9", 445.0, 195.0], ["M9", 445.0, 201.0],
+  ["M9", 445.0, 289.0], ["M9", 445.0, 295.0], ["M9", 445.0, 301.0], ["M9", 445.0, 389.0], ["M9", 445.0, 395.0], ["M9", 445.0, 401.0],
+  ["M9", 495.0, 39.0], ["M9", 495.0, 45.0], ["M9", 495.0, 51.0], ["M9", 495.0, 139.0], ["M9", 495.0, 145.0], ["M9", 495.0, 151.0],
+  ["M9", 495.0, 239.0], ["M9", 495.0, 245.0], ["M9", 495.0, 251.0], ["M9", 495.0, 339.0], ["M9", 495.0, 345.0], ["M9", 495.0, 351.0],
+  ["M9", 545.0, 89.0], ["M9", 545.0, 95.0], ["M9", 545.0, 101.0], ["M9", 545.0, 189.0], ["M9", 545.0, 195.0], ["M9", 545.0, 201.0],
+  ["M9", 545.0, 289.0], ["M9", 545.0, 295.0], ["M9", 545.0, 301.0], ["M9", 545.0, 389.0], ["M9", 545.0, 395.0], ["M9", 545.0, 401.0],
+  ["M9", 595.0, 39.0], ["M9", 595.0, 45.0], ["M9", 595.0, 51.0], ["M9", 595.0, 139.0], ["M9", 595.0, 145.0], ["M9", 595.0, 151.0],
+  ["M9", 595.0, 239.0], ["M9", 595.0, 245.0], ["M9", 595.0, 251.0], ["M9", 595.0, 339.0], ["M9", 595.0, 345.0], ["M9", 595.0, 351.0],
+  ["M9", 645.0, 89.0], ["M9", 645.0, 95.0], ["M9", 645.0, 101.0], ["M9", 645.0, 189.0], ["M9", 645.0, 195.0], ["M9", 645.0, 201.0],
+  ["M9", 645.0, 289.0], ["M9", 645.0, 295.0], ["M9", 645.0, 301.0], ["M9", 645.0, 389.0], ["M9", 645.0, 395.0], ["M9", 645.0, 401.0],
+  ["M9", 695.0, 39.0], ["M9", 695.0, 45.0], ["M9", 695.0, 51.0], ["M9", 695.0, 139.0], ["M9", 695.0, 145.0], ["M9", 695.0, 151.0],
+  ["M9", 695.0, 239.0], ["M9", 695.0, 245.0], ["M9", 695.0, 251.0], ["M9", 695.0, 339.0], ["M9", 695.0, 345.0], ["M9", 695.0, 351.0],
 ]

@@ -17,10 +17,10 @@ export ADDITIONAL_LIBS = $(SLICE_LIB)
 # Constraints
 export SDC_FILE = $(PBUF_ROOT)/constraints/pbuf.sdc
 
-# Floorplan: 700 x 440 um, slices between a west and an east column
-export DIE_AREA = 0 0 700 440
-export CORE_AREA = 1.08 1.08 698.92 438.92
-export WEST_COLUMN_UM = 44.0
+# Floorplan: 732 x 440 um, slices between a west and an east column of 60 um
+export DIE_AREA = 0 0 732 440
+export CORE_AREA = 1.08 1.08 730.92 438.92
+export WEST_COLUMN_UM = 60.0
 export SLICE_CHANNEL_UM = 10.4
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
@@ -36,6 +36,7 @@ export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(PBUF_FLOW)/pins.tcl
+export POST_IO_PLACEMENT_TCL = $(PBUF_FLOW)/clock_plan.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55

@@ -8,4 +8,4 @@ read_lef $::env(SLICE_LEF)
 read_def $::env(PLACED_DEF)
 
 # Detailed view draws the standard cells, which are below a pixel at this scale
-save_image -resolution 0.5 -display_option {"Misc/Detailed view" true} $::env(IMAGE)
+save_image -resolution 0.75 -display_option {"Misc/Detailed view" true} $::env(IMAGE)

@@ -12,12 +12,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 
-# Bumps sit on a 50 um grid (x = 25 + 50i, y = 45 + 50j) with VDD and VSS alternating, so
+# Bumps sit on a 50 um grid (x = 41 + 50i, y = 45 + 50j) with VDD and VSS alternating, so
 # an M9 pair 8 um apart lies under each bump column, inside a 16 um pad, and an M8 pair
 # under each bump row. A second pair of each runs halfway between. Offsets count from the
 # core edge at 1.08 um.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 6.4 -pitch 25.0 -offset 14.12
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch 25.0 -offset 19.12
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch 25.0 -offset 35.12
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
