@@ -1,4 +1,4 @@
-# Top pbuf: synthesis with gatesyn, floorplan and placement with laypnr in the stock flow
+# Top pbuf: synthesis with gatesyn, floorplan, placement and a first timing repair with laypnr in the stock flow
 
 TOP_BUILD ?= build/pbuf
 TOP_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -32,7 +32,7 @@ top-place: $(TOP_BUILD)/synth.v
 	mkdir -p $(TOP_ORFS_RESULTS)
 	cp $(TOP_BUILD)/synth.v $(TOP_ORFS_RESULTS)/1_2_yosys.v
 	cp constraints/pbuf.sdc $(TOP_ORFS_RESULTS)/1_2_yosys.sdc
-	$(TOP_ORFS) place
+	$(TOP_ORFS) place place_repair_timing
 	TOP_BUILD=$(TOP_BUILD) TOP_SLICE_LIB="$(TOP_SLICE_LIB)" laypnr -exit tools/top_place_def.tcl
 
 top-clean:

@@ -2,7 +2,7 @@
 set results $::env(TOP_BUILD)/orfs/results/asap7/pbuf/base
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-read_db $results/3_place.odb
+read_db $results/3_6_place_repair_timing.odb
 write_def $::env(TOP_BUILD)/placed.def
 
 foreach vt {R L SL} {
