@@ -11,3 +11,7 @@ cts,-0.1532,,0.0013,,,,,0bf9a60
 groute,-0.1166,,,0,,,,0bf9a60
 synth,,,,,,14571.4,19387,7840859
 place,-0.1112,-83.0,,,,15667.1,25595,7840859
+top synth,-0.179,-71.8,,,,17990.6,124244,7b79c75
+top place,-2.620,-1860.2,0.006,0.126,,20082.3,155581,7b79c75
+top synth,-0.043,-2.0,,,,19023.1,121027,00b42f8
+top place,-0.519,-120.7,0.008,0.099,,20562.5,150891,00b42f8
