@@ -18,7 +18,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(TOP_ORFS_RESULTS))/1_2_yosys.v \
   -o $(abspath $(TOP_ORFS_RESULTS))/1_2_yosys.sdc
 
-.PHONY: top-synth top-place top-clean
+.PHONY: top-synth top-place top-image top-clean
 
 top-synth: $(TOP_BUILD)/synth.v
 
@@ -34,6 +34,12 @@ top-place: $(TOP_BUILD)/synth.v
 	cp constraints/pbuf.sdc $(TOP_ORFS_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) place place_repair_timing
 	TOP_BUILD=$(TOP_BUILD) TOP_SLICE_LIB="$(TOP_SLICE_LIB)" laypnr -exit tools/top_place_def.tcl
+
+# The supply straps would hide the cells, so the picture is drawn without them
+top-image: $(TOP_BUILD)/placed.def
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(TOP_BUILD)/placed.def > $(TOP_BUILD)/placed_cells.def
+	QT_QPA_PLATFORM=offscreen SLICE_LEF=$(TOP_SLICE_LEF) PLACED_DEF=$(TOP_BUILD)/placed_cells.def \
+	  IMAGE=doc/images/pbuf_place.png openroad -exit flow/pbuf/image.tcl > $(TOP_BUILD)/image.log 2>&1
 
 top-clean:
 	rm -rf $(TOP_BUILD)/orfs
