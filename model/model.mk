@@ -18,5 +18,5 @@ $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 # The verifier exits non-zero on a failed property; the log keeps its trace.
 $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
 	timeout 300 $< > $@.tmp 2>&1 || { tail -n 60 $@.tmp; exit 1; }
-	grep -A4 '^Status:' $@.tmp
+	grep -A6 '^Status:' $@.tmp
 	mv $@.tmp $@

@@ -5,7 +5,7 @@ const
   ROWS: 2;            -- rows a chunk (4 in the design)
   CHUNKS: 3;          -- chunks in the payload stripe
   MAX_CHUNKS: 2;      -- chunks of the longest packet
-  WAITING: 2;         -- packets waiting for egress
+  WAITING: 1;         -- packets waiting for egress
   OUTSTANDING: 4;     -- packets admitted and not yet sent
 
 type
@@ -172,7 +172,7 @@ ruleset new_chunks: count_t; miss: boolean; tready: boolean do
         read_chunk := waiting[0].chunk[0];
         read_row := 0;
         read_left := waiting[0].chunks - 1;
-        for i: 0..WAITING-2 do
+        for i: 0..WAITING-1 do
           if i + 1 < waiting_count then
             waiting[i] := waiting[i+1];
           end;
