@@ -1,10 +1,10 @@
 # pbuf_slice constraints, in ps and fF
 
-# Mode: signoff names it, the layout flow times func with the test inputs free
+# Mode
+# Sign-off names the mode. The layout flow times func with scan_en and
+# test_mode left free, so that shift paths get hold repair too.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
-} elseif {[info exists ::env(SLICE_SDC_MODE)]} {
-  set mode $::env(SLICE_SDC_MODE)
 } else {
   set mode flow
 }
