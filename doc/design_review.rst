@@ -1,0 +1,178 @@
+Anhinga-PBUF design review
+==========================
+
+The plan was reviewed before design work by working concrete cases through it.
+Each row gives the failing case, how serious it is, what changed in the plan
+(or why nothing did), and the test or run that shows it. Runs of the top-level
+testbench are named by their test name. A case that the bench does not contain
+yet is marked planned. Rows 17 to 20 come from a second review of the
+corrected plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - The free-list status reaches the splitter p + 3 cycles after a pop at
+       position p. With one free header slot in slice 3, two 65-byte packets
+       for cluster 3 two cycles apart are both admitted and a live header is
+       overwritten. With every free chunk in slice 3, the next chunk opens
+       while the splitter still sees the old head, and a chunk links to
+       itself.
+     - serious
+     - Free lists are FIFOs and frees join the tail. The splitter keeps its
+       own credits per slice, taken at allocation and returned by free
+       events. The status slot lists the head of the chunk list and a pop
+       count, so each pop in flight has a known index.
+     - oneslice, drops and the lifecycle model
+   * - 2
+     - The rejoiner learns a chunk's slice from a link far away, too late for
+       the allocator to keep writes out of that slice. A 9,000-byte packet
+       read while a 1,500-byte packet is written meets a write in one stripe
+       about once in four chunks, and ingress cannot wait.
+     - serious
+     - Ingress writes win at every macro. A read that meets a write returns
+       ``miss`` in its own return slot and is reissued. The row rule for
+       first chunks remains only where the rows' chains need it.
+     - mixed, stalls
+   * - 3
+     - A header write buffer behind reads delays the write after the pop, which
+       breaks the pop-to-address rule, and a third conflict in a row overflows
+       it.
+     - serious
+     - No write buffer. Ingress writes win (row 2).
+     - RTL assertion that the popped index is at the macro in the pop cycle,
+       in every run
+   * - 4
+     - Following links costs a cycle per chunk, so a 9,000-byte packet runs at
+       81% of line rate and a dropped jumbo frees slower than it arrived.
+     - serious
+     - A read can ask for the chunk's link, returned from flops a cycle ahead
+       of the word, so the next chunk's first read follows the last row at
+       once. A drop reads links only.
+     - mixed (egress rate), drops (jumbo drops at line rate)
+   * - 5
+     - The kit's simulation views of the macros are unusable, so payload reads
+       back unknown and March C- fails at its first read.
+     - serious
+     - The project writes behavioural models of the three macros.
+     - every run on RTL and netlists, mbist
+   * - 6
+     - With ``m_axis_tready`` low for one cycle inside a 1,500-byte packet,
+       about six reads are in flight and beats are lost, and a freed chunk
+       cannot be read again.
+     - serious
+     - A read buffer in the rejoiner. A read is issued only into a free entry,
+       and frees follow the last good read.
+     - stalls and the read-buffer model
+   * - 7
+     - A core reset does not reach a slice whose root clock gate is closed,
+       which then keeps stale free lists. A late-released slice sees beats in
+       the first cycle after the splitter's reset ends.
+     - serious
+     - Reset forces every clock gate open and is released through a balanced
+       pipeline. Ready and the APB answer come from its last stage.
+     - resets
+   * - 8
+     - MBIST started with 40 packets buffered: ingress keeps writing during
+       the test, and afterwards the flops describe packets whose data March
+       C- has overwritten.
+     - serious
+     - Entry stops admission and drains the block, and exit reinitializes the
+       free lists, links and rings and reports that contents were lost.
+     - mbist
+   * - 9
+     - With every signal pin on one macro edge, the slice's macros do not fit
+       145 um unless rotated or faced in pairs with too narrow a pin channel.
+     - serious
+     - Macros stay R0 or MY with each pin edge facing a logic region at least
+       14 um wide, arranged as in the Anhinga-PBUF design plan, section
+       Floorplan.
+     - slice floorplan check and first placement
+   * - 10
+     - The combinational chains miss the cycle on M4, and the budget had no
+       skew term (844 ps before skew).
+     - serious
+     - The chains run on M6 with x4 LVT or SLVT hop drivers, and the budget
+       carries 85 ps of skew (799 ps of 833 at four hops).
+     - flat timing over both levels, every mode, SS and FF
+   * - 11
+     - With VDD and VSS alternating on the 50 um bump grid each rail has half
+       the bumps, and the top's drop roughly doubles. The top's share fails
+       while the slice's is four times its measured drop.
+     - serious
+     - Shares set to 2.0% top and 0.4% slice. M8 and M9 are strapped wide and
+       each bump is fed over its whole pad.
+     - IR sign-off at both levels and the project's IR check at 1.25 times
+       peak
+   * - 12
+     - Hold buffers on the 1,681 macro inputs per slice plus scan give about
+       12.9% of cell area against a limit of 10%.
+     - serious
+     - The macros' clock pins hang on the register tree, clocked slightly
+       late. Hold buffers count in the cell estimate.
+     - hold-buffer area check on the routed slice
+   * - 13
+     - A design that drops every packet meets the throughput goals.
+     - minor
+     - The workload run must have zero drops.
+     - workload
+   * - 14
+     - 65-byte packets need about five read-chain commands a packet against
+       four slots in two cycles.
+     - minor
+     - Each command word has a read field and a separate free field.
+     - workload
+   * - 15
+     - ``tdo`` launches on the falling edge, so a 20 ns budget against a
+       rising-edge capture leaves nothing.
+     - minor
+     - None. The budget counts against the falling edge one period after
+       launch, where the chip's TAP network retimes ``tdo``, as the interface
+       and integration notes state.
+     - functional constraints and sign-off timing
+   * - 16
+     - The size limits are twice the cell estimates, so a design three times
+       the plan would pass.
+     - minor
+     - None. The limit is a ceiling for synthesis, whose settings alone move
+       the count by half. The planned sizes are tracked against the measured
+       counts in the README.
+     - README size row at every synthesis
+   * - 17
+     - One row without free chunks. The first input beat yields a header word
+       and a payload word in one cycle, and a row's chain takes one word a
+       cycle.
+     - serious
+     - A packet's first chunk goes to the row opposite its header, and a
+       packet with payload is dropped when that row has no free chunk. Each
+       row has a queue in front of its chain, and admission needs four free
+       places in each.
+     - drops, oneslice
+   * - 18
+     - Three listed status entries are too few. The loop from allocation to
+       the status that shows the pop is p + 5 cycles, so 65-byte packets into
+       one slice have four or five pops in flight.
+     - serious
+     - The status slot lists eight entries, and the allocator opens no chunk
+       in a slice whose pops in flight would reach the eighth entry or the
+       list's length.
+     - oneslice and the lifecycle model
+   * - 19
+     - An eight-entry read buffer cannot hide a refused read. The reissue's
+       word lands five cycles late, and eight entries leave two to spare.
+     - serious
+     - The read buffer has sixteen entries.
+     - stalls (refused reads with back-pressure), workload rate
+   * - 20
+     - A completion left over from before MBIST arrives for an entry that the
+       test has destroyed.
+     - serious
+     - MBIST entry stops admission but keeps the cluster and egress ports open
+       until every ring is empty, and only then runs the test.
+     - mbist (start with a completion outstanding, planned)
