@@ -12,10 +12,8 @@ manager. The block runs at 1.2 GHz in ASAP7 and has two levels: the slice
 in its west column and the return path and rejoiner in its east column.
 
 What is seen at the ports, the registers and the chain word formats is given
-in the Anhinga-PBUF interface. This plan covers how the block meets it: the
-allocation and return loops, the memories, the floorplan, the clocks, power,
-reset and test. Figures that rest on the kit's typical-only SRAM Liberty are
-marked as estimates.
+in the Anhinga-PBUF interface. Figures that rest on the kit's typical-only SRAM
+Liberty are marked as estimates.
 
 Data flow
 ---------
@@ -58,11 +56,10 @@ has chunks. The splitter cannot know at the first beat whether a packet longer
 than one beat has payload, so it applies the rule to every packet unless the
 first beat is also the last and holds at most H bytes.
 
-A row queue sits in front of each row's chain and takes up to three words in
-one cycle (a header row, the end of one chunk and the start of the next).
-Admission needs four free places in each queue, which covers the words that a
-packet can add faster than the chain drains them before the next admission
-decision. The queue holds eight words.
+A row queue of eight words sits in front of each row's chain and takes up to
+three words in one cycle (a header row, the end of one chunk and the start of
+the next), while the chain takes one. Admission needs four free places in each
+queue, and an assertion in the queue checks that it never overflows.
 
 A packet's words can sit in the two row queues for different times. We
 therefore hold a packet's descriptor until every earlier word of the packet has
@@ -241,7 +238,8 @@ starting utilization of 54%.
    * - 1 x fakeram7_128x64
      - 16.72 x 21.60
      - 361
-   * - standard cells, about 24,000 (estimate)
+   * - standard cells (2,356 at first synthesis, about 300 for scan and
+       1,000 for hold buffers)
      -
      - 3,800
    * - total / 0.54
@@ -259,8 +257,9 @@ regions from the slice's outer edge.
 
 The north row holds slices 0 to 3 (R0) and the south row slices 4 to 7 (MX),
 west to east, with at most 12 um between slices. Four slices and three
-channels make 616 um, and with the west and east columns the outline is about
-700 x 440 um (1.6:1). The columns' widths follow from the first placement.
+channels make 616 um, and two rows and a channel 422 um. The columns' widths
+follow from placement. The first top placement filled columns of about 43 um,
+so they were widened to 60 um, which gives a die of 732 x 440 um (1.66:1).
 Ingress, APB, TAP, test and clock pins sit on the west edge, egress pins on
 the east edge, and the cluster ports on the north and south edges in cluster
 order.
@@ -497,14 +496,14 @@ flop, so the chains differ by at most two flops and lockup latches.
 
    * - Item
      - Estimate
-   * - slice flops
-     - about 4,000, four segments of about 1,000
-   * - top flops in scan
-     - about 6,400, 32 segments of about 200
+   * - slice registers (first synthesis)
+     - 4,100, four segments of 1,025
+   * - top registers (first synthesis)
+     - 30,035, 32 segments of about 940
    * - chain length
-     - about 1,200 flops, 3% of the mean is about 36
+     - about 1,965 flops, so 3% of the mean is about 59
    * - shift time
-     - 12 us a load at 100 MHz
+     - about 20 us a load at 100 MHz
 
 Flops are swapped for scan flops after the floorplan and stitched by location
 after global placement. The ASAP7 scan flop has only QN, so a chain inverts
@@ -572,11 +571,20 @@ back-pressure as free inputs. It checks that no read reaches a freed or reused
 chunk, that every return finds its entry waiting, that the output follows the
 packets' order, and that the buffer can always drain.
 
+Of the second review's cases, the lifecycle model covers the first chunk in
+the opposite row and the limit on pops in flight (one listed entry of two
+chunks, so the allocator reaches the limit), and the read-buffer model covers
+reissues with frees behind them. The read buffer's size and the MBIST drain
+are rate and mode questions that the models do not reach.
+
 What we had to decide, and what the models found:
 
 * A drop's free, or a read, can reach a chunk before the chunk's first beat has
   left the other row's queue (lifecycle model, "chunk freed twice"). This led
   to the descriptor rule in Ingress rows and the first chunk.
+* Without the limit on pops in flight, a packet's second chunk in the same
+  slice, opened before the status shows the first, needs an entry that the
+  status does not list. The allocator must then take another slice.
 * Frees joining the head of the list break the allocator's prediction at once
   ("allocator predicted the wrong chunk index"), so frees join the tail.
 * Freeing a chunk when its last row returns good is wrong when an earlier row
