@@ -73,7 +73,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=mixed",
+      "+test=drops",
+      "+test=oneslice",
+      "+test=stalls",
+      "+test=resets",
+      "+test=mbist",
+      "+test=tap",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/plan.rst",
