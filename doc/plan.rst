@@ -52,9 +52,9 @@ realignment it yields a header word and a payload word in the same cycle, and
 a row's chain takes one word a cycle. We therefore require a packet's first
 chunk to go to the row opposite its header. If that row has no free chunk, a
 packet with payload is dropped at admission, even when the header's own row
-has chunks. The splitter cannot know at the first beat whether a packet longer
-than one beat has payload, so it applies the rule to every packet unless the
-first beat is also the last and holds at most H bytes.
+has chunks. With H above 64 bytes the first beat does not show yet whether the
+packet has payload, so the rule applies to every packet unless its first beat
+is also its last and holds at most H bytes.
 
 A row queue of eight words sits in front of each row's chain and takes up to
 three words in one cycle (a header row, the end of one chunk and the start of
@@ -108,8 +108,9 @@ p + 5 cycles, eight at the east end. Queue wait adds to it cycle for cycle.
 Chunks open at most once a cycle. With 65-byte packets at line rate and every
 free chunk in one slice, a chunk opens every two cycles, so up to four pops
 are in flight at the east end and five with two cycles of queue wait. Three
-listed entries are too few for that case and would drop packets that the
-workload must carry. Eight cover it, and cover one-beat packets that open a
+listed entries are too few for that case, and the allocator would have to
+skip the only slice that has free chunks. Eight cover it, and cover one-beat
+packets that open a
 chunk every cycle for the bare eight-cycle loop. Beyond that the allocator
 opens no chunk in a slice whose pops in flight would reach the eighth listed
 entry or the listed length, and takes another slice. Eight pops in flight also
