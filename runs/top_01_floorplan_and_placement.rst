@@ -59,7 +59,7 @@ buffers:
 The reset synchronizer had been pulled to the east column by its fan-out, 666
 um from the ``rst_n`` pin. For the second run the columns were widened to 60
 um (die 732 x 440 um, 1.66:1), the bump grid and M9 pairs moved with it, the
-other worker's slice abstract replaced the placeholder, and a timing repair
+slice's own abstract replaced the placeholder, and a timing repair
 followed detailed placement.
 
 .. list-table::
