@@ -748,6 +748,12 @@ module pbuf_tb;
   // APB master
   bit apb_abort = 1'b0;
 
+  // pslverr is held low outside the response cycle, as AMBA recommends
+  always @(posedge pclk) begin
+    if (judging && presetn && pready === 1'b0 && pslverr !== 1'b0)
+      fail($sformatf("pslverr is %b with pready low", pslverr));
+  end
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, input bit immediate = 1'b0);
     int unsigned waited;
