@@ -63,7 +63,7 @@ module pbuf_rejoin_shift (
   // group rotation
   always_comb begin
     for (int g = 0; g < 8; g++) begin
-      coarse[g*64 +: 64] = beat_word[3'(g - int'(beat_amount[5:3]))*64 +: 64];
+      coarse[g*64 +: 64] = beat_word[{3'(g - int'(beat_amount[5:3])), 6'd0} +: 64];
     end
   end
 
@@ -91,7 +91,7 @@ module pbuf_rejoin_shift (
   // byte rotation and merge with the carry
   always_comb begin
     for (int j = 0; j < 64; j++) begin
-      fine[j*8 +: 8] = stage_word[6'(j - int'(stage_fine))*8 +: 8];
+      fine[j*8 +: 8] = stage_word[{6'(j - int'(stage_fine)), 3'd0} +: 8];
     end
   end
 
