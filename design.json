@@ -75,14 +75,16 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=mixed",
+      "+test=mixed +seed=1",
       "+test=drops",
       "+test=oneslice",
-      "+test=stalls",
+      "+test=stalls +seed=2",
       "+test=resets",
       "+test=mbist",
       "+test=tap",
-      "+test=random +seed=1"
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=random +seed=5"
     ]
   },
   "spec": "doc/plan.rst",

@@ -63,14 +63,18 @@ Each reset can be asserted alone. Its effect is confined to its own domain:
        request not yet passed to the core is lost.
      - Traffic and registers are unaffected.
 
-No port accepts a transfer while the logic behind it is in reset. The core
-reset reaches the logic through a synchronizer and a three-stage pipeline, so
-``s_axis_tready`` and every ``clN_rx_ready`` fall within three ``clk`` edges
-of the assertion of ``rst_n`` and rise again at the fifth ``clk`` edge after
-its release. ``m_axis_tvalid`` and every ``clN_tx_valid`` are low over the
-same time. The first transfer after that is accepted normally. The register
-bridge expects ``clk`` to run at least four times faster than ``pclk``, and to
-keep running while the core is in reset.
+No port accepts a transfer while the logic behind it is in reset. The
+handshakes of the ingress, egress and cluster ports (``s_axis_tready``,
+``m_axis_tvalid``, every ``clN_tx_valid`` and ``clN_rx_ready``) fall as soon
+as ``rst_n`` is asserted, before the reset has reached the logic through its
+synchronizer and three-stage pipeline, and they rise again at the fifth
+``clk`` edge after its release. The first transfer after that is accepted
+normally. The APB side learns of the core reset through a synchronizer, so an
+access answers with ``pslverr`` from at most three ``pclk`` edges after the
+assertion until at most three ``pclk`` edges after ``s_axis_tready`` rises,
+and normally after that. The register bridge expects ``clk`` to run at least
+four times faster than ``pclk``, and to keep running while the core is in
+reset.
 
 Ingress stream
 --------------

@@ -121,6 +121,7 @@ module pbuf
   logic       core_rst_n;
   logic [7:0] slice_rst_n;
   logic       core_ready;
+  logic       port_open;
 
   pbuf_reset_ctrl u_reset (
     .clk         (clk),
@@ -128,7 +129,8 @@ module pbuf
     .test_mode   (test_mode),
     .core_rst_n  (core_rst_n),
     .slice_rst_n (slice_rst_n),
-    .core_ready  (core_ready)
+    .core_ready  (core_ready),
+    .port_open   (port_open)
   );
 
   // registers and test control
@@ -225,7 +227,7 @@ module pbuf
     .s_axis_tlast    (s_axis_tlast),
     .s_axis_tuser    (s_axis_tuser),
     .s_axis_tdest    (s_axis_tdest),
-    .s_axis_tvalid   (s_axis_tvalid & core_ready),
+    .s_axis_tvalid   (s_axis_tvalid & port_open),
     .class_hlen      (class_hlen),
     .reserve         (reserve),
     .admit_stop      (admit_stop),
@@ -240,7 +242,9 @@ module pbuf
     .idle            (splitter_idle)
   );
 
-  assign s_axis_tready = core_ready;
+  assign s_axis_tready = port_open;
+
+  logic egress_valid;
 
   pbuf_egress u_egress (
     .clk             (clk),
@@ -256,12 +260,14 @@ module pbuf
     .m_axis_tlast    (m_axis_tlast),
     .m_axis_tuser    (m_axis_tuser),
     .m_axis_tdest    (m_axis_tdest),
-    .m_axis_tvalid   (m_axis_tvalid),
-    .m_axis_tready   (m_axis_tready),
+    .m_axis_tvalid   (egress_valid),
+    .m_axis_tready   (m_axis_tready & port_open),
     .egress_event    (egress_event),
     .cl_drop_event   (cl_drop_event),
     .idle            (egress_idle)
   );
+
+  assign m_axis_tvalid = egress_valid & port_open;
 
   // chain ends
   assign rt_north_0 = '0;
@@ -271,7 +277,7 @@ module pbuf
   assign fs_north_4 = '0;
   assign fs_south_4 = '0;
 
-  // cluster port bundles
+  // cluster port bundles, handshakes closed while the core is in reset
   logic [255:0] cl_tx_data  [8];
   logic         cl_tx_last  [8];
   logic         cl_tx_valid [8];
@@ -280,70 +286,77 @@ module pbuf
   logic         cl_rx_last  [8];
   logic         cl_rx_valid [8];
   logic         cl_rx_ready [8];
+  logic         slice_tx_valid [8];
+  logic         slice_rx_ready [8];
+
+  for (genvar s = 0; s < 8; s++) begin : g_handshake
+    assign cl_tx_valid[s] = slice_tx_valid[s] & port_open;
+    assign cl_rx_ready[s] = slice_rx_ready[s] & port_open;
+  end
 
   assign cl0_tx_data     = cl_tx_data[0];
   assign cl0_tx_last     = cl_tx_last[0];
   assign cl0_tx_valid    = cl_tx_valid[0];
-  assign cl_tx_ready[0]  = cl0_tx_ready;
+  assign cl_tx_ready[0]  = cl0_tx_ready & port_open;
   assign cl_rx_data[0]   = cl0_rx_data;
   assign cl_rx_last[0]   = cl0_rx_last;
-  assign cl_rx_valid[0]  = cl0_rx_valid;
+  assign cl_rx_valid[0]  = cl0_rx_valid & port_open;
   assign cl0_rx_ready    = cl_rx_ready[0];
   assign cl1_tx_data     = cl_tx_data[1];
   assign cl1_tx_last     = cl_tx_last[1];
   assign cl1_tx_valid    = cl_tx_valid[1];
-  assign cl_tx_ready[1]  = cl1_tx_ready;
+  assign cl_tx_ready[1]  = cl1_tx_ready & port_open;
   assign cl_rx_data[1]   = cl1_rx_data;
   assign cl_rx_last[1]   = cl1_rx_last;
-  assign cl_rx_valid[1]  = cl1_rx_valid;
+  assign cl_rx_valid[1]  = cl1_rx_valid & port_open;
   assign cl1_rx_ready    = cl_rx_ready[1];
   assign cl2_tx_data     = cl_tx_data[2];
   assign cl2_tx_last     = cl_tx_last[2];
   assign cl2_tx_valid    = cl_tx_valid[2];
-  assign cl_tx_ready[2]  = cl2_tx_ready;
+  assign cl_tx_ready[2]  = cl2_tx_ready & port_open;
   assign cl_rx_data[2]   = cl2_rx_data;
   assign cl_rx_last[2]   = cl2_rx_last;
-  assign cl_rx_valid[2]  = cl2_rx_valid;
+  assign cl_rx_valid[2]  = cl2_rx_valid & port_open;
   assign cl2_rx_ready    = cl_rx_ready[2];
   assign cl3_tx_data     = cl_tx_data[3];
   assign cl3_tx_last     = cl_tx_last[3];
   assign cl3_tx_valid    = cl_tx_valid[3];
-  assign cl_tx_ready[3]  = cl3_tx_ready;
+  assign cl_tx_ready[3]  = cl3_tx_ready & port_open;
   assign cl_rx_data[3]   = cl3_rx_data;
   assign cl_rx_last[3]   = cl3_rx_last;
-  assign cl_rx_valid[3]  = cl3_rx_valid;
+  assign cl_rx_valid[3]  = cl3_rx_valid & port_open;
   assign cl3_rx_ready    = cl_rx_ready[3];
   assign cl4_tx_data     = cl_tx_data[4];
   assign cl4_tx_last     = cl_tx_last[4];
   assign cl4_tx_valid    = cl_tx_valid[4];
-  assign cl_tx_ready[4]  = cl4_tx_ready;
+  assign cl_tx_ready[4]  = cl4_tx_ready & port_open;
   assign cl_rx_data[4]   = cl4_rx_data;
   assign cl_rx_last[4]   = cl4_rx_last;
-  assign cl_rx_valid[4]  = cl4_rx_valid;
+  assign cl_rx_valid[4]  = cl4_rx_valid & port_open;
   assign cl4_rx_ready    = cl_rx_ready[4];
   assign cl5_tx_data     = cl_tx_data[5];
   assign cl5_tx_last     = cl_tx_last[5];
   assign cl5_tx_valid    = cl_tx_valid[5];
-  assign cl_tx_ready[5]  = cl5_tx_ready;
+  assign cl_tx_ready[5]  = cl5_tx_ready & port_open;
   assign cl_rx_data[5]   = cl5_rx_data;
   assign cl_rx_last[5]   = cl5_rx_last;
-  assign cl_rx_valid[5]  = cl5_rx_valid;
+  assign cl_rx_valid[5]  = cl5_rx_valid & port_open;
   assign cl5_rx_ready    = cl_rx_ready[5];
   assign cl6_tx_data     = cl_tx_data[6];
   assign cl6_tx_last     = cl_tx_last[6];
   assign cl6_tx_valid    = cl_tx_valid[6];
-  assign cl_tx_ready[6]  = cl6_tx_ready;
+  assign cl_tx_ready[6]  = cl6_tx_ready & port_open;
   assign cl_rx_data[6]   = cl6_rx_data;
   assign cl_rx_last[6]   = cl6_rx_last;
-  assign cl_rx_valid[6]  = cl6_rx_valid;
+  assign cl_rx_valid[6]  = cl6_rx_valid & port_open;
   assign cl6_rx_ready    = cl_rx_ready[6];
   assign cl7_tx_data     = cl_tx_data[7];
   assign cl7_tx_last     = cl_tx_last[7];
   assign cl7_tx_valid    = cl_tx_valid[7];
-  assign cl_tx_ready[7]  = cl7_tx_ready;
+  assign cl_tx_ready[7]  = cl7_tx_ready & port_open;
   assign cl_rx_data[7]   = cl7_rx_data;
   assign cl_rx_last[7]   = cl7_rx_last;
-  assign cl_rx_valid[7]  = cl7_rx_valid;
+  assign cl_rx_valid[7]  = cl7_rx_valid & port_open;
   assign cl7_rx_ready    = cl_rx_ready[7];
 
   // slices: north row 0 to 3, south row 4 to 7, west to east
@@ -363,12 +376,12 @@ module pbuf
     .fs_out      (fs_north_0),
     .cl_tx_data  (cl_tx_data[0]),
     .cl_tx_last  (cl_tx_last[0]),
-    .cl_tx_valid (cl_tx_valid[0]),
+    .cl_tx_valid (slice_tx_valid[0]),
     .cl_tx_ready (cl_tx_ready[0]),
     .cl_rx_data  (cl_rx_data[0]),
     .cl_rx_last  (cl_rx_last[0]),
     .cl_rx_valid (cl_rx_valid[0]),
-    .cl_rx_ready (cl_rx_ready[0]),
+    .cl_rx_ready (slice_rx_ready[0]),
     .mbist_run   (mbist_run),
     .mbist_done  (slice_mbist_done[0]),
     .mbist_fail  (slice_mbist_fail[0]),
@@ -394,12 +407,12 @@ module pbuf
     .fs_out      (fs_north_1),
     .cl_tx_data  (cl_tx_data[1]),
     .cl_tx_last  (cl_tx_last[1]),
-    .cl_tx_valid (cl_tx_valid[1]),
+    .cl_tx_valid (slice_tx_valid[1]),
     .cl_tx_ready (cl_tx_ready[1]),
     .cl_rx_data  (cl_rx_data[1]),
     .cl_rx_last  (cl_rx_last[1]),
     .cl_rx_valid (cl_rx_valid[1]),
-    .cl_rx_ready (cl_rx_ready[1]),
+    .cl_rx_ready (slice_rx_ready[1]),
     .mbist_run   (mbist_run),
     .mbist_done  (slice_mbist_done[1]),
     .mbist_fail  (slice_mbist_fail[1]),
@@ -425,12 +438,12 @@ module pbuf
     .fs_out      (fs_north_2),
     .cl_tx_data  (cl_tx_data[2]),
     .cl_tx_last  (cl_tx_last[2]),
-    .cl_tx_valid (cl_tx_valid[2]),
+    .cl_tx_valid (slice_tx_valid[2]),
     .cl_tx_ready (cl_tx_ready[2]),
     .cl_rx_data  (cl_rx_data[2]),
     .cl_rx_last  (cl_rx_last[2]),
     .cl_rx_valid (cl_rx_valid[2]),
-    .cl_rx_ready (cl_rx_ready[2]),
+    .cl_rx_ready (slice_rx_ready[2]),
     .mbist_run   (mbist_run),
     .mbist_done  (slice_mbist_done[2]),
     .mbist_fail  (slice_mbist_fail[2]),
@@ -456,12 +469,12 @@ module pbuf
     .fs_out      (fs_north_3),
     .cl_tx_data  (cl_tx_data[3]),
     .cl_tx_last  (cl_tx_last[3]),
-    .cl_tx_valid (cl_tx_valid[3]),
+    .cl_tx_valid (slice_tx_valid[3]),
     .cl_tx_ready (cl_tx_ready[3]),
     .cl_rx_data  (cl_rx_data[3]),
     .cl_rx_last  (cl_rx_last[3]),
     .cl_rx_valid (cl_rx_valid[3]),
-    .cl_rx_ready (cl_rx_ready[3]),
+    .cl_rx_ready (slice_rx_ready[3]),
     .mbist_run   (mbist_run),
     .mbist_done  (slice_mbist_done[3]),
     .mbist_fail  (slice_mbist_fail[3]),
@@ -487,12 +500,12 @@ module pbuf
     .fs_out      (fs_south_0),
     .cl_tx_data  (cl_tx_data[4]),
     .cl_tx_last  (cl_tx_last[4]),
-    .cl_tx_valid (cl_tx_valid[4]),
+    .cl_tx_valid (slice_tx_valid[4]),
     .cl_tx_ready (cl_tx_ready[4]),
     .cl_rx_data  (cl_rx_data[4]),
     .cl_rx_last  (cl_rx_last[4]),
     .cl_rx_valid (cl_rx_valid[4]),
-    .cl_rx_ready (cl_rx_ready[4]),
+    .cl_rx_ready (slice_rx_ready[4]),
     .mbist_run   (mbist_run),
     .mbist_done  (slice_mbist_done[4]),
     .mbist_fail  (slice_mbist_fail[4]),
@@ -518,12 +531,12 @@ module pbuf
     .fs_out      (fs_south_1),
     .cl_tx_data  (cl_tx_data[5]),
     .cl_tx_last  (cl_tx_last[5]),
-    .cl_tx_valid (cl_tx_valid[5]),
+    .cl_tx_valid (slice_tx_valid[5]),
     .cl_tx_ready (cl_tx_ready[5]),
     .cl_rx_data  (cl_rx_data[5]),
     .cl_rx_last  (cl_rx_last[5]),
     .cl_rx_valid (cl_rx_valid[5]),
-    .cl_rx_ready (cl_rx_ready[5]),
+    .cl_rx_ready (slice_rx_ready[5]),
     .mbist_run   (mbist_run),
     .mbist_done  (slice_mbist_done[5]),
     .mbist_fail  (slice_mbist_fail[5]),
@@ -549,12 +562,12 @@ module pbuf
     .fs_out      (fs_south_2),
     .cl_tx_data  (cl_tx_data[6]),
     .cl_tx_last  (cl_tx_last[6]),
-    .cl_tx_valid (cl_tx_valid[6]),
+    .cl_tx_valid (slice_tx_valid[6]),
     .cl_tx_ready (cl_tx_ready[6]),
     .cl_rx_data  (cl_rx_data[6]),
     .cl_rx_last  (cl_rx_last[6]),
     .cl_rx_valid (cl_rx_valid[6]),
-    .cl_rx_ready (cl_rx_ready[6]),
+    .cl_rx_ready (slice_rx_ready[6]),
     .mbist_run   (mbist_run),
     .mbist_done  (slice_mbist_done[6]),
     .mbist_fail  (slice_mbist_fail[6]),
@@ -580,12 +593,12 @@ module pbuf
     .fs_out      (fs_south_3),
     .cl_tx_data  (cl_tx_data[7]),
     .cl_tx_last  (cl_tx_last[7]),
-    .cl_tx_valid (cl_tx_valid[7]),
+    .cl_tx_valid (slice_tx_valid[7]),
     .cl_tx_ready (cl_tx_ready[7]),
     .cl_rx_data  (cl_rx_data[7]),
     .cl_rx_last  (cl_rx_last[7]),
     .cl_rx_valid (cl_rx_valid[7]),
-    .cl_rx_ready (cl_rx_ready[7]),
+    .cl_rx_ready (slice_rx_ready[7]),
     .mbist_run   (mbist_run),
     .mbist_done  (slice_mbist_done[7]),
     .mbist_fail  (slice_mbist_fail[7]),

@@ -5,7 +5,8 @@ module pbuf_reset_ctrl (
   input  logic       test_mode,
   output logic       core_rst_n,
   output logic [7:0] slice_rst_n,
-  output logic       core_ready
+  output logic       core_ready,
+  output logic       port_open
 );
 
   logic synced_rst_n;
@@ -35,5 +36,10 @@ module pbuf_reset_ctrl (
     slice_rst_n <= {8{stage2}};
     core_ready <= stage2;
   end
+
+  // The ports close as soon as the pin is asserted, not when the pipeline
+  // delivers the reset, so that no handshake completes into logic about to
+  // be reset. They reopen with the pipeline's last stage.
+  assign port_open = core_ready & selected_rst_n;
 
 endmodule
