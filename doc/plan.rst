@@ -548,12 +548,12 @@ threads. It runs outside CI.
      - 2 slices (one a row), 2 chunks and 2 header slots each, 2 live
        packets of up to 2 chunks, 1 listed status entry, row queues of 2
      - 2,646,640
-     - 78 s
+     - 87 s
      - no error, always drains
    * - read buffer (cycles)
-     - 4 entries, 2 rows a chunk, 3 chunks, packets of up to 2 chunks
-     - 4,191,072
-     - 212 s
+     - 3 entries, 2 rows a chunk, 3 chunks, packets of up to 2 chunks
+     - 3,065,472
+     - 166 s
      - no error, always drains
 
 The lifecycle model has one rule per message: packet arrival and admission,
@@ -602,7 +602,8 @@ one request at a time and lets the read chain act at once, so it does not
 exercise the request's ``seq`` bit, which matters only when the rejoiner takes
 a request before the previous acknowledge has landed. It has no header
 lengths, truncation or reserve beyond one packet. The read-buffer model has
-four entries and two rows a chunk instead of 16 and four, one row, no header
+three entries and two rows a chunk instead of 16 and four (four entries took
+about four minutes, too close to the limit), one row, no header
 reads and no drops, and it checks order and ownership but not the rate.
 
 Test cases from the models

@@ -1,7 +1,7 @@
 -- Rejoiner read buffer and free pipeline, one rule firing per clock cycle
 
 const
-  ENTRIES: 4;         -- read-buffer entries (16 in the design)
+  ENTRIES: 3;         -- read-buffer entries (16 in the design)
   ROWS: 2;            -- rows a chunk (4 in the design)
   CHUNKS: 3;          -- chunks in the payload stripe
   MAX_CHUNKS: 2;      -- chunks of the longest packet
