@@ -46,8 +46,8 @@ corrected plan.
        it.
      - serious
      - No write buffer. Ingress writes win (row 2).
-     - RTL assertion that the popped index is at the macro in the pop cycle,
-       in every run
+     - assertion that the popped index is at the macro's address in the pop
+       cycle, in every run (planned)
    * - 4
      - Following links costs a cycle per chunk, so a 9,000-byte packet runs at
        81% of line rate and a dropped jumbo frees slower than it arrived.

@@ -646,8 +646,10 @@ Verification plan
 The self-checking top-level testbench runs against a reference model of the
 buffer. Every run compares each egress packet with the expected one, checks
 the counters, and at the end compares the free lists, link table and rings
-with the model. Assertions in the RTL cover the pop address in the pop cycle,
-queue overflow and the allocator's prediction.
+with the model. Assertions in the RTL cover the allocator's prediction at
+every pop, free-list and row-queue overflow and the ring pointers. An assertion
+that the popped index is at the macro's address in the pop cycle is still to
+be added.
 
 .. list-table::
    :header-rows: 1
