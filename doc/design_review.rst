@@ -153,7 +153,8 @@ corrected plan.
        packet with payload is dropped when that row has no free chunk. Each
        row has a queue in front of its chain, and admission needs four free
        places in each.
-     - drops, oneslice
+     - oneslice, and drops for a full opposite row and for queue room
+       (planned)
    * - 18
      - Three listed status entries are too few. The loop from allocation to
        the status that shows the pop is p + 5 cycles, so 65-byte packets into

@@ -665,11 +665,13 @@ be added.
      - mixed sizes at line rate, every header length from 4 to 128, reads and
        writes forced onto one slice
    * - drops
-     - admission drops (no slot, reserve, opposite row, queue room), cluster
-       drops, line-rate drops of jumbo packets, truncation
+     - admission limits (header slots, chunks, reserve), one slot given back
+       with two packets back to back, truncation at a lowered reserve, and
+       (planned) drops for a full opposite row and for queue room
    * - oneslice
-     - all free chunks in one slice, one free header slot with back-to-back
-       packets for its cluster
+     - free chunks crowded into one row while one cluster keeps cycling
+       through the last chunks, with the five directed cases of the models
+       above (planned)
    * - stalls
      - random ``m_axis_tready``, long stalls, stalls on the first and last
        beat, refused reads
@@ -677,8 +679,9 @@ be added.
      - each reset alone in mid-traffic with idle slices gated, an access in
        the first cycle after each reset ends
    * - mbist
-     - MBIST from APB and from the TAP in mid-traffic, with a completion
-       still outstanding, then traffic, on RTL and on the final netlists
+     - MBIST from APB and from the TAP in mid-traffic, a planted fault, then
+       traffic, on RTL and on the final netlists, and (planned) a start with
+       a completion still outstanding
    * - tap
      - IDCODE, BYPASS, MBIST_START and MBIST_STATUS through the TAP
    * - random
