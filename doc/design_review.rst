@@ -79,9 +79,9 @@ corrected plan.
        pipeline. Ready and the APB answer come from its last stage.
      - resets
    * - 8
-     - MBIST started with 40 packets buffered: ingress keeps writing during
-       the test, and afterwards the flops describe packets whose data March
-       C- has overwritten.
+     - MBIST is started with 40 packets buffered. Ingress keeps writing
+       during the test, and afterwards the flops describe packets whose data
+       March C- has overwritten.
      - serious
      - Entry stops admission and drains the block, and exit reinitializes the
        free lists, links and rings and reports that contents were lost.
