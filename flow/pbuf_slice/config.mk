@@ -29,9 +29,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The first synthesis gave 2,513 um2 of cells, 2,811 after the scan swap;
 # hold buffers on the 1,690 macro inputs and timing repair bring that to
 # about 3,800. At 54% that needs (12,204 + 3,800) / 0.54 = 29,640 um2, and
-# the macro columns set the height: four header macros (187.2 um) over an
-# 18 um logic strip that also carries the west M4 pins. That gives
-# 145.152 x 205.2 um, whole 0.054 um sites and 0.27 um rows.
+# the macro columns set the height: four header macros (187.2 um, 188.6
+# with the gaps between them) over a 16.6 um logic strip that also carries
+# the west M4 pins. That gives 145.152 x 205.2 um, whole 0.054 um sites and
+# 0.27 um rows.
 export DIE_AREA = 0 0 145.152 205.2
 export CORE_AREA = 0 0 145.152 205.2
 export PRE_FLOORPLAN_TCL = $(SLICE_COMMON_DIR)/dont_use.tcl
@@ -40,6 +41,7 @@ export POST_FLOORPLAN_TCL = $(SLICE_COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export SLICE_PAYLOAD_WEST = 89.964
+export SLICE_MACRO_GAP = 0.48
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl

@@ -20,13 +20,17 @@ proc put_macro {name x y orientation} {
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 
+# Stacked macros stand SLICE_MACRO_GAP apart: abutted, the pins at their
+# shared edge broke the M4 spacing rules.
+set gap $::env(SLICE_MACRO_GAP)
+
 # Header store
 # Four 64x256 macros stacked against the west and north edges, pins facing
 # east (MY). The strip under them holds the west M4 chain pins.
 set header [macros_of fakeram7_64x256]
 if {[llength $header] != 4} { error "expected 4 header macros, found [llength $header]" }
 for {set i 0} {$i < 4} {incr i} {
-  put_macro [lindex $header $i] 0 [expr {$height - 46.8 * ($i + 1)}] MY
+  put_macro [lindex $header $i] 0 [expr {$height - 46.8 * ($i + 1) - $gap * $i}] MY
 }
 
 # Payload stripe
@@ -42,11 +46,11 @@ if {[llength $payload] != 4} { error "expected 4 payload macros, found [llength 
 set west_column $::env(SLICE_PAYLOAD_WEST)
 set east_column [expr {$west_column + 16.74}]
 put_macro [lindex $payload 0] $west_column 0 R0
-put_macro [lindex $payload 1] $west_column 84.0 R0
+put_macro [lindex $payload 1] $west_column [expr {84.0 + $gap}] R0
 put_macro [lindex $payload 2] $east_column 0 MY
-put_macro [lindex $payload 3] $east_column 84.0 MY
+put_macro [lindex $payload 3] $east_column [expr {84.0 + $gap}] MY
 
 # Descriptor ring, on the west payload column, pins west
 set ring [macros_of fakeram7_128x64]
 if {[llength $ring] != 1} { error "expected 1 ring macro, found [llength $ring]" }
-put_macro [lindex $ring 0] $west_column 168.0 R0
+put_macro [lindex $ring 0] $west_column [expr {168.0 + 2 * $gap}] R0

@@ -27,8 +27,10 @@ proc free_tracks {layer_name low high offset band_width band_offset} {
       lappend found [list $at $layer_name]
       continue
     }
+    # Pins closer than 0.3 um to a strap were left without an access point
+    # by the router.
     set phase [expr {fmod($at - $band_offset + $pitch, $pitch)}]
-    if {$phase > $pitch - 0.15 || $phase < $band_width + 0.15} continue
+    if {$phase > $pitch - 0.3 || $phase < $band_width + 0.3} continue
     lappend found [list $at $layer_name]
   }
   return $found
@@ -52,7 +54,7 @@ proc port_bits {name} {
 # Most of the west edge lies behind the header store, whose M4 is blocked,
 # so chain pins there are on M6 and cross the macros. M4 is used only in the
 # logic strip under the header column.
-set header_bottom [expr {$height - 4 * 46.8 - 2.0}]
+set header_bottom [expr {$height - 4 * 46.8 - 3 * $::env(SLICE_MACRO_GAP) - 2.0}]
 set m6_band [expr {2 * 0.288 + 0.096}]
 set slots [concat \
   [free_tracks M4 0.5 [expr {$header_bottom - 0.5}] 0 0 0] \
