@@ -94,7 +94,10 @@ slice-route: slice-groute
 	$(SLICE_ORFS_MAKE) $(SLICE_RESULTS)/5_route.odb
 
 slice-final: slice-route
-	$(SLICE_ORFS_MAKE) $(SLICE_RESULTS)/6_final.odb
+	$(SLICE_ORFS_MAKE) finish
+	cd $(SLICE_BUILD) && env ODB=$(SLICE_RESULTS)/6_final.odb DEF=$(SLICE_BUILD)/pbuf_slice_final.def \
+	  NETLIST=$(SLICE_BUILD)/pbuf_slice_final.v \
+	  $(LAYOUT_EXE) -exit $(PROJECT_ROOT)/tools/slice_export.tcl > $(SLICE_BUILD)/export_final.log 2>&1
 
 # Placed design checks: unconstrained endpoints, constraints that match
 # nothing, illegal macros, unconnected supplies
