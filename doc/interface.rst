@@ -121,8 +121,9 @@ dropped when any of these holds at its first beat:
   ring entry are taken and returned together);
 * the free chunks of all slices, less the chunks that admitted packets may
   still open, are fewer than RESERVE;
-* the packet has payload and the slice row opposite its header's row has no
-  free chunk;
+* the packet may have payload (anything but a first beat that is also the
+  last and holds at most H bytes) and the slice row opposite its header's row
+  has no free chunk;
 * an ingress chain queue has fewer than four free places;
 * MBIST is active or draining.
 
@@ -477,7 +478,10 @@ identifier is {slice[2:0], index[5:0]}.
      - The beat
 
 A descriptor refers to the header slot popped most recently before its word,
-never to one popped in the same word. A slice acts on the beat, link and
+never to one popped in the same word. A packet's descriptor leaves the
+splitter only after every earlier word of that packet (beats and link writes,
+in either row) has left the splitter, so that the ring never describes data or
+links still queued. A slice acts on the beat, link and
 descriptor fields that name it, each independently. The fields of a group
 whose valid bit is low carry undefined data.
 
