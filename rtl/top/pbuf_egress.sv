@@ -1,7 +1,7 @@
 // Return path and rejoiner. Requests from the eight slices are taken round robin, one packet
 // at a time, and a single reader issues the header rows and then every payload row into a
-// 16-entry read buffer, asking for each chunk's link with its first row. The drain side takes
-// buffer entries in issue order, realigns the payload behind the new header and sends 64-byte
+// 16-entry read buffer, asking for each chunk's link with its first row. The drain reads one
+// entry a cycle in issue order, realigns the payload behind the new header and sends 64-byte
 // beats, while chunks and header slots are freed once their reads have all returned good data.
 module pbuf_egress
   import pbuf_pkg::*;
@@ -33,8 +33,8 @@ module pbuf_egress
     logic [5:0]  shift;
     logic        shifted;
     logic        two_rows;
-    logic [8:0]  shift_end;
-    logic [8:0]  last_beat;
+    logic [8:0]  reads;
+    logic        flush;
     logic [5:0]  last_bytes;
     logic [16:0] user;
     logic [2:0]  dest;
@@ -718,6 +718,7 @@ module pbuf_egress
   logic [7:0]  size_hdr_len;
   logic [13:0] size_pay_len;
   logic [8:0]  size_pay_rows;
+  logic [8:0]  size_beats;
   logic [16:0] size_user;
   logic [2:0]  size_dest;
   packet_t     size_packet;
@@ -738,13 +739,14 @@ module pbuf_egress
   end
 
   assign size_pay_rows = 9'(size_pay_len[13:6]) + 9'(size_pay_len[5:0] != '0);
+  assign size_beats = 9'((15'(size_hdr_len) + 15'(size_pay_len) + 15'd63) >> 6);
 
   always_comb begin
     size_packet.shift = size_hdr_len[5:0];
     size_packet.shifted = (size_hdr_len[5:0] != '0) && (size_pay_len != '0);
     size_packet.two_rows = size_hdr_len > 8'd64;
-    size_packet.shift_end = 9'(size_hdr_len > 8'd64) + size_pay_rows;
-    size_packet.last_beat = 9'((15'(size_hdr_len - 8'd1) + 15'(size_pay_len)) >> 6);
+    size_packet.reads = 9'(size_hdr_len > 8'd64) + 9'd1 + size_pay_rows;
+    size_packet.flush = size_beats == size_packet.reads;
     size_packet.last_bytes = size_hdr_len[5:0] + size_pay_len[5:0];
     size_packet.user = size_user;
     size_packet.dest = size_dest;
@@ -782,216 +784,143 @@ module pbuf_egress
   assign allow = !reader_busy && packet_room && entry_avail && (free_room == 2'b11);
 
   // drain
-  packet_t     cur;
-  logic        cur_valid;
-  logic [8:0]  cur_beat;
-  logic [ENTRIES-1:0] head_select;
-  logic [ENTRIES-1:0] next_select;
-  logic [ENTRIES-1:0] source_select;
-  logic [3:0]         head_tag;
-  logic [3:0]         next_tag;
-  logic               head_arrive;
-  logic               next_arrive;
-
-  logic         beat_plain;
-  logic         beat_split;
-  logic         beat_flush;
-  logic         beat_last;
-  logic         head_ready;
-  logic         next_ready;
-  logic         beat_ready;
-  logic         drain_fire;
-  logic         hold;
-  logic [1:0]   drain_step;
-  logic [511:0] head_word;
-  logic [511:0] source_word;
-  logic         shift_empty;
-
-  // The kind, rotation and entries of the beat after this one are prepared from registers,
-  // so the fire decision only picks between them and the current values.
+  packet_t            cur;
   packet_t            pop_packet;
-  logic [8:0]         beat_after;
-  logic               first_plain;
-  logic               first_split;
-  logic               after_plain;
-  logic               after_split;
-  logic               after_flush;
-  logic               after_last;
-  logic [5:0]         after_amount;
-  logic [ENTRIES-1:0] head_after;
-  logic [ENTRIES-1:0] next_after;
-  logic [ENTRIES-1:0] source_after;
-  logic [ENTRIES-1:0] skip_select;
-  logic [5:0]         beat_amount;
+  logic               cur_valid;
+  logic [8:0]         reads_left;
+  logic               shifting;
+  logic [ENTRIES-1:0] head_select;
+  logic [3:0]         head_tag;
+  logic [1:0]         head_arrive;
+  logic               head_ready;
+  logic               reading;
+  logic               flushing;
+  logic               next_load;
+  logic               read_fire;
+  logic               beat_fire;
+  logic               beat_last;
+  logic               out_ready;
+  logic [511:0]       head_word;
+  logic [5:0]         read_amount;
+  logic [63:0]        beat_low_mask;
+  logic [63:0]        beat_keep;
 
   assign pop_packet = packet_store[packet_read_ptr[2:0]];
-  assign beat_after = cur_beat + 9'd1;
-  assign next_select = {head_select[ENTRIES-2:0], head_select[ENTRIES-1]};
-  assign skip_select = {next_select[ENTRIES-2:0], next_select[ENTRIES-1]};
-  assign first_plain = !pop_packet.shifted || pop_packet.two_rows;
-  assign first_split = pop_packet.shifted && !pop_packet.two_rows;
-
-  always_comb begin
-    if (beat_last) begin
-      after_plain = first_plain;
-      after_split = first_split;
-      after_flush = 1'b0;
-      after_last = pop_packet.last_beat == '0;
-      after_amount = first_plain ? 6'd0 : pop_packet.shift;
-    end else begin
-      after_plain = !cur.shifted;
-      after_split = cur.shifted && cur.two_rows && (cur_beat == '0);
-      after_flush = cur.shifted && (beat_after == cur.shift_end);
-      after_last = beat_after == cur.last_beat;
-      after_amount = after_plain ? 6'd0 : cur.shift;
-    end
-    if (beat_split) begin
-      head_after = skip_select;
-    end else if (beat_flush) begin
-      head_after = head_select;
-    end else begin
-      head_after = next_select;
-    end
-    next_after = {head_after[ENTRIES-2:0], head_after[ENTRIES-1]};
-    source_after = after_split ? next_after : head_after;
-  end
-
-  always_ff @(posedge clk) begin
-    if (drain_fire) begin
-      beat_plain <= after_plain;
-      beat_split <= after_split;
-      beat_flush <= after_flush;
-      beat_last <= after_last;
-      beat_amount <= after_amount;
-    end else if (packet_pop) begin
-      beat_plain <= first_plain;
-      beat_split <= first_split;
-      beat_flush <= 1'b0;
-      beat_last <= pop_packet.last_beat == '0;
-      beat_amount <= first_plain ? 6'd0 : pop_packet.shift;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_select <= ENTRIES'(1);
-      source_select <= ENTRIES'(1);
-    end else if (drain_fire) begin
-      head_select <= head_after;
-      source_select <= source_after;
-    end else if (packet_pop) begin
-      source_select <= first_split ? next_select : head_select;
-    end
-  end
 
   // A tag is outstanding on one row only, so both rows are compared without looking it up.
-  // A landed or arriving word always belongs to an allocated entry, so no count is checked.
   assign head_tag = drain_ptr[3:0];
-  assign head_arrive = (good[0] && (rt_q[0].tag == head_tag)) || (good[1] && (rt_q[1].tag == head_tag));
-  assign next_arrive = (good[0] && (rt_q[0].tag == next_tag)) || (good[1] && (rt_q[1].tag == next_tag));
-  assign head_ready = ((head_select & landed) != '0) || head_arrive;
-  assign next_ready = ((next_select & landed) != '0) || next_arrive;
-  assign beat_ready = beat_flush || (head_ready && (!beat_split || next_ready));
-  assign drain_fire = cur_valid && beat_ready && !hold;
-  assign drain_step = beat_flush ? 2'd0 : (beat_split ? 2'd2 : 2'd1);
-  assign packet_pop = packet_waiting && (!cur_valid || (drain_fire && beat_last));
-  assign drain_take = (drain_fire && !beat_flush) ? (head_select | (beat_split ? next_select : '0)) : '0;
+  assign head_arrive[0] = good[0] && (rt_q[0].tag == head_tag);
+  assign head_arrive[1] = good[1] && (rt_q[1].tag == head_tag);
+  assign head_ready = ((head_select & landed) != '0) || (head_arrive != '0);
+
+  // Entries leave in issue order, one a cycle. A packet's first entry only loads the carry
+  // and every later one sends a beat. A packet whose bytes run past its last entry ends with
+  // a flush beat of the carry alone, in which the next packet's first entry is loaded.
+  assign reading = cur_valid && (reads_left != '0);
+  assign flushing = cur_valid && (reads_left == '0);
+  assign next_load = packet_waiting && head_ready;
+  assign read_fire = reading ? (head_ready && out_ready) : (next_load && (out_ready || !flushing));
+  assign beat_fire = out_ready && (flushing || (reading && head_ready));
+  assign beat_last = flushing || ((reads_left == 9'd1) && !cur.flush);
+  assign packet_pop = !reading && next_load && (out_ready || !flushing);
+  assign drain_take = read_fire ? head_select : '0;
 
   // A word still in a return register has not reached the buffer yet, so it is taken from
-  // there. The selects are one-hot registers to keep the 16-way read shallow.
-  function automatic logic [511:0] entry_word(logic [ENTRIES-1:0] select);
-    logic [511:0] stored;
-    logic [511:0] passing;
-    stored = '0;
+  // there. The select is a one-hot register to keep the 16-way read shallow.
+  always_comb begin
+    head_word = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (select[e]) begin
-        stored = stored | buffer[e];
+      if (head_select[e] && landed[e]) begin
+        head_word = head_word | buffer[e];
       end
     end
-    passing = ((select & entry_row) != '0) ? rt_q[1].data : rt_q[0].data;
-    return ((select & landed) != '0) ? stored : passing;
-  endfunction
-
-  always_comb begin
-    head_word = entry_word(head_select);
-    source_word = entry_word(source_select);
+    if (head_arrive[0]) begin
+      head_word = head_word | rt_q[0].data;
+    end
+    if (head_arrive[1]) begin
+      head_word = head_word | rt_q[1].data;
+    end
   end
-
-  // packet byte masks
-  logic [63:0] cur_shift_mask;
-  logic [63:0] cur_last_keep;
 
   always_ff @(posedge clk) begin
     if (packet_pop) begin
       cur <= pop_packet;
-      for (int j = 0; j < 64; j++) begin
-        cur_shift_mask[j] <= 6'(j) < pop_packet.shift;
-        cur_last_keep[j] <= (pop_packet.last_bytes == '0) || (6'(j) < pop_packet.last_bytes);
-      end
+    end
+  end
+
+  // The state after a step is worked out from registers alone, so tready only picks it.
+  logic       drain_step;
+  logic       step_valid;
+  logic [8:0] step_reads_left;
+  logic       step_shifting;
+
+  assign drain_step = read_fire || beat_fire;
+
+  always_comb begin
+    if (!reading && next_load) begin
+      step_valid = 1'b1;
+      step_reads_left = pop_packet.reads - 9'd1;
+      step_shifting = pop_packet.shifted && !pop_packet.two_rows;
+    end else if (beat_last) begin
+      step_valid = 1'b0;
+      step_reads_left = '0;
+      step_shifting = 1'b0;
+    end else begin
+      step_valid = cur_valid;
+      step_reads_left = reads_left - 9'd1;
+      step_shifting = cur.shifted && (reads_left != 9'd1);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cur_valid <= 1'b0;
-      cur_beat <= '0;
+      reads_left <= '0;
+      shifting <= 1'b0;
+      head_select <= ENTRIES'(1);
       drain_ptr <= '0;
-      next_tag <= 4'd1;
     end else begin
-      if (packet_pop) begin
-        cur_valid <= 1'b1;
-        cur_beat <= '0;
-      end else if (drain_fire && beat_last) begin
-        cur_valid <= 1'b0;
-        cur_beat <= '0;
-      end else if (drain_fire) begin
-        cur_beat <= cur_beat + 9'd1;
+      if (drain_step) begin
+        cur_valid <= step_valid;
+        reads_left <= step_reads_left;
+        shifting <= step_shifting;
       end
-      if (drain_fire) begin
-        drain_ptr <= drain_ptr + 5'(drain_step);
-        next_tag <= next_tag + 4'(drain_step);
+      if (read_fire) begin
+        head_select <= {head_select[ENTRIES-2:0], head_select[ENTRIES-1]};
+        drain_ptr <= drain_ptr + 5'd1;
       end
     end
   end
 
   // beat controls
-  logic [63:0] beat_low_mask;
-  logic [63:0] beat_keep;
-
   always_comb begin
-    beat_keep = beat_last ? cur_last_keep : '1;
-    if (beat_plain) begin
-      beat_low_mask = '0;
-    end else if (beat_flush) begin
-      beat_low_mask = '1;
-    end else begin
-      beat_low_mask = cur_shift_mask;
+    read_amount = shifting ? cur.shift : '0;
+    for (int j = 0; j < 64; j++) begin
+      beat_low_mask[j] = !shifting || (6'(j) < cur.shift);
+      beat_keep[j] = !beat_last || (cur.last_bytes == '0) || (6'(j) < cur.last_bytes);
     end
   end
 
   pbuf_rejoin_shift u_shift (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .beat_valid        (drain_fire),
-    .beat_word         (source_word),
-    .beat_amount       (beat_amount),
-    .beat_low_mask     (beat_low_mask),
-    .beat_update_carry (!beat_plain && !beat_flush),
-    .beat_keep         (beat_keep),
-    .beat_last         (beat_last),
-    .beat_user         (cur.user),
-    .beat_dest         (cur.dest),
-    .carry_load        (cur_valid && beat_split),
-    .carry_word        (head_word),
-    .hold              (hold),
-    .empty             (shift_empty),
-    .m_axis_tdata      (m_axis_tdata),
-    .m_axis_tkeep      (m_axis_tkeep),
-    .m_axis_tlast      (m_axis_tlast),
-    .m_axis_tuser      (m_axis_tuser),
-    .m_axis_tdest      (m_axis_tdest),
-    .m_axis_tvalid     (m_axis_tvalid),
-    .m_axis_tready     (m_axis_tready)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .read_valid    (read_fire),
+    .read_word     (head_word),
+    .read_amount   (read_amount),
+    .beat_valid    (beat_fire),
+    .beat_low_mask (beat_low_mask),
+    .beat_keep     (beat_keep),
+    .beat_last     (beat_last),
+    .beat_user     (cur.user),
+    .beat_dest     (cur.dest),
+    .out_ready     (out_ready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tdest  (m_axis_tdest),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready)
   );
 
   // pointers, events and idle
@@ -1017,7 +946,7 @@ module pbuf_egress
     end else begin
       egress_event <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
       cl_drop_event <= accept_drop;
-      idle <= !reader_busy && !accept && !size_step && !packet_waiting && !cur_valid && (drain_used == '0) && (done_used == '0) && shift_empty && (free_empty == 2'b11);
+      idle <= !reader_busy && !accept && !size_step && !packet_waiting && !cur_valid && (drain_used == '0) && (done_used == '0) && !m_axis_tvalid && (free_empty == 2'b11);
     end
   end
 
