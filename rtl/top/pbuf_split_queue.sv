@@ -1,68 +1,69 @@
-// Row queue in front of an ingress chain output register, up to three pushes a cycle
+// Row queue and ingress chain output register. Up to two words arrive in a
+// cycle and one leaves. A word that finds no backlog goes straight into the
+// chain register, so the entries hold only the words that wait.
 module pbuf_split_queue
   import pbuf_pkg::*;
 #(
-  parameter int unsigned DEPTH = 8
+  parameter int unsigned DEPTH = 4
 )
 (
   input  logic              clk,
   input  logic              rst_n,
   input  logic [1:0]        push_count,
-  input  ig_word_t          push_word [3],
+  input  ig_word_t          push_word [2],
   output logic [IG_W-1:0]   out_word,
-  output logic [$clog2(DEPTH+1)-1:0] free_places,
+  output logic [$clog2(DEPTH+2)-1:0] free_places,
   output logic              empty
 );
 
-  localparam int unsigned PW = $clog2(DEPTH);
   localparam int unsigned CW = $clog2(DEPTH+1);
+  localparam int unsigned FW = $clog2(DEPTH+2);
 
-  ig_word_t        entries [DEPTH];
-  logic [DEPTH-1:0] write_select;
-  logic [PW-1:0]   read_pointer;
-  logic [CW-1:0]   count;
-  logic            pop;
-  logic [CW+1:0]   count_next;
+  ig_word_t         entries [DEPTH];
+  logic [CW-1:0]    count;
+  logic             backlog;
+  logic [CW+1:0]    count_next;
+  logic             head_valid;
+  logic [DEPTH-1:0] shift_select;
+  logic [DEPTH-1:0] first_select;
 
-  assign pop = (count != '0);
-  assign empty = (count == '0);
-  assign free_places = CW'(DEPTH) - count;
-  assign count_next = {2'b00, count} + {{CW{1'b0}}, push_count} - {{CW+1{1'b0}}, pop};
+  assign backlog = (count != '0);
+  assign count_next = {2'b00, count} + {{CW{1'b0}}, push_count} - {{CW+1{1'b0}}, backlog || push_count != 2'd0};
 
-  // storage, addressed by a one-hot write pointer to keep the wide write short
+  // The chain register takes a word in every cycle, so it counts as one
+  // place that is always free.
+  assign empty = !backlog;
+  assign free_places = FW'(DEPTH + 1) - FW'(count);
+
+  // Storage. The head leaves in every cycle with a backlog, so the entries
+  // shift towards entry 0 and never hold, and new words land behind the
+  // last one that stays. Entries past the backlog are don't care.
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      logic first_here;
-      logic second_here;
-      logic third_here;
-      first_here = write_select[e];
-      second_here = write_select[(e + DEPTH - 1) % DEPTH];
-      third_here = write_select[(e + DEPTH - 2) % DEPTH];
-      if (first_here && push_count != 2'd0) begin
+      if (shift_select[e]) begin
+        entries[e] <= entries[(e + 1) % DEPTH];
+      end else if (first_select[e]) begin
         entries[e] <= push_word[0];
-      end else if (second_here && push_count >= 2'd2) begin
+      end else begin
         entries[e] <= push_word[1];
-      end else if (third_here && push_count == 2'd3) begin
-        entries[e] <= push_word[2];
       end
     end
   end
 
-  // pointers
+  // the selects are decoded from the next count to keep the count off the wide fanout
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_select <= DEPTH'(1);
-      read_pointer <= '0;
       count <= '0;
+      head_valid <= 1'b0;
+      shift_select <= '0;
+      first_select <= '0;
     end else begin
-      case (push_count)
-        2'd1: write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
-        2'd2: write_select <= {write_select[DEPTH-3:0], write_select[DEPTH-1:DEPTH-2]};
-        2'd3: write_select <= {write_select[DEPTH-4:0], write_select[DEPTH-1:DEPTH-3]};
-        default: write_select <= write_select;
-      endcase
-      read_pointer <= read_pointer + PW'(pop);
       count <= count_next[CW-1:0];
+      head_valid <= (count_next != '0);
+      for (int e = 0; e < DEPTH; e++) begin
+        shift_select[e] <= (count_next > (CW+2)'(e + 1));
+        first_select[e] <= (count_next == (CW+2)'(e + 1));
+      end
     end
   end
 
@@ -73,14 +74,38 @@ module pbuf_split_queue
   end
 
   // chain output register
+  ig_word_t next_word;
+  ig_word_t chain;
+  logic     chain_valid;
+  logic     chain_lnk_valid;
+  logic     chain_dsc_valid;
+
+  assign next_word = head_valid ? entries[0] : push_word[0];
+
+  // only the valid bits need a reset, the fields behind them are don't care
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_word <= '0;
-    end else if (pop) begin
-      out_word <= entries[read_pointer];
+      chain_valid <= 1'b0;
+      chain_lnk_valid <= 1'b0;
+      chain_dsc_valid <= 1'b0;
     end else begin
-      out_word <= '0;
+      chain_valid <= next_word.valid;
+      chain_lnk_valid <= next_word.lnk_valid;
+      chain_dsc_valid <= next_word.dsc_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    chain <= next_word;
+  end
+
+  always_comb begin
+    ig_word_t word;
+    word = chain;
+    word.valid = chain_valid;
+    word.lnk_valid = chain_lnk_valid;
+    word.dsc_valid = chain_dsc_valid;
+    out_word = word;
   end
 
 endmodule

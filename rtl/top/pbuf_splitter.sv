@@ -29,33 +29,73 @@ module pbuf_splitter
   output logic              idle
 );
 
-  localparam int unsigned QUEUE_DEPTH = 8;
-  localparam int unsigned QCW = $clog2(QUEUE_DEPTH+1);
+  localparam int unsigned QUEUE_DEPTH = 4;
+  localparam int unsigned QCW = $clog2(QUEUE_DEPTH+2);
 
   // ---------------------------------------------------------------------
-  // input register
+  // input registers
+
+  // The arrival register keeps the latency from port to chain at five
+  // cycles. With one cycle less, the egress stream of the top-level bench
+  // loses a cycle at line rate.
+  logic         arrive_valid;
+  logic [511:0] arrive_data;
+  logic [5:0]   arrive_last_byte;
+  logic         arrive_last;
+  logic [7:0]   arrive_hlen;
+  logic [3:0]   arrive_class;
+  logic [2:0]   arrive_dest;
 
   logic         in_valid;
   logic [511:0] in_data;
-  logic [63:0]  in_keep;
+  logic [5:0]   in_last_byte;
   logic         in_last;
+  logic [7:0]   in_hlen_port;
   logic [3:0]   in_class_port;
   logic [2:0]   in_dest_port;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      arrive_valid <= 1'b0;
       in_valid <= 1'b0;
     end else begin
-      in_valid <= s_axis_tvalid;
+      arrive_valid <= s_axis_tvalid;
+      in_valid <= arrive_valid;
+    end
+  end
+
+  // last byte of the beat
+  logic [5:0] port_last_byte;
+
+  always_comb begin
+    port_last_byte = '0;
+    for (int k = 0; k < 64; k++) begin
+      logic edge_bit;
+      edge_bit = s_axis_tkeep[k] && (k == 63 || !s_axis_tkeep[(k+1) % 64]);
+      if (edge_bit) begin
+        port_last_byte = port_last_byte | k[5:0];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    in_data <= s_axis_tdata;
-    in_keep <= s_axis_tkeep;
-    in_last <= s_axis_tlast;
-    in_class_port <= s_axis_tuser;
-    in_dest_port <= s_axis_tdest;
+    for (int k = 0; k < 64; k++) begin
+      arrive_data[8*k +: 8] <= s_axis_tkeep[k] ? s_axis_tdata[8*k +: 8] : 8'h00;
+    end
+    arrive_last_byte <= port_last_byte;
+    arrive_last <= s_axis_tlast;
+    arrive_hlen <= class_hlen[8*s_axis_tuser +: 8];
+    arrive_class <= s_axis_tuser;
+    arrive_dest <= s_axis_tdest;
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= arrive_data;
+    in_last_byte <= arrive_last_byte;
+    in_last <= arrive_last;
+    in_hlen_port <= arrive_hlen;
+    in_class_port <= arrive_class;
+    in_dest_port <= arrive_dest;
   end
 
   // packet framing
@@ -91,7 +131,7 @@ module pbuf_splitter
     reserve_held <= reserve;
   end
 
-  assign in_hlen = in_sop ? class_hlen[8*in_class_port +: 8] : held_hlen;
+  assign in_hlen = in_sop ? in_hlen_port : held_hlen;
   assign in_dest = in_sop ? in_dest_port : held_dest;
   assign in_class = in_sop ? in_class_port : held_class;
   assign in_reserve = in_sop ? reserve_held : held_reserve;
@@ -102,20 +142,6 @@ module pbuf_splitter
       held_dest <= in_dest;
       held_class <= in_class;
       held_reserve <= in_reserve;
-    end
-  end
-
-  // last byte of the beat
-  logic [5:0] in_last_byte;
-
-  always_comb begin
-    in_last_byte = '0;
-    for (int k = 0; k < 64; k++) begin
-      logic edge_bit;
-      edge_bit = in_keep[k] && (k == 63 || !in_keep[(k+1) % 64]);
-      if (edge_bit) begin
-        in_last_byte = in_last_byte | k[5:0];
-      end
     end
   end
 
@@ -256,9 +282,7 @@ module pbuf_splitter
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 64; k++) begin
-      split_data[8*k +: 8] <= in_keep[k] ? in_data[8*k +: 8] : 8'h00;
-    end
+    split_data <= in_data;
     split_sop <= in_sop;
     split_last <= in_last;
     split_accept <= in_accept;
@@ -634,46 +658,30 @@ module pbuf_splitter
   // ---------------------------------------------------------------------
   // row words
 
-  ig_word_t header_word;
-  ig_word_t join_word;
-  ig_word_t tail_word;
+  // A header beat never completes a payload beat, so a row takes at most two
+  // beats in a cycle, and the second one is always a tail. Fields behind a
+  // low valid bit are left as they fall.
+  localparam int unsigned DSC_W = 40;
+
+  logic             pending [2];
+  logic             pending_next [2];
+  logic [DSC_W-1:0] pending_descriptor;
+  ig_word_t         describe_word;
+  ig_word_t         row_words [2][2];
+  logic [1:0]       row_count [2];
+  logic [QCW-1:0]   free_places [2];
+  logic             queue_empty [2];
 
   always_comb begin
-    header_word = '0;
-    header_word.valid = 1'b1;
-    header_word.slice = push_header_slice;
-    header_word.payload = 1'b0;
-    header_word.first = !push_header_one;
-    header_word.beat = {1'b0, push_header_one};
-    header_word.data = push_header_data;
-
-    join_word = '0;
-    join_word.valid = 1'b1;
-    join_word.slice = push_join_chunk[8:6];
-    join_word.payload = 1'b1;
-    join_word.first = (push_join_row == 2'd0);
-    join_word.beat = push_join_row;
-    join_word.index = push_join_chunk[5:0];
-    join_word.data = join_data;
-
-    tail_word = '0;
-    tail_word.valid = 1'b1;
-    tail_word.slice = push_tail_chunk[8:6];
-    tail_word.payload = 1'b1;
-    tail_word.first = (push_tail_row == 2'd0);
-    tail_word.beat = push_tail_row;
-    tail_word.index = push_tail_chunk[5:0];
-    tail_word.data = tail_data;
+    describe_word = '0;
+    describe_word.dsc_valid = 1'b1;
+    describe_word.dsc_slice = push_dsc_slice;
+    describe_word.dsc_truncated = push_truncated;
+    describe_word.dsc_class = push_dsc_class;
+    describe_word.dsc_hdr_len = push_dsc_hdr_len;
+    describe_word.dsc_pay_len = push_stored;
+    describe_word.dsc_first_chunk = push_dsc_first;
   end
-
-  logic     pending [2];
-  logic     pending_next [2];
-  ig_word_t pending_word [2];
-  ig_word_t pending_word_next [2];
-  ig_word_t row_words [2][3];
-  logic [1:0] row_count [2];
-  logic [QCW-1:0] free_places [2];
-  logic       queue_empty [2];
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
@@ -682,60 +690,86 @@ module pbuf_splitter
       logic     has_tail;
       logic     has_link;
       logic     has_describe;
-      logic [1:0] items;
-      ig_word_t extras;
-      ig_word_t describe_word;
+      logic     has_first;
+      logic     double;
+      ig_word_t first_word;
+      ig_word_t second_word;
 
       has_header = push_header && (push_header_slice[2] == r[0]);
       has_join = push_join && (push_join_chunk[8] == r[0]);
       has_tail = push_tail && (push_tail_chunk[8] == r[0]);
       has_link = push_link && (push_link_chunk[8] == r[0]);
       has_describe = push_describe && (push_dsc_slice[2] == r[0]);
-      items = {1'b0, has_header} + {1'b0, has_join} + {1'b0, has_tail};
+      has_first = has_header || has_join;
+      double = has_first && has_tail;
 
-      describe_word = '0;
-      describe_word.dsc_valid = 1'b1;
-      describe_word.dsc_slice = push_dsc_slice;
-      describe_word.dsc_truncated = push_truncated;
-      describe_word.dsc_class = push_dsc_class;
-      describe_word.dsc_hdr_len = push_dsc_hdr_len;
-      describe_word.dsc_pay_len = push_stored;
-      describe_word.dsc_first_chunk = push_dsc_first;
-
-      // compact the beats of this row in order
-      row_words[r][0] = has_header ? header_word : (has_join ? join_word : tail_word);
-      row_words[r][1] = (has_header && has_join) ? join_word : tail_word;
-      row_words[r][2] = tail_word;
-
-      // link and descriptor fields go into the first word of the row
-      extras = '0;
-      if (has_link) begin
-        extras.lnk_valid = 1'b1;
-        extras.lnk_slice = push_link_chunk[8:6];
-        extras.lnk_index = push_link_chunk[5:0];
-        extras.lnk_next = push_link_next;
-      end
-      if (pending[r]) begin
-        extras = extras | pending_word[r];
-      end
-
-      // a descriptor must follow the word that popped its header slot
-      pending_next[r] = 1'b0;
-      pending_word_next[r] = describe_word;
-      if (has_describe && !push_describe_same) begin
-        extras = extras | describe_word;
-      end else if (has_describe && items >= 2'd2) begin
-        row_words[r][1] = row_words[r][1] | describe_word;
-      end else if (has_describe) begin
-        pending_next[r] = 1'b1;
-      end
-
-      if (items == 2'd0) begin
-        row_words[r][0] = extras;
-        row_count[r] = (extras.lnk_valid || extras.dsc_valid) ? 2'd1 : 2'd0;
+      // beat fields
+      first_word = describe_word;
+      first_word.valid = has_first || has_tail;
+      if (has_header) begin
+        first_word.slice = push_header_slice;
+        first_word.payload = 1'b0;
+        first_word.first = !push_header_one;
+        first_word.beat = {1'b0, push_header_one};
+        first_word.index = push_join_chunk[5:0];
+        first_word.data = push_header_data;
+      end else if (has_join) begin
+        first_word.slice = push_join_chunk[8:6];
+        first_word.payload = 1'b1;
+        first_word.first = (push_join_row == 2'd0);
+        first_word.beat = push_join_row;
+        first_word.index = push_join_chunk[5:0];
+        first_word.data = join_data;
       end else begin
-        row_words[r][0] = row_words[r][0] | extras;
-        row_count[r] = items;
+        first_word.slice = push_tail_chunk[8:6];
+        first_word.payload = 1'b1;
+        first_word.first = (push_tail_row == 2'd0);
+        first_word.beat = push_tail_row;
+        first_word.index = push_tail_chunk[5:0];
+        first_word.data = tail_data;
+      end
+
+      // link fields go into the first word of the row
+      first_word.lnk_valid = has_link;
+      first_word.lnk_slice = push_link_chunk[8:6];
+      first_word.lnk_index = push_link_chunk[5:0];
+      first_word.lnk_next = push_link_next;
+
+      second_word = describe_word;
+      second_word.lnk_valid = 1'b0;
+      second_word.valid = 1'b1;
+      second_word.slice = push_tail_chunk[8:6];
+      second_word.payload = 1'b1;
+      second_word.first = (push_tail_row == 2'd0);
+      second_word.beat = push_tail_row;
+      second_word.index = push_tail_chunk[5:0];
+      second_word.data = tail_data;
+
+      // A descriptor must follow the word that popped its header slot, so one
+      // from the cycle of its header beat goes into the second word or waits.
+      pending_next[r] = 1'b0;
+      second_word.dsc_valid = 1'b0;
+      if (pending[r]) begin
+        first_word[IG_W-1 -: DSC_W] = pending_descriptor;
+      end else begin
+        first_word.dsc_valid = has_describe && !push_describe_same;
+      end
+      if (has_describe && push_describe_same) begin
+        if (double) begin
+          second_word.dsc_valid = 1'b1;
+        end else begin
+          pending_next[r] = 1'b1;
+        end
+      end
+
+      row_words[r][0] = first_word;
+      row_words[r][1] = second_word;
+      if (double) begin
+        row_count[r] = 2'd2;
+      end else if (first_word.valid || first_word.lnk_valid || first_word.dsc_valid) begin
+        row_count[r] = 2'd1;
+      end else begin
+        row_count[r] = 2'd0;
       end
     end
   end
@@ -751,12 +785,12 @@ module pbuf_splitter
   end
 
   always_ff @(posedge clk) begin
-    pending_word[0] <= pending_word_next[0];
-    pending_word[1] <= pending_word_next[1];
+    pending_descriptor <= describe_word[IG_W-1 -: DSC_W];
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (!(push_header && push_join));
       for (int r = 0; r < 2; r++) begin
         assert (!(pending[r] && push_describe && push_dsc_slice[2] == r[0] && !push_describe_same));
       end
@@ -766,6 +800,9 @@ module pbuf_splitter
   // ---------------------------------------------------------------------
   // row queues and chain registers
 
+  // Each packet adds at most one word to the backlog of one row, at its last
+  // beat. A packet is admitted with a backlog of at most one word, and two
+  // older packets can still be ahead of it, so no backlog exceeds four.
   pbuf_split_queue #(
     .DEPTH (QUEUE_DEPTH)
   ) u_queue_north (
