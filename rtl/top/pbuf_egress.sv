@@ -1,8 +1,9 @@
-// Return path and rejoiner. Requests from the eight slices are taken round robin, one packet
-// at a time, and a single reader issues the header rows and then every payload row into a
-// 16-entry read buffer, asking for each chunk's link with its first row. The drain reads one
-// entry a cycle in issue order, realigns the payload behind the new header and sends 64-byte
-// beats, while chunks and header slots are freed once their reads have all returned good data.
+// Return path and rejoiner. Requests from the eight slices are taken round robin, and a
+// single reader gives every header and payload row of a packet an entry of the 16-entry read
+// buffer in order, asking for each chunk's link with its first row. A read whose row is taken
+// is deferred and sent oldest first. The drain reads one entry a cycle in allocation order,
+// realigns the payload behind the new header and sends 64-byte beats, while chunks and header
+// slots are freed once their reads have all returned good data.
 module pbuf_egress
   import pbuf_pkg::*;
 (
@@ -98,9 +99,10 @@ module pbuf_egress
   assign accept_transmit = accept && accept_request.transmit;
   assign first_row = accept_request.first_chunk[8];
 
-  // A packet with one header row and its first chunk on the other row starts both reads at
-  // once, which leaves the reader spare cycles to absorb reissued reads.
-  assign accept_pair = accept_transmit && !accept_two_rows && (accept_pay_rows != '0) && (first_row != accept_row) && entry_pair;
+  // A packet with one header row takes the entry of its first payload row at once, so the
+  // next request can be taken in the following cycle. The read goes out with the header's
+  // when it is on the other row, and from the pair registers a cycle later otherwise.
+  assign accept_pair = accept_transmit && !accept_two_rows && (accept_pay_rows != '0) && entry_pair;
   assign accept_drop = accept && !accept_request.transmit;
   assign accept_row = accept_slice[2];
 
@@ -109,14 +111,13 @@ module pbuf_egress
   logic [ENTRIES-1:0] landed;
   logic [ENTRIES-1:0] returned;
   logic [ENTRIES-1:0] drain_take;
-  logic [ENTRIES-1:0] retry;
+  logic [ENTRIES-1:0] deferred;
   logic [ENTRIES-1:0] entry_row;
   logic [2:0]         entry_slice [ENTRIES];
   logic               entry_payload [ENTRIES];
   logic [7:0]         entry_addr [ENTRIES];
   logic [ENTRIES-1:0] entry_free;
-  logic               entry_free_header [ENTRIES];
-  logic [5:0]         entry_free_index [ENTRIES];
+  logic [ENTRIES-1:0] entry_link;
 
   logic [4:0] alloc_ptr;
   logic [4:0] drain_ptr;
@@ -135,14 +136,12 @@ module pbuf_egress
   // arrivals
   logic [1:0]         good;
   logic [ENTRIES-1:0] arrive [2];
-  logic [ENTRIES-1:0] missed [2];
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       good[r] = rt_data_valid[r] && !rt_q[r].miss;
       for (int e = 0; e < ENTRIES; e++) begin
         arrive[r][e] = good[r] && (rt_q[r].tag == 4'(e));
-        missed[r][e] = rt_data_valid[r] && rt_q[r].miss && (rt_q[r].tag == 4'(e));
       end
     end
   end
@@ -157,38 +156,45 @@ module pbuf_egress
     end
   end
 
-  // retries per row
-  logic [ENTRIES-1:0] retry_waiting [2];
-  logic [ENTRIES-1:0] retry_below [2];
-  logic [ENTRIES-1:0] retry_pick [2];
-  logic [1:0]         retry_any;
-  rd_cmd_t            retry_cmd [2];
+  // Reads deferred because their row was taken go out oldest first. Every deferred entry is
+  // at or after the drain pointer, so the search starts there and wraps.
+  logic [ENTRIES-1:0] deferred_row [2];
+  logic [ENTRIES-1:0] deferred_upper [2];
+  logic [ENTRIES-1:0] deferred_search [2];
+  logic [ENTRIES-1:0] deferred_below [2];
+  logic [ENTRIES-1:0] deferred_pick [2];
+  logic [1:0]         deferred_any;
+  rd_cmd_t            deferred_cmd [2];
+  logic [ENTRIES-1:0] drain_floor;
+  logic [ENTRIES-1:0] floor_after;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      retry_waiting[r] = retry & (r == 0 ? ~entry_row : entry_row);
-      retry_below[r] = '0;
+      deferred_row[r] = deferred & (r == 0 ? ~entry_row : entry_row);
+      deferred_upper[r] = deferred_row[r] & drain_floor;
+      deferred_search[r] = (deferred_upper[r] != '0) ? deferred_upper[r] : deferred_row[r];
+      deferred_below[r] = '0;
       for (int e = 1; e < ENTRIES; e++) begin
-        retry_below[r][e] = retry_below[r][e-1] || retry_waiting[r][e-1];
+        deferred_below[r][e] = deferred_below[r][e-1] || deferred_search[r][e-1];
       end
-      retry_pick[r] = retry_waiting[r] & ~retry_below[r];
-      retry_any[r] = retry_waiting[r] != '0;
-      retry_cmd[r] = '0;
+      deferred_pick[r] = deferred_search[r] & ~deferred_below[r];
+      deferred_any[r] = deferred_row[r] != '0;
+      deferred_cmd[r] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        if (retry_pick[r][e]) begin
-          retry_cmd[r].rd_slice |= entry_slice[e];
-          retry_cmd[r].rd_payload |= entry_payload[e];
-          retry_cmd[r].rd_tag |= 4'(e);
-          retry_cmd[r].rd_addr |= entry_addr[e];
+        if (deferred_pick[r][e]) begin
+          deferred_cmd[r].rd_slice |= entry_slice[e];
+          deferred_cmd[r].rd_payload |= entry_payload[e];
+          deferred_cmd[r].rd_link |= entry_link[e];
+          deferred_cmd[r].rd_tag |= 4'(e);
+          deferred_cmd[r].rd_addr |= entry_addr[e];
         end
       end
     end
   end
 
-  // A refused read goes straight back out when its row is free in the next word, and waits
-  // for a retry slot otherwise.
+  // A refused read goes straight back out in the next word, ahead of every other read on its
+  // row, so the oldest reads are never held up by newer ones.
   logic [1:0] refused;
-  logic [1:0] refused_sent;
   rd_cmd_t    refused_cmd [2];
 
   always_comb begin
@@ -244,6 +250,7 @@ module pbuf_egress
   // that one has returned good data.
   logic [ENTRIES-1:0] done_select;
   logic               done_step;
+  logic               done_arrive;
 
   always_comb begin
     done_row = 1'b0;
@@ -251,12 +258,14 @@ module pbuf_egress
     for (int e = 0; e < ENTRIES; e++) begin
       if (done_select[e]) begin
         done_row |= entry_row[e];
-        done_data |= {entry_slice[e], entry_free_header[e], entry_free_index[e]};
+        done_data |= {entry_slice[e], !entry_payload[e], entry_payload[e] ? entry_addr[e][7:2] : entry_addr[e][6:1]};
       end
     end
   end
 
-  assign done_step = (done_used != '0) && ((done_select & returned) != '0) && (((done_select & entry_free) == '0) || free_room[done_row]);
+  // A word in a return register counts as returned, as it does for the drain.
+  assign done_arrive = (good[0] && (rt_q[0].tag == done_ptr[3:0])) || (good[1] && (rt_q[1].tag == done_ptr[3:0]));
+  assign done_step = (done_used != '0) && (((done_select & returned) != '0) || done_arrive) && (((done_select & entry_free) == '0) || free_room[done_row]);
   assign done_push = done_step && ((done_select & entry_free) != '0);
 
   always_ff @(posedge clk) begin
@@ -270,6 +279,56 @@ module pbuf_egress
   always_ff @(posedge clk) begin
     done_row_q <= done_row;
     done_data_q <= done_data;
+  end
+
+  // entry description registers
+  logic       write_step;
+  logic [3:0] write_tag;
+  logic       write_row;
+  logic [2:0] write_slice;
+  logic       write_payload;
+  logic [7:0] write_addr;
+  logic       write_free;
+  logic       write_defer;
+  logic       write_link;
+
+  // the paired first payload row takes the following entry
+  logic       pair_step;
+  logic [3:0] pair_tag;
+  logic       pair_row;
+  logic [2:0] pair_slice;
+  logic [7:0] pair_addr;
+  logic       pair_free;
+  logic       pair_defer;
+  logic       pair_link;
+
+  // Older reads go first on each row: a refused one, then deferred ones, then one held in the
+  // description or pair registers. A new read on a row with any of these is deferred.
+  logic [1:0] row_waiting;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      row_waiting[r] = refused[r] || deferred_any[r] || (write_step && write_defer && (write_row == 1'(r))) || (pair_step && pair_defer && (pair_row == 1'(r)));
+    end
+  end
+
+  // pair registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_step <= 1'b0;
+    end else begin
+      pair_step <= accept_pair;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_tag <= pair_cmd.rd_tag;
+    pair_row <= first_row;
+    pair_slice <= pair_cmd.rd_slice;
+    pair_addr <= pair_cmd.rd_addr;
+    pair_free <= accept_pay_rows == 9'd1;
+    pair_defer <= (first_row == accept_row) || row_waiting[first_row];
+    pair_link <= pair_cmd.rd_link;
   end
 
   // reader
@@ -314,16 +373,14 @@ module pbuf_egress
   logic       target_row;
   rd_cmd_t    reader_cmd;
   logic       reader_entry_free;
-  logic       reader_entry_free_header;
-  logic [5:0] reader_entry_free_index;
+  logic       row_busy;
   logic       reader_step;
   logic       reader_issue;
+  logic       reader_defer;
 
   always_comb begin
     reader_cmd = '0;
     reader_entry_free = 1'b0;
-    reader_entry_free_header = 1'b0;
-    reader_entry_free_index = '0;
     want = 1'b0;
     want_read = 1'b0;
     want_entry = 1'b0;
@@ -340,8 +397,6 @@ module pbuf_egress
       reader_cmd.rd_data = 1'b1;
       reader_cmd.rd_addr = {1'b0, reader_hslot, 1'b1};
       reader_entry_free = 1'b1;
-      reader_entry_free_header = 1'b1;
-      reader_entry_free_index = reader_hslot;
     end else if (reader_transmit) begin
       want = (reader_rows_left != '0) && chunk_known;
       want_read = 1'b1;
@@ -352,7 +407,6 @@ module pbuf_egress
       reader_cmd.rd_link = (reader_row == 2'd0) && more_chunks;
       reader_cmd.rd_addr = {chunk_id[5:0], reader_row};
       reader_entry_free = chunk_end_row;
-      reader_entry_free_index = chunk_id[5:0];
     end else begin
       want = (reader_rows_left != '0) && chunk_known;
       want_read = more_chunks;
@@ -367,8 +421,14 @@ module pbuf_egress
     reader_cmd.rd_tag = alloc_tag;
   end
 
-  assign reader_step = want && (!want_read || !(retry_any[target_row] || refused[target_row])) && (!want_entry || entry_avail) && (!want_free || free_room[target_row]);
-  assign reader_issue = reader_step && want_read;
+  // A read of a transmitted packet whose row is taken is given its entry anyway and deferred,
+  // so the reader can go on to the next row or packet. A deferred read is sent from the
+  // description registers in the next cycle if its row is free then, and marked in its entry
+  // to wait for the row otherwise.
+  assign row_busy = row_waiting[target_row];
+  assign reader_step = want && (!want_read || !row_busy || want_entry) && (!want_entry || entry_avail) && (!want_free || free_room[target_row]);
+  assign reader_issue = reader_step && want_read && !row_busy;
+  assign reader_defer = reader_step && want_read && row_busy;
 
   // reader frees
   always_comb begin
@@ -495,14 +555,17 @@ module pbuf_egress
   // command words
   rd_cmd_t    rd_next [2];
   rd_cmd_t    rd_q [2];
-  logic [1:0] retry_sent;
+  logic [1:0] deferred_sent;
+  logic       write_sent;
+  logic       pair_sent;
   logic       alloc_step;
 
   always_comb begin
+    write_sent = 1'b0;
+    pair_sent = 1'b0;
     for (int r = 0; r < 2; r++) begin
       rd_next[r] = '0;
-      retry_sent[r] = 1'b0;
-      refused_sent[r] = 1'b0;
+      deferred_sent[r] = 1'b0;
 
       // ack
       rd_next[r].ack_valid = accept && (accept_row == 1'(r));
@@ -515,7 +578,41 @@ module pbuf_egress
       rd_next[r].fr_index = free_head[r][5:0];
 
       // read priority
-      if (accept_transmit && (accept_row == 1'(r))) begin
+      if (refused[r]) begin
+        rd_next[r].rd_valid = 1'b1;
+        rd_next[r].rd_slice = refused_cmd[r].rd_slice;
+        rd_next[r].rd_payload = refused_cmd[r].rd_payload;
+        rd_next[r].rd_data = 1'b1;
+        rd_next[r].rd_tag = refused_cmd[r].rd_tag;
+        rd_next[r].rd_addr = refused_cmd[r].rd_addr;
+      end else if (deferred_any[r]) begin
+        deferred_sent[r] = 1'b1;
+        rd_next[r].rd_valid = 1'b1;
+        rd_next[r].rd_slice = deferred_cmd[r].rd_slice;
+        rd_next[r].rd_payload = deferred_cmd[r].rd_payload;
+        rd_next[r].rd_data = 1'b1;
+        rd_next[r].rd_link = deferred_cmd[r].rd_link;
+        rd_next[r].rd_tag = deferred_cmd[r].rd_tag;
+        rd_next[r].rd_addr = deferred_cmd[r].rd_addr;
+      end else if (write_step && write_defer && (write_row == 1'(r))) begin
+        write_sent = 1'b1;
+        rd_next[r].rd_valid = 1'b1;
+        rd_next[r].rd_slice = write_slice;
+        rd_next[r].rd_payload = write_payload;
+        rd_next[r].rd_data = 1'b1;
+        rd_next[r].rd_link = write_link;
+        rd_next[r].rd_tag = write_tag;
+        rd_next[r].rd_addr = write_addr;
+      end else if (pair_step && pair_defer && (pair_row == 1'(r))) begin
+        pair_sent = 1'b1;
+        rd_next[r].rd_valid = 1'b1;
+        rd_next[r].rd_slice = pair_slice;
+        rd_next[r].rd_payload = 1'b1;
+        rd_next[r].rd_data = 1'b1;
+        rd_next[r].rd_link = pair_link;
+        rd_next[r].rd_tag = pair_tag;
+        rd_next[r].rd_addr = pair_addr;
+      end else if (accept_transmit && (accept_row == 1'(r))) begin
         rd_next[r].rd_valid = 1'b1;
         rd_next[r].rd_slice = head_cmd.rd_slice;
         rd_next[r].rd_payload = head_cmd.rd_payload;
@@ -530,22 +627,6 @@ module pbuf_egress
         rd_next[r].rd_link = pair_cmd.rd_link;
         rd_next[r].rd_tag = pair_cmd.rd_tag;
         rd_next[r].rd_addr = pair_cmd.rd_addr;
-      end else if (retry_any[r]) begin
-        retry_sent[r] = 1'b1;
-        rd_next[r].rd_valid = 1'b1;
-        rd_next[r].rd_slice = retry_cmd[r].rd_slice;
-        rd_next[r].rd_payload = retry_cmd[r].rd_payload;
-        rd_next[r].rd_data = 1'b1;
-        rd_next[r].rd_tag = retry_cmd[r].rd_tag;
-        rd_next[r].rd_addr = retry_cmd[r].rd_addr;
-      end else if (refused[r]) begin
-        refused_sent[r] = 1'b1;
-        rd_next[r].rd_valid = 1'b1;
-        rd_next[r].rd_slice = refused_cmd[r].rd_slice;
-        rd_next[r].rd_payload = refused_cmd[r].rd_payload;
-        rd_next[r].rd_data = 1'b1;
-        rd_next[r].rd_tag = refused_cmd[r].rd_tag;
-        rd_next[r].rd_addr = refused_cmd[r].rd_addr;
       end else if (reader_issue && (target_row == 1'(r))) begin
         rd_next[r].rd_valid = 1'b1;
         rd_next[r].rd_slice = reader_cmd.rd_slice;
@@ -577,42 +658,32 @@ module pbuf_egress
   logic       alloc_payload;
   logic [7:0] alloc_addr;
   logic       alloc_free;
-  logic       alloc_free_header;
-  logic [5:0] alloc_free_index;
+  logic       alloc_defer;
+  logic       alloc_link;
 
   always_comb begin
-    alloc_step = accept_transmit || (reader_issue && want_entry);
+    alloc_step = accept_transmit || (reader_step && want_entry);
     if (accept_transmit) begin
       alloc_row = accept_row;
       alloc_slice = accept_slice;
       alloc_payload = 1'b0;
       alloc_addr = head_cmd.rd_addr;
       alloc_free = !accept_two_rows;
-      alloc_free_header = 1'b1;
-      alloc_free_index = accept_request.slot;
+      alloc_defer = row_waiting[accept_row];
+      alloc_link = 1'b0;
     end else begin
       alloc_row = target_row;
       alloc_slice = reader_cmd.rd_slice;
       alloc_payload = reader_cmd.rd_payload;
       alloc_addr = reader_cmd.rd_addr;
       alloc_free = reader_entry_free;
-      alloc_free_header = reader_entry_free_header;
-      alloc_free_index = reader_entry_free_index;
+      alloc_defer = reader_defer;
+      alloc_link = reader_cmd.rd_link;
     end
   end
 
-  // The entry's description is written a cycle after the read leaves. Nothing looks at it
-  // before the read returns, and the delay keeps arbitration off the entry decoders.
-  logic       write_step;
-  logic [3:0] write_tag;
-  logic       write_row;
-  logic [2:0] write_slice;
-  logic       write_payload;
-  logic [7:0] write_addr;
-  logic       write_free;
-  logic       write_free_header;
-  logic [5:0] write_free_index;
-
+  // The entry's description is written a cycle after allocation. Nothing looks at it before
+  // the read returns, and the delay keeps arbitration off the entry decoders.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_step <= 1'b0;
@@ -628,34 +699,8 @@ module pbuf_egress
     write_payload <= alloc_payload;
     write_addr <= alloc_addr;
     write_free <= alloc_free;
-    write_free_header <= alloc_free_header;
-    write_free_index <= alloc_free_index;
-  end
-
-  // the paired first payload row takes the following entry
-  logic       pair_step;
-  logic [3:0] pair_tag;
-  logic       pair_row;
-  logic [2:0] pair_slice;
-  logic [7:0] pair_addr;
-  logic       pair_free;
-  logic [5:0] pair_free_index;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pair_step <= 1'b0;
-    end else begin
-      pair_step <= accept_pair;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pair_tag <= pair_cmd.rd_tag;
-    pair_row <= first_row;
-    pair_slice <= pair_cmd.rd_slice;
-    pair_addr <= pair_cmd.rd_addr;
-    pair_free <= accept_pay_rows == 9'd1;
-    pair_free_index <= accept_request.first_chunk[5:0];
+    write_defer <= alloc_defer;
+    write_link <= alloc_link;
   end
 
   always_ff @(posedge clk) begin
@@ -663,15 +708,11 @@ module pbuf_egress
       entry_slice[write_tag] <= write_slice;
       entry_payload[write_tag] <= write_payload;
       entry_addr[write_tag] <= write_addr;
-      entry_free_header[write_tag] <= write_free_header;
-      entry_free_index[write_tag] <= write_free_index;
     end
     if (pair_step) begin
       entry_slice[pair_tag] <= pair_slice;
       entry_payload[pair_tag] <= 1'b1;
       entry_addr[pair_tag] <= pair_addr;
-      entry_free_header[pair_tag] <= 1'b0;
-      entry_free_index[pair_tag] <= pair_free_index;
     end
   end
 
@@ -681,7 +722,8 @@ module pbuf_egress
     if (!rst_n) begin
       landed <= '0;
       returned <= '0;
-      retry <= '0;
+      deferred <= '0;
+      entry_link <= '0;
       entry_row <= '0;
       entry_free <= '0;
     end else begin
@@ -704,10 +746,15 @@ module pbuf_egress
         end else if (arrive[0][e] || arrive[1][e]) begin
           returned[e] <= 1'b1;
         end
-        if ((missed[0][e] && !refused_sent[0]) || (missed[1][e] && !refused_sent[1])) begin
-          retry[e] <= 1'b1;
-        end else if ((retry_sent[0] && retry_pick[0][e]) || (retry_sent[1] && retry_pick[1][e])) begin
-          retry[e] <= 1'b0;
+        if (write_step && write_defer && !write_sent && (write_tag == 4'(e))) begin
+          deferred[e] <= 1'b1;
+          entry_link[e] <= write_link;
+        end else if (pair_step && pair_defer && !pair_sent && (pair_tag == 4'(e))) begin
+          deferred[e] <= 1'b1;
+          entry_link[e] <= pair_link;
+        end else if ((deferred_sent[0] && deferred_pick[0][e]) || (deferred_sent[1] && deferred_pick[1][e])) begin
+          deferred[e] <= 1'b0;
+          entry_link[e] <= 1'b0;
         end
       end
     end
@@ -761,7 +808,7 @@ module pbuf_egress
   logic       packet_pop;
 
   assign packet_count = packet_write_ptr - packet_read_ptr;
-  assign packet_room = packet_count < 4'(PACKETS - 1);
+  assign packet_room = (packet_count + 4'(size_step)) < 4'(PACKETS);
   assign packet_waiting = packet_write_ptr != packet_read_ptr;
 
   always_ff @(posedge clk) begin
@@ -813,9 +860,9 @@ module pbuf_egress
   assign head_arrive[1] = good[1] && (rt_q[1].tag == head_tag);
   assign head_ready = ((head_select & landed) != '0) || (head_arrive != '0);
 
-  // Entries leave in issue order, one a cycle. A packet's first entry only loads the carry
-  // and every later one sends a beat. A packet whose bytes run past its last entry ends with
-  // a flush beat of the carry alone, in which the next packet's first entry is loaded.
+  // Entries leave in allocation order, one a cycle. A packet's first entry only loads the
+  // carry and every later one sends a beat. A packet whose bytes run past its last entry ends
+  // with a flush beat of the carry alone, in which the next packet's first entry is loaded.
   assign reading = cur_valid && (reads_left != '0);
   assign flushing = cur_valid && (reads_left == '0);
   assign next_load = packet_waiting && head_ready;
@@ -824,6 +871,7 @@ module pbuf_egress
   assign beat_last = flushing || ((reads_left == 9'd1) && !cur.flush);
   assign packet_pop = !reading && next_load && (out_ready || !flushing);
   assign drain_take = read_fire ? head_select : '0;
+  assign floor_after = ((drain_floor & ~head_select) != '0) ? (drain_floor & ~head_select) : '1;
 
   // A word still in a return register has not reached the buffer yet, so it is taken from
   // there. The select is a one-hot register to keep the 16-way read shallow.
@@ -878,6 +926,7 @@ module pbuf_egress
       reads_left <= '0;
       shifting <= 1'b0;
       head_select <= ENTRIES'(1);
+      drain_floor <= '1;
       drain_ptr <= '0;
     end else begin
       if (drain_step) begin
@@ -887,6 +936,7 @@ module pbuf_egress
       end
       if (read_fire) begin
         head_select <= {head_select[ENTRIES-2:0], head_select[ENTRIES-1]};
+        drain_floor <= floor_after;
         drain_ptr <= drain_ptr + 5'd1;
       end
     end

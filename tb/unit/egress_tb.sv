@@ -700,9 +700,12 @@ module egress_tb;
       fail("65-byte packets leave slower than one every two cycles");
     end
 
-    // the same with refused reads, reported only
+    // the same with refused reads
     miss_percent = 10;
     measure_rate(per_packet);
+    if (per_packet > 2.05) begin
+      fail("65-byte packets with refused reads leave slower than 2.05 cycles each");
+    end
 
     // random lengths, drops, misses and stalls
     ready_mode = 1;
