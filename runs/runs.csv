@@ -1,17 +1,21 @@
 stage,WNS,TNS,hold,overflow,DRC count,area,cells,commit
-synth,,,,,,14716.7,21010,7b79c75
-synth,,,,,,14559.5,19204,0bf9a60
-place,-0.368,-151.7,,,,,,7b79c75
-place,-0.1327,-59.7,,,,,,0bf9a60
-place,-0.1177,-61.6,,,,15688.7,25519,0bf9a60
-cts,-0.1537,,0.0015,,,16036.5,28041,0bf9a60
-groute,-0.1458,,,0,,16105.6,29867,0bf9a60
-place,-0.1147,-65.3,,,,,,0bf9a60
-cts,-0.1532,,0.0013,,,,,0bf9a60
-groute,-0.1166,,,0,,,,0bf9a60
-synth,,,,,,14571.4,19387,7840859
-place,-0.1112,-83.0,,,,15667.1,25595,7840859
+slice synth,,,,,,14716.7,21010,7b79c75
+slice synth,,,,,,14559.5,19204,0bf9a60
+slice place,-0.368,-151.7,,,,,,7b79c75
+slice place,-0.1327,-59.7,,,,,,0bf9a60
+slice place,-0.1177,-61.6,,,,15688.7,25519,0bf9a60
+slice cts,-0.1537,,0.0015,,,16036.5,28041,0bf9a60
+slice groute,-0.1458,,,0,,16105.6,29867,0bf9a60
+slice place,-0.1147,-65.3,,,,,,0bf9a60
+slice cts,-0.1532,,0.0013,,,,,0bf9a60
+slice groute,-0.1166,,,0,,,,0bf9a60
+slice synth,,,,,,14571.4,19387,7840859
+slice place,-0.1112,-83.0,,,,15667.1,25595,7840859
 top synth,-0.179,-71.8,,,,17990.6,124244,7b79c75
 top place,-2.620,-1860.2,0.006,0.126,,20082.3,155581,7b79c75
 top synth,-0.043,-2.0,,,,19023.1,121027,00b42f8
 top place,-0.519,-120.7,0.008,0.099,,20562.5,150891,00b42f8
+slice place,-0.1392,-68.9,,,,15705.9,25612,7840859
+slice cts,-0.1810,,0.0012,,,16060.9,29397,7840859
+slice groute,-0.2014,,,0,,16233.6,31600,7840859
+slice final,-0.2088,-173.6,0.0070,0,0,16233.6,31600,7840859

@@ -20,8 +20,8 @@ proc put_macro {name x y orientation} {
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 
-# Stacked macros stand SLICE_MACRO_GAP apart: abutted, the pins at their
-# shared edge broke the M4 spacing rules.
+# Neighbouring macros stand SLICE_MACRO_GAP apart: abutted, their M4 pins
+# and obstructions broke the spacing rules at the shared edge.
 set gap $::env(SLICE_MACRO_GAP)
 
 # Header store
@@ -38,13 +38,15 @@ for {set i 0} {$i < 4} {incr i} {
 # column faces the logic beside the header store (R0), the east column the
 # logic at the east edge (MY). The west logic region is 56.7 um wide,
 # because the header store, the west column, the ring and the cluster port
-# all open into it and most cells gather there; the east one is 21.7 um
+# all open into it and most cells gather there; the east one is 21.2 um
 # (SLICE_PAYLOAD_WEST). Positions are multiples of 0.048 um in y, so that
 # the M4 pins sit on tracks.
 set payload [macros_of fakeram_256x128]
 if {[llength $payload] != 4} { error "expected 4 payload macros, found [llength $payload]" }
 set west_column $::env(SLICE_PAYLOAD_WEST)
-set east_column [expr {$west_column + 16.74}]
+# The columns' M4 obstructions cover the whole macro, so back to back they
+# too keep SLICE_MACRO_GAP apart, rounded up to a whole site.
+set east_column [expr {$west_column + ceil((16.72 + $gap) / 0.054) * 0.054}]
 put_macro [lindex $payload 0] $west_column 0 R0
 put_macro [lindex $payload 1] $west_column [expr {84.0 + $gap}] R0
 put_macro [lindex $payload 2] $east_column 0 MY
