@@ -19,6 +19,7 @@ module pbuf_split_queue
   localparam int unsigned CW = $clog2(DEPTH+1);
   localparam int unsigned FW = $clog2(DEPTH+2);
 
+  ig_word_t         stored [DEPTH];
   ig_word_t         entries [DEPTH];
   logic [CW-1:0]    count;
   logic             backlog;
@@ -37,16 +38,26 @@ module pbuf_split_queue
 
   // Storage. The head leaves in every cycle with a backlog, so the entries
   // shift towards entry 0 and never hold, and new words land behind the
-  // last one that stays. Entries past the backlog are don't care.
+  // last one that stays. Entries past the backlog are don't care. Odd
+  // entries and the chain register hold their word inverted, so that each
+  // register takes the inverting output of the one behind it directly.
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      entries[e] = (e % 2 == 1) ? ~stored[e] : stored[e];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
+      ig_word_t word;
       if (shift_select[e]) begin
-        entries[e] <= entries[(e + 1) % DEPTH];
+        word = entries[(e + 1) % DEPTH];
       end else if (first_select[e]) begin
-        entries[e] <= push_word[0];
+        word = push_word[0];
       end else begin
-        entries[e] <= push_word[1];
+        word = push_word[1];
       end
+      stored[e] <= (e % 2 == 1) ? ~word : word;
     end
   end
 
@@ -75,7 +86,7 @@ module pbuf_split_queue
 
   // chain output register
   ig_word_t next_word;
-  ig_word_t chain;
+  ig_word_t chain_inverted;
   logic     chain_valid;
   logic     chain_lnk_valid;
   logic     chain_dsc_valid;
@@ -96,12 +107,12 @@ module pbuf_split_queue
   end
 
   always_ff @(posedge clk) begin
-    chain <= next_word;
+    chain_inverted <= ~next_word;
   end
 
   always_comb begin
     ig_word_t word;
-    word = chain;
+    word = ~chain_inverted;
     word.valid = chain_valid;
     word.lnk_valid = chain_lnk_valid;
     word.dsc_valid = chain_dsc_valid;

@@ -37,9 +37,11 @@ module pbuf_splitter
 
   // The arrival register keeps the latency from port to chain at five
   // cycles. With one cycle less, the egress stream of the top-level bench
-  // loses a cycle at line rate.
+  // loses a cycle at line rate. The beat data alternate in polarity from
+  // register to register, so the delay line needs no inverters behind the
+  // inverting-output flops.
   logic         arrive_valid;
-  logic [511:0] arrive_data;
+  logic [511:0] arrive_data_inverted;
   logic [5:0]   arrive_last_byte;
   logic         arrive_last;
   logic [7:0]   arrive_hlen;
@@ -80,7 +82,7 @@ module pbuf_splitter
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 64; k++) begin
-      arrive_data[8*k +: 8] <= s_axis_tkeep[k] ? s_axis_tdata[8*k +: 8] : 8'h00;
+      arrive_data_inverted[8*k +: 8] <= s_axis_tkeep[k] ? ~s_axis_tdata[8*k +: 8] : 8'hFF;
     end
     arrive_last_byte <= port_last_byte;
     arrive_last <= s_axis_tlast;
@@ -90,7 +92,7 @@ module pbuf_splitter
   end
 
   always_ff @(posedge clk) begin
-    in_data <= arrive_data;
+    in_data <= ~arrive_data_inverted;
     in_last_byte <= arrive_last_byte;
     in_last <= arrive_last;
     in_hlen_port <= arrive_hlen;
@@ -256,6 +258,7 @@ module pbuf_splitter
   logic         split_last;
   logic         split_accept;
   logic         split_drop;
+  logic [511:0] split_data_inverted;
   logic [511:0] split_data;
   logic [7:0]   split_hlen;
   logic [2:0]   split_dest;
@@ -281,8 +284,10 @@ module pbuf_splitter
     end
   end
 
+  assign split_data = ~split_data_inverted;
+
   always_ff @(posedge clk) begin
-    split_data <= in_data;
+    split_data_inverted <= ~in_data;
     split_sop <= in_sop;
     split_last <= in_last;
     split_accept <= in_accept;
