@@ -52,7 +52,18 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=mixed +seed=1",
+      "+test=drops",
+      "+test=oneslice",
+      "+test=stalls +seed=2",
+      "+test=resets",
+      "+test=mbist",
+      "+test=tap",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=random +seed=5"
     ]
   },
   "spec": "doc/interface.rst",
