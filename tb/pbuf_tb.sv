@@ -192,23 +192,50 @@ module pbuf_tb;
     if (errors <= 40) $display("BENCH FAIL at %0.3f ns (cycle %0d): %s", $realtime, cycle, message);
   endfunction
 
-  // random source, seeded from the plusargs
-  longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
+  // random sources, seeded from the plusargs
+  class random_stream;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed;
+      void'(next());
+    endfunction
+
+    function int unsigned next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state[47:16];
+    endfunction
+
+    function int unsigned range(int unsigned low, int unsigned high);
+      if (high <= low) return low;
+      return low + next() % (high - low + 1);
+    endfunction
+
+    function bit chance(int unsigned percent);
+      return (next() % 100) < percent;
+    endfunction
+  endclass
+
+  // Every process that draws at a clk edge has a stream of its own, so that
+  // the draws do not depend on the order in which a simulator runs them.
+  localparam int unsigned ANSWER_STREAM = CLUSTERS;
+  localparam int unsigned TM_STREAM = 2 * CLUSTERS;
+
+  random_stream main_stream;
+  random_stream streams [2 * CLUSTERS + 1];
 
   function automatic int unsigned rand32();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 7);
-    random_state = random_state ^ (random_state << 17);
-    return random_state[47:16];
+    return main_stream.next();
   endfunction
 
   function automatic int unsigned urange(int unsigned low, int unsigned high);
-    if (high <= low) return low;
-    return low + rand32() % (high - low + 1);
+    return main_stream.range(low, high);
   endfunction
 
   function automatic bit chance(int unsigned percent);
-    return (rand32() % 100) < percent;
+    return main_stream.chance(percent);
   endfunction
 
   // register mirror, as the block must hold it
@@ -324,9 +351,8 @@ module pbuf_tb;
     end
   end
 
-  // While rst_n is in effect, and for four cycles after it ends, no port may
-  // accept or offer a transfer. The first edge after the assertion is
-  // allowed for, because a registered ready can only fall at that edge.
+  // From the assertion of rst_n until the fifth clk edge after its release no
+  // port may accept or offer a transfer, and s_axis_tready is high from then on.
   task automatic check_quiet(string when);
     if (s_axis_tready !== 1'b0) fail($sformatf("s_axis_tready is %b %s", s_axis_tready, when));
     if (m_axis_tvalid !== 1'b0) fail($sformatf("m_axis_tvalid is %b %s", m_axis_tvalid, when));
@@ -337,10 +363,40 @@ module pbuf_tb;
   endtask
 
   always @(posedge clk) begin
-    if (!rst_n && judging && reset_edges >= 1) check_quiet($sformatf("at edge %0d after rst_n fell", reset_edges + 1));
-    if (rst_n && reset_acted && release_edges < 4) check_quiet($sformatf("%0d cycles after rst_n was released", release_edges + 1));
-    if (rst_n && judging && release_edges > 64 && s_axis_tready !== 1'b1)
-      fail($sformatf("s_axis_tready is %b %0d cycles after rst_n was released", s_axis_tready, release_edges + 1));
+    if (!rst_n && judging) check_quiet($sformatf("at edge %0d after rst_n fell", reset_edges + 1));
+    if (rst_n && reset_acted && release_edges < 5) check_quiet($sformatf("at edge %0d after rst_n was released", release_edges + 1));
+    if (rst_n && reset_acted && release_edges >= 5 && s_axis_tready !== 1'b1)
+      fail($sformatf("s_axis_tready is %b after edge %0d after rst_n was released", s_axis_tready, release_edges));
+  end
+
+  // The handshakes fall with rst_n itself, not at the next clk edge
+  always @(negedge rst_n) begin
+    if (judging) begin
+      #0.1;
+      check_quiet("100 ps after rst_n fell");
+    end
+  end
+
+  // Core reset as the APB side sees it, in pclk edges numbered from 1. In
+  // the time step of an edge the count still holds only the edges before it.
+  // pslverr is due from the third edge after rst_n falls, and a normal answer
+  // from the third edge after s_axis_tready rises.
+  longint unsigned pclk_count = 0;
+  longint unsigned error_from_edge = 0;
+  longint unsigned normal_from_edge = 64'hFFFF_FFFF_FFFF_FFFF;
+  int unsigned     core_releases = 0;
+
+  always @(posedge pclk) pclk_count <= pclk_count + 1;
+
+  always @(negedge rst_n) begin
+    error_from_edge = pclk_count + 3;
+    normal_from_edge = 64'hFFFF_FFFF_FFFF_FFFF;
+  end
+
+  always @(posedge rst_n) core_releases++;
+
+  always @(posedge s_axis_tready) begin
+    if (rst_n) normal_from_edge = pclk_count + 3;
   end
 
   // ingress driver (the MAC)
@@ -433,6 +489,12 @@ module pbuf_tb;
     return -1;
   endfunction
 
+  function automatic logic [255:0] random_word(int unsigned index);
+    logic [255:0] word;
+    for (int i = 0; i < 8; i++) word[32*i +: 32] = streams[index].next();
+    return word;
+  endfunction
+
   function automatic void deliver(int n, logic [255:0] descriptor, byte unsigned header [$], int unsigned beats);
     int unsigned h;
     int index;
@@ -486,7 +548,7 @@ module pbuf_tb;
 
     p.ring_index = descriptor[5:0];
     p.state = PKT_DELIVERED;
-    p.due_cycle = cycle + urange(0, answer_delay_max[n]);
+    p.due_cycle = cycle + streams[n].range(0, answer_delay_max[n]);
     tally_admit[n]++;
     if (p.truncated) begin
       tally_trunc++;
@@ -531,7 +593,7 @@ module pbuf_tb;
           end
         end
       end
-      cl_tx_ready[n] <= chance(tx_ready_pct[n]);
+      cl_tx_ready[n] <= streams[n].chance(tx_ready_pct[n]);
     end
 
     // completion driver
@@ -573,18 +635,18 @@ module pbuf_tb;
             if (pending[n][0].due_cycle <= cycle) pick = 0;
           end else begin
             for (int i = 0; i < pending[n].size(); i++) begin
-              if (pending[n][i].due_cycle <= cycle && (pick < 0 || chance(30))) pick = i;
+              if (pending[n][i].due_cycle <= cycle && (pick < 0 || streams[ANSWER_STREAM + n].chance(30))) pick = i;
             end
           end
           if (pick >= 0) begin
             answering = pending[n][pick];
             pending[n].delete(pick);
             if (answer_budget[n] > 0) answer_budget[n]--;
-            transmit = !chance(drop_pct);
-            rewrite = chance(rewrite_pct);
-            new_len = rewrite_same_length ? answering.hdr_len : urange(1, 128);
-            answering.complete(transmit, rewrite, new_len, 16'(rand32()));
-            word = {rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32()};
+            transmit = !streams[ANSWER_STREAM + n].chance(drop_pct);
+            rewrite = streams[ANSWER_STREAM + n].chance(rewrite_pct);
+            new_len = rewrite_same_length ? answering.hdr_len : streams[ANSWER_STREAM + n].range(1, 128);
+            answering.complete(transmit, rewrite, new_len, 16'(streams[ANSWER_STREAM + n].next()));
+            word = random_word(ANSWER_STREAM + n);
             word[5:0] = answering.ring_index[5:0];
             word[6] = transmit;
             word[7] = rewrite;
@@ -594,7 +656,7 @@ module pbuf_tb;
             message_last.push_back(!rewrite);
             if (rewrite) begin
               for (int b = 0; b < (new_len + 31) / 32; b++) begin
-                word = {rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32()};
+                word = random_word(ANSWER_STREAM + n);
                 for (int k = 0; k < CLUSTER_BEAT_BYTES; k++) begin
                   if (b * 32 + k < new_len) word[8*k +: 8] = answering.out_hdr[b * 32 + k];
                 end
@@ -608,7 +670,7 @@ module pbuf_tb;
         // a presented beat is held until it is taken
         if (cl_rx_valid[n] && cl_rx_ready[n] !== 1'b1) begin
           cl_rx_valid[n] <= 1'b1;
-        end else if (message_data.size() > 0 && !chance(rx_gap_pct)) begin
+        end else if (message_data.size() > 0 && !streams[ANSWER_STREAM + n].chance(rx_gap_pct)) begin
           cl_rx_valid[n] <= 1'b1;
           cl_rx_data[n] <= message_data[0];
           cl_rx_last[n] <= message_last[0];
@@ -628,9 +690,9 @@ module pbuf_tb;
 
   always @(posedge clk) begin
     if (tm_stall_period > 0 && (cycle % tm_stall_period) < tm_stall_length) tm_ready <= 1'b0;
-    else tm_ready <= chance(tm_ready_pct);
-    stall_first <= tm_edge_stalls && chance(60);
-    stall_last <= tm_edge_stalls && chance(60);
+    else tm_ready <= streams[TM_STREAM].chance(tm_ready_pct);
+    stall_first <= tm_edge_stalls && streams[TM_STREAM].chance(60);
+    stall_last <= tm_edge_stalls && streams[TM_STREAM].chance(60);
   end
 
   assign m_axis_tready = tm_ready
@@ -754,10 +816,15 @@ module pbuf_tb;
       fail($sformatf("pslverr is %b with pready low", pslverr));
   end
 
+  // An access starts at the pclk edge that raises psel
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, input bit immediate = 1'b0);
     int unsigned waited;
+    longint unsigned start_edge;
+    int unsigned start_releases;
     if (!immediate) @(posedge pclk);
+    start_edge = pclk_count + 1;
+    start_releases = core_releases;
     psel <= 1'b1;
     penable <= 1'b0;
     pwrite <= write;
@@ -775,6 +842,10 @@ module pbuf_tb;
     if (waited >= 400) begin
       fail($sformatf("APB %s of 0x%03h got no pready in 400 pclk cycles", write ? "write" : "read", address));
       error = 1'b1;
+    end else if (judging && !apb_abort && rst_n === 1'b0 && core_releases == start_releases
+                 && start_edge >= error_from_edge && error !== 1'b1) begin
+      fail($sformatf("APB %s of 0x%03h started at pclk edge %0d, %0d edges after rst_n fell, answered pslverr %b",
+                     write ? "write" : "read", address, start_edge, start_edge + 3 - error_from_edge, error));
     end
     psel <= 1'b0;
     penable <= 1'b0;
@@ -805,6 +876,26 @@ module pbuf_tb;
     bit error;
     apb_access(write, address, wdata, unused, error);
     if (error !== 1'b1) fail($sformatf("%s: pslverr %b, expected 1", what, error));
+  endtask
+
+  // An access near the assertion of rst_n may answer either way, but a
+  // normal read shows the value from before the reset or the reset value.
+  task automatic apb_read_near_reset(input logic [11:0] address, input logic [31:0] old_value, input logic [31:0] reset_value,
+                                     input string what);
+    logic [31:0] value;
+    bit error;
+    apb_access(1'b0, address, '0, value, error);
+    if (error === 1'b0 && value !== old_value && value !== reset_value)
+      fail($sformatf("%s (0x%03h) reads %h, expected %h or %h", what, address, value, old_value, reset_value));
+  endtask
+
+  // Wait for the pclk edge from which the answer is fixed
+  task automatic wait_apb_reset_seen();
+    do @(posedge pclk); while (pclk_count + 1 < error_from_edge);
+  endtask
+
+  task automatic wait_apb_reset_gone();
+    do @(posedge pclk); while (pclk_count + 1 < normal_from_edge);
   endtask
 
   task automatic set_hlen(input int unsigned class_id, input int unsigned length);
@@ -1388,21 +1479,26 @@ module pbuf_tb;
     // rst_n with traffic inside and clusters 6 and 7 idle
     burst(100, 600, 6, 1'b0);
     wait_cycles(200);
-    @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b0;
-    wait_cycles(8);
-    mac_queue.delete();
-    mac_current = null;
-    first_after = send(200, 2, 6);
-    first_after.must_admit = 1'b1;
-    p = send(130, 2, 7);
-    p.must_admit = 1'b1;
-    answer_delay_max[6] = 0;
-    answer_delay_max[7] = 0;
-    wait_cycles(6);
+    fork
+      apb_read_near_reset(REG_CLASS_HLEN + 12'd8, 32'd20, HLEN_DEFAULT, "CLASS_HLEN[2] read as rst_n falls");
+      begin
+        wait_cycles(8);
+        mac_queue.delete();
+        mac_current = null;
+        first_after = send(200, 2, 6);
+        first_after.must_admit = 1'b1;
+        p = send(130, 2, 7);
+        p.must_admit = 1'b1;
+        answer_delay_max[6] = 0;
+        answer_delay_max[7] = 0;
+      end
+    join
+    wait_apb_reset_seen();
     apb_expect_error(1'b0, REG_ID, '0, "APB read while rst_n is low");
     apb_expect_error(1'b1, REG_CLASS_HLEN + 12'd8, 32'd40, "APB write while rst_n is low");
-    @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b1;
     wait_core_ready();
     ready_cycle = cycle;
@@ -1411,7 +1507,10 @@ module pbuf_tb;
              first_after.id, first_after.first_cycle, ready_cycle);
     if (first_after.state == PKT_QUEUED || first_after.first_cycle != ready_cycle)
       fail($sformatf("first beat after rst_n taken at cycle %0d, s_axis_tready rose at %0d", first_after.first_cycle, ready_cycle));
-    apb_expect(REG_CLASS_HLEN + 12'd8, HLEN_DEFAULT, "CLASS_HLEN[2] after rst_n");
+    wait_apb_reset_gone();
+    apb_access(1'b0, REG_CLASS_HLEN + 12'd8, '0, value, error, 1'b1);
+    if (error !== 1'b0 || value !== HLEN_DEFAULT)
+      fail($sformatf("first APB access after rst_n: CLASS_HLEN[2] %h, pslverr %b (expected %h, 0)", value, error, HLEN_DEFAULT));
     apb_expect(REG_RESERVE, RESERVE_DEFAULT, "RESERVE after rst_n");
     drain(20000);
     settle_scoreboard();
@@ -1435,6 +1534,7 @@ module pbuf_tb;
   task automatic test_mbist();
     logic [31:0] status;
     logic [17:0] tap_status;
+    bit error;
 
     clusters_random(90, 80);
     rewrite_pct = 30;
@@ -1479,15 +1579,26 @@ module pbuf_tb;
     check_mbist_status(status, 8'h08, "with a stuck bit planted in slice 3");
 
     // rst_n clears the status, and the TAP reads zero meanwhile
-    @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b0;
-    wait_cycles(10);
-    tap_read_status(tap_status);
-    if (tap_status !== '0) fail($sformatf("MBIST_STATUS through the TAP %h while rst_n is low", tap_status));
-    @(posedge clk);
+    fork
+      begin
+        wait_cycles(10);
+        tap_read_status(tap_status);
+        if (tap_status !== '0) fail($sformatf("MBIST_STATUS through the TAP %h while rst_n is low", tap_status));
+      end
+      begin
+        wait_apb_reset_seen();
+        apb_expect_error(1'b0, REG_MBIST_STATUS, '0, "APB read of MBIST_STATUS while rst_n is low");
+      end
+    join
+    @(negedge clk);
     rst_n <= 1'b1;
     wait_core_ready();
-    apb_expect(REG_MBIST_STATUS, 32'd0, "MBIST_STATUS after rst_n");
+    wait_apb_reset_gone();
+    apb_access(1'b0, REG_MBIST_STATUS, '0, status, error, 1'b1);
+    if (error !== 1'b0 || status !== 32'd0)
+      fail($sformatf("first APB access after rst_n: MBIST_STATUS %h, pslverr %b (expected 00000000, 0)", status, error));
     burst(30, 1500, CLUSTERS, 1'b1);
   endtask
 
@@ -1611,10 +1722,13 @@ module pbuf_tb;
 
   // main sequence
   initial begin
+    logic [31:0] id_value;
+    bit id_error;
+
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
-    void'(rand32());
+    main_stream = new(64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15));
+    foreach (streams[i]) streams[i] = new(main_stream.state ^ (64'(i + 1) * 64'hD1B5_4A32_D192_ED03));
     reset_mirror();
     clear_tallies();
     clusters_prompt();
@@ -1629,9 +1743,11 @@ module pbuf_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     trst_n = 1'b0;
+    // rst_n changes on the falling clk edge, so that every simulator agrees
+    // on the first rising edge that sees it
     repeat (4) @(posedge pclk);
     @(posedge tck);
-    @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b1;
     @(posedge pclk);
     presetn <= 1'b1;
@@ -1639,7 +1755,10 @@ module pbuf_tb;
     trst_n <= 1'b1;
     wait_core_ready();
     judging = 1'b1;
-    wait_cycles(4);
+    wait_apb_reset_gone();
+    apb_access(1'b0, REG_ID, '0, id_value, id_error, 1'b1);
+    if (id_error !== 1'b0 || id_value !== BLOCK_ID)
+      fail($sformatf("first APB access after the power-on reset: ID %h, pslverr %b (expected %h, 0)", id_value, id_error, BLOCK_ID));
 
     case (test_name)
       "workload": test_workload();
