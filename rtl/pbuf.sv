@@ -249,6 +249,7 @@ module pbuf
   pbuf_egress u_egress (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .er_north        (er_north_4),
     .er_south        (er_south_4),
     .rt_north        (rt_north_4),

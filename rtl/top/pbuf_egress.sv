@@ -24,7 +24,8 @@ module pbuf_egress
   input  logic            m_axis_tready,
   output logic            egress_event,
   output logic            cl_drop_event,
-  output logic            idle
+  output logic            idle,
+  input  logic            test_mode
 );
 
   localparam int unsigned ENTRIES = READ_TAGS;
@@ -146,13 +147,49 @@ module pbuf_egress
     end
   end
 
+  // Each entry is written on its own gated clock, which saves a hold multiplexer per bit.
+  // The gate enables are decoded from a private copy of the return valid, miss and tag
+  // bits, so they settle early and stay clear of the arrival logic's fan-out.
+  logic [1:0]         fill_valid;
+  logic [1:0]         fill_miss;
+  logic [3:0]         fill_tag [2];
+  logic [ENTRIES-1:0] fill [2];
+  logic [ENTRIES-1:0] entry_clk;
+
   always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (arrive[0][e]) begin
-        buffer[e] <= rt_q[0].data;
-      end else if (arrive[1][e]) begin
-        buffer[e] <= rt_q[1].data;
+    if (!rst_n) begin
+      fill_valid <= '0;
+    end else begin
+      fill_valid[0] <= rt_in[0].valid;
+      fill_valid[1] <= rt_in[1].valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      fill_miss[r] <= rt_in[r].miss;
+      fill_tag[r] <= rt_in[r].tag;
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        fill[r][e] = fill_valid[r] && !fill_miss[r] && (fill_tag[r] == 4'(e));
       end
+    end
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    pbuf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill[0][e] || fill[1][e]),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      buffer[e] <= fill[0][e] ? rt_q[0].data : rt_q[1].data;
     end
   end
 

@@ -29,6 +29,7 @@ module egress_tb;
   logic            egress_event;
   logic            cl_drop_event;
   logic            idle;
+  logic            test_mode = 1'b0;
 
   pbuf_egress dut (
     .clk           (clk),
@@ -48,7 +49,8 @@ module egress_tb;
     .m_axis_tready (m_axis_tready),
     .egress_event  (egress_event),
     .cl_drop_event (cl_drop_event),
-    .idle          (idle)
+    .idle          (idle),
+    .test_mode     (test_mode)
   );
 
   // packet bytes
@@ -131,6 +133,7 @@ module egress_tb;
   int  last_beat_stalls = 0;
   int  beats_out = 0;
   int  worst_latency = 0;
+  int  double_returns = 0;
 
   task automatic fail(string what);
     errors++;
@@ -505,6 +508,9 @@ module egress_tb;
       end
 
       // return registers
+      if (rt_reg[0].valid && !rt_reg[0].miss && rt_reg[1].valid && !rt_reg[1].miss) begin
+        double_returns++;
+      end
       for (int r = 0; r < 2; r++) begin
         rt_reg[r] <= '0;
         if (cmd_first[r].rd_valid && cmd_first[r].rd_link) begin
@@ -770,8 +776,11 @@ module egress_tb;
     if (misses_sent == 0 || first_beat_stalls == 0 || last_beat_stalls == 0) begin
       fail("misses or stalls on first and last beats not exercised");
     end
+    if (double_returns == 0) begin
+      fail("no cycle with good data returned on both rows");
+    end
 
-    $display("packets: %0d transmitted, %0d dropped, %0d beats, %0d frees, %0d misses, %0d first-beat and %0d last-beat stalls", transmitted, dropped, beats_out, frees_checked, misses_sent, first_beat_stalls, last_beat_stalls);
+    $display("packets: %0d transmitted, %0d dropped, %0d beats, %0d frees, %0d misses, %0d first-beat and %0d last-beat stalls, %0d cycles with data on both rows", transmitted, dropped, beats_out, frees_checked, misses_sent, first_beat_stalls, last_beat_stalls, double_returns);
     if (errors == 0) begin
       $display("egress_tb: PASS");
       $finish;
