@@ -25,7 +25,7 @@ top-synth: $(TOP_BUILD)/synth.v
 $(TOP_BUILD)/synth.v: tools/top_synth.tcl constraints/pbuf.sdc $(TOP_SOURCES)
 	mkdir -p $(TOP_BUILD)
 	printf '%s\n' $(TOP_SOURCES) > $(TOP_BUILD)/sources.f
-	gatesyn tools/top_synth.tcl $(TOP_BUILD) $(TOP_BUILD)/sources.f $(TOP_SLICE_LIB) > $(TOP_BUILD)/synth.log 2>&1
+	TOP_THREADS=$(TOP_THREADS) gatesyn tools/top_synth.tcl $(TOP_BUILD) $(TOP_BUILD)/sources.f $(TOP_SLICE_LIB) > $(TOP_BUILD)/synth.log 2>&1
 	grep -E "Chip area|^ *Number of cells|wns|tns" $(TOP_BUILD)/synth_cells.rpt || true
 
 top-place: $(TOP_BUILD)/synth.v

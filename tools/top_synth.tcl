@@ -24,7 +24,7 @@ set_design_rules -same_polarity
 link_design pbuf
 
 read_sdc -read_dir /opt/signoff constraints/pbuf.sdc
-set_thread_count 4
+set_thread_count $::env(TOP_THREADS)
 synthesize -effort 2
 
 write_netlist $out_dir/synth.v
