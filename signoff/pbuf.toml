@@ -29,6 +29,7 @@ sdc = ["constraints/pbuf.sdc"]
 name = "pbuf_slice"
 lef = "build/pbuf_slice/abstract/pbuf_slice.lef"
 gds = "build/pbuf_slice/orfs/results/asap7/pbuf_slice/base/6_final.gds"
+lib = { slow = "build/pbuf_slice/abstract/pbuf_slice_slow.lib", fast = "build/pbuf_slice/abstract/pbuf_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
