@@ -555,6 +555,21 @@ module splitter_tb;
     wait_drained("line rate");
     $display("line rate: %0d drops", dropped - phase_drops);
 
+    // Two-beat packets for cluster 0 end with two payload beats in the south
+    // row, and header-only packets for cluster 4 keep that row busy between
+    // them. The row gets four words in three cycles, so admission must drop
+    // for queue room, and nothing admitted may be lost.
+    phase_drops = dropped;
+    phase_admits = admitted;
+    for (int n = 0; n < 300; n++) begin
+      send((n % 2 == 0) ? 100 : 4, 0, (n % 2 == 0) ? 0 : 4, 0, EXPECT_ANY);
+    end
+    wait_drained("row backlog");
+    $display("row backlog: %0d admitted, %0d dropped", admitted - phase_admits, dropped - phase_drops);
+    if (dropped - phase_drops == 0 || admitted - phase_admits < 150) begin
+      fail("row backlog admission");
+    end
+
     // single-beat packets back to back, header only and with payload
     for (int n = 0; n < 600; n++) begin
       send($urandom_range(1, 64), 0, $urandom_range(0, 7), 0, EXPECT_ANY);
