@@ -106,9 +106,23 @@ placement took 37 minutes. Lock, taps and exceptions passed. The sdc check
 failed in shift mode, since the locked budgets cover the stream and cluster
 ports only outside shift and the scan ports in no mode, and constrained
 failed on ``scan_in``, which had no delay outside shift. The SDC now bounds
-those ports with ``set_max_delay`` from or to the pin. The slice has no
-Liberty yet, so paths through it, and whether the scan_out exceptions match,
-were not judged.
+those ports with ``set_max_delay`` from or to the pin instead.
+
+The same run on the second placement took 49 minutes and ended SIGNOFF
+PARTIAL, the best verdict of an early run:
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  placement    2 of 2 items passed
+   PASS  exceptions   2 of 2 items passed
+   PASS  sdc          40 of 40 items passed
+   PASS  constrained  20 of 20 items passed
+   figures: exceptions=24 excepted_endpoints=5833 max_delays_ns=36.833
+
+The slice had no timing view in that run, so paths through it were not
+judged, and the bounds to ``scan_out`` and to the cluster outputs in shift
+matched no path yet.
 
 Not checked: routing, the clock tree, hold with a built tree, IR drop and
 every check that needs the slice's timing views.
