@@ -479,9 +479,12 @@ identifier is {slice[2:0], index[5:0]}.
 
 A descriptor refers to the header slot popped most recently before its word,
 never to one popped in the same word. A packet's descriptor leaves the
-splitter only after every earlier word of that packet (beats and link writes,
-in either row) has left the splitter, so that the ring never describes data or
-links still queued. A slice acts on the beat, link and
+splitter at most four cycles ahead of the last word of that packet (a beat or
+a link write) in the other row. With four registered hops that word reaches
+its slice at most seven cycles after the descriptor reaches its own, while the
+shortest path from a descriptor push to the rejoiner's first read of that
+packet takes nine cycles (ring write, cluster delivery, completion, request,
+arbitration and read command), so no read can overtake a queued write. A slice acts on the beat, link and
 descriptor fields that name it, each independently. The fields of a group
 whose valid bit is low carry undefined data.
 
