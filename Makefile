@@ -44,7 +44,14 @@ slice-early:
 slice-lock:
 	signoff run -j $(NUM_CORES) signoff/pbuf_slice.toml --only lock,design,bench
 
-# What CI runs for the flow
+# What CI runs
+# The design and bench checks of both levels, then the slice flow.
+.PHONY: ci
+ci:
+	signoff run -j $(NUM_CORES) signoff/pbuf.toml --only lock,design,bench
+	$(MAKE) slice-lock
+	$(MAKE) ci-flow
+
 .PHONY: ci-flow
 ci-flow:
 	$(MAKE) check-floorplan-bad
@@ -55,3 +62,4 @@ ci-flow:
 	$(MAKE) slice-early
 
 # Models
+-include $(PROJECT_ROOT)/model/model.mk
