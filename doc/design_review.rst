@@ -177,3 +177,24 @@ corrected plan.
      - MBIST entry stops admission but keeps the cluster and egress ports open
        until every ring is empty, and only then runs the test.
      - mbist (start with a completion outstanding, planned)
+   * - 21
+     - Found by the lifecycle model. Nothing orders a packet's words across
+       the two row queues, so a descriptor can reach the ring while the last
+       link or first chunk beat of its packet still waits in the other row's
+       queue, and a fast cluster lets the rejoiner read an unwritten link.
+     - serious
+     - The splitter sends a descriptor at most four cycles ahead of its
+       packet's last word in the other row. That word reaches its slice at
+       most seven cycles after the descriptor, and the shortest path from a
+       descriptor push to the first read of the packet is nine cycles.
+     - by the bound in the Anhinga-PBUF interface, section Chain word
+       formats; no bench run forces the nine-cycle path (planned)
+   * - 22
+     - Found by the rejoiner's unit test. Three reads refused in a row on one
+       row delay a word by more than sixteen entries can cover, and 65-byte
+       packets then leave at 2.08 cycles each on that seed.
+     - minor
+     - None yet. With the unit test's 10% random refusals, 39 of 40 seeds
+       stay within 2.05 cycles a packet. Real refusals come from ingress
+       writes, and the workload run measures 2.0.
+     - egress unit test, seed 24 (fails, listed)
