@@ -222,9 +222,10 @@ module pbuf_tb;
   // the draws do not depend on the order in which a simulator runs them.
   localparam int unsigned ANSWER_STREAM = CLUSTERS;
   localparam int unsigned TM_STREAM = 2 * CLUSTERS;
+  localparam int unsigned MAC_STREAM = 2 * CLUSTERS + 1;
 
   random_stream main_stream;
-  random_stream streams [2 * CLUSTERS + 1];
+  random_stream streams [2 * CLUSTERS + 2];
 
   function automatic int unsigned rand32();
     return main_stream.next();
@@ -236,6 +237,12 @@ module pbuf_tb;
 
   function automatic bit chance(int unsigned percent);
     return main_stream.chance(percent);
+  endfunction
+
+  function automatic logic [255:0] random_word(int unsigned index);
+    logic [255:0] word;
+    for (int i = 0; i < 8; i++) word[32*i +: 32] = streams[index].next();
+    return word;
   endfunction
 
   // register mirror, as the block must hold it
@@ -400,6 +407,8 @@ module pbuf_tb;
   end
 
   // ingress driver (the MAC)
+  // Between packets the payload signals carry random values, because only
+  // s_axis_tvalid tells the block that a beat is present.
   packet       mac_current = null;
   int unsigned mac_beat = 0;
   packet       ingress_log [$];
@@ -458,11 +467,11 @@ module pbuf_tb;
       s_axis_tdest <= mac_current.cluster;
     end else begin
       s_axis_tvalid <= 1'b0;
-      s_axis_tdata <= '0;
-      s_axis_tkeep <= '0;
-      s_axis_tlast <= 1'b0;
-      s_axis_tuser <= '0;
-      s_axis_tdest <= '0;
+      s_axis_tdata <= {random_word(MAC_STREAM), random_word(MAC_STREAM)};
+      s_axis_tkeep <= {streams[MAC_STREAM].next(), streams[MAC_STREAM].next()};
+      s_axis_tlast <= streams[MAC_STREAM].chance(50);
+      s_axis_tuser <= 4'(streams[MAC_STREAM].next());
+      s_axis_tdest <= 3'(streams[MAC_STREAM].next());
     end
   end
 
@@ -487,12 +496,6 @@ module pbuf_tb;
       if (same) return i;
     end
     return -1;
-  endfunction
-
-  function automatic logic [255:0] random_word(int unsigned index);
-    logic [255:0] word;
-    for (int i = 0; i < 8; i++) word[32*i +: 32] = streams[index].next();
-    return word;
   endfunction
 
   function automatic void deliver(int n, logic [255:0] descriptor, byte unsigned header [$], int unsigned beats);
@@ -667,7 +670,8 @@ module pbuf_tb;
           end
         end
 
-        // a presented beat is held until it is taken
+        // a presented beat is held until it is taken, and data and last are
+        // random while valid is low
         if (cl_rx_valid[n] && cl_rx_ready[n] !== 1'b1) begin
           cl_rx_valid[n] <= 1'b1;
         end else if (message_data.size() > 0 && !streams[ANSWER_STREAM + n].chance(rx_gap_pct)) begin
@@ -676,7 +680,8 @@ module pbuf_tb;
           cl_rx_last[n] <= message_last[0];
         end else begin
           cl_rx_valid[n] <= 1'b0;
-          cl_rx_last[n] <= 1'b0;
+          cl_rx_data[n] <= random_word(ANSWER_STREAM + n);
+          cl_rx_last[n] <= streams[ANSWER_STREAM + n].chance(50);
         end
       end
     end
