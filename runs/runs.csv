@@ -19,3 +19,5 @@ slice place,-0.1392,-68.9,,,,15705.9,25612,7840859
 slice cts,-0.1810,,0.0012,,,16060.9,29397,7840859
 slice groute,-0.2014,,,0,,16233.6,31600,7840859
 slice final,-0.2088,-173.6,0.0070,0,0,16233.6,31600,7840859
+top synth,-0.599,-65.3,,,,13032.2,82651,573261a
+top place,-0.450,-194.6,0.010,0.100,,14242.2,101043,573261a

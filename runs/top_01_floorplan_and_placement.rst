@@ -34,8 +34,15 @@ queues hold 10,550.
      - 30,035
      - 19,023
      - -43
+   * - 573261a
+     - 82,651
+     - 23,388
+     - 13,032
+     - -599
 
-Both counts are far over the locked ceiling for synthesis (1.5 x 34,000 =
+The third count is with the slice's slow timing view, and its estimated miss
+is the unbuffered ``mbist_run`` net into the eight slices, which placement
+repairs. All three counts are over the locked ceiling for synthesis (1.5 x 34,000 =
 51,000 logic cells), so the size check will fail until the read buffer and
 the row queues shrink, or the ceiling is raised.
 
@@ -92,11 +99,35 @@ followed detailed placement.
      - 0.099
      - 150,891
      - 20,562
+   * - 573261a, slice timing view, repair
+     - 732 x 440
+     - 60.5, 59.8
+     - -0.450
+     - -194.6
+     - 0.010
+     - 0.100
+     - 101,043
+     - 14,242
 
 The remaining misses are inside the splitter, led by the chunk allocator's
 pop counters (``u_splitter.u_alloc.pops[1][3]``, -519 ps) and the row queue
 outputs (-394 ps); the reset and crossing bounds now pass. Placement took 9.5
 minutes on four threads, 6.3 of them in global placement.
+
+The third run times through the slice's slow view. Its worst paths are now
+the cluster ports, from the top's pin through the top's handshake gating in a
+column and back to the slice:
+
+::
+
+   u_slice3/cl_tx_ready (pbuf_slice)     450.75  896.58  -445.83 (VIOLATED)
+   cl2_tx_valid (output)                 391.30  821.23  -429.93 (VIOLATED)
+
+With ideal clocks the slice's view takes its own clock insertion (271 ps) off
+the required time at its pins, which the top's tree will give back when it
+is balanced to the slices. The port budget (417 ps) and the detour through the
+column remain, so that gating belongs inside the slice, next to the pins.
+Placement took 13 minutes on two threads.
 
 Sign-off, early
 ---------------
