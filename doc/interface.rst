@@ -63,14 +63,16 @@ Each reset can be asserted alone. Its effect is confined to its own domain:
        request not yet passed to the core is lost.
      - Traffic and registers are unaffected.
 
-No port accepts a transfer while the logic behind it is in reset. The
-handshakes of the ingress, egress and cluster ports (``s_axis_tready``,
-``m_axis_tvalid``, every ``clN_tx_valid`` and ``clN_rx_ready``) fall as soon
-as ``rst_n`` is asserted, before the reset has reached the logic through its
-synchronizer and three-stage pipeline, and they rise again at the fifth
-``clk`` edge after its release. The first transfer after that is accepted
-normally. The APB side learns of the core reset through a synchronizer, so an
-access answers with ``pslverr`` from at most three ``pclk`` edges after the
+No port accepts a transfer while the logic behind it is in reset. The core
+reset reaches the logic through a synchronizer and a three-stage pipeline.
+The stream handshakes (``s_axis_tready`` and ``m_axis_tvalid``) fall as soon
+as ``rst_n`` is asserted. Each slice closes its own cluster port when the
+reset reaches it, so ``clN_tx_valid`` and ``clN_rx_ready`` fall at most five
+``clk`` edges after the assertion, and until then the slice works normally.
+``s_axis_tready`` rises again at the fifth ``clk`` edge after the release,
+and from then on every port works normally, so the first transfer is
+accepted as any other. The APB side learns of the core reset through a
+synchronizer, so an access answers with ``pslverr`` from at most three ``pclk`` edges after the
 assertion until at most three ``pclk`` edges after ``s_axis_tready`` rises,
 and normally after that. The register bridge expects ``clk`` to run at least
 four times faster than ``pclk``, and to keep running while the core is in

@@ -278,7 +278,7 @@ module pbuf
   assign fs_north_4 = '0;
   assign fs_south_4 = '0;
 
-  // cluster port bundles, handshakes closed while the core is in reset
+  // cluster port bundles
   logic [255:0] cl_tx_data  [8];
   logic         cl_tx_last  [8];
   logic         cl_tx_valid [8];
@@ -287,77 +287,70 @@ module pbuf
   logic         cl_rx_last  [8];
   logic         cl_rx_valid [8];
   logic         cl_rx_ready [8];
-  logic         slice_tx_valid [8];
-  logic         slice_rx_ready [8];
-
-  for (genvar s = 0; s < 8; s++) begin : g_handshake
-    assign cl_tx_valid[s] = slice_tx_valid[s] & port_open;
-    assign cl_rx_ready[s] = slice_rx_ready[s] & port_open;
-  end
 
   assign cl0_tx_data     = cl_tx_data[0];
   assign cl0_tx_last     = cl_tx_last[0];
   assign cl0_tx_valid    = cl_tx_valid[0];
-  assign cl_tx_ready[0]  = cl0_tx_ready & port_open;
+  assign cl_tx_ready[0]  = cl0_tx_ready;
   assign cl_rx_data[0]   = cl0_rx_data;
   assign cl_rx_last[0]   = cl0_rx_last;
-  assign cl_rx_valid[0]  = cl0_rx_valid & port_open;
+  assign cl_rx_valid[0]  = cl0_rx_valid;
   assign cl0_rx_ready    = cl_rx_ready[0];
   assign cl1_tx_data     = cl_tx_data[1];
   assign cl1_tx_last     = cl_tx_last[1];
   assign cl1_tx_valid    = cl_tx_valid[1];
-  assign cl_tx_ready[1]  = cl1_tx_ready & port_open;
+  assign cl_tx_ready[1]  = cl1_tx_ready;
   assign cl_rx_data[1]   = cl1_rx_data;
   assign cl_rx_last[1]   = cl1_rx_last;
-  assign cl_rx_valid[1]  = cl1_rx_valid & port_open;
+  assign cl_rx_valid[1]  = cl1_rx_valid;
   assign cl1_rx_ready    = cl_rx_ready[1];
   assign cl2_tx_data     = cl_tx_data[2];
   assign cl2_tx_last     = cl_tx_last[2];
   assign cl2_tx_valid    = cl_tx_valid[2];
-  assign cl_tx_ready[2]  = cl2_tx_ready & port_open;
+  assign cl_tx_ready[2]  = cl2_tx_ready;
   assign cl_rx_data[2]   = cl2_rx_data;
   assign cl_rx_last[2]   = cl2_rx_last;
-  assign cl_rx_valid[2]  = cl2_rx_valid & port_open;
+  assign cl_rx_valid[2]  = cl2_rx_valid;
   assign cl2_rx_ready    = cl_rx_ready[2];
   assign cl3_tx_data     = cl_tx_data[3];
   assign cl3_tx_last     = cl_tx_last[3];
   assign cl3_tx_valid    = cl_tx_valid[3];
-  assign cl_tx_ready[3]  = cl3_tx_ready & port_open;
+  assign cl_tx_ready[3]  = cl3_tx_ready;
   assign cl_rx_data[3]   = cl3_rx_data;
   assign cl_rx_last[3]   = cl3_rx_last;
-  assign cl_rx_valid[3]  = cl3_rx_valid & port_open;
+  assign cl_rx_valid[3]  = cl3_rx_valid;
   assign cl3_rx_ready    = cl_rx_ready[3];
   assign cl4_tx_data     = cl_tx_data[4];
   assign cl4_tx_last     = cl_tx_last[4];
   assign cl4_tx_valid    = cl_tx_valid[4];
-  assign cl_tx_ready[4]  = cl4_tx_ready & port_open;
+  assign cl_tx_ready[4]  = cl4_tx_ready;
   assign cl_rx_data[4]   = cl4_rx_data;
   assign cl_rx_last[4]   = cl4_rx_last;
-  assign cl_rx_valid[4]  = cl4_rx_valid & port_open;
+  assign cl_rx_valid[4]  = cl4_rx_valid;
   assign cl4_rx_ready    = cl_rx_ready[4];
   assign cl5_tx_data     = cl_tx_data[5];
   assign cl5_tx_last     = cl_tx_last[5];
   assign cl5_tx_valid    = cl_tx_valid[5];
-  assign cl_tx_ready[5]  = cl5_tx_ready & port_open;
+  assign cl_tx_ready[5]  = cl5_tx_ready;
   assign cl_rx_data[5]   = cl5_rx_data;
   assign cl_rx_last[5]   = cl5_rx_last;
-  assign cl_rx_valid[5]  = cl5_rx_valid & port_open;
+  assign cl_rx_valid[5]  = cl5_rx_valid;
   assign cl5_rx_ready    = cl_rx_ready[5];
   assign cl6_tx_data     = cl_tx_data[6];
   assign cl6_tx_last     = cl_tx_last[6];
   assign cl6_tx_valid    = cl_tx_valid[6];
-  assign cl_tx_ready[6]  = cl6_tx_ready & port_open;
+  assign cl_tx_ready[6]  = cl6_tx_ready;
   assign cl_rx_data[6]   = cl6_rx_data;
   assign cl_rx_last[6]   = cl6_rx_last;
-  assign cl_rx_valid[6]  = cl6_rx_valid & port_open;
+  assign cl_rx_valid[6]  = cl6_rx_valid;
   assign cl6_rx_ready    = cl_rx_ready[6];
   assign cl7_tx_data     = cl_tx_data[7];
   assign cl7_tx_last     = cl_tx_last[7];
   assign cl7_tx_valid    = cl_tx_valid[7];
-  assign cl_tx_ready[7]  = cl7_tx_ready & port_open;
+  assign cl_tx_ready[7]  = cl7_tx_ready;
   assign cl_rx_data[7]   = cl7_rx_data;
   assign cl_rx_last[7]   = cl7_rx_last;
-  assign cl_rx_valid[7]  = cl7_rx_valid & port_open;
+  assign cl_rx_valid[7]  = cl7_rx_valid;
   assign cl7_rx_ready    = cl_rx_ready[7];
 
   // slices: north row 0 to 3, south row 4 to 7, west to east
@@ -377,12 +370,12 @@ module pbuf
     .fs_out      (fs_north_0),
     .cl_tx_data  (cl_tx_data[0]),
     .cl_tx_last  (cl_tx_last[0]),
-    .cl_tx_valid (slice_tx_valid[0]),
+    .cl_tx_valid (cl_tx_valid[0]),
     .cl_tx_ready (cl_tx_ready[0]),
     .cl_rx_data  (cl_rx_data[0]),
     .cl_rx_last  (cl_rx_last[0]),
     .cl_rx_valid (cl_rx_valid[0]),
-    .cl_rx_ready (slice_rx_ready[0]),
+    .cl_rx_ready (cl_rx_ready[0]),
     .mbist_run   (mbist_run),
     .mbist_done  (slice_mbist_done[0]),
     .mbist_fail  (slice_mbist_fail[0]),
@@ -408,12 +401,12 @@ module pbuf
     .fs_out      (fs_north_1),
     .cl_tx_data  (cl_tx_data[1]),
     .cl_tx_last  (cl_tx_last[1]),
-    .cl_tx_valid (slice_tx_valid[1]),
+    .cl_tx_valid (cl_tx_valid[1]),
     .cl_tx_ready (cl_tx_ready[1]),
     .cl_rx_data  (cl_rx_data[1]),
     .cl_rx_last  (cl_rx_last[1]),
     .cl_rx_valid (cl_rx_valid[1]),
-    .cl_rx_ready (slice_rx_ready[1]),
+    .cl_rx_ready (cl_rx_ready[1]),
     .mbist_run   (mbist_run),
     .mbist_done  (slice_mbist_done[1]),
     .mbist_fail  (slice_mbist_fail[1]),
@@ -439,12 +432,12 @@ module pbuf
     .fs_out      (fs_north_2),
     .cl_tx_data  (cl_tx_data[2]),
     .cl_tx_last  (cl_tx_last[2]),
-    .cl_tx_valid (slice_tx_valid[2]),
+    .cl_tx_valid (cl_tx_valid[2]),
     .cl_tx_ready (cl_tx_ready[2]),
     .cl_rx_data  (cl_rx_data[2]),
     .cl_rx_last  (cl_rx_last[2]),
     .cl_rx_valid (cl_rx_valid[2]),
-    .cl_rx_ready (slice_rx_ready[2]),
+    .cl_rx_ready (cl_rx_ready[2]),
     .mbist_run   (mbist_run),
     .mbist_done  (slice_mbist_done[2]),
     .mbist_fail  (slice_mbist_fail[2]),
@@ -470,12 +463,12 @@ module pbuf
     .fs_out      (fs_north_3),
     .cl_tx_data  (cl_tx_data[3]),
     .cl_tx_last  (cl_tx_last[3]),
-    .cl_tx_valid (slice_tx_valid[3]),
+    .cl_tx_valid (cl_tx_valid[3]),
     .cl_tx_ready (cl_tx_ready[3]),
     .cl_rx_data  (cl_rx_data[3]),
     .cl_rx_last  (cl_rx_last[3]),
     .cl_rx_valid (cl_rx_valid[3]),
-    .cl_rx_ready (slice_rx_ready[3]),
+    .cl_rx_ready (cl_rx_ready[3]),
     .mbist_run   (mbist_run),
     .mbist_done  (slice_mbist_done[3]),
     .mbist_fail  (slice_mbist_fail[3]),
@@ -501,12 +494,12 @@ module pbuf
     .fs_out      (fs_south_0),
     .cl_tx_data  (cl_tx_data[4]),
     .cl_tx_last  (cl_tx_last[4]),
-    .cl_tx_valid (slice_tx_valid[4]),
+    .cl_tx_valid (cl_tx_valid[4]),
     .cl_tx_ready (cl_tx_ready[4]),
     .cl_rx_data  (cl_rx_data[4]),
     .cl_rx_last  (cl_rx_last[4]),
     .cl_rx_valid (cl_rx_valid[4]),
-    .cl_rx_ready (slice_rx_ready[4]),
+    .cl_rx_ready (cl_rx_ready[4]),
     .mbist_run   (mbist_run),
     .mbist_done  (slice_mbist_done[4]),
     .mbist_fail  (slice_mbist_fail[4]),
@@ -532,12 +525,12 @@ module pbuf
     .fs_out      (fs_south_1),
     .cl_tx_data  (cl_tx_data[5]),
     .cl_tx_last  (cl_tx_last[5]),
-    .cl_tx_valid (slice_tx_valid[5]),
+    .cl_tx_valid (cl_tx_valid[5]),
     .cl_tx_ready (cl_tx_ready[5]),
     .cl_rx_data  (cl_rx_data[5]),
     .cl_rx_last  (cl_rx_last[5]),
     .cl_rx_valid (cl_rx_valid[5]),
-    .cl_rx_ready (slice_rx_ready[5]),
+    .cl_rx_ready (cl_rx_ready[5]),
     .mbist_run   (mbist_run),
     .mbist_done  (slice_mbist_done[5]),
     .mbist_fail  (slice_mbist_fail[5]),
@@ -563,12 +556,12 @@ module pbuf
     .fs_out      (fs_south_2),
     .cl_tx_data  (cl_tx_data[6]),
     .cl_tx_last  (cl_tx_last[6]),
-    .cl_tx_valid (slice_tx_valid[6]),
+    .cl_tx_valid (cl_tx_valid[6]),
     .cl_tx_ready (cl_tx_ready[6]),
     .cl_rx_data  (cl_rx_data[6]),
     .cl_rx_last  (cl_rx_last[6]),
     .cl_rx_valid (cl_rx_valid[6]),
-    .cl_rx_ready (slice_rx_ready[6]),
+    .cl_rx_ready (cl_rx_ready[6]),
     .mbist_run   (mbist_run),
     .mbist_done  (slice_mbist_done[6]),
     .mbist_fail  (slice_mbist_fail[6]),
@@ -594,12 +587,12 @@ module pbuf
     .fs_out      (fs_south_3),
     .cl_tx_data  (cl_tx_data[7]),
     .cl_tx_last  (cl_tx_last[7]),
-    .cl_tx_valid (slice_tx_valid[7]),
+    .cl_tx_valid (cl_tx_valid[7]),
     .cl_tx_ready (cl_tx_ready[7]),
     .cl_rx_data  (cl_rx_data[7]),
     .cl_rx_last  (cl_rx_last[7]),
     .cl_rx_valid (cl_rx_valid[7]),
-    .cl_rx_ready (slice_rx_ready[7]),
+    .cl_rx_ready (cl_rx_ready[7]),
     .mbist_run   (mbist_run),
     .mbist_done  (slice_mbist_done[7]),
     .mbist_fail  (slice_mbist_fail[7]),
