@@ -1604,6 +1604,22 @@ module pbuf_tb;
     apb_access(1'b0, REG_MBIST_STATUS, '0, status, error, 1'b1);
     if (error !== 1'b0 || status !== 32'd0)
       fail($sformatf("first APB access after rst_n: MBIST_STATUS %h, pslverr %b (expected 00000000, 0)", status, error));
+
+    // A start from the TAP, then a short rst_n pulse that ends while the
+    // start pulse is still high in the core. The reset stops that test, and
+    // the same pulse must not begin another one.
+    tap_start_mbist();
+    wait_cycles(8);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    wait_cycles(8);
+    @(negedge clk);
+    rst_n <= 1'b1;
+    wait_core_ready();
+    wait_apb_reset_gone();
+    apb_access(1'b0, REG_MBIST_STATUS, '0, status, error, 1'b1);
+    if (error !== 1'b0 || status !== 32'd0)
+      fail($sformatf("MBIST_STATUS %h, pslverr %b after a TAP start cut short by rst_n (expected 00000000, 0)", status, error));
     burst(30, 1500, CLUSTERS, 1'b1);
   endtask
 
