@@ -1388,6 +1388,17 @@ module pbuf_tb;
     end
     wait_ingress_idle();
 
+    // Cluster 0 lets its packets go, which frees the chunks of one south
+    // slice, then takes one-beat packets with a payload, each of which opens
+    // a chunk in that slice in the cycle after the one before.
+    set_hlen(1, 4);
+    answer_budget[0] = -1;
+    while (pending[0].size() > 0) @(posedge clk);
+    wait_cycles(300);
+    for (int i = 0; i < 48; i++) p = send(64, 1, 0);
+    wait_ingress_idle();
+    answer_budget[0] = 0;
+
     // multi-chunk packets for the south clusters go through what is left
     for (int n = 4; n < CLUSTERS; n++) begin
       answer_delay_max[n] = 30;
