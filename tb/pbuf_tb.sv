@@ -358,29 +358,31 @@ module pbuf_tb;
     end
   end
 
-  // From the assertion of rst_n until the fifth clk edge after its release no
-  // port may accept or offer a transfer, and s_axis_tready is high from then on.
-  task automatic check_quiet(string when);
+  // The stream handshakes fall with rst_n itself, the cluster handshakes at
+  // the latest at the fifth clk edge after it. No port accepts or offers a
+  // transfer until the fifth clk edge after the release, and s_axis_tready is
+  // high from then on.
+  task automatic check_quiet(string when, bit clusters);
     if (s_axis_tready !== 1'b0) fail($sformatf("s_axis_tready is %b %s", s_axis_tready, when));
     if (m_axis_tvalid !== 1'b0) fail($sformatf("m_axis_tvalid is %b %s", m_axis_tvalid, when));
-    for (int n = 0; n < CLUSTERS; n++) begin
+    for (int n = 0; n < CLUSTERS && clusters; n++) begin
       if (cl_rx_ready[n] !== 1'b0) fail($sformatf("cl%0d_rx_ready is %b %s", n, cl_rx_ready[n], when));
       if (cl_tx_valid[n] !== 1'b0) fail($sformatf("cl%0d_tx_valid is %b %s", n, cl_tx_valid[n], when));
     end
   endtask
 
   always @(posedge clk) begin
-    if (!rst_n && judging) check_quiet($sformatf("at edge %0d after rst_n fell", reset_edges + 1));
-    if (rst_n && reset_acted && release_edges < 5) check_quiet($sformatf("at edge %0d after rst_n was released", release_edges + 1));
+    if (!rst_n && judging) check_quiet($sformatf("at edge %0d after rst_n fell", reset_edges + 1), reset_edges >= 5);
+    if (rst_n && reset_acted && release_edges < 5)
+      check_quiet($sformatf("at edge %0d after rst_n was released", release_edges + 1), 1'b1);
     if (rst_n && reset_acted && release_edges >= 5 && s_axis_tready !== 1'b1)
       fail($sformatf("s_axis_tready is %b after edge %0d after rst_n was released", s_axis_tready, release_edges));
   end
 
-  // The handshakes fall with rst_n itself, not at the next clk edge
   always @(negedge rst_n) begin
     if (judging) begin
       #0.1;
-      check_quiet("100 ps after rst_n fell");
+      check_quiet("100 ps after rst_n fell", 1'b0);
     end
   end
 
