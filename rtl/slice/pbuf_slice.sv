@@ -66,7 +66,6 @@ module pbuf_slice
   logic rx_ready_q;
   logic rx_ready_next;
   logic rx_allow_next;
-  logic rx_bank_busy_next;
   logic mbist_run_q;
   logic reset_q;
   logic rd_in_hit;
@@ -381,7 +380,9 @@ module pbuf_slice
 
   // cluster receive
   logic [1:0]   rx_bank_busy;
-  logic         rx_claim_any;
+  logic         rx_header_busy;
+  logic         rx_ready;
+  logic         rx_header_phase;
   logic         rx_write;
   logic         rx_bank;
   logic         rx_half;
@@ -392,25 +393,26 @@ module pbuf_slice
   // A header beat is written from the port in the cycle that accepts it, so
   // the write of the message's last beat is done at the edge that completes
   // it. The port takes a header beat only in a cycle with no ingress header
-  // write and no rejoiner header read, decoded one cycle ahead from the chain
-  // inputs for either bank. The ready register also holds the root gate open,
-  // and it rises one cycle after cl_rx_valid.
+  // write and no rejoiner header read on either bank, and both come from the
+  // captured chain words, so the late rd_in only reaches the capture
+  // registers. The ready register also holds the root gate open, and it rises
+  // one cycle after cl_rx_valid.
   assign rx_bank_busy = ig_bank_write | rj_bank_read;
-  assign rx_bank_busy_next = (ig_in_word.valid && ig_in_word.slice == slice_id && !ig_in_word.payload) || (rd_in_hit && rd_in_word.rd_data && !rd_in_word.rd_payload);
+  assign rx_header_busy = ig_hdr_write || (rj_read && !cmd_q.rd_payload);
   assign rx_allow_next = rst_n && !mbist_run && !mbist_hold;
-  assign cl_rx_ready = rx_ready_q;
+  assign rx_ready = rx_ready_q && !(rx_header_phase && rx_header_busy);
+  assign cl_rx_ready = rx_ready;
 
   pbuf_slice_cluster_rx u_cluster_rx (
     .clk            (core_clk),
     .init           (init),
-    .ready          (rx_ready_q),
+    .ready          (rx_ready),
     .allow_next     (rx_allow_next),
-    .bank_busy_next (rx_bank_busy_next),
     .ready_next     (rx_ready_next),
+    .header_phase   (rx_header_phase),
     .cl_rx_data     (cl_rx_data),
     .cl_rx_last     (cl_rx_last),
     .cl_rx_valid    (cl_rx_valid),
-    .claim          (rx_claim_any),
     .lookup_index   (lookup_index),
     .lookup_slot    (lookup_slot),
     .cmp_valid      (cmp_valid),
@@ -435,10 +437,16 @@ module pbuf_slice
   logic [5:0] tx_addr;
   logic       tx_grant;
   logic       tx_busy;
+  logic [3:0] rx_claim;
 
-  // The transmit side keeps off both banks while a write-back may come, so
-  // that its grant does not wait for the write-back's slot lookup.
-  assign tx_grant = tx_read && !rx_bank_busy[tx_bank] && !rx_claim_any;
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      rx_claim[m] = rx_write && rx_bank == 1'(m / 2) && rx_half == 1'(m % 2);
+    end
+  end
+
+  // The transmit side yields to a write-back only on the macro it writes.
+  assign tx_grant = tx_read && !rx_bank_busy[tx_bank] && !rx_claim[{tx_bank, tx_half}];
 
   pbuf_slice_cluster_tx u_cluster_tx (
     .clk             (core_clk),
@@ -468,19 +476,10 @@ module pbuf_slice
   );
 
   // header store: bank b is macros 2b (bits 255:0) and 2b+1 (bits 511:256)
-  // A write-back takes its macro's address and data whenever the port is
-  // ready for a header beat, and only the enable waits for cl_rx_valid.
-  logic [3:0]        rx_claim;
   logic [3:0]        header_ce;
   logic [3:0]        header_we;
   logic [3:0][5:0]   header_addr;
   logic [3:0][255:0] header_wd;
-
-  always_comb begin
-    for (int m = 0; m < 4; m++) begin
-      rx_claim[m] = rx_claim_any && rx_bank == 1'(m / 2) && rx_half == 1'(m % 2);
-    end
-  end
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
@@ -497,7 +496,7 @@ module pbuf_slice
         header_ce[m] = 1'b1;
         header_addr[m] = {cmd_q.rd_addr[6:2], cmd_q.rd_addr[0]};
       end else if (rx_claim[m]) begin
-        header_ce[m] = rx_write;
+        header_ce[m] = 1'b1;
         header_we[m] = 1'b1;
         header_addr[m] = rx_addr;
       end else if (tx_grant && tx_bank == 1'(m / 2) && tx_half == 1'(m % 2)) begin

@@ -1,26 +1,23 @@
 // Cluster receive port. A completion beat is held in the completion register
 // until the ring takes it, and the rewritten header beats that follow are
 // written straight from the port into the entry's header slot, one macro per
-// beat. cl_rx_ready is a register on the ungated clock, loaded one cycle ahead
-// with a prediction that keeps every accepted header beat clear of ingress and
-// rejoiner accesses to the header store.
+// beat. The header store's enable comes from registers only, so it writes in
+// every header-phase cycle with ready high. The slice holds ready low in the
+// header phase while ingress or the rejoiner takes the header store.
 module pbuf_slice_cluster_rx (
   input  logic         clk,
   input  logic         init,
 
-  // ready register and its next value
+  // port ready and the next value of its register
   input  logic         ready,
   input  logic         allow_next,
-  input  logic         bank_busy_next,
   output logic         ready_next,
+  output logic         header_phase,
 
   // cluster port
   input  logic [255:0] cl_rx_data,
   input  logic         cl_rx_last,
   input  logic         cl_rx_valid,
-
-  // a write-back may take the header store in this cycle
-  output logic         claim,
 
   // slot lookup
   output logic [5:0]   lookup_index,
@@ -47,7 +44,7 @@ module pbuf_slice_cluster_rx (
 
   logic        header_phase_q;
   logic [1:0]  beat_q;
-  logic [5:0]  slot;
+  logic [5:0]  slot_q;
   logic        capture;
   logic        cmp_valid_q;
   logic [5:0]  cmp_index_q;
@@ -58,23 +55,31 @@ module pbuf_slice_cluster_rx (
   logic        accept;
   logic        accept_cmp;
   logic        accept_header;
-  logic        header_phase_next;
-  logic        cmp_busy_next;
+  logic        cmp_busy;
 
-  // a completion beat needs a free completion register, a header beat a
-  // header store with no ingress write or rejoiner read in that cycle
-  assign header_phase_next = accept ? !cl_rx_last : header_phase_q;
-  assign cmp_busy_next = (cmp_valid_q && !cmp_taken) || (accept && cl_rx_last);
-  assign ready_next = allow_next && cl_rx_valid && (header_phase_next ? !bank_busy_next : !cmp_busy_next);
+  // ready for the next cycle
+  // After a transfer, ready stays high only for the header beat that follows
+  // a header beat. A completion beat fills the completion register or starts
+  // the slot lookup, and the last beat ends the message. Without a transfer a
+  // header beat may come at once and a completion beat needs a free
+  // completion register.
+  assign cmp_busy = cmp_valid_q && !cmp_taken;
+  assign ready_next = allow_next && cl_rx_valid && (ready ? header_phase_q && !cl_rx_last : header_phase_q || !cmp_busy);
+  assign header_phase = header_phase_q;
 
   assign accept = cl_rx_valid && ready;
   assign accept_cmp = accept && !header_phase_q;
   assign accept_header = accept && header_phase_q;
 
-  // The slot is looked up from the registered ring index rather than from
-  // the port, to keep the table multiplexer off the input path.
+  // slot lookup
+  // The first header beat is taken two cycles after the completion beat at
+  // the earliest, so the slot is looked up into a register and the header
+  // store's address multiplexer sees no table lookup.
   assign lookup_index = cmp_index_q;
-  assign slot = lookup_slot;
+
+  always_ff @(posedge clk) begin
+    slot_q <= lookup_slot;
+  end
 
   always_ff @(posedge clk) begin
     if (init) begin
@@ -96,10 +101,8 @@ module pbuf_slice_cluster_rx (
   always_ff @(posedge clk) begin
     if (init) begin
       cmp_valid_q <= 1'b0;
-    end else if (accept && cl_rx_last) begin
-      cmp_valid_q <= 1'b1;
-    end else if (cmp_taken) begin
-      cmp_valid_q <= 1'b0;
+    end else begin
+      cmp_valid_q <= cmp_busy || (accept && cl_rx_last);
     end
   end
 
@@ -125,15 +128,18 @@ module pbuf_slice_cluster_rx (
   assign cmp_meta = cmp_meta_q;
 
   // header write-back
-  assign hdr_write = accept_header;
-  assign hdr_bank = slot[0];
+  // A cycle with ready high and valid low writes whatever the port carries
+  // into the row that the next beat will write again, so only the accepted
+  // beats remain. The slot is not read before its completion is done.
+  assign hdr_write = ready && header_phase_q;
+  assign hdr_bank = slot_q[0];
   assign hdr_half = beat_q[0];
-  assign hdr_addr = {slot[5:1], beat_q[1]};
+  assign hdr_addr = {slot_q[5:1], beat_q[1]};
   assign hdr_data = cl_rx_data;
 
-  assign claim = ready && header_phase_q;
-
-  assign busy = cmp_valid_q;
+  // The clock runs through a whole rewrite, because the slot register loads
+  // in the cycle after the completion beat, while ready is low.
+  assign busy = cmp_valid_q || header_phase_q;
 
   always_ff @(posedge clk) begin
     if (!init) begin

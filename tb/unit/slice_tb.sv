@@ -80,6 +80,26 @@ module slice_tb;
   always @(posedge u_dut.ig_clk) ig_edges++;
   always @(posedge u_dut.cmd_clk) cmd_edges++;
 
+  // cluster receive handshake
+  // The header write-back is enabled from registers, so every header beat
+  // taken at the port must find it enabled, and ready must stay low in the
+  // cycle after the last beat of a message.
+  bit rx_last_q = 1'b0;
+  int unsigned rx_write_errors = 0;
+  int unsigned rx_ready_errors = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (cl_rx_valid && cl_rx_ready && u_dut.rx_header_phase && !u_dut.rx_write) begin
+        rx_write_errors++;
+      end
+      if (rx_last_q && cl_rx_ready) begin
+        rx_ready_errors++;
+      end
+    end
+    rx_last_q <= cl_rx_valid && cl_rx_ready && cl_rx_last;
+  end
+
   // reference free lists
   int unsigned chunk_list [$];
   int unsigned hdr_list [$];
@@ -246,8 +266,11 @@ module slice_tb;
   endtask
 
   // cluster side: send one completion; returns the edge that took the last beat
+  int unsigned rx_waits [5];
+
   task automatic send_completion(input int unsigned entry, input bit transmit, input bit rewrite, input int unsigned new_len, input logic [15:0] meta, input logic [1023:0] image, output int unsigned last_edge);
     int unsigned beats;
+    int unsigned waited;
     beats = rewrite ? 1 + (new_len + 31) / 32 : 1;
     for (int k = 0; k < beats; k++) begin
       @(negedge clk);
@@ -263,9 +286,12 @@ module slice_tb;
       end else begin
         cl_rx_data = image[256 * (k - 1) +: 256];
       end
+      waited = 0;
       while (!cl_rx_ready) begin
         @(negedge clk);
+        waited++;
       end
+      rx_waits[k] = waited;
       last_edge = cycle + 1;
     end
     @(negedge clk);
@@ -451,6 +477,8 @@ module slice_tb;
     rewrite_a[511:0] = pattern_word(900);
     rewrite_a[1023:320] = '0;
     send_completion(0, 1'b1, 1'b1, 40, 16'hBEEF, rewrite_a, last_edge);
+    check(rx_waits[0] == 1, $sformatf("completion beat taken %0d cycles after valid on an idle slice", rx_waits[0]));
+    check(rx_waits[1] == 1 && rx_waits[2] == 0, $sformatf("header beats taken %0d and %0d cycles after valid", rx_waits[1], rx_waits[2]));
     check(!request.valid && cycle == last_edge, "request before the edge after the last completion beat");
     @(negedge clk);
     check(request.valid && cycle == last_edge + 1, $sformatf("head request at edge %0d, last beat at edge %0d", cycle, last_edge));
@@ -581,7 +609,8 @@ module slice_tb;
     idle_cycles(4);
 
     // packet D gets a four-beat rewritten header while packet E's header and
-    // descriptor arrive on the ingress chain
+    // descriptor arrive on the ingress chain and the rejoiner reads packet B's
+    // old header from the bank that D's write-back uses
     send_header(4000, 128, slot_d, image_d);
     send_descriptor(8'd128, 14'd0, 9'd0, 1'b0, 4'd4);
     check_message(3, 128, 0, 1'b0, 4, image_d);
@@ -605,7 +634,23 @@ module slice_tb;
         send_header(5000, 64, slot_e, image_e);
         send_descriptor(8'd64, 14'd0, 9'd0, 1'b0, 4'd5);
       end
+      begin
+        idle_cycles(3);
+        for (int k = 0; k < 12; k++) begin
+          send_read(1'b0, 1'b1, 1'b0, 4'(k), {1'b0, 6'(slot_b), 1'b0});
+          @(negedge clk);
+        end
+        rd_in = '0;
+      end
+      begin
+        idle_cycles(6);
+        for (int k = 0; k < 12; k++) begin
+          check(ret.valid && !ret.miss && ret.tag == 4'(k) && ret.data == image_b[511:0], $sformatf("header read %0d during a write-back on its bank", k));
+          @(negedge clk);
+        end
+      end
     join
+    check(slot_b % 2 == slot_d % 2, "packet B's slot on the bank of packet D's write-back");
     check(slot_d == 3 && slot_e == 4, "header slots of D and E");
     for (int row = 0; row < 2; row++) begin
       @(negedge clk);
@@ -677,6 +722,8 @@ module slice_tb;
     check(request.valid && request.slot == 6'd0 && request.hdr_len == 8'd32 && request.seq == !seq_a, "request after MBIST");
 
     idle_cycles(4);
+    check(rx_write_errors == 0, $sformatf("%0d header beats taken without the write-back enabled", rx_write_errors));
+    check(rx_ready_errors == 0, $sformatf("cluster receive ready high after the last beat %0d times", rx_ready_errors));
     if (errors == 0) begin
       $display("PASS: slice unit test, %0d checks", checks);
       $finish;
