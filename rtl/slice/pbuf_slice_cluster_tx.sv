@@ -2,7 +2,10 @@
 // from the ring, then its header in 256-bit beats read from one macro at a
 // time. Reads are issued only with room in a three-entry output buffer for
 // every read in flight, so the macro latency and cl_tx_ready never lose a beat.
-// The buffer shifts toward entry 0, which drives the port directly.
+// The buffer is an output register that drives the port directly and a
+// two-entry queue behind it. The queue is written on every push and read by
+// registered pointers, so cl_tx_ready reaches only the output register's load
+// enable and the pointers.
 module pbuf_slice_cluster_tx (
   input  logic             clk,
   input  logic             init,
@@ -58,13 +61,15 @@ module pbuf_slice_cluster_tx (
   logic [1:0]           last_beat_q;
   logic [4:0]           tail_q;
   tx_flight_t           flight_q;
-  logic [2:0][255:0]    buffer_data_q;
-  logic [2:0]           buffer_last_q;
-  logic [1:0]           buffer_count_q;
-  logic [1:0]           buffer_count_next;
+  logic [255:0]         buffer_data_q;
+  logic                 buffer_last_q;
   logic                 buffer_valid_q;
-  logic [3:0]           buffer_at;
-  logic [2:0]           buffer_fill;
+  logic [1:0]           buffer_count_q;
+  logic [1:0][255:0]    queue_data_q;
+  logic [1:0]           queue_last_q;
+  logic                 queue_write_q;
+  logic                 queue_read_q;
+  logic [1:0]           queue_count_q;
 
   logic                 room;
   logic [7:0]           hdr_len_minus_one;
@@ -73,7 +78,11 @@ module pbuf_slice_cluster_tx (
   logic [255:0]         header_beat;
   logic [255:0]         buffer_in;
   logic                 buffer_push;
-  logic                 buffer_pop;
+  logic                 buffer_load;
+  logic                 load_valid;
+  logic                 queue_empty;
+  logic [255:0]         load_data;
+  logic                 load_last;
 
   // one place for every read in flight
   assign room = buffer_count_q == 2'd0 || buffer_count_q == 2'd1 || (buffer_count_q == 2'd2 && !flight_q.valid);
@@ -175,45 +184,66 @@ module pbuf_slice_cluster_tx (
   assign buffer_in = flight_q.from_ring ? desc_beat : header_beat;
 
   // output buffer
+  // The output register loads whenever it is empty or popped and a beat is
+  // there, from the queue if the queue holds one, else the beat arriving. A
+  // pushed beat is always written at the queue's write pointer, which then
+  // moves on only if the beat did not go straight to the output register.
+  // The queue holds a beat only while the output register does, so the write
+  // pointer's entry is free at every push.
   assign buffer_push = flight_q.valid;
-  assign buffer_pop = cl_tx_valid && cl_tx_ready;
+  assign buffer_load = !buffer_valid_q || cl_tx_ready;
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      buffer_at[i] = buffer_count_q == 2'(i);
-    end
-    for (int i = 0; i < 3; i++) begin
-      buffer_fill[i] = buffer_pop ? buffer_at[i + 1] : buffer_at[i];
+  assign queue_empty = queue_count_q == 2'd0;
+  assign load_valid = buffer_push || !queue_empty;
+  assign load_data = queue_empty ? buffer_in : queue_data_q[queue_read_q];
+  assign load_last = queue_empty ? flight_q.last : queue_last_q[queue_read_q];
+
+  // Each next state is formed for both values of the late cl_tx_ready, which
+  // then only selects one of them.
+  always_ff @(posedge clk) begin
+    if (init) begin
+      buffer_valid_q <= 1'b0;
+      queue_write_q <= 1'b0;
+      queue_read_q <= 1'b0;
+      queue_count_q <= 2'd0;
+    end else if (buffer_load) begin
+      buffer_valid_q <= load_valid;
+      queue_write_q <= queue_write_q ^ (buffer_push && !queue_empty);
+      queue_read_q <= queue_read_q ^ !queue_empty;
+      queue_count_q <= queue_count_q + 2'(buffer_push && !queue_empty) - 2'(!queue_empty);
+    end else begin
+      queue_write_q <= queue_write_q ^ buffer_push;
+      queue_count_q <= queue_count_q + 2'(buffer_push);
     end
   end
-
-  assign buffer_count_next = buffer_count_q + 2'(buffer_push) - 2'(buffer_pop);
 
   always_ff @(posedge clk) begin
     if (init) begin
       buffer_count_q <= 2'd0;
-      buffer_valid_q <= 1'b0;
+    end else if (cl_tx_ready) begin
+      buffer_count_q <= buffer_count_q + 2'(buffer_push) - 2'(buffer_valid_q);
     end else begin
-      buffer_count_q <= buffer_count_next;
-      buffer_valid_q <= buffer_count_next != 2'd0;
+      buffer_count_q <= buffer_count_q + 2'(buffer_push);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      if (buffer_push && buffer_fill[i]) begin
-        buffer_data_q[i] <= buffer_in;
-        buffer_last_q[i] <= flight_q.last;
-      end else if (buffer_pop && i < 2) begin
-        buffer_data_q[i] <= buffer_data_q[i + 1];
-        buffer_last_q[i] <= buffer_last_q[i + 1];
-      end
+    if (buffer_load && load_valid) begin
+      buffer_data_q <= load_data;
+      buffer_last_q <= load_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_push) begin
+      queue_data_q[queue_write_q] <= buffer_in;
+      queue_last_q[queue_write_q] <= flight_q.last;
     end
   end
 
   assign cl_tx_valid = buffer_valid_q;
-  assign cl_tx_data = buffer_data_q[0];
-  assign cl_tx_last = buffer_last_q[0];
+  assign cl_tx_data = buffer_data_q;
+  assign cl_tx_last = buffer_last_q;
 
   assign busy = state_q != TX_IDLE || flight_q.valid || buffer_count_q != 2'd0 || entry_valid;
 
@@ -223,6 +253,8 @@ module pbuf_slice_cluster_tx (
       assert (!(state_q == TX_DESC && ring_data_valid && desc_hdr_len == 8'd0));
       assert (!(buffer_push && buffer_count_q == 2'd3));
       assert (!(buffer_valid_q && !enable));
+      assert (!(!queue_empty && !buffer_valid_q));
+      assert (buffer_count_q == 2'(buffer_valid_q) + queue_count_q);
     end
   end
 
