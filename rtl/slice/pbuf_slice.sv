@@ -383,7 +383,7 @@ module pbuf_slice
   logic         rx_header_busy;
   logic         rx_ready;
   logic         rx_header_phase;
-  logic         rx_write;
+  logic         rx_claim_any;
   logic         rx_bank;
   logic         rx_half;
   logic [5:0]   rx_addr;
@@ -422,7 +422,6 @@ module pbuf_slice
     .cmp_hdr_len    (cmp_hdr_len),
     .cmp_meta       (cmp_meta),
     .cmp_taken      (cmp_taken),
-    .hdr_write      (rx_write),
     .hdr_bank       (rx_bank),
     .hdr_half       (rx_half),
     .hdr_addr       (rx_addr),
@@ -439,9 +438,16 @@ module pbuf_slice
   logic       tx_busy;
   logic [3:0] rx_claim;
 
+  // A write-back claims its macro whenever the ready register is set in the
+  // header phase, even in a cycle that takes no beat (valid low, or ready
+  // masked by the other bank). Such a cycle writes the row that the next
+  // beat will write again, and the slot is not read before its completion
+  // is done, so only the accepted beats remain.
+  assign rx_claim_any = rx_ready_q && rx_header_phase;
+
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      rx_claim[m] = rx_write && rx_bank == 1'(m / 2) && rx_half == 1'(m % 2);
+      rx_claim[m] = rx_claim_any && rx_bank == 1'(m / 2) && rx_half == 1'(m % 2);
     end
   end
 
@@ -675,7 +681,7 @@ module pbuf_slice
       assert (!(chunk_pop && chunk_head[0] != ig_q.index));
       assert (!(hdr_pop && hdr_count == 7'd0));
       assert (!(lnk_hit_q && 32'(ig_q.lnk_index) >= CHUNKS));
-      assert (!(rx_write && rx_bank_busy[rx_bank]));
+      assert (!(rx_ready && rx_header_phase && rx_bank_busy[rx_bank]));
     end
   end
 

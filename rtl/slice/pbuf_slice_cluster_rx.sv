@@ -1,9 +1,8 @@
 // Cluster receive port. A completion beat is held in the completion register
 // until the ring takes it, and the rewritten header beats that follow are
 // written straight from the port into the entry's header slot, one macro per
-// beat. The header store's enable comes from registers only, so it writes in
-// every header-phase cycle with ready high. The slice holds ready low in the
-// header phase while ingress or the rejoiner takes the header store.
+// beat. The slice holds ready low in the header phase while ingress or the
+// rejoiner takes the header store.
 module pbuf_slice_cluster_rx (
   input  logic         clk,
   input  logic         init,
@@ -33,7 +32,6 @@ module pbuf_slice_cluster_rx (
   input  logic         cmp_taken,
 
   // header write-back
-  output logic         hdr_write,
   output logic         hdr_bank,
   output logic         hdr_half,
   output logic [5:0]   hdr_addr,
@@ -128,10 +126,6 @@ module pbuf_slice_cluster_rx (
   assign cmp_meta = cmp_meta_q;
 
   // header write-back
-  // A cycle with ready high and valid low writes whatever the port carries
-  // into the row that the next beat will write again, so only the accepted
-  // beats remain. The slot is not read before its completion is done.
-  assign hdr_write = ready && header_phase_q;
   assign hdr_bank = slot_q[0];
   assign hdr_half = beat_q[0];
   assign hdr_addr = {slot_q[5:1], beat_q[1]};

@@ -82,16 +82,25 @@ module slice_tb;
 
   // cluster receive handshake
   // The header write-back is enabled from registers, so every header beat
-  // taken at the port must find it enabled, and ready must stay low in the
-  // cycle after the last beat of a message.
+  // taken at the port must find one header macro writing it, and ready must
+  // stay low in the cycle after the last beat of a message.
   bit rx_last_q = 1'b0;
   int unsigned rx_write_errors = 0;
   int unsigned rx_ready_errors = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
-      if (cl_rx_valid && cl_rx_ready && u_dut.rx_header_phase && !u_dut.rx_write) begin
-        rx_write_errors++;
+      if (cl_rx_valid && cl_rx_ready && u_dut.rx_header_phase) begin
+        int unsigned writes;
+        writes = 0;
+        for (int m = 0; m < 4; m++) begin
+          if (u_dut.header_ce[m] && u_dut.header_we[m] && u_dut.header_wd[m] == cl_rx_data) begin
+            writes++;
+          end
+        end
+        if (writes != 1) begin
+          rx_write_errors++;
+        end
       end
       if (rx_last_q && cl_rx_ready) begin
         rx_ready_errors++;
