@@ -368,14 +368,18 @@ module pbuf_slice
   logic       rj_read;
   logic       rj_bank;
   logic       rj_refused;
-  logic [1:0] rj_bank_read;
+  logic [1:0] rj_bank_request;
   logic       rj_stripe_read;
 
+  // A header read is refused only by an ingress write on its bank, which
+  // comes first in the header store's multiplexer, so the bank requests
+  // leave the refusal out and the ingress decode reaches the macro address
+  // through fewer levels.
   assign rj_read = rd_hit_q && cmd_q.rd_data;
   assign rj_bank = cmd_q.rd_addr[1];
   assign rj_refused = cmd_q.rd_payload ? ig_stripe_write : ig_bank_write[rj_bank];
-  assign rj_bank_read[0] = rj_read && !cmd_q.rd_payload && !rj_bank && !rj_refused;
-  assign rj_bank_read[1] = rj_read && !cmd_q.rd_payload && rj_bank && !rj_refused;
+  assign rj_bank_request[0] = rj_read && !cmd_q.rd_payload && !rj_bank;
+  assign rj_bank_request[1] = rj_read && !cmd_q.rd_payload && rj_bank;
   assign rj_stripe_read = rj_read && cmd_q.rd_payload && !rj_refused;
 
   // cluster receive
@@ -397,7 +401,7 @@ module pbuf_slice
   // captured chain words, so the late rd_in only reaches the capture
   // registers. The ready register also holds the root gate open, and it rises
   // one cycle after cl_rx_valid.
-  assign rx_bank_busy = ig_bank_write | rj_bank_read;
+  assign rx_bank_busy = ig_bank_write | rj_bank_request;
   assign rx_header_busy = ig_hdr_write || (rj_read && !cmd_q.rd_payload);
   assign rx_allow_next = rst_n && !mbist_run && !mbist_hold;
   assign rx_ready = rx_ready_q && !(rx_header_phase && rx_header_busy);
@@ -498,7 +502,7 @@ module pbuf_slice
         header_we[m] = 1'b1;
         header_addr[m] = {hdr_slot[5:1], ig_q.beat[0]};
         header_wd[m] = ig_q.data[256 * (m % 2) +: 256];
-      end else if (rj_bank_read[m / 2]) begin
+      end else if (rj_bank_request[m / 2]) begin
         header_ce[m] = 1'b1;
         header_addr[m] = {cmd_q.rd_addr[6:2], cmd_q.rd_addr[0]};
       end else if (rx_claim[m]) begin
