@@ -252,8 +252,9 @@ Without rewrite the stored header is sent unchanged, with H' = h. A
 completion for an entry that was not delivered, or a second completion for
 one entry, is a protocol error of the cluster; its effect is undefined.
 The slice may hold ``clN_rx_ready`` low while its header store is busy. It
-raises ready one cycle after ``clN_rx_valid`` rises, and keeps it low for at
-least one cycle between messages.
+raises ready one cycle after ``clN_rx_valid`` rises, keeps it low for at
+least one cycle between messages, and may keep it low for one cycle after a
+completion beat with the rewrite bit.
 
 APB registers
 -------------
