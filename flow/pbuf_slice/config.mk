@@ -55,10 +55,14 @@ export SLICE_M6_OFFSET = 5.4
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/grt_pre.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(SLICE_COMMON_DIR)/scan_stitch.tcl
+export SLICE_CHAIN_TCL = $(SLICE_FLOW_DIR)/chains.tcl
+export PRE_RESIZE_TCL = $(SLICE_FLOW_DIR)/chain_place.tcl
+export SLICE_CHAIN_LAYERS = M5-M6
 export POST_DETAIL_PLACE_TCL = $(SLICE_COMMON_DIR)/place_repair.tcl
 export SLICE_SCAN_CHAINS = 4
 
