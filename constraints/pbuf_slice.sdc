@@ -57,27 +57,39 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Ingress chain
-# ig_in comes from the west neighbour's capture register: its clock-to-output
-# and drive to the east pin at SS, plus the 12 um channel, come to about 150 ps.
-set_input_delay {*}$outside -max 150 [get_ports {ig_in[*]}]
+# The hop runs from our capture register to the next slice's, so the two
+# budgets share one cycle: 833.3 - 25 = 808 ps, less about 10 ps for the
+# 12 um channel and 12 ps for skew between neighbouring slices. The
+# register sits near the middle of the slice, where its own fan-out lies,
+# with about 70 um to either edge. The output side also carries the
+# clock-to-output and the input side only the setup, so ig_out gets 408 ps
+# inside the slice (400 outside) and ig_in 378 ps (430 outside), and
+# 400 + 430 = 808 + 22.
+set_input_delay {*}$outside -max 430 [get_ports {ig_in[*]}]
 set_input_delay {*}$outside -min 30 [get_ports {ig_in[*]}]
-# ig_out leaves our capture register: 600 ps outside leaves 208 ps from the
-# clock pin to the east edge, the next slice's 150 ps plus margin for skew
-# between neighbouring slices.
-set_output_delay {*}$outside -max 600 [get_ports {ig_out[*]}]
+set_output_delay {*}$outside -max 400 [get_ports {ig_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {ig_out[*]}]
 
 # Combinational chains
-# One cycle holds a launch register, up to four hops of 114 ps (slice plus
-# channel on M6) and the capture at the top. A feed-through path gets its
-# hop: input and output delays add up to 833.3 - 25 - 114 = 694 ps. An
-# input that a register captures may have had three hops upstream, and an
-# output that a register drives has three hops and the capture downstream,
-# about 500 ps either way, so its partner port gets the remaining 194 ps.
-set_input_delay {*}$outside -max 500 [get_ports {rd_in[*]}]
-set_output_delay {*}$outside -max 194 [get_ports {rd_out[*]}]
-set_input_delay {*}$outside -max 194 [get_ports {rt_in[*] er_in[*] fs_in[*]}]
-set_output_delay {*}$outside -max 500 [get_ports {rt_out[*] er_out[*] fs_out[*]}]
+# A row's chain cycle holds the launch register and its column wire, up to
+# four hops of 114 ps (slice plus channel on M6), the capture, 25 ps of
+# uncertainty, 85 ps of skew between slice and top leaves and 5% OCV: about
+# 790 ps of 833.3, with 43 ps to spare.
+#
+# These budgets count from the slice's mean clock arrival, and a
+# feed-through path meets that reference at both ends with no pessimism
+# removal between them. The late and early derates on the slice's own tree
+# (about 290 ps at SS) therefore cost every feed-through about 44 ps that
+# the row's own path never sees, since the chain passes the slice without a
+# register. We give it the row's spare: input and output delays of a
+# feed-through add up to 833.3 - 25 - 114 - 44 = 650 ps. An input that a
+# register captures may have had three hops upstream, and an output that a
+# register drives has three hops and the capture downstream, 478 ps either
+# way, so its partner port gets the remaining 172 ps.
+set_input_delay {*}$outside -max 478 [get_ports {rd_in[*]}]
+set_output_delay {*}$outside -max 172 [get_ports {rd_out[*]}]
+set_input_delay {*}$outside -max 172 [get_ports {rt_in[*] er_in[*] fs_in[*]}]
+set_output_delay {*}$outside -max 478 [get_ports {rt_out[*] er_out[*] fs_out[*]}]
 set_input_delay {*}$outside -min 30 [get_ports {rd_in[*] rt_in[*] er_in[*] fs_in[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {rd_out[*] rt_out[*] er_out[*] fs_out[*]}]
 
@@ -95,10 +107,16 @@ set_input_delay {*}$outside -max 417 [get_ports {rst_n mbist_run}]
 set_input_delay {*}$outside -min 20 [get_ports {rst_n mbist_run}]
 set_output_delay {*}$outside -max 417 [get_ports {mbist_done mbist_fail}]
 set_output_delay {*}$outside -min 0 [get_ports {mbist_done mbist_fail}]
-# slice_id is tied at the top, so it never switches. A small budget keeps
-# its paths into the slot multiplexers timed without taking from the chains.
+# slice_id is tied at the top, so it never switches. It keeps a small
+# input budget, and a second cycle for setup so that its decode never
+# sets the placement or sizing of the slot multiplexers that the chains
+# pass through.
 set_input_delay {*}$outside -max 100 [get_ports {slice_id[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {slice_id[*]}]
+# Static strap from the top: two cycles for setup
+set_multicycle_path 2 -setup -from [get_ports {slice_id[*]}]
+# Hold stays at the launch edge
+set_multicycle_path 1 -hold -from [get_ports {slice_id[*]}]
 
 # Scan
 set_input_delay {*}$outside -max [expr {0.5 * $period}] [get_ports {scan_in[*] scan_en test_mode}]

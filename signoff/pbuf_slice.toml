@@ -32,27 +32,27 @@ load_ff = 10
 
 [[timing.port]]
 name = ["ig_in*"]
-input_ns = [0.03, 0.15]
+input_ns = [0.03, 0.43]
 
 [[timing.port]]
 name = ["ig_out*"]
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = ["rd_in*"]
-input_ns = [0.03, 0.5]
+input_ns = [0.03, 0.478]
 
 [[timing.port]]
 name = ["rd_out*"]
-output_ns = [0.0, 0.194]
+output_ns = [0.0, 0.172]
 
 [[timing.port]]
 name = ["rt_in*", "er_in*", "fs_in*"]
-input_ns = [0.03, 0.194]
+input_ns = [0.03, 0.172]
 
 [[timing.port]]
 name = ["rt_out*", "er_out*", "fs_out*"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.478]
 
 [[timing.port]]
 name = ["cl_rx_*", "cl_tx_ready", "rst_n", "mbist_run"]
