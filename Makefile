@@ -26,6 +26,14 @@ check-floorplan-bad:
 	  > $(SLICE_BUILD)/check_floorplan_m7.log
 	grep '^FAIL routing layers' $(SLICE_BUILD)/check_floorplan_m7.log
 
+# Hold buffers in the routed slice, as a share of the standard-cell area
+ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
+.PHONY: slice-hold-share
+slice-hold-share:
+	python3 scripts/hold_share.py --def $(SLICE_BUILD)/pbuf_slice_final.def \
+	  --lef $(foreach v,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(v)_1x_220121a.lef) \
+	  $(foreach m,fakeram7_64x256 fakeram_256x128 fakeram7_128x64,$(ASAP7_LEF)/$(m).lef)
+
 # Picture of the placed slice
 # The viewer leaves out cells under a pixel, so the picture is drawn large
 # enough to show them and then reduced to 64 colours (Debian's pngquant).
