@@ -1376,6 +1376,13 @@ module pbuf_tb;
     drain(30000);
     settle_scoreboard();
     set_reserve(RESERVE_DEFAULT);
+
+    // One-beat packets to cluster 0 in every cycle, more than its port can
+    // carry, while it answers each at once. Completions then keep meeting
+    // the descriptor pushes of the packets behind them.
+    for (int i = 0; i < 300; i++) p = send(urange(1, 64), 0, 0);
+    drain(20000);
+    settle_scoreboard();
   endtask
 
   // Free chunks crowded into one row while one cluster keeps reading and writing
@@ -1390,16 +1397,18 @@ module pbuf_tb;
     end
     wait_ingress_idle();
 
-    // Cluster 0 lets its packets go, which frees the chunks of one south
-    // slice, then takes one-beat packets with a payload, each of which opens
-    // a chunk in that slice in the cycle after the one before.
+    // Each north cluster in turn lets its packets go, which frees only the
+    // south chunks it held, then takes one-beat packets with a payload and
+    // holds them. These open chunks in the freed place in consecutive cycles.
     set_hlen(1, 4);
-    answer_budget[0] = -1;
-    while (pending[0].size() > 0) @(posedge clk);
-    wait_cycles(300);
-    for (int i = 0; i < 48; i++) p = send(64, 1, 0);
-    wait_ingress_idle();
-    answer_budget[0] = 0;
+    for (int n = 0; n < 4; n++) begin
+      answer_budget[n] = -1;
+      while (egress_queue[n].size() > 0) @(posedge clk);
+      wait_cycles(50);
+      answer_budget[n] = 0;
+      for (int i = 0; i < HEADER_SLOTS; i++) p = send(64, 1, n);
+      wait_ingress_idle();
+    end
 
     // multi-chunk packets for the south clusters go through what is left
     for (int n = 4; n < CLUSTERS; n++) begin
@@ -1494,7 +1503,10 @@ module pbuf_tb;
     tap_expect_idcode("in the first scan after trst_n");
     wait_ingress_idle();
 
-    // rst_n with traffic inside and clusters 6 and 7 idle
+    // rst_n with traffic inside, cluster 6 idle and cluster 7 holding all
+    // but four of its entries
+    answer_budget[7] = 0;
+    for (int i = 0; i < HEADER_SLOTS - 4; i++) p = send(65, 0, 7);
     burst(100, 600, 6, 1'b0);
     wait_cycles(200);
     @(negedge clk);
@@ -1533,16 +1545,21 @@ module pbuf_tb;
     drain(20000);
     settle_scoreboard();
 
-    // every header slot of the idle clusters is free after the reset
-    answer_budget[6] = 0;
-    for (int i = 0; i < 65; i++) begin
-      p = send(65, 0, 6);
-      p.must_admit = i < HEADER_SLOTS;
-      p.must_drop = i >= HEADER_SLOTS;
-    end
+    // every header slot is free after the reset, also in cluster 7
     for (int i = 0; i < 10; i++) begin
       p = send(urange(65, 600), 0, 7);
       p.must_admit = 1'b1;
+    end
+    drain(20000);
+    settle_scoreboard();
+    answer_budget[6] = 0;
+    answer_budget[7] = 0;
+    for (int n = 6; n < CLUSTERS; n++) begin
+      for (int i = 0; i < 65; i++) begin
+        p = send(65, 0, n);
+        p.must_admit = i < HEADER_SLOTS;
+        p.must_drop = i >= HEADER_SLOTS;
+      end
     end
     wait_ingress_idle();
     wait_cycles(100);
