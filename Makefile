@@ -53,12 +53,10 @@ slice-lock:
 	signoff run -j $(NUM_CORES) signoff/pbuf_slice.toml --only lock,design,bench
 
 # What CI runs
-# The design and bench checks of both levels, then the slice flow.
+# CI: function checks of both levels, the slice flow and the early sign-off of both levels
 .PHONY: ci
 ci:
-	signoff run -j $(NUM_CORES) signoff/pbuf.toml --only lock,design,bench
-	$(MAKE) slice-lock
-	$(MAKE) ci-flow
+	bash scripts/ci.sh
 
 .PHONY: ci-flow
 ci-flow:
