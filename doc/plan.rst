@@ -56,21 +56,27 @@ has chunks. With H above 64 bytes the first beat does not show yet whether the
 packet has payload, so the rule applies to every packet unless its first beat
 is also its last and holds at most H bytes.
 
-A row queue of eight words sits in front of each row's chain and takes up to
-three words in one cycle (a header row, the end of one chunk and the start of
-the next), while the chain takes one. Admission needs four free places in each
-queue, and an assertion in the queue checks that it never overflows.
+A row queue of four words sits in front of each row's chain. A header beat
+never completes a payload beat, so a row gets at most two words in one cycle,
+and only at a packet's last beat, while the chain takes one. A word goes
+straight into the chain register when nothing waits. Admission needs four free
+places in each queue (four entries plus the chain register, less the words
+waiting), which allows at most one waiting word per row at a first beat. Each
+packet adds at most one word to one row's backlog, and at most two older
+packets are still in the split and push stages, so a backlog never exceeds
+four words. An assertion in the queue checks that it never overflows.
 
-A packet's words can sit in the two row queues for different times. We
-therefore hold a packet's descriptor until every earlier word of the packet has
-left the other row's queue. Without this rule a link or a chunk's first beat
-can still be queued when the cluster has already answered and the rejoiner
-reads or frees that chunk (the lifecycle model found this, see Protocol
-models). With it, the link word is launched at least one cycle before the
-descriptor and reaches any slice within four cycles, while the shortest path
-from the descriptor's capture to the rejoiner's first chunk command in that
-slice is nine cycles (ring write, delivery, a cluster that answers at once,
-and edges 1 to 4 of the egress latency table).
+A packet's words can sit in the two row queues for different times, and
+without a bound a link or a chunk's first beat could still be queued when the
+cluster has already answered and the rejoiner reads or frees that chunk (the
+lifecycle model found this, see Protocol models). The splitter sends a
+descriptor at most four cycles ahead of its packet's last word in the other
+row. With four registered hops that word reaches its slice at most seven
+cycles after the descriptor reaches its own, while the shortest path from the
+descriptor's capture to the rejoiner's first read in that slice is nine cycles
+(ring write, delivery, a cluster that answers at once, and edges 1 to 4 of the
+egress latency table). The margin is two cycles, and no bench run forces the
+shortest path yet.
 
 Allocation and the status loop
 ------------------------------
@@ -454,10 +460,14 @@ Reset
 
 Each reset is asserted asynchronously at its pin and released through a
 synchronizer in its own domain. Core flops reset synchronously, because the
-ASAP7 scan flops have no reset pin. The core reset forces every clock gate
-open, so gated slices see it, and is released through a balanced pipeline to
-all eight slices. ``s_axis_tready``, every ``clN_rx_ready`` and the APB answer
-come from its last stage. The timing at the ports is given in the Anhinga-PBUF
+ASAP7 scan flops have no reset pin. The core reset forces every clock gate in
+front of a register that it clears open, so gated slices see it, and is
+released through a balanced pipeline to all eight slices. The gates of the
+rejoiner's read buffer stay as they are, because the buffer holds only data.
+``s_axis_tready`` and ``m_axis_tvalid`` fall with the reset pin and reopen
+with the pipeline's last stage, each slice closes its cluster port when the
+reset reaches it, and the APB answer follows the last stage through a
+synchronizer. The timing at the ports is given in the Anhinga-PBUF
 interface, section Clocks and resets.
 
 .. list-table::
