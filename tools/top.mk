@@ -14,7 +14,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_THREADS) \
   SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
   SLICE_LIB="$(abspath $(TOP_SLICE_LIB))" \
-  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*" \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4_ASAP7*" \
   -o $(abspath $(TOP_ORFS_RESULTS))/1_2_yosys.v \
   -o $(abspath $(TOP_ORFS_RESULTS))/1_2_yosys.sdc
 

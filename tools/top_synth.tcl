@@ -13,8 +13,9 @@ if {$slice_lib ne ""} {
   read_liberty $slice_lib
 }
 
-# DFFHQx4 has no scan twin, and the platform bars the rest
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# DFFHQx4 has no scan twin, and the platform bars the rest. The clock gates stay barred,
+# except the RVT ICGx1 that the read buffer's gates instantiate (rtl/lib/pbuf_clock_gate.sv).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4_ASAP7*}
 
 set sources [split [string trim [read [open $source_list]]] "\n"]
 read_rtl -top pbuf -blackbox pbuf_slice {*}$sources
