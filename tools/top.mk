@@ -12,6 +12,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(TOP_BUILD)/orfs) \
   OPENROAD_EXE=$(shell command -v laypnr) \
   NUM_CORES=$(TOP_THREADS) \
+  TOP_PLACE_SETTINGS_TCL=$(CURDIR)/tools/top_place_settings.tcl \
   SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
   SLICE_LIB="$(abspath $(TOP_SLICE_LIB))" \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4_ASAP7*" \
@@ -28,7 +29,9 @@ $(TOP_BUILD)/synth.v: tools/top_synth.tcl constraints/pbuf.sdc $(TOP_SOURCES)
 	TOP_THREADS=$(TOP_THREADS) gatesyn tools/top_synth.tcl $(TOP_BUILD) $(TOP_BUILD)/sources.f $(TOP_SLICE_LIB) > $(TOP_BUILD)/synth.log 2>&1
 	grep -E "Chip area|^ *Number of cells|wns|tns" $(TOP_BUILD)/synth_cells.rpt || true
 
+# The flow takes the netlist as given (-o), so a stale floorplan would survive a new netlist
 top-place: $(TOP_BUILD)/synth.v
+	rm -rf $(TOP_BUILD)/orfs
 	mkdir -p $(TOP_ORFS_RESULTS)
 	cp $(TOP_BUILD)/synth.v $(TOP_ORFS_RESULTS)/1_2_yosys.v
 	cp constraints/pbuf.sdc $(TOP_ORFS_RESULTS)/1_2_yosys.sdc
