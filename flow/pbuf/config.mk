@@ -39,5 +39,7 @@ export PRE_IO_PLACEMENT_TCL = $(PBUF_FLOW)/pins.tcl
 export POST_IO_PLACEMENT_TCL = $(PBUF_FLOW)/clock_plan.tcl
 
 # Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PBUF_FLOW)/reset_place.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PBUF_FLOW)/place_pre.tcl
 export PLACE_DENSITY = 0.55
 export SKIP_REPORT_METRICS = 1
