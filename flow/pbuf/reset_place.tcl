@@ -8,15 +8,6 @@
 # beside its own slice.
 # A fence in this channel left global placement no free rows, so the cells are placed by
 # hand, one to a row, and kept FIRM.
-set block placed at the die centre, in the row channel between the slice rows
-
-# port_open gates s_axis_tready on the west edge and m_axis_tvalid on the east edge,
-# each with less than 0.5 ns left after its port budget, and it comes from core_ready and
-# the synchronizer. From either column the far port is 700 um away, about 0.45 ns of
-# buffered wire, so the synchronizer and the pipeline sit midway and the gates at the
-# ports. slice_rst_n stays free, since each copy belongs beside its own slice.
-# A fence was refused by global placement (GPL-0303) in this channel, so the cells are
-# placed by hand, one to a row, and kept FIRM.
 set block [ord::get_db_block]
 set north [[$block findInst u_slice1] getBBox]
 set south [[$block findInst u_slice5] getBBox]
