@@ -62,7 +62,7 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(SLICE_COMMON_DIR)/scan_stitch.tcl
 export SLICE_CHAIN_TCL = $(SLICE_FLOW_DIR)/chains.tcl
 export PRE_RESIZE_TCL = $(SLICE_FLOW_DIR)/chain_place.tcl
-export SLICE_CHAIN_LAYERS = M5-M6
+export SLICE_CHAIN_LAYERS = M4-M6
 export POST_DETAIL_PLACE_TCL = $(SLICE_COMMON_DIR)/place_repair.tcl
 export SLICE_SCAN_CHAINS = 4
 
@@ -71,7 +71,7 @@ export PRE_CTS_TCL = $(SLICE_COMMON_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(SLICE_COMMON_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Reports
