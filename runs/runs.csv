@@ -21,3 +21,8 @@ slice groute,-0.2014,,,0,,16233.6,31600,7840859
 slice final,-0.2088,-173.6,0.0070,0,0,16233.6,31600,7840859
 top synth,-0.599,-65.3,,,,13032.2,82651,573261a
 top place,-0.450,-194.6,0.010,0.100,,14242.2,101043,573261a
+slice place,-0.0371,-11.1,,,,,,0bf9a60
+slice place,-0.0081,-0.0,,,,15733.4,24385,2ec42a4
+slice cts,-0.0362,,0.0100,,,16120.3,27291,2ec42a4
+slice groute,-0.0796,,,0,,16330.6,29383,2ec42a4
+slice final,-0.0394,-20.8,0.0097,0,0,16330.6,29383,2ec42a4
