@@ -104,9 +104,9 @@ proc chain_free_x {x y cell_width boxes} {
 }
 
 # Cells of each path back onto the row of its pins
-# Repair puts new repeaters near the centre of their loads, which for a
-# chain net that the clock tree or another chain crowds can lie tens of
-# microns off the line. Each cell keeps its x and returns to the pin row.
+# Setup repair can put a new repeater of a chain tens of microns off the
+# row of its pins. Each cell keeps its x and returns to the pin row, beside
+# the macros if its x lies over one.
 proc chain_straighten {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
