@@ -168,8 +168,8 @@ Result
      - 0
      - +9.7
 
-The final rows use the extracted SPEF of the routed slice at both
-corners. The worst routed paths are ``fs_out`` and ``er_out`` bits::
+The final rows use the routed slice's one extracted SPEF at both
+corners, as run 07 did. The worst routed paths are ``fs_out`` and ``er_out`` bits::
 
     er_in[137] (in)                        495.3
     input333/Y   BUFx12f_ASAP7_75t_SL       520.8
@@ -196,9 +196,15 @@ the mean arrival at SS (``u_ring.request_q[43]`` the latest) and within
 +16.8 ps at FF. The header macros are clocked 26 to 38 ps after the mean
 at SS.
 
+``make ci-flow`` passed on run 12 in 7 min 6 s. Its early sign-off passed
+lock, placement, exceptions, constrained and sdc, and counted 3,800
+endpoints under the ``slice_id`` multicycle.
+
 Not checked
 -----------
 
-Sign-off's own timing, clocks, electrical and DRC/LVS runs. The top has
-not been timed with the new views. The slower hop has not been
-confirmed at the top, nor the channel's share of it.
+Sign-off's own timing, clocks, electrical and DRC/LVS runs. FF hold on
+a fast-corner extraction: the SS SPEF gives longer wires, so the +9.7 ps
+may be optimistic by a few picoseconds. The top has not been timed with
+the new views, and the slower hop has not been confirmed there, nor the
+channel's share of it.
