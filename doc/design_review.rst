@@ -198,3 +198,14 @@ corrected plan.
        stay within 2.05 cycles a packet. Real refusals come from ingress
        writes, and the workload run measures 2.0.
      - egress unit test, seed 24 (fails, listed)
+   * - 23
+     - Found in the slice layout. A chain hop (a slice and its channel) takes
+       about 154 ps at the slow corner against the plan's 114 ps, so a
+       four-hop row of the read, return, request and status chains is about
+       160 ps short of one cycle at the top.
+     - serious
+     - Open. The slice's port budgets now use the plan's 43 ps row spare for
+       the pessimism of a slice-level check. The row itself needs fewer hops
+       per cycle, a register in mid-row, or faster hop drivers, which is an
+       architecture change still to be reviewed.
+     - flat timing over both levels (not run yet)
