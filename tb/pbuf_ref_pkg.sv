@@ -6,6 +6,7 @@ package pbuf_ref_pkg;
   localparam int unsigned CLASSES = 16;
   localparam int unsigned HEADER_SLOTS = 64;
   localparam int unsigned CHUNK_BYTES = 256;
+  localparam int unsigned CHUNKS_PER_SLICE = 64;
   localparam int unsigned TOTAL_CHUNKS = 512;
   localparam int unsigned BEAT_BYTES = 64;
   localparam int unsigned CLUSTER_BEAT_BYTES = 32;

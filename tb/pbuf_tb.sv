@@ -1318,6 +1318,7 @@ module pbuf_tb;
   task automatic test_drops();
     packet p;
     packet second;
+    packet row_full [$];
     clusters_prompt();
     drop_pct = 20;
 
@@ -1383,6 +1384,63 @@ module pbuf_tb;
     for (int i = 0; i < 300; i++) p = send(urange(1, 64), 0, 0);
     drain(20000);
     settle_scoreboard();
+
+    // One-chunk packets held by the north clusters take every south chunk.
+    // Only a packet's first chunk is bound to the row opposite its header,
+    // so longer packets could leave south chunks free.
+    set_hlen(1, 4);
+    for (int n = 0; n < 4; n++) answer_budget[n] = 0;
+    for (int i = 0; i < 4 * CHUNKS_PER_SLICE; i++) begin
+      p = send(64 + CHUNK_BYTES, 0, i % 4);
+      p.must_admit = 1'b1;
+    end
+    wait_ingress_idle();
+    wait_cycles(200);
+    for (int n = 0; n < 4; n++) begin
+      if (pending[n].size() != CHUNKS_PER_SLICE)
+        fail($sformatf("cluster %0d holds %0d entries after the south row was filled, expected %0d",
+                       n, pending[n].size(), CHUNKS_PER_SLICE));
+    end
+
+    // back-to-back packets with payload for a north cluster
+    row_full.delete();
+    for (int i = 0; i < 16; i++) begin
+      p = send(128, 1, 0);
+      p.must_drop = 1'b1;
+      row_full.push_back(p);
+    end
+
+    // south headers still take north chunks
+    for (int i = 0; i < 16; i++) begin
+      p = send(128, 1, (i % 2 == 0) ? 1 + i / 2 % 3 : 4 + i / 2 % 4);
+      if (i % 2 == 0) p.must_drop = 1'b1;
+      else p.must_admit = 1'b1;
+      row_full.push_back(p);
+    end
+    wait_ingress_idle();
+    wait_cycles(100);
+
+    // the north clusters answer and the row empties
+    drain(20000);
+    settle_scoreboard();
+    foreach (row_full[i]) begin
+      if (row_full[i].must_drop && row_full[i].state != PKT_INGRESS_DROPPED)
+        fail($sformatf("%s in state %s, expected dropped at ingress with the south row full",
+                       row_full[i].describe(), row_full[i].state.name()));
+      if (row_full[i].must_admit && row_full[i].state != PKT_TRANSMITTED && row_full[i].state != PKT_CLUSTER_DROPPED)
+        fail($sformatf("%s in state %s, expected admitted with the south row full",
+                       row_full[i].describe(), row_full[i].state.name()));
+    end
+    check_counters("after the south row was full");
+
+    // the same packets go through once south chunks are free
+    for (int i = 0; i < 16; i++) begin
+      p = send(128, 1, i % 4);
+      p.must_admit = 1'b1;
+    end
+    drain(20000);
+    settle_scoreboard();
+    set_hlen(1, HLEN_DEFAULT);
   endtask
 
   // Free chunks crowded into one row while one cluster keeps reading and writing
