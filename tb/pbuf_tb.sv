@@ -1496,9 +1496,62 @@ module pbuf_tb;
     wait_ingress_idle();
   endtask
 
+  // Line-rate 65-byte packets to random clusters that answer out of order
+  task automatic random_egress_rate();
+    packet p;
+    int unsigned count;
+    int unsigned first;
+    int unsigned last;
+    int unsigned drops;
+    int unsigned unaccounted;
+    real egress_rate;
+
+    count = 1200;
+    clusters_random(100, 16);
+    rx_gap_pct = 0;
+    drop_pct = 0;
+    rewrite_pct = 0;
+    tm_ready_pct = 100;
+    tm_edge_stalls = 1'b0;
+    tm_stall_period = 0;
+    ingress_log.delete();
+    egress_end_cycles.delete();
+    log_ingress = 1'b1;
+    for (int i = 0; i < count; i++) p = send(65, 0, urange(0, CLUSTERS - 1));
+    wait_ingress_idle();
+    log_ingress = 1'b0;
+    drain(20000);
+    settle_scoreboard();
+
+    drops = 0;
+    unaccounted = 0;
+    foreach (ingress_log[i]) begin
+      if (ingress_log[i].state == PKT_INGRESS_DROPPED) drops++;
+      else if (ingress_log[i].state != PKT_TRANSMITTED) unaccounted++;
+    end
+    if (ingress_log.size() != count) fail($sformatf("%0d of %0d random-destination packets entered", ingress_log.size(), count));
+    if (unaccounted > 0) fail($sformatf("%0d random-destination packets neither left nor were dropped at ingress", unaccounted));
+    if (egress_end_cycles.size() != count - drops)
+      fail($sformatf("%0d random-destination packets left, expected %0d", egress_end_cycles.size(), count - drops));
+
+    // steady window over the middle half of the packets that left
+    first = egress_end_cycles.size() / 4;
+    last = 3 * egress_end_cycles.size() / 4;
+    if (last <= first) begin
+      fail($sformatf("only %0d random-destination packets left the block", egress_end_cycles.size()));
+    end else begin
+      egress_rate = real'(egress_end_cycles[last] - egress_end_cycles[first]) / real'(last - first);
+      $display("FIGURE random_egress_cycles_per_packet %0.3f", egress_rate);
+    end
+    $display("FIGURE random_egress_drops %0d", drops);
+    ingress_log.delete();
+  endtask
+
   // Back-pressure from the traffic manager
   task automatic test_stalls();
     packet p;
+    random_egress_rate();
+
     clusters_random(90, 40);
     rewrite_pct = 40;
     drop_pct = 10;
