@@ -1681,6 +1681,17 @@ module pbuf_tb;
     logic [31:0] status;
     logic [17:0] tap_status;
     bit error;
+    packet p;
+    packet held;
+    packet early;
+    packet undelivered;
+    packet stopped [$];
+    packet after [$];
+    longint unsigned start;
+    longint unsigned released;
+    int unsigned waited;
+    int unsigned cluster;
+    bit reported;
 
     clusters_random(90, 80);
     rewrite_pct = 30;
@@ -1762,6 +1773,122 @@ module pbuf_tb;
     if (error !== 1'b0 || status !== 32'd0)
       fail($sformatf("MBIST_STATUS %h, pslverr %b after a TAP start cut short by rst_n (expected 00000000, 0)", status, error));
     burst(30, 1500, CLUSTERS, 1'b1);
+    drain(20000);
+    settle_scoreboard();
+
+    // A start from APB while cluster 2 holds the completion of a delivered
+    // entry, cluster 5 holds one for a while and cluster 6 has not yet
+    // taken its entry. Status reads zero here since the rst_n above.
+    clusters_prompt();
+    drop_pct = 0;
+    rewrite_pct = 100;
+    rewrite_same_length = 1'b0;
+    answer_budget[2] = 0;
+    answer_budget[5] = 0;
+    tx_ready_pct[6] = 0;
+    held = send(300, 0, 2);
+    held.must_admit = 1'b1;
+    early = send(200, 0, 5);
+    early.must_admit = 1'b1;
+    undelivered = send(150, 0, 6);
+    undelivered.must_admit = 1'b1;
+    wait_ingress_idle();
+    waited = 0;
+    while ((held.state != PKT_DELIVERED || early.state != PKT_DELIVERED) && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+    if (held.state != PKT_DELIVERED || early.state != PKT_DELIVERED || undelivered.state != PKT_SENT)
+      fail($sformatf("before the start: packets %0d, %0d and %0d in states %s, %s and %s, expected delivered, delivered and sent",
+                     held.id, early.id, undelivered.id, held.state.name(), early.state.name(), undelivered.state.name()));
+
+    apb_write(REG_MBIST_CTRL, 32'd1);
+    start = cycle;
+    apb_expect(REG_MBIST_STATUS, 32'h0001_0000, "MBIST_STATUS after a start with completions outstanding");
+
+    // admission stops, while the cluster and egress ports stay open
+    stopped.delete();
+    for (int n = 0; n < CLUSTERS; n++) begin
+      p = send(urange(1, 600), 0, n);
+      p.must_drop = 1'b1;
+      stopped.push_back(p);
+    end
+    wait_ingress_idle();
+    tx_ready_pct[6] = 100;
+    answer_budget[5] = -1;
+    waited = 0;
+    while ((early.state != PKT_TRANSMITTED || undelivered.state != PKT_TRANSMITTED) && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (early.state != PKT_TRANSMITTED || undelivered.state != PKT_TRANSMITTED)
+      fail($sformatf("packets %0d and %0d in states %s and %s %0d cycles after the start, expected both transmitted",
+                     early.id, undelivered.id, early.state.name(), undelivered.state.name(), cycle - start));
+    for (int n = 0; n < CLUSTERS; n++) begin
+      p = send(urange(1, 600), 0, n);
+      p.must_drop = 1'b1;
+      stopped.push_back(p);
+    end
+    wait_ingress_idle();
+
+    // The hold lasts twice as long as a whole test (about 2,800 cycles), so
+    // a test that started early would show its done bits.
+    reported = 1'b0;
+    while (cycle - start < 6000) begin
+      apb_read(REG_MBIST_STATUS, status);
+      if (status !== 32'h0001_0000 && !reported) begin
+        fail($sformatf("MBIST_STATUS %h %0d cycles after the start with a completion held, expected 00010000",
+                       status, cycle - start));
+        reported = 1'b1;
+      end
+    end
+    if (held.state != PKT_DELIVERED)
+      fail($sformatf("%s in state %s while its completion was held", held.describe(), held.state.name()));
+
+    // release it, then the test runs
+    answer_budget[2] = -1;
+    released = cycle;
+    waited = 0;
+    while (held.state != PKT_TRANSMITTED && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (held.state != PKT_TRANSMITTED)
+      fail($sformatf("%s in state %s %0d cycles after its completion was released",
+                     held.describe(), held.state.name(), waited));
+    wait_mbist(status);
+    check_mbist_status(status, 8'h00, "after a start with a completion held");
+    $display("MBIST started at cycle %0d, held completion released at cycle %0d, test finished by cycle %0d",
+             start, released, cycle);
+    wait_ingress_idle();
+    settle_scoreboard();
+    foreach (stopped[i]) begin
+      if (stopped[i].state != PKT_INGRESS_DROPPED)
+        fail($sformatf("%s in state %s, expected dropped at ingress while MBIST waited",
+                       stopped[i].describe(), stopped[i].state.name()));
+    end
+
+    // A stale completion would send one of these before the cluster answers
+    answer_budget[2] = 0;
+    after.delete();
+    for (int i = 0; i < HEADER_SLOTS; i++) begin
+      p = send(65, 0, 2);
+      p.must_admit = 1'b1;
+      after.push_back(p);
+    end
+    for (int i = 0; i < 30; i++) begin
+      cluster = urange(0, CLUSTERS - 2);
+      p = send(random_length(1500), urange(0, CLASSES - 1), (cluster >= 2) ? cluster + 1 : cluster);
+      p.must_admit = 1'b1;
+    end
+    wait_ingress_idle();
+    wait_cycles(300);
+    foreach (after[i]) begin
+      if (after[i].state != PKT_DELIVERED)
+        fail($sformatf("%s in state %s before cluster 2 answered it", after[i].describe(), after[i].state.name()));
+    end
+    answer_budget[2] = -1;
   endtask
 
   // TAP instructions and the APB register map
