@@ -125,7 +125,8 @@ dropped when any of these holds at its first beat:
   still open, are fewer than RESERVE;
 * the packet may have payload (anything but a first beat that is also the
   last and holds at most H bytes) and the slice row opposite its header's row
-  has no free chunk;
+  has no free chunk (only a packet's first chunk is bound to that row; later
+  chunks may be in either row);
 * an ingress chain queue has fewer than four free places;
 * MBIST is active or draining.
 
@@ -368,7 +369,9 @@ counted), keeps the cluster and egress ports open until every ring is empty,
 then closes them and runs March C- on all 72 macros at once. When every slice
 is done, the free lists, links and rings are reinitialized, status bit 17 is
 set, and the block accepts traffic again. A start while MBIST is busy is
-ignored. MBIST waits for the clusters to answer every outstanding entry.
+ignored. A start clears bit 17, and the done and fail bits then show each
+slice's progress in the new test and hold its result until the next start or
+core reset. MBIST waits for the clusters to answer every outstanding entry.
 
 Test ports
 ----------
