@@ -42,4 +42,8 @@ export POST_IO_PLACEMENT_TCL = $(PBUF_FLOW)/clock_plan.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PBUF_FLOW)/reset_place.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PBUF_FLOW)/place_pre.tcl
 export PLACE_DENSITY = 0.55
+
+# A cluster input has about 30 ps between its pin budget and the slice's setup, and a
+# BUFx2 port buffer takes 48 of them, so the port buffers start at x4.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4f_ASAP7_75t_SL
 export SKIP_REPORT_METRICS = 1
