@@ -19,7 +19,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(TOP_ORFS_RESULTS))/1_2_yosys.v \
   -o $(abspath $(TOP_ORFS_RESULTS))/1_2_yosys.sdc
 
-.PHONY: top-synth top-place top-image top-clean
+.PHONY: top-synth top-early top-place top-image top-clean
 
 top-synth: $(TOP_BUILD)/synth.v
 
@@ -28,6 +28,12 @@ $(TOP_BUILD)/synth.v: tools/top_synth.tcl constraints/pbuf.sdc $(TOP_SOURCES)
 	printf '%s\n' $(TOP_SOURCES) > $(TOP_BUILD)/sources.f
 	TOP_THREADS=$(TOP_THREADS) gatesyn tools/top_synth.tcl $(TOP_BUILD) $(TOP_BUILD)/sources.f $(TOP_SLICE_LIB) > $(TOP_BUILD)/synth.log 2>&1
 	grep -E "Chip area|^ *Number of cells|wns|tns" $(TOP_BUILD)/synth_cells.rpt || true
+
+# Early sign-off on the netlist, so CI needs no top placement. It took 33 minutes with
+# synthesis on four threads, 30 of them in the shift mode's port audit, where every port
+# carries a set_max_delay and is traced bit by bit.
+top-early: $(TOP_BUILD)/synth.v
+	signoff run signoff/pbuf.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/synth.v
 
 # The flow takes the netlist as given (-o), so a stale floorplan would survive a new netlist
 top-place: $(TOP_BUILD)/synth.v
