@@ -26,3 +26,8 @@ slice place,-0.0081,-0.0,,,,15733.4,24385,2ec42a4
 slice cts,-0.0362,,0.0100,,,16120.3,27291,2ec42a4
 slice groute,-0.0796,,,0,,16330.6,29383,2ec42a4
 slice final,-0.0394,-20.8,0.0097,0,0,16330.6,29383,2ec42a4
+top synth,-0.533,-115.0,,,,12923.8,80789,f28fbf0
+top place,-0.441,-495.9,0.016,0.100,,14179.8,104000,f28fbf0
+top place,-0.165,-44.1,0.008,0.100,,14176.3,103348,f28fbf0
+top place,-0.162,-2.6,0.009,0.099,,14083.3,102441,f28fbf0
+top place,-0.162,-2.4,0.009,0.100,,14130.2,102578,f28fbf0
