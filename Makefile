@@ -28,6 +28,13 @@ check-floorplan-bad:
 
 # Hold buffers in the routed slice, as a share of the standard-cell area
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
+.PHONY: check-vt-share check-vt-share-bad
+check-vt-share:
+	python3 scripts/vt_share.py $(SLICE_PLACE_DEF)
+
+check-vt-share-bad:
+	! python3 scripts/vt_share.py tests/cases/vt_share/slvt_heavy.def
+
 .PHONY: slice-hold-share
 slice-hold-share:
 	python3 scripts/hold_share.py --def $(SLICE_BUILD)/pbuf_slice_final.def \

@@ -28,6 +28,7 @@ function_group() {
 # the slice through global placement with its checks, then the early sign-off of the top
 layout_group() {
   step slice-flow make ci-flow NUM_CORES=4
+  step slice-vt-share make check-vt-share-bad check-vt-share
   step slice-views make slice-cts slice-abstract slice-views NUM_CORES=4
   step top-early make top-synth top-early TOP_THREADS=4
 }
@@ -40,7 +41,7 @@ wait "$function_pid" "$layout_pid"
 
 passed=0
 failed=0
-for name in top-function slice-function slice-flow slice-views top-early; do
+for name in top-function slice-function slice-flow slice-vt-share slice-views top-early; do
   echo "=== $name"
   tail -n 40 "$logs/$name.log" 2>/dev/null
   read -r verdict seconds < "$logs/$name.status" 2>/dev/null || verdict="FAIL"
