@@ -23,18 +23,31 @@ module pbuf_reset_ctrl (
   // Scan takes the reset straight from the pin so that the tester controls it.
   assign selected_rst_n = test_mode ? rst_n : synced_rst_n;
 
-  // pipeline, no reset pins
-  always_ff @(posedge clk) begin
-    stage1 <= selected_rst_n;
-    stage2 <= stage1;
+  // Pipeline, asserted with the synchronizer and released three edges later.
+  // An asynchronous clear is used here so that the reset reaches every unit
+  // from the first instant, whatever state the flops start in.
+  always_ff @(posedge clk or negedge selected_rst_n) begin
+    if (!selected_rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
   end
 
   // The last stage is replicated, one flop per load group. Synthesis must keep
   // the copies apart, because each one is placed near its own slice.
-  always_ff @(posedge clk) begin
-    core_rst_n <= stage2;
-    slice_rst_n <= {8{stage2}};
-    core_ready <= stage2;
+  always_ff @(posedge clk or negedge selected_rst_n) begin
+    if (!selected_rst_n) begin
+      core_rst_n <= 1'b0;
+      slice_rst_n <= '0;
+      core_ready <= 1'b0;
+    end else begin
+      core_rst_n <= stage2;
+      slice_rst_n <= {8{stage2}};
+      core_ready <= stage2;
+    end
   end
 
   // The ports close as soon as the pin is asserted, not when the pipeline
