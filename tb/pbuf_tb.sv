@@ -9,9 +9,9 @@ module pbuf_tb;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic tck = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
-  logic trst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  logic trst_n = 1'b1;
 
   // ingress
   logic [511:0] s_axis_tdata = '0;
@@ -2028,7 +2028,10 @@ module pbuf_tb;
       cl_rx_data[n] = '0;
     end
 
-    // power-on reset of all three domains
+    // Power-on reset of all three domains. The resets fall shortly after time
+    // zero, before the first clock edge, so that asynchronous clears see an
+    // edge whatever state the flops start in.
+    #0.05;
     rst_n = 1'b0;
     presetn = 1'b0;
     trst_n = 1'b0;

@@ -10,10 +10,19 @@ package sram_fault_pkg;
 
   function automatic logic [511:0] apply(string path, logic [511:0] word, int unsigned addr);
     logic [511:0] result;
+    string plain;
     result = word;
+    // A netlist names the macro with an escaped identifier, so backslashes and
+    // spaces are dropped before the path is matched.
+    plain = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] != "\\" && path[i] != " ") begin
+        plain = {plain, string'(path[i])};
+      end
+    end
     if (enable && addr == address && pattern.len() > 0) begin
-      for (int i = 0; i + pattern.len() <= path.len(); i++) begin
-        if (path.substr(i, i + pattern.len() - 1) == pattern) begin
+      for (int i = 0; i + pattern.len() <= plain.len(); i++) begin
+        if (plain.substr(i, i + pattern.len() - 1) == pattern) begin
           result[bit_index] = stuck_value;
           break;
         end
