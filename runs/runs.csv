@@ -31,3 +31,4 @@ top place,-0.441,-495.9,0.016,0.100,,14179.8,104000,f28fbf0
 top place,-0.165,-44.1,0.008,0.100,,14176.3,103348,f28fbf0
 top place,-0.162,-2.6,0.009,0.099,,14083.3,102441,f28fbf0
 top place,-0.162,-2.4,0.009,0.100,,14130.2,102578,f28fbf0
+slice signoff,-0.0197,-0.4666,0.0112,,0,,29374,2ec42a4
