@@ -1725,7 +1725,7 @@ module pbuf_tb;
     drain(20000);
 
     // stuck bit in one payload macro of slice 3
-    sram_fault_pkg::pattern = "u_slice3.g_stripe[2]";
+    sram_fault_pkg::pattern = "u_slice3.*g_stripe[2].u_stripe_ram";
     sram_fault_pkg::address = 5;
     sram_fault_pkg::bit_index = 3;
     sram_fault_pkg::stuck_value = 1'b1;
