@@ -28,8 +28,11 @@ with its synchronizer, and the bench lets the resets fall just after time zero
 so that an asynchronous clear sees an edge. A gate-level run with both
 changes passed 22 of 24 items; the two left were the mbist run on both
 netlists, where the planted fault was not found because the netlist names the
-macro with an escaped identifier that the fault pattern did not match. The
-fault package now drops backslashes and spaces before matching.
+macro with an escaped identifier under a renamed generate level
+(``u_g_stripe[2]``) that the fault pattern did not match. The fault package
+now drops backslashes and spaces and matches ordered parts of the path, and
+the gate-level check then passed all 24 items (twelve runs on the synthesized
+and the final netlist, from three random starts and from all ones).
 
 .. list-table::
    :header-rows: 1
