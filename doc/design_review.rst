@@ -153,8 +153,11 @@ corrected plan.
        packet with payload is dropped when that row has no free chunk. Each
        row has a queue in front of its chain, and admission needs four free
        places in each.
-     - oneslice, and drops for a full opposite row and for queue room
-       (planned)
+     - drops (south row full: north-cluster packets dropped, south-cluster
+       packets admitted, nothing admitted lost) and the splitter's unit test
+       (queue overrun). From the ports the north drops cannot be told apart
+       from header-slot drops, since filling the south row with one-chunk
+       packets also takes every north header slot.
    * - 18
      - Three listed status entries are too few. The loop from allocation to
        the status that shows the pop is p + 5 cycles, so 65-byte packets into
@@ -176,7 +179,7 @@ corrected plan.
      - serious
      - MBIST entry stops admission but keeps the cluster and egress ports open
        until every ring is empty, and only then runs the test.
-     - mbist (start with a completion outstanding, planned)
+     - mbist (a completion held for about 6,000 cycles after the start)
    * - 21
      - Found by the lifecycle model. Nothing orders a packet's words across
        the two row queues, so a descriptor can reach the ring while the last
