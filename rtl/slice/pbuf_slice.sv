@@ -377,27 +377,24 @@ module pbuf_slice
 
   // cluster receive
   logic [1:0]   rx_bank_busy;
-  logic         rx_header_busy;
   logic         rx_ready;
   logic         rx_header_phase;
-  logic         rx_claim_any;
+  logic         rx_write_wait;
+  logic         rx_write;
   logic         rx_bank;
   logic         rx_half;
   logic [5:0]   rx_addr;
   logic [255:0] rx_data;
   logic         rx_busy;
 
-  // A header beat is written from the port in the cycle that accepts it, so
-  // the write of the message's last beat is done at the edge that completes
-  // it. The port takes a header beat only in a cycle with no ingress header
-  // write and no rejoiner header read on either bank, and both come from the
-  // captured chain words, so the late rd_in only reaches the capture
-  // registers. The ready register also holds the root gate open, and it rises
-  // one cycle after cl_rx_valid.
+  // A header beat goes through the port's write register, which writes it in
+  // the next cycle that neither ingress nor the rejoiner takes its bank, so
+  // the macros' write data comes from a register and not from the port. The
+  // port takes no header beat while the register waits. The ready register
+  // also holds the root gate open, and it rises one cycle after cl_rx_valid.
   assign rx_bank_busy = ig_bank_write | rj_bank_request;
-  assign rx_header_busy = ig_hdr_write || (rj_read && !cmd_q.rd_payload);
   assign rx_allow_next = rst_n && !mbist_run && !mbist_hold;
-  assign rx_ready = rx_ready_q && !(rx_header_phase && rx_header_busy);
+  assign rx_ready = rx_ready_q && !(rx_header_phase && rx_write_wait);
   assign cl_rx_ready = rx_ready;
 
   pbuf_slice_cluster_rx u_cluster_rx (
@@ -407,6 +404,7 @@ module pbuf_slice
     .allow_next     (rx_allow_next),
     .ready_next     (rx_ready_next),
     .header_phase   (rx_header_phase),
+    .write_wait     (rx_write_wait),
     .cl_rx_data     (cl_rx_data),
     .cl_rx_last     (cl_rx_last),
     .cl_rx_valid    (cl_rx_valid),
@@ -419,6 +417,8 @@ module pbuf_slice
     .cmp_hdr_len    (cmp_hdr_len),
     .cmp_meta       (cmp_meta),
     .cmp_taken      (cmp_taken),
+    .bank_busy      (rx_bank_busy),
+    .hdr_write      (rx_write),
     .hdr_bank       (rx_bank),
     .hdr_half       (rx_half),
     .hdr_addr       (rx_addr),
@@ -435,16 +435,9 @@ module pbuf_slice
   logic       tx_busy;
   logic [3:0] rx_claim;
 
-  // A write-back claims its macro whenever the ready register is set in the
-  // header phase, even in a cycle that takes no beat (valid low, or ready
-  // masked by the other bank). Such a cycle writes the row that the next
-  // beat will write again, and the slot is not read before its completion
-  // is done, so only the accepted beats remain.
-  assign rx_claim_any = rx_ready_q && rx_header_phase;
-
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      rx_claim[m] = rx_claim_any && rx_bank == 1'(m / 2) && rx_half == 1'(m % 2);
+      rx_claim[m] = rx_write && rx_bank == 1'(m / 2) && rx_half == 1'(m % 2);
     end
   end
 
@@ -678,7 +671,7 @@ module pbuf_slice
       assert (!(chunk_pop && chunk_head[0] != ig_q.index));
       assert (!(hdr_pop && hdr_count == 7'd0));
       assert (!(lnk_hit_q && 32'(ig_q.lnk_index) >= CHUNKS));
-      assert (!(rx_ready && rx_header_phase && rx_bank_busy[rx_bank]));
+      assert (!(mbist_hold && rx_write));
     end
   end
 

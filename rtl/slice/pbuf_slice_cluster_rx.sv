@@ -1,8 +1,9 @@
 // Cluster receive port. A completion beat is held in the completion register
-// until the ring takes it, and the rewritten header beats that follow are
-// written straight from the port into the entry's header slot, one macro per
-// beat. The slice holds ready low in the header phase while ingress or the
-// rejoiner takes the header store.
+// until the ring takes it, and the rewritten header beats that follow go
+// through a one-beat write register into the entry's header slot, one macro
+// per beat. The write register waits while ingress or the rejoiner takes its
+// bank, and the port holds ready low in the header phase while it waits.
+// The completion is shown to the ring from the cycle that writes the last beat.
 module pbuf_slice_cluster_rx (
   input  logic         clk,
   input  logic         init,
@@ -12,6 +13,7 @@ module pbuf_slice_cluster_rx (
   input  logic         allow_next,
   output logic         ready_next,
   output logic         header_phase,
+  output logic         write_wait,
 
   // cluster port
   input  logic [255:0] cl_rx_data,
@@ -32,6 +34,8 @@ module pbuf_slice_cluster_rx (
   input  logic         cmp_taken,
 
   // header write-back
+  input  logic [1:0]   bank_busy,
+  output logic         hdr_write,
   output logic         hdr_bank,
   output logic         hdr_half,
   output logic [5:0]   hdr_addr,
@@ -54,6 +58,13 @@ module pbuf_slice_cluster_rx (
   logic        accept_cmp;
   logic        accept_header;
   logic        cmp_busy;
+  logic        write_valid_q;
+  logic        write_bank_q;
+  logic        write_half_q;
+  logic [5:0]  write_addr_q;
+  logic [255:0] write_data_q;
+  logic        write_done;
+  logic        write_stall;
 
   // ready for the next cycle
   // After a transfer, ready stays high only for the header beat that follows
@@ -65,6 +76,8 @@ module pbuf_slice_cluster_rx (
   assign ready_next = allow_next && cl_rx_valid && (ready ? header_phase_q && !cl_rx_last : header_phase_q || !cmp_busy);
   assign header_phase = header_phase_q;
 
+  assign write_done = write_valid_q && !bank_busy[write_bank_q];
+  assign write_stall = write_valid_q && !write_done;
   assign accept = cl_rx_valid && ready;
   assign accept_cmp = accept && !header_phase_q;
   assign accept_header = accept && header_phase_q;
@@ -118,22 +131,44 @@ module pbuf_slice_cluster_rx (
     end
   end
 
-  assign cmp_valid = cmp_valid_q;
+  assign cmp_valid = cmp_valid_q && !write_stall;
   assign cmp_index = cmp_index_q;
   assign cmp_transmit = cmp_transmit_q;
   assign cmp_rewrite = cmp_rewrite_q;
   assign cmp_hdr_len = cmp_hdr_len_q;
   assign cmp_meta = cmp_meta_q;
 
-  // header write-back
-  assign hdr_bank = slot_q[0];
-  assign hdr_half = beat_q[0];
-  assign hdr_addr = {slot_q[5:1], beat_q[1]};
-  assign hdr_data = cl_rx_data;
+  // header write register
+  // The data register loads whenever the port is ready in the header phase,
+  // valid or not, so that cl_rx_valid only reaches the flag. It never loads
+  // over a waiting beat, because ready is low while one waits.
+  always_ff @(posedge clk) begin
+    if (init) begin
+      write_valid_q <= 1'b0;
+    end else begin
+      write_valid_q <= accept_header || write_stall;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready && header_phase_q) begin
+      write_bank_q <= slot_q[0];
+      write_half_q <= beat_q[0];
+      write_addr_q <= {slot_q[5:1], beat_q[1]};
+      write_data_q <= cl_rx_data;
+    end
+  end
+
+  assign write_wait = write_stall;
+  assign hdr_write = write_valid_q;
+  assign hdr_bank = write_bank_q;
+  assign hdr_half = write_half_q;
+  assign hdr_addr = write_addr_q;
+  assign hdr_data = write_data_q;
 
   // The clock runs through a whole rewrite, because the slot register loads
   // in the cycle after the completion beat, while ready is low.
-  assign busy = cmp_valid_q || header_phase_q;
+  assign busy = cmp_valid_q || header_phase_q || write_valid_q;
 
   always_ff @(posedge clk) begin
     if (!init) begin

@@ -79,30 +79,47 @@ module slice_tb;
   always @(posedge u_dut.ig_clk) ig_edges++;
 
   // cluster receive handshake
-  // The header write-back is enabled from registers, so every header beat
-  // taken at the port must find one header macro writing it, and ready must
-  // stay low in the cycle after the last beat of a message.
+  // Every header beat taken at the port must be written, in order, into
+  // exactly one header macro, and before the ring takes its message's
+  // completion. A beat waits while ingress or the rejoiner holds its bank,
+  // so the bound of 200 cycles only catches one that is never written. Ready must stay low in the cycle after the
+  // last beat of a message.
   bit rx_last_q = 1'b0;
   int unsigned rx_write_errors = 0;
   int unsigned rx_ready_errors = 0;
+  logic [255:0] rx_beats [$];
+  int unsigned rx_beat_age [$];
 
   always @(posedge clk) begin
     if (rst_n) begin
+      int unsigned writes;
+      writes = 0;
+      for (int m = 0; m < 4; m++) begin
+        if (rx_beats.size() > 0 && u_dut.header_ce[m] && u_dut.header_we[m] && u_dut.rx_claim[m]
+            && u_dut.header_wd[m] == rx_beats[0]) begin
+          writes++;
+        end
+      end
+      if (writes > 1) rx_write_errors++;
+      if (u_dut.cmp_taken && rx_beats.size() > writes) rx_write_errors++;
+      if (writes == 1) begin
+        void'(rx_beats.pop_front());
+        void'(rx_beat_age.pop_front());
+      end
+      foreach (rx_beat_age[i]) begin
+        rx_beat_age[i]++;
+        if (rx_beat_age[i] == 200) rx_write_errors++;
+      end
       if (cl_rx_valid && cl_rx_ready && u_dut.rx_header_phase) begin
-        int unsigned writes;
-        writes = 0;
-        for (int m = 0; m < 4; m++) begin
-          if (u_dut.header_ce[m] && u_dut.header_we[m] && u_dut.header_wd[m] == cl_rx_data) begin
-            writes++;
-          end
-        end
-        if (writes != 1) begin
-          rx_write_errors++;
-        end
+        rx_beats.push_back(cl_rx_data);
+        rx_beat_age.push_back(0);
       end
       if (rx_last_q && cl_rx_ready) begin
         rx_ready_errors++;
       end
+    end else begin
+      rx_beats.delete();
+      rx_beat_age.delete();
     end
     rx_last_q <= cl_rx_valid && cl_rx_ready && cl_rx_last;
   end
@@ -729,7 +746,8 @@ module slice_tb;
     check(request.valid && request.slot == 6'd0 && request.hdr_len == 8'd32 && request.seq == !seq_a, "request after MBIST");
 
     idle_cycles(4);
-    check(rx_write_errors == 0, $sformatf("%0d header beats taken without the write-back enabled", rx_write_errors));
+    check(rx_write_errors == 0 && rx_beats.size() == 0,
+          $sformatf("%0d header beats not written in order, in time or before their completion, %0d never written", rx_write_errors, rx_beats.size()));
     check(rx_ready_errors == 0, $sformatf("cluster receive ready high after the last beat %0d times", rx_ready_errors));
     if (errors == 0) begin
       $display("PASS: slice unit test, %0d checks", checks);
