@@ -23,15 +23,20 @@ step() {
   tail -n 3 "$logs/$name.log"
 }
 
-# slice: layout, views from the routed database, sign-off
+# slice: layout and views from the routed database
 step slice-layout make slice-final slice-views-routed NUM_CORES="$threads"
-step slice-signoff signoff run -j "$threads" signoff/pbuf_slice.toml
-step slice-checks make slice-hold-share check-vt-share check-floorplan NUM_CORES="$threads"
 
-# top: layout with the slice's views, hand-off views, sign-off
+# The slice's sign-off runs beside the top's layout and the checks that need
+# no sign-off; the top's sign-off then runs alone, since it needs most of the
+# machine's memory.
+(
+  step slice-signoff signoff run -j "$threads" signoff/pbuf_slice.toml
+  step slice-checks make slice-hold-share check-vt-share check-floorplan NUM_CORES="$threads"
+) > "$logs/slice-branch.out" 2>&1 &
+slice_branch=$!
+
 step top-layout make top-synth top-place top-cts top-route top-final TOP_THREADS="$threads"
 step top-views make top-views top-scan-order TOP_THREADS="$threads"
-step top-signoff signoff run -j "$threads" signoff/pbuf.toml
 
 # the project's own checks, and the cases each must fail
 step own-timing make sta-checks
@@ -39,6 +44,10 @@ step own-netlist make netlist-sims
 step own-power make idle-power-share ir-drop-peak
 step own-cases make sta-checks-bad netlist-sims-bad netlist-mbist-bad idle-power-share-bad ir-drop-peak-bad \
   check-floorplan-bad check-vt-share-bad
+
+wait "$slice_branch"
+cat "$logs/slice-branch.out"
+step top-signoff signoff run -j "$threads" signoff/pbuf.toml
 
 passed=0
 failed=0
