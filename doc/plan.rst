@@ -232,9 +232,15 @@ around it.
      - four accesses in 16 cycles
 
 The rejoiner has one read per row per cycle against one output beat a cycle,
-which leaves room for a split header and the retries. A cluster read or
-write-back that loses waits through the cluster port's valid and ready, and a
-ring access that loses waits a cycle. The worst case for the rejoiner is every
+which leaves room for a split header and the retries. A cluster read that
+loses waits through the cluster port's valid, and a ring access that loses
+waits a cycle. A rewritten header beat goes from the port into a one-beat
+write register, which writes its macro in the next cycle that neither ingress
+nor the rejoiner takes the bank; while a beat waits there, the port's ready is
+low. The register keeps the port's 417 ps input budget away from the macros'
+write data (the top found 122 ps too little for both when the port wrote the
+macros directly), and the completion goes to the ring in the cycle that writes
+the message's last beat, so the egress latency does not change. The worst case for the rejoiner is every
 free chunk in one slice. Then ingress writes that stripe on most cycles and
 the rejoiner's reads there are refused until ingress pauses. The oneslice
 bench run measures the egress rate for it.
