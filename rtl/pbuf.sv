@@ -121,7 +121,8 @@ module pbuf
   logic       core_rst_n;
   logic [7:0] slice_rst_n;
   logic       core_ready;
-  logic       port_open;
+  logic       ingress_open;
+  logic       egress_open;
 
   pbuf_reset_ctrl u_reset (
     .clk         (clk),
@@ -130,7 +131,8 @@ module pbuf
     .core_rst_n  (core_rst_n),
     .slice_rst_n (slice_rst_n),
     .core_ready  (core_ready),
-    .port_open   (port_open)
+    .ingress_open (ingress_open),
+    .egress_open  (egress_open)
   );
 
   // registers and test control
@@ -227,7 +229,7 @@ module pbuf
     .s_axis_tlast    (s_axis_tlast),
     .s_axis_tuser    (s_axis_tuser),
     .s_axis_tdest    (s_axis_tdest),
-    .s_axis_tvalid   (s_axis_tvalid & port_open),
+    .s_axis_tvalid   (s_axis_tvalid & ingress_open),
     .class_hlen      (class_hlen),
     .reserve         (reserve),
     .admit_stop      (admit_stop),
@@ -242,7 +244,7 @@ module pbuf
     .idle            (splitter_idle)
   );
 
-  assign s_axis_tready = port_open;
+  assign s_axis_tready = ingress_open;
 
   logic egress_valid;
 
@@ -262,13 +264,13 @@ module pbuf
     .m_axis_tuser    (m_axis_tuser),
     .m_axis_tdest    (m_axis_tdest),
     .m_axis_tvalid   (egress_valid),
-    .m_axis_tready   (m_axis_tready & port_open),
+    .m_axis_tready   (m_axis_tready & egress_open),
     .egress_event    (egress_event),
     .cl_drop_event   (cl_drop_event),
     .idle            (egress_idle)
   );
 
-  assign m_axis_tvalid = egress_valid & port_open;
+  assign m_axis_tvalid = egress_valid & egress_open;
 
   // chain ends
   assign rt_north_0 = '0;

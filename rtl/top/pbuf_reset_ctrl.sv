@@ -6,7 +6,8 @@ module pbuf_reset_ctrl (
   output logic       core_rst_n,
   output logic [7:0] slice_rst_n,
   output logic       core_ready,
-  output logic       port_open
+  output logic       ingress_open,
+  output logic       egress_open
 );
 
   logic synced_rst_n;
@@ -50,9 +51,20 @@ module pbuf_reset_ctrl (
     end
   end
 
-  // The ports close as soon as the pin is asserted, not when the pipeline
-  // delivers the reset, so that no handshake completes into logic about to
-  // be reset. They reopen with the pipeline's last stage.
-  assign port_open = core_ready & selected_rst_n;
+  // Port gates, one flop at each stream port, with the pipeline's last stage
+  // as their next value. They clear with the synchronizer, so the ports close
+  // as soon as the pin is asserted and no handshake completes into logic
+  // about to be reset, and they reopen with core_ready. The synchronizer
+  // sits at the die centre, so the ports' handshakes start at these flops
+  // rather than at its output.
+  always_ff @(posedge clk or negedge selected_rst_n) begin
+    if (!selected_rst_n) begin
+      ingress_open <= 1'b0;
+      egress_open <= 1'b0;
+    end else begin
+      ingress_open <= stage2;
+      egress_open <= stage2;
+    end
+  end
 
 endmodule
