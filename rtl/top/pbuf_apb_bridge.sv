@@ -107,13 +107,14 @@ module pbuf_apb_bridge (
           end
         end
 
+        // a transfer starts in its access phase
         APB_IDLE: begin
-          if (psel && !ready_sync) begin
+          if (psel && penable && !ready_sync) begin
             pready <= 1'b1;
             pslverr <= 1'b1;
             prdata <= 32'd0;
             apb_state <= APB_RESPOND;
-          end else if (psel) begin
+          end else if (psel && penable) begin
             hold_write <= pwrite;
             hold_address <= paddr;
             hold_wdata <= pwdata;
