@@ -96,6 +96,7 @@ module pbuf_egress
   pbuf_return_arbiter u_arbiter (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .er_north        (er_north),
     .er_south        (er_south),
     .allow           (allow),
@@ -282,6 +283,7 @@ module pbuf_egress
     pbuf_return_free_queue u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
+      .test_mode  (test_mode),
       .push_a     (free_push_q && (free_row_q == 1'(r))),
       .data_a     (free_data_q),
       .push_b     (done_push_q[r]),
@@ -1084,6 +1086,7 @@ module pbuf_egress
     .read_word     (head_word),
     .read_amount   (read_amount),
     .beat_valid    (beat_fire),
+    .beat_pending  (cur_valid),
     .beat_low_mask (beat_low_mask),
     .beat_keep     (beat_keep),
     .beat_last     (beat_last),

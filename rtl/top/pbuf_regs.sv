@@ -27,7 +27,10 @@ module pbuf_regs (
   input  logic [7:0]   drop_event,
   input  logic         trunc_event,
   input  logic         egress_event,
-  input  logic         cl_drop_event
+  input  logic         cl_drop_event,
+  // Left open, test_mode reads low and the gates stay under their enables in
+  // scan shift too, so the instance must connect it for the chains to shift.
+  input  logic         test_mode = 1'b0
 );
 
   localparam logic [31:0] ID_VALUE = 32'h50B0_0001;
@@ -130,17 +133,38 @@ module pbuf_regs (
   logic [15:0]         select_class;
   logic [COUNTERS-1:0] select_counter;
 
+  // The gate enables start from lightly loaded registers: access_gate is a
+  // copy of access_valid, and gate_reset opens the gates from the second
+  // edge of a reset, which lasts at least five edges.
+  logic access_gate;
+  logic gate_reset;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_valid <= 1'b0;
+      access_gate <= 1'b0;
     end else begin
       access_valid <= reg_request;
+      access_gate <= reg_request;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    gate_reset <= !rst_n;
   end
 
   // The selects are reset so that a netlist started from unknown values agrees
   // with the RTL, where access_valid alone keeps them unused.
-  always_ff @(posedge clk) begin
+  logic decode_clk;
+
+  pbuf_clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (reg_request || gate_reset),
+    .test_enable (test_mode),
+    .gated_clk   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
     if (!rst_n) begin
       access_write <= 1'b0;
       access_error <= 1'b0;
@@ -170,11 +194,21 @@ module pbuf_regs (
   assign write_enable = access_valid && access_write && !access_error;
   assign counter_clear = {COUNTERS{write_enable}} & select_counter;
 
+  // settings, clocked only for an access
+  logic setting_clk;
+
+  pbuf_clock_gate u_setting_gate (
+    .clk         (clk),
+    .enable      (access_gate || gate_reset),
+    .test_enable (test_mode),
+    .gated_clk   (setting_clk)
+  );
+
   // class header lengths
   logic [7:0] header_length [16];
 
   for (genvar c = 0; c < 16; c++) begin : g_class
-    always_ff @(posedge clk) begin
+    always_ff @(posedge setting_clk) begin
       if (!rst_n) begin
         header_length[c] <= HLEN_RESET;
       end else if (write_enable && select_class[c]) begin
@@ -186,7 +220,7 @@ module pbuf_regs (
   end
 
   // reserve
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (!rst_n) begin
       reserve <= RESERVE_RESET;
     end else if (write_enable && select_reserve) begin
@@ -220,15 +254,27 @@ module pbuf_regs (
   logic [31:0] counter [COUNTERS];
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
-    always_ff @(posedge clk) begin
+    logic        counter_clk;
+    logic [31:0] count;
+
+    pbuf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (events[i] || access_gate || gate_reset),
+      .test_enable (test_mode),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
-        counter[i] <= 32'd0;
+        count <= 32'd0;
       end else if (counter_clear[i]) begin
-        counter[i] <= {31'd0, events[i]};
-      end else if (events[i] && (counter[i] != 32'hFFFF_FFFF)) begin
-        counter[i] <= counter[i] + 32'd1;
+        count <= {31'd0, events[i]};
+      end else if (events[i] && (count != 32'hFFFF_FFFF)) begin
+        count <= count + 32'd1;
       end
     end
+
+    assign counter[i] = count;
   end
 
   // read data
@@ -266,11 +312,18 @@ module pbuf_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_valid) begin
-      reg_error <= access_error;
-      reg_rdata <= access_write ? 32'd0 : read_word;
-    end
+  logic answer_clk;
+
+  pbuf_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (access_valid),
+    .test_enable (test_mode),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    reg_error <= access_error;
+    reg_rdata <= access_write ? 32'd0 : read_word;
   end
 
 endmodule

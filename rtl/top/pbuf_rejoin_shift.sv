@@ -12,6 +12,7 @@ module pbuf_rejoin_shift (
   input  logic [511:0] read_word,
   input  logic [5:0]   read_amount,
   input  logic         beat_valid,
+  input  logic         beat_pending,
   input  logic [63:0]  beat_low_mask,
   input  logic [63:0]  beat_keep,
   input  logic         beat_last,
@@ -52,6 +53,8 @@ module pbuf_rejoin_shift (
   // The carry and the output register are held by clock gates. Their enables
   // follow m_axis_tready and settle late in the cycle, so the carry gate's
   // margin (162 ps at synthesis) must still cover its early clock once placed.
+  // The output register loads only while a packet is being drained
+  // (beat_pending, a register), and keeps its data once tvalid falls.
   logic carry_clk;
   logic out_clk;
 
@@ -64,7 +67,7 @@ module pbuf_rejoin_shift (
 
   pbuf_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_ready),
+    .enable      (out_ready && beat_pending),
     .test_enable (test_mode),
     .gated_clk   (out_clk)
   );

@@ -4,6 +4,7 @@ module pbuf_return_arbiter
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,
   input  logic [ER_W-1:0] er_north,
   input  logic [ER_W-1:0] er_south,
   input  logic            allow,
@@ -27,7 +28,7 @@ module pbuf_return_arbiter
   logic [SLICES-1:0] grant;
   logic [SLICES-1:0] below_grant;
 
-  // request registers after the chain
+  // request registers after the chain, each clocked only for a valid slot
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       incoming[p] = er_slot_t'(er_north[p*ER_SLOT_W +: ER_SLOT_W]);
@@ -35,8 +36,17 @@ module pbuf_return_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLICES; s++) begin
+  for (genvar s = 0; s < SLICES; s++) begin : g_request
+    logic request_clk;
+
+    pbuf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (incoming[s].valid),
+      .test_enable (test_mode),
+      .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
       request[s] <= incoming[s];
     end
   end

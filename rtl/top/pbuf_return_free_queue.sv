@@ -4,6 +4,7 @@ module pbuf_return_free_queue #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_mode,
   input  logic       push_a,
   input  logic [9:0] data_a,
   input  logic       push_b,
@@ -29,7 +30,16 @@ module pbuf_return_free_queue #(
   assign pushes = 2'(push_a) + 2'(push_b);
   assign popped = pop && head_valid;
 
-  always_ff @(posedge clk) begin
+  logic store_clk;
+
+  pbuf_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (push_a || push_b),
+    .test_enable (test_mode),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
     if (push_a) begin
       store[write_ptr] <= data_a;
     end

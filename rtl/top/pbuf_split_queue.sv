@@ -9,6 +9,8 @@ module pbuf_split_queue
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_mode,
+  input  logic                       active,
   input  logic [1:0]                 push_count,
   input  ig_word_t                   push_word [2],
   output logic [IG_W-1:0]            out_word,
@@ -27,6 +29,28 @@ module pbuf_split_queue
   logic [DEPTH-1:0] shift_select;
   logic [DEPTH-1:0] first_select;
 
+  // Words can only arrive while the push stage holds a beat or a descriptor
+  // waits (active), so the storage is clocked then and while a backlog drains.
+  // The backlog flag for the gates is a copy of head_valid, because
+  // head_valid itself selects every bit of the chain register's input.
+  logic store_clk;
+  logic chain_clk;
+  logic gate_backlog;
+
+  pbuf_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (active || gate_backlog),
+    .test_enable (test_mode),
+    .gated_clk   (store_clk)
+  );
+
+  pbuf_clock_gate u_chain_gate (
+    .clk         (clk),
+    .enable      (active || gate_backlog),
+    .test_enable (test_mode),
+    .gated_clk   (chain_clk)
+  );
+
   assign backlog = (count != '0);
   assign count_next = {2'b00, count} + {{CW{1'b0}}, push_count} - {{CW+1{1'b0}}, backlog || push_count != 2'd0};
   assign empty = !backlog;
@@ -43,7 +67,7 @@ module pbuf_split_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge store_clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       ig_word_t word;
       if (e + 1 < DEPTH && shift_select[e]) begin
@@ -62,11 +86,13 @@ module pbuf_split_queue
     if (!rst_n) begin
       count <= '0;
       head_valid <= 1'b0;
+      gate_backlog <= 1'b0;
       shift_select <= '0;
       first_select <= '0;
     end else begin
       count <= count_next[CW-1:0];
       head_valid <= (count_next != '0);
+      gate_backlog <= (count_next != '0);
       for (int e = 0; e < DEPTH; e++) begin
         shift_select[e] <= (count_next > (CW+2)'(e + 1));
         first_select[e] <= (count_next == (CW+2)'(e + 1));
@@ -102,7 +128,7 @@ module pbuf_split_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge chain_clk) begin
     chain_inverted <= ~next_word;
   end
 

@@ -26,8 +26,72 @@ module pbuf_splitter
   output logic [7:0]        drop_event,
   output logic              trunc_event,
   output logic [7:0]        hdr_credit_full,
-  output logic              idle
+  output logic              idle,
+  // Left open, test_mode reads low and the gates stay under their enables in
+  // scan shift too, so the instance must connect it for the chains to shift.
+  input  logic              test_mode = 1'b0
 );
+
+  // ---------------------------------------------------------------------
+  // clock gates
+
+  // Each pipeline stage is clocked only when a beat moves into it, and the
+  // stages that reset open their gate in reset. Fields behind a low valid
+  // bit keep their old value, which nothing reads.
+  //
+  // Reset opens the gates through a local register, which keeps the enables
+  // off the reset's buffer tree. The gates therefore open from the second
+  // edge of a reset, and the core reset lasts at least five edges.
+  logic gate_reset;
+  logic arrive_clk;
+  logic in_clk;
+  logic split_clk;
+  logic push_clk;
+  logic previous_clk;
+
+  logic arrive_valid;
+  logic in_valid;
+  logic split_valid;
+  logic push_valid;
+
+  always_ff @(posedge clk) begin
+    gate_reset <= !rst_n;
+  end
+
+  pbuf_clock_gate u_arrive_gate (
+    .clk         (clk),
+    .enable      (s_axis_tvalid),
+    .test_enable (test_mode),
+    .gated_clk   (arrive_clk)
+  );
+
+  pbuf_clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (arrive_valid),
+    .test_enable (test_mode),
+    .gated_clk   (in_clk)
+  );
+
+  pbuf_clock_gate u_split_gate (
+    .clk         (clk),
+    .enable      (in_valid || gate_reset),
+    .test_enable (test_mode),
+    .gated_clk   (split_clk)
+  );
+
+  pbuf_clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      (split_valid || gate_reset),
+    .test_enable (test_mode),
+    .gated_clk   (push_clk)
+  );
+
+  pbuf_clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (push_valid),
+    .test_enable (test_mode),
+    .gated_clk   (previous_clk)
+  );
 
   // ---------------------------------------------------------------------
   // input registers
@@ -37,7 +101,6 @@ module pbuf_splitter
   // loses a cycle at line rate. The beat data alternate in polarity from
   // register to register, so the delay line needs no inverters behind the
   // inverting-output flops.
-  logic         arrive_valid;
   logic [511:0] arrive_data_inverted;
   logic [5:0]   arrive_last_byte;
   logic         arrive_last;
@@ -45,7 +108,6 @@ module pbuf_splitter
   logic [3:0]   arrive_class;
   logic [2:0]   arrive_dest;
 
-  logic         in_valid;
   logic [511:0] in_data;
   logic [5:0]   in_last_byte;
   logic         in_last;
@@ -77,7 +139,7 @@ module pbuf_splitter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge arrive_clk) begin
     for (int k = 0; k < 64; k++) begin
       arrive_data_inverted[8*k +: 8] <= s_axis_tkeep[k] ? ~s_axis_tdata[8*k +: 8] : 8'hFF;
     end
@@ -88,7 +150,7 @@ module pbuf_splitter
     arrive_dest <= s_axis_tdest;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge in_clk) begin
     in_data <= ~arrive_data_inverted;
     in_last_byte <= arrive_last_byte;
     in_last <= arrive_last;
@@ -104,7 +166,7 @@ module pbuf_splitter
 
   assign in_sop = in_valid && !in_busy;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge split_clk) begin
     if (!rst_n) begin
       in_busy <= 1'b0;
       in_index <= '0;
@@ -135,7 +197,7 @@ module pbuf_splitter
   assign in_class = in_sop ? in_class_port : held_class;
   assign in_reserve = in_sop ? reserve_held : held_reserve;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge split_clk) begin
     if (in_sop) begin
       held_hlen <= in_hlen;
       held_dest <= in_dest;
@@ -236,7 +298,7 @@ module pbuf_splitter
 
   assign in_accept = in_sop ? in_admit : held_accept;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge split_clk) begin
     if (!rst_n) begin
       held_accept <= 1'b0;
     end else if (in_valid) begin
@@ -247,7 +309,6 @@ module pbuf_splitter
   // ---------------------------------------------------------------------
   // split stage register
 
-  logic         split_valid;
   logic         split_sop;
   logic         split_last;
   logic         split_accept;
@@ -280,7 +341,7 @@ module pbuf_splitter
 
   assign split_data = ~split_data_inverted;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge split_clk) begin
     split_data_inverted <= ~in_data;
     split_sop <= in_sop;
     split_last <= in_last;
@@ -381,7 +442,7 @@ module pbuf_splitter
   assign chunks_after = chunks_so_far + {6'b0, open_granted};
   assign first_after = (open_granted && (split_sop || !packet_opened)) ? open_chunk : (split_sop ? 9'd0 : packet_first);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge push_clk) begin
     if (!rst_n) begin
       packet_chunks <= '0;
       packet_opened <= 1'b0;
@@ -551,7 +612,6 @@ module pbuf_splitter
   // ---------------------------------------------------------------------
   // push stage register
 
-  logic         push_valid;
   logic [511:0] push_coarse;
   logic [511:0] push_header_data;
   logic [2:0]   push_fine [8];
@@ -592,14 +652,15 @@ module pbuf_splitter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge push_clk) begin
     push_coarse <= coarse_data;
     push_header_data <= header_data;
     for (int lane = 0; lane < 8; lane++) begin
       push_fine[lane] <= split_hlen[2:0];
     end
+    // header lengths are multiples of four, so the mask steps by four bytes
     for (int k = 0; k < 64; k++) begin
-      push_low_bytes[k] <= (k + int'(split_hlen[5:0]) < 64);
+      push_low_bytes[k] <= (k / 4 + int'(split_hlen[5:2]) < 16);
     end
     push_header_one <= !split_sop;
     push_header_slice <= split_dest;
@@ -648,10 +709,8 @@ module pbuf_splitter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      previous <= rotated;
-    end
+  always_ff @(posedge previous_clk) begin
+    previous <= rotated;
   end
 
   // ---------------------------------------------------------------------
@@ -783,7 +842,7 @@ module pbuf_splitter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge previous_clk) begin
     pending_descriptor <= describe_word[IG_W-1 -: DSC_W];
   end
 
@@ -807,6 +866,8 @@ module pbuf_splitter
   pbuf_split_queue u_queue_north (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .active      (push_valid || pending[0]),
     .push_count  (row_count[0]),
     .push_word   (row_words[0]),
     .out_word    (ig_north),
@@ -817,6 +878,8 @@ module pbuf_splitter
   pbuf_split_queue u_queue_south (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .active      (push_valid || pending[1]),
     .push_count  (row_count[1]),
     .push_word   (row_words[1]),
     .out_word    (ig_south),

@@ -1,4 +1,6 @@
 rtl/lib/pbuf_sync.sv
+rtl/lib/pbuf_clock_gate.sv
+tb/unit/slice_icg_model.sv
 rtl/lib/pbuf_reset_sync.sv
 rtl/top/pbuf_reset_ctrl.sv
 rtl/top/pbuf_apb_bridge.sv

@@ -57,12 +57,14 @@ module ctrl_tb;
   logic [7:0]   hdr_credit_full = 8'hFF;
 
   pbuf_reset_ctrl u_reset (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
-    .core_rst_n  (core_rst_n),
-    .slice_rst_n (slice_rst_n),
-    .core_ready  (core_ready)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .core_rst_n   (core_rst_n),
+    .slice_rst_n  (slice_rst_n),
+    .core_ready   (core_ready),
+    .ingress_open (),
+    .egress_open  ()
   );
 
   pbuf_regs u_regs (
@@ -87,7 +89,8 @@ module ctrl_tb;
     .drop_event    (drop_event),
     .trunc_event   (trunc_event),
     .egress_event  (egress_event),
-    .cl_drop_event (cl_drop_event)
+    .cl_drop_event (cl_drop_event),
+    .test_mode     (test_mode)
   );
 
   pbuf_tap u_tap (
@@ -314,6 +317,7 @@ module ctrl_tb;
     edges = 0;
     @(negedge clk);
     rst_n = level;
+    #1;
     while (core_ready != level && edges < 20) begin
       @(posedge clk);
       #1;
@@ -435,16 +439,16 @@ module ctrl_tb;
     presetn = 1'b1;
     trst_n = 1'b1;
 
-    phase = "reset pipeline: release after the synchronizer and three stages";
+    phase = "reset pipeline: asserted at once, released after the synchronizer and three stages";
     reset_latency(1'b1, edges);
     check(edges == 5, $sformatf("core reset released %0d clk edges after rst_n, expected 5", edges));
     reset_latency(1'b0, edges);
-    check(edges == 3, $sformatf("core reset asserted %0d clk edges after rst_n, expected 3", edges));
+    check(edges == 0, $sformatf("core reset asserted %0d clk edges after rst_n, expected at once", edges));
     test_mode = 1'b1;
     reset_latency(1'b1, edges);
     check(edges == 3, $sformatf("test mode: core reset released after %0d clk edges, expected 3", edges));
     reset_latency(1'b0, edges);
-    check(edges == 3, $sformatf("test mode: core reset asserted after %0d clk edges, expected 3", edges));
+    check(edges == 0, $sformatf("test mode: core reset asserted after %0d clk edges, expected at once", edges));
     test_mode = 1'b0;
     reset_latency(1'b1, edges);
     wait_core_ready();
@@ -543,15 +547,34 @@ module ctrl_tb;
       expect_read(counter_address(i), 32'd0);
     end
 
+    phase = "idle: every register clock gate closed";
+    repeat (8) @(posedge clk);
+    repeat (4) begin
+      logic [21:0] open_gates;
+      @(posedge clk);
+      open_gates = {u_regs.u_decode_gate.enable, u_regs.u_setting_gate.enable, u_regs.u_answer_gate.enable,
+                    u_regs.g_counter[0].u_gate.enable, u_regs.g_counter[1].u_gate.enable,
+                    u_regs.g_counter[2].u_gate.enable, u_regs.g_counter[3].u_gate.enable,
+                    u_regs.g_counter[4].u_gate.enable, u_regs.g_counter[5].u_gate.enable,
+                    u_regs.g_counter[6].u_gate.enable, u_regs.g_counter[7].u_gate.enable,
+                    u_regs.g_counter[8].u_gate.enable, u_regs.g_counter[9].u_gate.enable,
+                    u_regs.g_counter[10].u_gate.enable, u_regs.g_counter[11].u_gate.enable,
+                    u_regs.g_counter[12].u_gate.enable, u_regs.g_counter[13].u_gate.enable,
+                    u_regs.g_counter[14].u_gate.enable, u_regs.g_counter[15].u_gate.enable,
+                    u_regs.g_counter[16].u_gate.enable, u_regs.g_counter[17].u_gate.enable,
+                    u_regs.g_counter[18].u_gate.enable};
+      check(open_gates == '0, $sformatf("clock gates %b open with no access and no event", open_gates));
+    end
+
     phase = "saturation";
     @(negedge clk);
-    force u_regs.counter[5] = 32'hFFFF_FFFD;
-    force u_regs.counter[12] = 32'hFFFF_FFFD;
-    force u_regs.counter[17] = 32'hFFFF_FFFD;
+    force u_regs.g_counter[5].count = 32'hFFFF_FFFD;
+    force u_regs.g_counter[12].count = 32'hFFFF_FFFD;
+    force u_regs.g_counter[17].count = 32'hFFFF_FFFD;
     @(negedge clk);
-    release u_regs.counter[5];
-    release u_regs.counter[12];
-    release u_regs.counter[17];
+    release u_regs.g_counter[5].count;
+    release u_regs.g_counter[12].count;
+    release u_regs.g_counter[17].count;
     for (int k = 0; k < 5; k++) begin
       pulse_events(19'h2_1020);
     end

@@ -604,6 +604,25 @@ module egress_tb;
     if (!idle || !quiet()) begin
       fail("did not drain");
     end
+    check_gates_closed();
+  endtask
+
+  // Drained, with no request on the chains, the request, free queue and
+  // output gates must all be closed
+  task automatic check_gates_closed();
+    logic [10:0] open_gates;
+    repeat (4) begin
+      @(posedge clk);
+      open_gates = {dut.u_arbiter.g_request[0].u_gate.enable, dut.u_arbiter.g_request[1].u_gate.enable,
+                    dut.u_arbiter.g_request[2].u_gate.enable, dut.u_arbiter.g_request[3].u_gate.enable,
+                    dut.u_arbiter.g_request[4].u_gate.enable, dut.u_arbiter.g_request[5].u_gate.enable,
+                    dut.u_arbiter.g_request[6].u_gate.enable, dut.u_arbiter.g_request[7].u_gate.enable,
+                    dut.g_free[0].u_queue.u_store_gate.enable, dut.g_free[1].u_queue.u_store_gate.enable,
+                    dut.u_shift.u_out_gate.enable};
+      if (open_gates != '0) begin
+        fail($sformatf("clock gates %b open while idle", open_gates));
+      end
+    end
   endtask
 
   function automatic int random_payload();

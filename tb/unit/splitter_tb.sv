@@ -45,7 +45,8 @@ module splitter_tb;
     .drop_event      (drop_event),
     .trunc_event     (trunc_event),
     .hdr_credit_full (hdr_credit_full),
-    .idle            (idle)
+    .idle            (idle),
+    .test_mode       (1'b0)
   );
 
   // ---------------------------------------------------------------------
@@ -482,6 +483,22 @@ module splitter_tb;
     for (int s = 0; s < 8; s++) begin
       if (header_free[s].size() != 64) begin
         fail($sformatf("%s: slice %0d has %0d free header slots", phase, s, header_free[s].size()));
+      end
+    end
+    check_gates_closed(phase);
+  endtask
+
+  // With no beat in flight every clock gate of the splitter must be closed
+  task automatic check_gates_closed(input string phase);
+    logic [8:0] open_gates;
+    repeat (4) begin
+      @(posedge clk);
+      open_gates = {dut.u_arrive_gate.enable, dut.u_in_gate.enable, dut.u_split_gate.enable,
+                    dut.u_push_gate.enable, dut.u_previous_gate.enable,
+                    dut.u_queue_north.u_store_gate.enable, dut.u_queue_north.u_chain_gate.enable,
+                    dut.u_queue_south.u_store_gate.enable, dut.u_queue_south.u_chain_gate.enable};
+      if (open_gates != '0) begin
+        fail($sformatf("%s: clock gates %b open while idle", phase, open_gates));
       end
     end
   endtask
