@@ -416,7 +416,8 @@ Clocks and modes
      - ``scan_en`` 0, ``test_mode`` 0, MBIST select 1 in every wrapper
 
 The three clocks are asynchronous. The crossings are the APB bridge (request
-and acknowledge synchronized, data held), the TAP's MBIST start pulse and
+and acknowledge synchronized, data held, a transfer taken in its access phase
+with ``psel`` and ``penable``), the TAP's MBIST start pulse and
 status, and the three resets. ``tdo`` launches on the falling edge of ``tck``,
 and its 20 ns output budget counts against the falling edge one period later.
 
@@ -466,9 +467,93 @@ register, which leaves most of the cycle. The read chain is too late to gate
 the root directly, so the slice command register stays in a small ungated
 front end together with the cluster port's valid capture and the reset
 pipeline, about 40 flops a slice. Reset and ``test_mode`` force every gate
-open. In the top the splitter's input stage is gated by ``s_axis_tvalid`` at
-the leaves and the rejoiner by its own busy state. The idle bench run with
-power analysis gives the measured share.
+open. The idle bench run with power analysis gives the measured share.
+
+The top's wide register groups sit behind gates of their own, so that with no
+traffic only about 1,800 of its 21,227 flops still see a clock: the free-list
+status capture and the allocator that follows it, the credits and totals, a
+few small control registers in the rejoiner, and the ``pclk`` and ``tck``
+domains. Each gate drives a whole group and its enable is a register or an OR
+of a few, except the splitter's arrival register, which takes
+``s_axis_tvalid`` from the port, and the rejoiner's output register, which
+follows ``m_axis_tready``. The figures are from a synthesis netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Gates
+     - Enable
+   * - splitter arrival register
+     - 534
+     - 1
+     - ``s_axis_tvalid``
+   * - splitter input register
+     - 534
+     - 1
+     - arrival valid
+   * - split stage, framing and held attributes
+     - 598
+     - 1
+     - input valid, reset
+   * - push stage and packet state
+     - 1,250
+     - 1
+     - split valid, reset
+   * - previous beat and waiting descriptor
+     - 552
+     - 1
+     - push valid
+   * - row queue entries
+     - 2 x 1,755
+     - 2
+     - push valid or a waiting descriptor, a backlog
+   * - ingress chain registers
+     - 2 x 582
+     - 2
+     - as the row queue
+   * - egress request registers
+     - 8 x 55
+     - 8
+     - the slot's valid bit on the request chain
+   * - free queue entries
+     - 2 x 80
+     - 2
+     - a push
+   * - read buffer entries, entry descriptions, packet store
+     - 8,192, 192, 352
+     - 16, 16, 8
+     - the entry's fill, description or packet write
+   * - rejoiner carry and output register
+     - 512, 597
+     - 2
+     - a read, ``m_axis_tready`` while a packet drains
+   * - register decode
+     - 49
+     - 1
+     - an APB request, reset
+   * - register answer
+     - 33
+     - 1
+     - the access stage
+   * - class header lengths and reserve
+     - 134
+     - 1
+     - an APB access, reset
+   * - event counters
+     - 19 x 32
+     - 19
+     - the counter's event, an APB access, reset
+
+Fields behind a low valid bit keep their old value when a gate stays closed,
+and nothing reads them. This includes ``m_axis_tdata`` while
+``m_axis_tvalid`` is low. To keep the enables off the reset's buffer tree,
+the splitter and the register file open their gates for reset through a local
+register, one edge after the reset arrives. The core reset lasts at least five
+edges, so every register it clears still sees it. The unit benches of the
+splitter, the egress and the registers fail if any of these gates is open once
+the block has drained.
 
 Power grid and IR drop
 ----------------------
