@@ -379,7 +379,7 @@ module pbuf_slice
   logic [1:0]   rx_bank_busy;
   logic         rx_ready;
   logic         rx_header_phase;
-  logic         rx_write_wait;
+  logic         rx_header_busy;
   logic         rx_write;
   logic         rx_bank;
   logic         rx_half;
@@ -390,11 +390,14 @@ module pbuf_slice
   // A header beat goes through the port's write register, which writes it in
   // the next cycle that neither ingress nor the rejoiner takes its bank, so
   // the macros' write data comes from a register and not from the port. The
-  // port takes no header beat while the register waits. The ready register
-  // also holds the root gate open, and it rises one cycle after cl_rx_valid.
+  // port takes no header beat while the register holds one and either bank
+  // is taken: ready then needs no bank decode, which would come too late for
+  // the port. The ready register also holds the root gate open, and it rises
+  // one cycle after cl_rx_valid.
   assign rx_bank_busy = ig_bank_write | rj_bank_request;
+  assign rx_header_busy = ig_hdr_write || (rj_read && !cmd_q.rd_payload);
   assign rx_allow_next = rst_n && !mbist_run && !mbist_hold;
-  assign rx_ready = rx_ready_q && !(rx_header_phase && rx_write_wait);
+  assign rx_ready = rx_ready_q && !(rx_header_phase && rx_write && rx_header_busy);
   assign cl_rx_ready = rx_ready;
 
   pbuf_slice_cluster_rx u_cluster_rx (
@@ -404,7 +407,6 @@ module pbuf_slice
     .allow_next     (rx_allow_next),
     .ready_next     (rx_ready_next),
     .header_phase   (rx_header_phase),
-    .write_wait     (rx_write_wait),
     .cl_rx_data     (cl_rx_data),
     .cl_rx_last     (cl_rx_last),
     .cl_rx_valid    (cl_rx_valid),

@@ -2,7 +2,7 @@
 // until the ring takes it, and the rewritten header beats that follow go
 // through a one-beat write register into the entry's header slot, one macro
 // per beat. The write register waits while ingress or the rejoiner takes its
-// bank, and the port holds ready low in the header phase while it waits.
+// bank. The slice masks ready so that a waiting beat is never overwritten.
 // The completion is shown to the ring from the cycle that writes the last beat.
 module pbuf_slice_cluster_rx (
   input  logic         clk,
@@ -13,7 +13,6 @@ module pbuf_slice_cluster_rx (
   input  logic         allow_next,
   output logic         ready_next,
   output logic         header_phase,
-  output logic         write_wait,
 
   // cluster port
   input  logic [255:0] cl_rx_data,
@@ -141,7 +140,7 @@ module pbuf_slice_cluster_rx (
   // header write register
   // The data register loads whenever the port is ready in the header phase,
   // valid or not, so that cl_rx_valid only reaches the flag. It never loads
-  // over a waiting beat, because ready is low while one waits.
+  // over a waiting beat, because the slice holds ready low while one waits.
   always_ff @(posedge clk) begin
     if (init) begin
       write_valid_q <= 1'b0;
@@ -159,7 +158,6 @@ module pbuf_slice_cluster_rx (
     end
   end
 
-  assign write_wait = write_stall;
   assign hdr_write = write_valid_q;
   assign hdr_bank = write_bank_q;
   assign hdr_half = write_half_q;
