@@ -50,12 +50,75 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan segments are stitched after global placement, ahead of each slice's four"
 
+# The stitching rewires each slice's scan inputs from the top's scan_in ports to the end of a
+# top segment. With scan_en low the slices read none of them, so they are compared held.
+[[inserted]]
+hold = { "u_slice*/scan_in" = 0 }
+stage = "layout"
+reason = "each slice's scan inputs are driven by the last flop of a top segment once the chains are stitched"
+
 # Scan lockup latches: one at each crossing from a top segment into a slice segment, placed
 # by the top's scan stitching after global placement
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "negative-level lockup latches at the partition crossings of the scan chains"
+
+# Clock domain crossings
+# APB bridge toggles and the words they hold
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_bridge.request_toggle", "u_regs.u_bridge.bridge_active"]
+reason = "the bridge's request toggle and its active flag into clk, through two flops each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.core_ready", "u_regs.u_bridge.acknowledge_toggle"]
+reason = "the core's ready flag and the acknowledge toggle back into pclk, through two flops each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_bridge.hold_address", "u_regs.u_bridge.hold_wdata", "u_regs.u_bridge.hold_write"]
+reason = "held from the request toggle until its acknowledge returns; the core loads its decode only on reg_request, which follows the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_bridge.response_rdata", "u_regs.u_bridge.response_error"]
+reason = "change only with the acknowledge toggle; the APB side loads prdata and pslverr once the synchronized toggle matches its request"
+
+# MBIST start and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_start"]
+reason = "a start pulse of one tck period (40 ns) through two clk flops and an edge detect"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.busy", "u_mbist.done", "u_mbist.fail", "u_mbist.reinitialized"]
+reason = "each status bit through two tck flops; done and fail settle four clk cycles before busy falls, so a read that sees busy low has the final result"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "test_mode passes the pin straight to the reset pipeline so that the tester controls it; the tester holds it during capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "asserted asynchronously and released through the APB reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the 1149.1 TAP reset clears the TAP flops directly; with tms high, as the standard's pull-up holds it, no TAP flop's next value differs from its cleared one, so the release needs no synchronizer"
 
 # Supply: bumps on a 50 um grid, VDD and VSS alternating, each fed at three points on its
 # own M9 strap under the 16 um pad (the grid's VDD strap 3.2 um east of the bump centre, VSS 4.8 um west)
