@@ -148,6 +148,7 @@ module pbuf
   logic         cl_drop_event;
 
   pbuf_regs u_regs (
+    .test_mode       (test_mode),
     .pclk            (pclk),
     .presetn         (presetn),
     .psel            (psel),
@@ -222,6 +223,7 @@ module pbuf
   logic [FS_W-1:0] fs_south_0, fs_south_1, fs_south_2, fs_south_3, fs_south_4;
 
   pbuf_splitter u_splitter (
+    .test_mode       (test_mode),
     .clk             (clk),
     .rst_n           (core_rst_n),
     .s_axis_tdata    (s_axis_tdata),

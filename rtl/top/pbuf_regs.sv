@@ -28,9 +28,7 @@ module pbuf_regs (
   input  logic         trunc_event,
   input  logic         egress_event,
   input  logic         cl_drop_event,
-  // Left open, test_mode reads low and the gates stay under their enables in
-  // scan shift too, so the instance must connect it for the chains to shift.
-  input  logic         test_mode = 1'b0
+  input  logic         test_mode
 );
 
   localparam logic [31:0] ID_VALUE = 32'h50B0_0001;

@@ -27,9 +27,7 @@ module pbuf_splitter
   output logic              trunc_event,
   output logic [7:0]        hdr_credit_full,
   output logic              idle,
-  // Left open, test_mode reads low and the gates stay under their enables in
-  // scan shift too, so the instance must connect it for the chains to shift.
-  input  logic              test_mode = 1'b0
+  input  logic              test_mode
 );
 
   // ---------------------------------------------------------------------
