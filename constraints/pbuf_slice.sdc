@@ -53,6 +53,11 @@ if {![info exists ::no_port_drivers] || !$::no_port_drivers} {
 }
 set_load 10 [all_outputs]
 
+# A chain output drives its neighbour's input pin across the 10 um channel with
+# no repeater, and the neighbour's first gate allows about 250 ps of slew, so
+# the output buffers are sized for 120 ps.
+set_max_transition 120 [get_ports {ig_out[*] rd_out[*] rt_out[*] er_out[*] fs_out[*]}]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -94,10 +99,14 @@ set_input_delay {*}$outside -min 30 [get_ports {rd_in[*] rt_in[*] er_in[*] fs_in
 set_output_delay {*}$outside -min 0 [get_ports {rd_out[*] rt_out[*] er_out[*] fs_out[*]}]
 
 # Cluster port
-# The cluster and its wire to the slice's outer edge take half the cycle.
-set_input_delay {*}$outside -max 417 [get_ports {cl_rx_data[*] cl_rx_last cl_rx_valid cl_tx_ready}]
+# The cluster and its wire to the top's port take half the cycle (417 ps).
+# The slice gives the top another 130 ps: its port budget counts from the
+# top's mean register arrival, about 850 ps at SS, of which the slice's clock
+# pin shares only the trunk, and the derate over the rest cost the top's
+# cluster ports up to 126 ps when the slice took the whole 416 ps.
+set_input_delay {*}$outside -max 547 [get_ports {cl_rx_data[*] cl_rx_last cl_rx_valid cl_tx_ready}]
 set_input_delay {*}$outside -min 20 [get_ports {cl_rx_data[*] cl_rx_last cl_rx_valid cl_tx_ready}]
-set_output_delay {*}$outside -max 417 [get_ports {cl_tx_data[*] cl_tx_last cl_tx_valid cl_rx_ready}]
+set_output_delay {*}$outside -max 547 [get_ports {cl_tx_data[*] cl_tx_last cl_tx_valid cl_rx_ready}]
 set_output_delay {*}$outside -min 0 [get_ports {cl_tx_data[*] cl_tx_last cl_tx_valid cl_rx_ready}]
 
 # Reset, position and MBIST
