@@ -63,7 +63,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 # The slice's view gives 254 to 323 ps of insertion at SS. Balanced to 330 ps, the
 # cluster inputs missed by 117 ps and the return chain by 17 ps, and each moves
 # one for one with this figure, so 280 ps evens the two.
-export TOP_CLOCK_SLICE_INSERTION ?= 280
+export TOP_CLOCK_SLICE_INSERTION ?= 320
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

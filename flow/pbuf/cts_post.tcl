@@ -12,7 +12,10 @@ puts "clock balance: mean register arrival [format %.1f [mean_clock_arrival clk 
 report_clock_skew -setup -clock clk
 report_clock_skew -hold -clock clk
 
-repair_timing_helper
+# Setup only. With the placement's wire estimates, hold repair here put 17,267
+# buffers into the top, and paths such as the return chain into u_egress then
+# met by 99 ps once routed. Hold is repaired after global routing.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -14,10 +14,14 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offs
 
 # Bumps sit on a 50 um grid (x = 41 + 50i, y = 45 + 50j) with VDD and VSS alternating, so
 # an M9 pair 8 um apart lies under each bump column, inside a 16 um pad, and an M8 pair
-# under each bump row. A second pair of each runs halfway between. Offsets count from the
-# core edge at 1.08 um.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 6.4 -pitch 25.0 -offset 14.12
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch 25.0 -offset 35.12
+# under each bump row. Three more pairs of each run between them, at the layers' widest
+# strap (2 um), because the drop at 1.25 times peak was mostly in M8 and M9 with one pair
+# every 25 um. The tool wants a pitch of 16 um or more for one set, so
+# each layer takes two sets at 25 um, 12.5 um apart. Offsets count from the core edge at 1.08 um.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 6.0 -pitch 25.0 -offset 1.62
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 6.0 -pitch 25.0 -offset 14.12
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 6.0 -pitch 25.0 -offset 10.12
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 6.0 -pitch 25.0 -offset 22.62
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -145,4 +145,19 @@ foreach entry $segments {
   puts "scan chain $chain: [llength $flops] top flops, then [$slice getName] segment [expr {$chain % 4}]"
 }
 
+# A slice's scan_out comes straight from its last scan flop, and the net runs
+# to the test pins on the west edge, so a strong buffer at the slice pin
+# takes the long wire off the flop (578 ps of slew at SS without it).
+foreach slice [$block getInsts] {
+  if {![[$slice getMaster] isBlock]} continue
+  foreach term [$slice getITerms] {
+    if {![string match {scan_out*} [[$term getMTerm] getName]]} continue
+    set net [$term getNet]
+    if {$net eq "NULL"} continue
+    lassign [$term getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$net getName] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name scan_out_buffer
+  }
+}
+
 estimate_parasitics -placement
