@@ -8,7 +8,7 @@ TOP_SLICE_LIB ?= $(wildcard build/pbuf_slice/abstract/pbuf_slice_slow.lib)
 TOP_SLICE_FAST_LIB ?= $(wildcard build/pbuf_slice/abstract/pbuf_slice_fast.lib)
 TOP_SLICE_GDS ?= build/pbuf_slice/orfs/results/asap7/pbuf_slice/base/6_final.gds
 TOP_SLICE_NETLIST ?= build/pbuf_slice/orfs/results/asap7/pbuf_slice/base/6_final.v
-TOP_CLOCK_SLICE_INSERTION ?= 280
+TOP_CLOCK_SLICE_INSERTION ?= 320
 TOP_THREADS ?= 4
 
 TOP_ORFS_RESULTS = $(TOP_BUILD)/orfs/results/asap7/pbuf/base
