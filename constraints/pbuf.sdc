@@ -112,6 +112,14 @@ set_output_delay {*}$tap_clock -clock_fall -min 0 [get_ports tdo]
 set_max_delay 6000 -from [get_ports {scan_in[*]}]
 set_max_delay 6000 -to [get_ports {scan_out[*]}]
 
+# Outside shift, scan_en is 0, and a slice's scan_in then reaches no register: the
+# slice's equivalence check, made at scan_en = 0 against RTL that never reads
+# scan_in, proves it. The slice's timing view cannot carry the case value, so it
+# would time the half-cycle hop from each lockup latch into scan_in in every mode.
+if {$mode ne "shift"} {
+  set_false_path -to [get_pins {u_slice*/scan_in[*]}]
+}
+
 # Clock domain crossings
 # Each crossing is bounded to one core period, measured without clock latency, so the
 # synchronized toggle never overtakes the data it qualifies. Hold is not checked because
