@@ -55,8 +55,10 @@ set_load 10 [all_outputs]
 
 # A chain output drives its neighbour's input pin across the 10 um channel with
 # no repeater, and the neighbour's first gate allows about 250 ps of slew, so
-# the output buffers are sized for 120 ps.
-set_max_transition 120 [get_ports {ig_out[*] rd_out[*] rt_out[*] er_out[*] fs_out[*]}]
+# the output buffers are sized for 120 ps. The scan outputs get the same limit:
+# one of them ran from its last scan flop across the slice, and the top read
+# 504 ps of slew at that pin.
+set_max_transition 120 [get_ports {ig_out[*] rd_out[*] rt_out[*] er_out[*] fs_out[*] scan_out[*]}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
