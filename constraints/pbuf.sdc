@@ -149,14 +149,6 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000.0 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
-if {$mode eq "func" || $mode eq "mbist"} {
-  # With test_mode low, rst_n closes s_axis_tready and m_axis_tvalid only through the
-  # synchronizer's clear, which is not a timed arc. Synthesis keeps the test leg of the
-  # reset mux as a redundant term, so that leg is cut here. In capture it is real and
-  # keeps its bound.
-  set_false_path -from [get_ports rst_n] -to [get_ports {s_axis_tready m_axis_tvalid}]
-}
-
 # trst_n clears the TAP flops directly on both tck edges, as 1149.1 allows, so it is
 # bounded to half a tck period rather than timed against one edge.
 set_max_delay 20000.0 -from [get_ports trst_n]
