@@ -33,6 +33,17 @@ proc clock_port {net} {
   }
 }
 
+# Clock group of a flop: the clock gate that drives it, or none for the free-running
+# registers. Before the tree is built a flop's clock pin sits on the gate's output.
+proc clock_group {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set band [expr {round(20 * 0.27 * $dbu)}]
 set apb {}
@@ -49,19 +60,31 @@ foreach inst [$block getInsts] {
     # Both halves run from north to south
     set row_band [expr {-($y / $band)}]
     set key [expr {$row_band % 2 ? -$x : $x}]
+    set group [clock_group [[$inst findITerm CLK] getNet]]
     if {$x < $die_centre} {
-      lappend west [list $row_band $key [$inst getName] clk]
+      lappend west [list $row_band $key [$inst getName] clk $group]
     } else {
-      lappend east [list $row_band $key [$inst getName] clk]
+      lappend east [list $row_band $key [$inst getName] clk $group]
     }
   } else {
     error "scan flop [$inst getName] on clock '$domain'"
   }
 }
-# lsort is stable, so the second sort keeps the serpentine inside each band
+# lsort is stable, so the second sort keeps the serpentine inside each band.
+# The flops of one clock group then follow each other, groups in the order in
+# which the serpentine first meets them: a hop between two groups crosses the
+# skew between their trees, and at FF 6,938 of 9,159 hold misses were such
+# scan hops when the chains ran by location alone.
 proc serpentine {flops} {
-  lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {
-    list [lindex $flop 3] [lindex $flop 2]
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+  set rank {}
+  foreach flop $ordered {
+    set group [lindex $flop 4]
+    if {![dict exists $rank $group]} { dict set rank $group [dict size $rank] }
+  }
+  set keyed [lmap flop $ordered {list [dict get $rank [lindex $flop 4]] [lindex $flop 3] [lindex $flop 2]}]
+  lmap flop [lsort -integer -index 0 $keyed] {
+    list [lindex $flop 1] [lindex $flop 2]
   }
 }
 set halves [list \
