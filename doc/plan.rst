@@ -383,6 +383,12 @@ count depends on the slice's position p and the chain.
 Every slice is the same netlist, so its port budgets are set for the worst
 position of each chain and then hold in all eight.
 
+The cluster ports have 417 ps outside the top, counted from the top's mean
+register arrival. The slice takes them at 547 ps and leaves 130 ps to the
+top: the top's clock reaches its registers about 850 ps after the pin at SS,
+of which a slice's clock pin shares only the trunk, and the 5% derate on
+both sides of the rest costs about 80 ps before any wire is counted.
+
 Clocks and modes
 ----------------
 
@@ -646,7 +652,10 @@ because the ASAP7 scan flop has neither.
      - about 20 us a load at 100 MHz
 
 Flops are swapped for scan flops after the floorplan and stitched by location
-after global placement. The ASAP7 scan flop has only QN, so a chain inverts
+after global placement, one clock group after another: within each half of
+the die a chain takes all the flops of one clock gate (or the free-running
+ones) in serpentine order before it moves to the next group, because a hop
+between two gates' trees crosses their skew and needs hold buffers. The ASAP7 scan flop has only QN, so a chain inverts
 once per flop and the shift simulation expects that. The TAP's flops stay off
 the chains, and no chain ends on a synchronizer's first stage.
 
