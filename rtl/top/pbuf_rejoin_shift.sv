@@ -87,7 +87,6 @@ module pbuf_rejoin_shift (
       data_inverted[j*8 +: 8] <= ~(beat_low_mask[j] ? carry[j*8 +: 8] : rotated[j*8 +: 8]);
     end
     keep_inverted <= ~beat_keep;
-    m_axis_tlast <= beat_last;
     m_axis_tuser <= beat_user;
     m_axis_tdest <= beat_dest;
   end
@@ -100,6 +99,16 @@ module pbuf_rejoin_shift (
       m_axis_tvalid <= 1'b0;
     end else if (out_ready) begin
       m_axis_tvalid <= beat_valid;
+    end
+  end
+
+  // tlast loads with the gated output register but resets with tvalid, so
+  // that it is never unknown after reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_tlast <= 1'b0;
+    end else if (out_ready && beat_pending) begin
+      m_axis_tlast <= beat_last;
     end
   end
 
