@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Write the shift order of the 32 scan chains from the top and slice netlists.
 
-Each chain is traced from scan_in[k] through buffers and inverters, the top's
+Each chain is traced from scan_in[k] through buffers (hold buffers too) and inverters, the top's
 scan flops (SI to QN), the lockup latches (D to Q) and the slice's segment
 (scan_in[j] to scan_out[j] in the slice netlist) to scan_out[k].
 """
@@ -59,7 +59,7 @@ def is_input(cell, pin):
         return pin in ("D", "SI", "SE", "CLK")
     if cell.startswith("DLL"):
         return pin in ("D", "CLK")
-    if cell.startswith(("BUF", "INV")):
+    if cell.startswith(("BUF", "INV", "HB")):
         return pin == "A"
     return None
 
@@ -81,7 +81,8 @@ def follow(netlist, net, stop):
             stack.append((alias, inversions))
         for name, pin in netlist.loads.get(net, []):
             cell = netlist.cells[name][0]
-            if cell.startswith(("BUF", "INV")) and pin == "A":
+            # HB cells are the kit's hold buffers, which hold repair may use
+            if cell.startswith(("BUF", "INV", "HB")) and pin == "A":
                 stack.append((netlist.output_net(name, "Y"), inversions + cell.startswith("INV")))
             elif cell.startswith("SDF") and pin == "SI":
                 found.append(("flop", name, pin, inversions))
