@@ -116,8 +116,18 @@ set_max_delay 6000 -to [get_ports {scan_out[*]}]
 # slice's equivalence check, made at scan_en = 0 against RTL that never reads
 # scan_in, proves it. The slice's timing view cannot carry the case value, so it
 # would time the half-cycle hop from each lockup latch into scan_in in every mode.
-if {$mode ne "shift"} {
-  set_false_path -to [get_pins {u_slice*/scan_in[*]}]
+# Each numbered lockup latch drives only its slice's scan_in, so the exception
+# names the latches alone, which holds in the flat netlists too. Before the
+# chains are stitched there is no latch, and the scan inputs then run from the
+# ports, whose bound above keeps them timed.
+set lockups {}
+foreach latch [get_cells -quiet scan_lockup_*] {
+  if {[get_full_name $latch] ne "scan_lockup_apb"} {
+    lappend lockups $latch
+  }
+}
+if {$mode ne "shift" && [llength $lockups] > 0} {
+  set_false_path -from $lockups
 }
 
 # Clock domain crossings
