@@ -322,7 +322,7 @@ The final netlist holds 34,486 hold buffers (20,981 ``BUFx2``, 13,412
      - 1,272
      - about 4,200
 
-A buffer shared by several ends counts once for each. Of the scan hops
+A buffer that serves several ends counts once for each. Of the scan hops
 between flops on different clock roots (a clock gate's or a column's), 8,176
 of 8,340 carry hold buffers, against none of the 7,702 hops within one leaf
 net and 438 of 4,722 between leaves of one root. The serpentine order
