@@ -55,3 +55,5 @@ top final,-0.1133,,-0.0093,,1,16638,109648,bf2630f
 top flat SS,-0.1112,-231.8,-0.0067,,,,,bf2630f
 top flat FF,0.0792,0,-0.0140,,,,,bf2630f
 top synth,,,,,,136386.1,57953,c23cd83
+top signoff,-0.1133,-100.94,-0.0143,,,,,bf2630f
+top synth,,,,,,141489.3,57665,70e87c5
