@@ -22,8 +22,8 @@ FLAT_TIMER ?= $(LAYOUT_EXE) -threads $(FLAT_THREADS) -exit
 FLAT_CLOCKS ?= propagated
 FLAT_TIMING = python3 scripts/flat_timing.py --timer "$(FLAT_TIMER)" --lib-dir $(ASAP7_NLDM)
 
-.PHONY: sta-checks flat-timing flat-skew chain-balance utilization
-sta-checks: flat-timing flat-skew chain-balance utilization
+.PHONY: sta-checks flat-timing flat-skew chain-balance utilization top-hold-share
+sta-checks: flat-timing flat-skew chain-balance utilization top-hold-share
 
 flat-timing:
 	$(FLAT_TIMING) --clocks $(FLAT_CLOCKS) --out $(STA_CHECKS_BUILD)/flat_timing \
@@ -41,14 +41,25 @@ chain-balance:
 utilization:
 	python3 scripts/utilization.py --slice-def $(FLAT_SLICE_DEF) --top-def $(FLAT_TOP_DEF)
 
+# Hold buffers of the routed top, as a share of its standard-cell area
+HOLD_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+top-hold-share:
+	python3 scripts/hold_share.py --def $(FLAT_TOP_DEF) --lef $(HOLD_LEFS) $(TOP_SLICE_LEF)
+
 # Each check on a small case that it must pass and on bad inputs that it must fail
 FLAT_CASE = $(STA_CASES)/flat_timing
 FLAT_CASE_RUN = $(FLAT_TIMING) --modes func --slice-netlist $(FLAT_CASE)/slice.v --slice-spef $(FLAT_CASE)/slice.spef
 CHAIN_CASE = $(STA_CASES)/chain_balance
 UTILIZATION_CASE = $(STA_CASES)/utilization
 
-.PHONY: sta-checks-bad flat-timing-bad flat-skew-bad chain-balance-bad utilization-bad
-sta-checks-bad: flat-timing-bad flat-skew-bad chain-balance-bad utilization-bad
+.PHONY: sta-checks-bad flat-timing-bad flat-skew-bad chain-balance-bad utilization-bad hold-share-bad
+sta-checks-bad: flat-timing-bad flat-skew-bad chain-balance-bad utilization-bad hold-share-bad
+
+hold-share-bad:
+	mkdir -p $(STA_CHECKS_BUILD)
+	! python3 scripts/hold_share.py --def $(STA_CASES)/hold_share/hold_heavy.def --lef $(HOLD_LEFS) \
+	  > $(STA_CHECKS_BUILD)/hold_heavy.log
+	grep "^hold share 16.1% (limit 10.0%)" $(STA_CHECKS_BUILD)/hold_heavy.log
 
 flat-timing-bad:
 	mkdir -p $(STA_CHECKS_BUILD)
