@@ -115,8 +115,8 @@ below added, which changes capture alone.
      - see below
    * - lvs
      - not reported
-     - stopped twice
-     - 14 and 26.7 GB, still rising
+     - not reported
+     - 14, 26.7 and 33.7 GB, still rising
      - stopped for memory
    * - ir
      - not reported
@@ -336,9 +336,11 @@ Not checked
 
 DRC ran on 18 of its 652 windows, none of them over a slice. LVS was stopped
 twice by the memory guard (at 14 GB and at 26.7 GB of its own, growing by 2
-GB every 10 s), and IR with the whole run and once more to leave LVS the
-memory, so neither has a verdict on this layout. clocks, sdc, constrained
-and exceptions did not report on the layout, because the port audit of func
-at SS had covered 1,144 of 5,485 ports after 50 minutes. mutants was not run
-here. The flow's fast-corner hold on the ``rt_out`` ends was not compared
-with sign-off's, and the slew difference at ``scan_out[2]`` was not traced.
+GB every 10 s), and a third try, with little else running, ended without a
+report at 33.7 GB and rising. IR was stopped with the whole run and once
+more to leave LVS the memory, so neither has a verdict on this layout.
+clocks, sdc, constrained and exceptions did not report on the layout,
+because the port audit of func at SS had covered 1,144 of 5,485 ports after
+50 minutes. mutants was not run here. The flow's fast-corner hold on the
+``rt_out`` ends was not compared with sign-off's, and the slew difference at
+``scan_out[2]`` was not traced.
