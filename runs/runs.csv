@@ -57,3 +57,12 @@ top flat FF,0.0792,0,-0.0140,,,,,bf2630f
 top synth,,,,,,136386.1,57953,c23cd83
 top signoff,-0.1133,-100.94,-0.0143,,,,,bf2630f
 top synth,,,,,,141489.3,57665,70e87c5
+slice synth,,,,,,14667.7,19828,cb8c200
+top synth,,,,,,142098.5,57522,4ced365
+slice final,-0.0202,,0.0288,,0,4622.2,29722,cb8c200
+top final,-0.0838,,-0.0220,6889,8,,,01b9ab0
+top final,-0.0121,-0.0821,-0.0517,2262,5,14853.3,,fab24cb
+top final,-0.0423,-6.3550,-0.0742,,,14832.0,,1cad666
+top final,-0.0555,-0.2217,-0.0338,4312,12,14706.5,90403,4ced365
+top flat SS,-0.0429,-0.0770,-0.0304,,,,,4ced365
+top flat FF,,,-0.0265,,,,,4ced365
