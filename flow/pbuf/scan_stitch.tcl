@@ -87,8 +87,34 @@ proc serpentine {flops} {
     list [lindex $flop 1] [lindex $flop 2]
   }
 }
+# No chain may end on a synchronizer's first stage, nor may one feed a lockup
+# latch: the APB run puts its first stages at its head, and a segment that
+# would end on one ends on the flop before them instead.
+proc first_stages_first {flops} {
+  set first {}
+  set rest {}
+  foreach flop $flops {
+    if {[string match {*stage1*} [lindex $flop 2]]} {
+      lappend first $flop
+    } else {
+      lappend rest $flop
+    }
+  }
+  concat $first $rest
+}
+
+proc end_off_first_stages {flops} {
+  for {set j [expr {[llength $flops] - 1}]} {$j >= 0} {incr j -1} {
+    if {![string match {*stage1*} [lindex $flops $j 1]]} break
+  }
+  if {$j < 0 || $j == [llength $flops] - 1} {
+    return $flops
+  }
+  concat [lreplace $flops $j $j] [list [lindex $flops $j]]
+}
+
 set halves [list \
-  [concat [lmap flop [lsort -integer -index 1 $apb] {list pclk [lindex $flop 2]}] [serpentine $west]] \
+  [concat [lmap flop [first_stages_first [lsort -integer -index 1 $apb]] {list pclk [lindex $flop 2]}] [serpentine $west]] \
   [serpentine $east]]
 
 # The halves get segments in proportion to their flops, so that every chain
@@ -113,7 +139,7 @@ foreach half $halves pieces [list $west_segments [expr {32 - $west_segments}]] c
   for {set i 0} {$i < $pieces} {incr i} {
     set first [expr {$i * $count / $pieces}]
     set last [expr {($i + 1) * $count / $pieces - 1}]
-    lappend segments [list [lindex $chain_list $i] [lrange $half $first $last]]
+    lappend segments [list [lindex $chain_list $i] [end_off_first_stages [lrange $half $first $last]]]
   }
 }
 
