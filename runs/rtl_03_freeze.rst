@@ -48,6 +48,28 @@ At fab24cb the bench passes (17 of 17), coverage is 99.79% of lines and
 99.02% of branches, and the top's mutants are 27 of 30 (16 of 20 in
 control logic). Top synthesis gives 57,880 cells.
 
+After the freeze
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Report line that asked for it
+   * - 778761c
+     - Rejoiner: ``m_axis_tlast`` has a flop of its own, reset with
+       ``m_axis_tvalid``
+     - four-state reset check on the routed netlists: ``RESET port
+       m_axis_tlast: first unknown at 483.303 ns: FAIL``
+   * - 976f300
+     - Return arbiter: the request registers as a packed array
+     - top sign-off rtl: ``read_slang: these cells are in no Liberty file
+       and no [[macro]]: $mem_v2`` (one memory with eight write clocks)
+
+Both keep the bench at 17 of 17. The first adds one flop; the second changes
+no flop.
+
 Left open in the RTL
 --------------------
 
