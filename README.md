@@ -17,80 +17,114 @@ with the test or run that covers each finding.
 
 ## Status
 
-**The design is not signed off.** Both levels now have a GDS. The slice
-(`pbuf_slice`) passes its whole sign-off (SIGNOFF PASS on RTL f187924). The top (`pbuf`) is routed with
-its own clock tree and 32 stitched scan chains, but misses setup and hold on
-the cluster inputs, its size ceiling, the idle-power and IR targets, and its
-whole sign-off run was stopped by the machine's memory limit before it
-reported timing, DRC and LVS. The RTL is not frozen, because the top's size,
-idle power and cluster-input timing still call for RTL changes.
+**The design is not signed off.** Both levels go from a clean checkout to
+GDS with `make signoff`. The slice (`pbuf_slice`) ran its whole sign-off and
+passes every check but two: the port clock skew (50.7 ps against 41.7 ps)
+and the record of its figures. The top (`pbuf`) misses setup and hold by
+tens of picoseconds and its size ceiling, and its whole sign-off does not fit
+this machine: the command's own process reached 45.6 GB of the 47 GB and the
+kernel killed it after nine checks had reported. A second run of the
+layout checks in a smaller group reported rtl and finished its timing
+sessions before the round ended; DRC (652 windows, about five hours) and LVS
+(over 33 GB alone) did not run (the verdicts are listed below the table). The RTL is frozen at fab24cb (runs/rtl_03). Two changes
+came after it, each asked for by a check: 778761c (`m_axis_tlast` known after
+reset) and 976f300 (a register array that the sign-off reader took for a
+memory).
 
-Each row names the run that made its figure and the RTL commit it ran on.
-Runs are recorded in runs/ (runs/runs.csv and one .rst per run that decided
-something). Open items, with their figures and causes, are in signoff/pending.
+Figures come from these runs unless a row says otherwise:
 
-| Target (specification) | Measured | Run, RTL | State |
+* Slice: the whole sign-off of `make signoff` on a clean clone of 1cad666,
+  which rebuilt the slice from RTL. The slice's files have not changed since
+  (its netlist rebuilt at 4ced365 is identical).
+* Top: the layout, hand-off views, own checks and whole sign-off of a clean
+  clone of 4ced365 (`make top-synth` to `top-final`, `top-views`,
+  `top-scan-order`, the own checks, then `signoff run`), with the slice
+  rebuilt in that clone. `make top-views` wrote the hand-off views there
+  (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC). The first `make
+  signoff` run stopped its top half
+  when three faults turned up in it (chain order, `m_axis_tlast`, the scan_in
+  cut in flat timing), which the three commits up to 4ced365 fixed. Two
+  later commits are not in that layout: 18dcdfa (no scan segment ends on a
+  synchronizer's first stage; its placement was checked, not signed off) and
+  976f300 (the packed request array, the same flops).
+
+Each row names the run that made its figure and the commit it ran on. Runs
+are recorded in runs/ (runs/runs.csv and one .rst per run that decided
+something). Open items, with their figures and causes, are in
+signoff/pending.
+
+| Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Ingress rate, 65-byte packets: at most 2.0 cycles a packet | 2.000 | sign-off bench check, c23cd83 | met |
-| Egress rate, 65-byte packets: at most 2.0 cycles a packet | 2.000 (2.000 with random destinations and completion order) | bench `workload`, `stalls`, c23cd83 | met |
-| Drops in the sustained workload: 0 | 0 | bench `workload`, c23cd83 | met |
-| Egress latency, last completion beat to first beat: at most 11 cycles | 9 | bench `workload`, c23cd83 | met |
-| Coverage: 90% of lines and branches (top) | 99.8% of lines, 99.0% of branches | sign-off coverage check, 7e76c3e (runs/rtl_02) | met |
-| Mutants: 26 of 30, and 14 of 20 in control logic | top 27 of 30 and 16 of 20; slice 26 of 30 and 19 of 20 | sign-off mutant checks, ac73778 (runs/bench_02) | met |
-| Slice size: about 24,000 cells (CHUNKS 32 to 64) | 18,951 cells at CHUNKS = 64 | slice synthesis, f187924 | under plan; 64 is the largest accepted CHUNKS |
-| Top size: locked ceiling 51,000 logic cells at synthesis | 57,953 cells (80,781 at the start of this round) | top synthesis, c23cd83 (runs/rtl_02) | missed |
-| Setup at SS, TT, FF in every mode (slice) | +15.6, +44.3, +59.8 ps | slice sign-off timing, f187924 (runs/slice_12) | met |
-| Hold at SS, TT, FF (slice) | +23.4, +14.7, +10.1 ps | slice sign-off timing, f187924 (runs/slice_12) | met |
-| Clock pin slew at TT: at most 60 ps (slice) | 30.7 ps | slice sign-off clocks, f187924 (runs/slice_12) | met |
-| Static IR drop, slice share 0.4% | 0.32% on VDD, 0.30% on VSS | slice sign-off ir, f187924 (runs/slice_12) | met |
-| Slice placed within 5% of the period at SS | +14.6 ps placed, -26.1 ps routed in the flow (with the tree's derate) | runs/slice_10, 1162b43 | met |
-| Top placed within 5% of the period at SS | -4.4 ps (routed slice views, 5% derate) | runs/top_03, bf2630f | met |
-| Setup and hold at SS after routing (top, sign-off timing, func) | setup -113.3 ps, hold -9.3 ps, both on the cluster inputs into the slices; capture mode -380.3 ps from `rst_n` to `m_axis_tvalid` | runs/top_03, bf2630f | missed |
-| Flat timing over both levels (the project's own check) | func SS setup -111.2 ps, hold -6.7 ps at SS and -14.0 ps at FF | runs/checks_02, bf2630f with slice 1162b43-r10i | missed |
-| Clock skew across all registers of both levels: 100 ps | 69.8 ps at SS, 41.0 ps at FF | runs/checks_02, bf2630f | met |
-| Longest scan chain within 3% of the mean (32 chains) | 1,675 to 1,702 flops, 0.85% over the mean | runs/checks_02, bf2630f | met |
-| Scan shift through all 32 chains on the routed netlists | passes | runs/checks_01, bf2630f with slice f187924 | met |
-| No control output unknown after reset (four-state) | 43 outputs known | runs/checks_01, bf2630f with slice f187924 | met |
-| MBIST run on the final netlists | BENCH PASS, planted faults found in slices 0, 3, 5, 6 | runs/checks_01, bf2630f with slice f187924 | met |
-| Static IR drop under 3% at 1.25 times peak, both loads | 6.82% (VDD) and 6.01% (VSS) under the workload, 5.75% and 5.06% under MBIST | runs/checks_03, bf2630f with slice 1162b43-r10i | missed |
-| Idle cell power at most 14% of full load | 36.8% (21.2% with the cluster inputs held) | runs/checks_03, same layout | missed |
-| Hold buffers under 10% of cell area (slice) | 4.5% | runs/slice_12, f187924 | met |
-| SLVT at most 28% of cells (slice) | 22.4% | runs/slice_12, f187924 | met |
-| Slice utilization 54% | 56.5% | runs/checks_02, slice 1162b43-r10i | missed by 2.5 points |
-| DRC and LVS | slice: pass; top: DRC incomplete (10,336 markers in 8 windows, mostly via enclosure), LVS not reported | slice sign-off on a clean clone of 32e667c; runs/top_03 | met for the slice |
+| Ingress rate, 65-byte packets: at most 2.0 cycles a packet | 2.000 | top bench (sign-off `--only` run), RTL 778761c | met |
+| Egress rate, 65-byte packets: at most 2.0 cycles a packet | 2.000 (2.000 with random destinations and completion order) | same | met |
+| Drops in the sustained workload: 0 | 0 | same | met |
+| Egress latency, last completion beat to first beat: at most 11 cycles | 9 | same | met |
+| Coverage: 90% of lines and branches | top: check passes at 778761c (99.79% of lines, 99.02% of branches at aa52a5d); slice 99.6% and 99.2% | top `--only` run; slice whole sign-off, 1cad666 | met |
+| Mutants: 26 of 30, and 14 of 20 in control logic | top 27 of 30 and 16 of 20; slice 26 of 30 and 19 of 20 | top `--only` run, 778761c; slice whole sign-off, 1cad666 | met |
+| Slice size: about 24,000 cells (CHUNKS 32 to 64) | 19,819 cells at CHUNKS = 64 | slice whole sign-off, 1cad666 | under plan; 64 is the largest accepted CHUNKS |
+| Top size: locked ceiling 51,000 logic cells at synthesis | 57,392 cells | top sign-off size check, 4ced365 | missed |
+| Setup at SS, TT, FF in every mode (slice) | +16.4, +51.3, +67.2 ps | slice whole sign-off, 1cad666 | met |
+| Hold at SS, TT, FF (slice) | +14.7, +13.7, +10.1 ps | same | met |
+| Port clock skew (slice, 5% of the period) | 50.7 ps against 41.7 ps | same | missed |
+| Clock pin slew at TT: at most 60 ps (slice) | 26.4 ps | same | met |
+| Static IR drop, slice share 0.4% | 0.31% | same | met |
+| DRC and LVS (slice) | pass (0 judged markers), pass | same | met |
+| Setup and hold after routing (top), every mode, SS, TT, FF | setup -52.6 ps at SS (egress request gate enables), met at TT and FF; hold -40.8, -35.6 and -34.8 ps (splitter inputs `arrive_last_byte`); shift hold -8.5 ps at FF | sign-off timing sessions, 4ced365 (runs/top_06) | missed |
+| Flat timing over both levels, every mode, SS and FF (own check) | func SS setup -42.9 ps, hold -30.4 ps at SS and -26.5 ps at FF; shift hold -1.3 ps (SS), -8.4 ps (FF) | own-timing, 4ced365 | missed |
+| Clock skew across all registers of both levels: 100 ps | 86.0 ps at SS, 51.2 ps at FF | own-timing, 4ced365 | met |
+| Longest scan chain within 3% of the mean (32 chains) | 1,741 to 1,768 flops, 0.80% over the mean | own-timing, 4ced365 | met |
+| Scan shift through all 32 chains on the routed netlists | passes | own-netlist, 4ced365 | met |
+| No control output unknown after reset (four-state) | 43 outputs known | own-netlist, 4ced365 | met |
+| MBIST run on the final netlists | BENCH PASS | own-netlist, 4ced365 | met |
+| Idle cell power at most 14% of full load | 9.32% (19.7 mW idle, 211.5 mW at full load) | own-power, 4ced365 | met |
+| Static IR drop under 3% at 1.25 times peak, both loads | 3.86% (VDD) and 3.61% (VSS) under the workload, 2.79% and 3.23% under MBIST; 6.82%, 6.01%, 5.75% and 5.06% before the wider M8 and M9 grid | own-power, 4ced365 | missed on three of four |
+| Hold buffers under 10% of cell area | slice 4.1%, top 9.8% (17,233 buffers) | slice checks and top-hold-share, 4ced365 | met |
+| SLVT at most 28% of cells (slice) | 18.5% | slice checks, 4ced365 | met |
+| Utilization 54% (slice and columns) | slice 56.7%; west column 29.8%, east 25.6% | own-timing, 4ced365 | slice missed |
+| Top sign-off in every mode | see below: the run's own process was killed at 45.6 GB | runs/top_06, 4ced365 | not signed off |
 
-The slice is signed off. Its last whole sign-off ran on a clean clone of
-commit 32e667c (RTL f187924), rebuilt from RTL to GDS with `make slice-final
-slice-views-routed`, and wrote runs/signoff.csv with `--record` (86 minutes on
-four threads beside other jobs):
+Top sign-off on 4ced365, as far as it came (runs/top_06):
 
-    PASS  lvs          7 of 7 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  crossings    6 of 6 items passed
-    PASS  electrical   25 of 25 items passed
-    PASS  slack        72 of 72 items passed
-    PASS  ir           2 of 2 items passed
-    PASS  gatesim      24 of 24 items passed
-    PASS  drc          3 of 3 items passed
-    PASS  mutants      2 of 2 items passed
-    PASS  clocks       20 of 20 items passed
-    PASS  sdc          38 of 38 items passed
-    SIGNOFF PASS pbuf_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    PASS  lock, design, placement, grid, power
+    OPEN  size         57,392 cells (at most 51,000)
+    FAIL  structure    only the pending row for penable, which is now read
+    FAIL  crossings    u_sync_ready.stage1 feeds scan_lockup_apb (18dcdfa)
+    FAIL  equiv        only the pending row for the slices' scan_in pins
+    OPEN  rtl          a register array read as a memory (976f300; passes there)
+    timing sessions of a later --only run (its verdicts had not printed when
+    the round ended):
+      func, capture, mbist  setup -52.6 ps SS, +121.8 ps TT, +176.1 ps FF
+                            hold  -40.8 ps SS, -35.6 ps TT, -34.8 ps FF
+      shift                 hold  -1.7 ps SS, -7.9 ps TT, -8.5 ps FF
+    not reported: slack (sessions above), electrical, corners, parasitics,
+             routing, ir
+    not run: drc, lvs (machine too small), gatesim, clocks, sdc, constrained,
+             exceptions (the early run of this SDC passes the last three);
+             bench, coverage, mutants (their --only run on 778761c passes)
+
+The slice's whole sign-off (1cad666):
+
+    SIGNOFF FAIL pbuf_slice (not signed off): 26 passed; failed: clocks, record
+    fail port_skew/func/SS/clk: 0.050734 ns (at most 0.041665)
 
 What stands in the way, in short:
 
-* Top size. The splitter's byte rotation, its joins and the row queues are
-  about 17,400 cells; storing the payload unrotated at offset H mod 64 would
-  remove most of them but changes the request format and the specification
-  (runs/rtl_02).
-* Top timing after routing. The cluster inputs' window at SS is 122 ps too
-  narrow for setup and hold together, and capture mode times `rst_n` to
-  `m_axis_tvalid` across the die (runs/top_03).
-* Idle power. The top's 21,222 flops have only 42 clock gates (runs/checks_03).
-* IR at 1.25 times peak. The top grid is weak at the west edge for 2.1 W/mm2.
-* The top's whole sign-off: crossings need their entries, and the run needs
-  more memory than the machine had beside the other jobs (about 46 minutes
-  before it was stopped).
+* Top hold and setup. The top's clock reaches its registers about 850 ps
+  after the pin at SS, and the 5% derate on the part of it that a port's
+  reference and a slice's pin do not share costs the stream and cluster
+  inputs 50 to 100 ps of hold, which buffers pay for today (17,233 of them,
+  9.8% of the top's cell area). Setup misses sit on the egress request
+  gates' enables (runs/top_05, runs/top_06).
+* Top size: 57,392 cells against 51,000, which needs the payload stored
+  unrotated (runs/rtl_02, runs/rtl_03).
+* IR at 1.25 times peak: 3.86% against 3%, after the wider M8 and M9 grid
+  halved the top's share.
+* The top's whole sign-off needs more than this machine's 47 GB, DRC about
+  five hours, and LVS over 33 GB alone. The slice hops, drawn as special
+  wires, have no extracted parasitics, and gate-level runs of the top stop on
+  slice assertions that are checked before the first reset (runs/top_04).
+* Slice: port clock skew (50.7 ps against 41.7 ps), and utilization 56.7%
+  against 54%.
 
 ## Building and testing
 
@@ -106,20 +140,24 @@ its placement checks, the floorplan and scan check (and its failing case),
 the SLVT share check (and its failing case), equivalence of the placed slice
 with the RTL, the slice's early sign-off, the slice's timing views, the top's
 synthesis and the top's early sign-off. It ends with a line `ci: N passed, N
-failed`. It took 34 minutes on a clean clone with an empty HOME (commit 2f6633a,
-ci: 7 passed, 0 failed).
+failed`. On a clean clone of 666ef9f with an empty HOME it took 32 minutes
+(ci: 6 passed, 1 failed: the top's early sign-off found the 32 `scan_in`
+ports unconstrained, which 4ced365 fixed). A second rehearsal, on 26fff93,
+passed the other six steps; its early sign-off was stopped by the memory
+guard of the top's sign-off, and run again on its own in the same clone it
+passed (sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3, 18 minutes).
 
 `make signoff` (scripts/signoff.sh) takes both levels from a clean checkout to
 GDS, runs the sign-off command whole on each, writes the hand-off views and
 runs the project's own checks with their failing cases, then prints one line
-a step. It has not yet run whole. A run started early in this round on a clean clone
-built the slice to GDS and passed its own checks there, failed the slice's
-sign-off on setup and mutants (that commit came before the slice's fixes and
-the new bench cases), and was stopped in the top's layout to leave the
-machine to the final runs. The top's whole sign-off needs more memory than
-was free beside the other jobs: one run was stopped after 46 minutes, and a
-second one, limited to the checks the first had not reported, after 35
-minutes, when one of its processes reached 34 GB.
+a step. The slice's sign-off runs beside the top's layout and own checks, and
+the top's sign-off runs last, alone. It ran on a clean clone of 1cad666: the
+slice's half finished (its sign-off took 66 minutes at four threads), and
+the top's half was stopped after its own checks had found three faults,
+fixed in the commits up to 4ced365. The top's half was then run step by
+step on a clean clone of 4ced365. The top's whole sign-off does not fit this
+machine: the command's own process grew to 45.6 GB and the kernel killed it
+after nine checks had reported (signoff/pending, runs/top_06).
 
 | target | what it does |
 |---|---|
@@ -129,7 +167,7 @@ minutes, when one of its processes reached 34 GB.
 | `make top-views`, `top-scan-order` | hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) and the scan chain order file |
 | `make signoff` | everything above, whole sign-off on both levels and the project's checks |
 | `make sta-checks`, `netlist-sims`, `idle-power-share`, `ir-drop-peak` | the project's own checks on the routed layouts; each has a `-bad` target that must fail |
-| `make check-floorplan`, `check-vt-share`, `slice-hold-share` | the project's own checks of the placed or routed slice |
+| `make check-floorplan`, `check-vt-share`, `slice-hold-share`, `top-hold-share` | the project's own checks of the placed or routed slice, and the top's hold-buffer share |
 | `make model` | the two protocol models (outside CI) |
 
 Builds go to `build/`, which may be a link to a cache folder.
