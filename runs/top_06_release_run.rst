@@ -112,9 +112,13 @@ stages off the ends of runs and segments; a placement of it (run d) feeds
 ``scan_lockup_apb`` from ``u_regs.u_bridge.prdata[14]``.
 
 A second run, ``--only slack,electrical,corners,parasitics,routing,rtl,ir``
-at four threads, was stopped at the end of the round (58 minutes in) with
-only rtl reported. Its timing sessions had finished, and their worst slacks
-were (the slack check's own verdict had not printed)::
+at four threads, ended after 38 minutes when the disk filled (``OSError:
+[Errno 28] No space left on device``; build folders of earlier rounds were
+then removed). It had reported rtl (below) and IR on VDD, 2.159% against
+the top's 2% (15.1 mV at ``input2275``, 1.4 um from the west edge); IR on
+VSS, routing, corners, parasitics, slack and electrical stopped on the full
+disk, the timing checks in their mbist FF session. The worst slacks of the
+timing sessions that had finished were::
 
    func, capture, mbist  setup -52.6 ps SS  (u_egress.u_arbiter.g_request[4].u_gate.u_icg/ENA)
                                +121.8 ps TT, +176.1 ps FF

@@ -24,8 +24,8 @@ and the record of its figures. The top (`pbuf`) misses setup and hold by
 tens of picoseconds and its size ceiling, and its whole sign-off does not fit
 this machine: the command's own process reached 45.6 GB of the 47 GB and the
 kernel killed it after nine checks had reported. A second run of the
-layout checks in a smaller group reported rtl and finished its timing
-sessions before the round ended; DRC (652 windows, about five hours) and LVS
+layout checks in a smaller group reported rtl and the VDD drop and finished
+most of its timing sessions before the disk filled; DRC (652 windows, about five hours) and LVS
 (over 33 GB alone) did not run (the verdicts are listed below the table). The RTL is frozen at fab24cb (runs/rtl_03). Two changes
 came after it, each asked for by a check: 778761c (`m_axis_tlast` known after
 reset) and 976f300 (a register array that the sign-off reader took for a
@@ -91,13 +91,14 @@ Top sign-off on 4ced365, as far as it came (runs/top_06):
     FAIL  crossings    u_sync_ready.stage1 feeds scan_lockup_apb (18dcdfa)
     FAIL  equiv        only the pending row for the slices' scan_in pins
     OPEN  rtl          a register array read as a memory (976f300; passes there)
-    timing sessions of a later --only run (its verdicts had not printed when
-    the round ended):
+    a later --only run, stopped at 38 minutes when the disk filled; the worst
+    slacks of its finished timing sessions:
       func, capture, mbist  setup -52.6 ps SS, +121.8 ps TT, +176.1 ps FF
                             hold  -40.8 ps SS, -35.6 ps TT, -34.8 ps FF
       shift                 hold  -1.7 ps SS, -7.9 ps TT, -8.5 ps FF
-    not reported: slack (sessions above), electrical, corners, parasitics,
-             routing, ir
+    OPEN  ir           VDD drop 2.159% (at most 2%), 15.1 mV at the west edge;
+                       VSS stopped
+    stopped: slack (sessions above), electrical, corners, parasitics, routing
     not run: drc, lvs (machine too small), gatesim, clocks, sdc, constrained,
              exceptions (the early run of this SDC passes the last three);
              bench, coverage, mutants (their --only run on 778761c passes)
