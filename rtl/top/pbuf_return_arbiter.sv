@@ -16,9 +16,7 @@ module pbuf_return_arbiter
 );
 
   er_slot_t          incoming [SLICES];
-  // Packed, because each slice's entry has a clock of its own: as an unpacked
-  // array a reader may take it for one memory with eight write clocks.
-  er_slot_t [SLICES-1:0] request;
+  er_slot_t          request [SLICES];
   logic [SLICES-1:0] expected_seq;
   logic [SLICES-1:0] expected_next;
   logic [SLICES-1:0] eligible;
