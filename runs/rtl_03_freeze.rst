@@ -68,7 +68,10 @@ After the freeze
        and no [[macro]]: $mem_v2`` (one memory with eight write clocks)
 
 Both keep the bench at 17 of 17. The first adds one flop; the second changes
-no flop.
+no flop. The second was reverted: with no memory cell left, the mutant check
+began to prove every survivor equivalent, and the CI's function checks ran
+over 16 minutes longer without finishing. The rtl check stays open on that
+array until the cost is measured.
 
 Left open in the RTL
 --------------------

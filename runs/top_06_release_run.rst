@@ -137,7 +137,9 @@ The rtl check stopped in its reader on ``u_egress.u_arbiter.request``, an
 unpacked array whose eight entries have a clock gate each, which the reader
 took for one memory with eight write clocks (``$mem_v2``). 976f300 packs
 it, and ``--only rtl`` on a synthesis of 976f300 proves every point (6 of 7
-items, the seventh being the pending row that this record removes).
+items, the seventh being the pending row). It was reverted, because without
+a memory cell the mutant check proves every survivor and the CI's function
+checks ran over 16 minutes longer; the rtl check stays open.
 
 Not run on this layout: drc (652 windows, about five and a half hours at
 four cores, runs/top_04), lvs (its step alone grew past 33.7 GB on the

@@ -26,10 +26,11 @@ this machine: the command's own process reached 45.6 GB of the 47 GB and the
 kernel killed it after nine checks had reported. A second run of the
 layout checks in a smaller group reported rtl and the VDD drop and finished
 most of its timing sessions before the disk filled; DRC (652 windows, about five hours) and LVS
-(over 33 GB alone) did not run (the verdicts are listed below the table). The RTL is frozen at fab24cb (runs/rtl_03). Two changes
-came after it, each asked for by a check: 778761c (`m_axis_tlast` known after
-reset) and 976f300 (a register array that the sign-off reader took for a
-memory).
+(over 33 GB alone) did not run (the verdicts are listed below the table). The RTL is frozen at fab24cb (runs/rtl_03). One change
+came after it, asked for by the four-state reset check: 778761c
+(`m_axis_tlast` known after reset). A second one (976f300, a register array
+that the sign-off reader took for a memory) was reverted, because it made the
+CI's mutant check run far longer.
 
 Figures come from these runs unless a row says otherwise:
 
@@ -44,9 +45,10 @@ Figures come from these runs unless a row says otherwise:
   signoff` run stopped its top half
   when three faults turned up in it (chain order, `m_axis_tlast`, the scan_in
   cut in flat timing), which the three commits up to 4ced365 fixed. Two
-  later commits are not in that layout: 18dcdfa (no scan segment ends on a
-  synchronizer's first stage; its placement was checked, not signed off) and
-  976f300 (the packed request array, the same flops).
+  later commits change what that layout was built from: 18dcdfa (no scan
+  segment ends on a synchronizer's first stage; its placement was checked,
+  not signed off), and 976f300 with its revert, which leave the RTL as it
+  was.
 
 Each row names the run that made its figure and the commit it ran on. Runs
 are recorded in runs/ (runs/runs.csv and one .rst per run that decided
@@ -90,7 +92,7 @@ Top sign-off on 4ced365, as far as it came (runs/top_06):
     FAIL  structure    only the pending row for penable, which is now read
     FAIL  crossings    u_sync_ready.stage1 feeds scan_lockup_apb (18dcdfa)
     FAIL  equiv        only the pending row for the slices' scan_in pins
-    OPEN  rtl          a register array read as a memory (976f300; passes there)
+    OPEN  rtl          a register array read as a memory (passes packed, 976f300)
     a later --only run, stopped at 38 minutes when the disk filled; the worst
     slacks of its finished timing sessions:
       func, capture, mbist  setup -52.6 ps SS, +121.8 ps TT, +176.1 ps FF
