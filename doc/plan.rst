@@ -476,10 +476,13 @@ pipeline, about 40 flops a slice. Reset and ``test_mode`` force every gate
 open. The idle bench run with power analysis gives the measured share.
 
 The top's wide register groups sit behind gates of their own, so that with no
-traffic only about 1,800 of its 21,227 flops still see a clock: the free-list
-status capture and the allocator that follows it, the credits and totals, a
-few small control registers in the rejoiner, and the ``pclk`` and ``tck``
-domains. Each gate drives a whole group and its enable is a register or an OR
+traffic only about 2,250 of its 21,227 flops still see a clock: the free-list
+status capture and the allocator that follows it, the egress request
+registers, the credits and totals, a few small control registers in the
+rejoiner, and the ``pclk`` and ``tck`` domains. The egress request registers
+(8 x 55 flops) take a plain enable. Their enable is the slot's valid bit at
+the end of the request chain, which arrives late in the cycle, and behind a
+gate it missed setup by 52.6 ps at SS. Each gate drives a whole group and its enable is a register or an OR
 of a few, except the splitter's arrival register, which takes
 ``s_axis_tvalid`` from the port, and the rejoiner's output register, which
 follows ``m_axis_tready``. The figures are from a synthesis netlist.
@@ -519,10 +522,6 @@ follows ``m_axis_tready``. The figures are from a synthesis netlist.
      - 2 x 582
      - 2
      - as the row queue
-   * - egress request registers
-     - 8 x 55
-     - 8
-     - the slot's valid bit on the request chain
    * - free queue entries
      - 2 x 80
      - 2

@@ -96,7 +96,6 @@ module pbuf_egress
   pbuf_return_arbiter u_arbiter (
     .clk             (clk),
     .rst_n           (rst_n),
-    .test_mode       (test_mode),
     .er_north        (er_north),
     .er_south        (er_south),
     .allow           (allow),

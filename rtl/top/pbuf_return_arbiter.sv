@@ -4,7 +4,6 @@ module pbuf_return_arbiter
 (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            test_mode,
   input  logic [ER_W-1:0] er_north,
   input  logic [ER_W-1:0] er_south,
   input  logic            allow,
@@ -28,7 +27,7 @@ module pbuf_return_arbiter
   logic [SLICES-1:0] grant;
   logic [SLICES-1:0] below_grant;
 
-  // request registers after the chain, each clocked only for a valid slot
+  // slots from the two rows
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       incoming[p] = er_slot_t'(er_north[p*ER_SLOT_W +: ER_SLOT_W]);
@@ -36,18 +35,13 @@ module pbuf_return_arbiter
     end
   end
 
-  for (genvar s = 0; s < SLICES; s++) begin : g_request
-    logic request_clk;
-
-    pbuf_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (incoming[s].valid),
-      .test_enable (test_mode),
-      .gated_clk   (request_clk)
-    );
-
-    always_ff @(posedge request_clk) begin
-      request[s] <= incoming[s];
+  // Request registers after the chain
+  // These registers take a plain enable rather than a clock gate. The slot's valid bit
+  // arrives from the end of the chain late in the cycle, and a gate, clocked ahead of
+  // the registers below it, needed it about 200 ps sooner.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (incoming[s].valid) request[s] <= incoming[s];
     end
   end
 

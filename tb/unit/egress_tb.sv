@@ -607,20 +607,20 @@ module egress_tb;
     check_gates_closed();
   endtask
 
-  // Drained, with no request on the chains, the request, free queue and
-  // output gates must all be closed
+  // Drained, with no request on the chains, the request registers must load
+  // nothing and the free queue and output gates must be closed
   task automatic check_gates_closed();
     logic [10:0] open_gates;
     repeat (4) begin
       @(posedge clk);
-      open_gates = {dut.u_arbiter.g_request[0].u_gate.enable, dut.u_arbiter.g_request[1].u_gate.enable,
-                    dut.u_arbiter.g_request[2].u_gate.enable, dut.u_arbiter.g_request[3].u_gate.enable,
-                    dut.u_arbiter.g_request[4].u_gate.enable, dut.u_arbiter.g_request[5].u_gate.enable,
-                    dut.u_arbiter.g_request[6].u_gate.enable, dut.u_arbiter.g_request[7].u_gate.enable,
+      open_gates = {dut.u_arbiter.incoming[0].valid, dut.u_arbiter.incoming[1].valid,
+                    dut.u_arbiter.incoming[2].valid, dut.u_arbiter.incoming[3].valid,
+                    dut.u_arbiter.incoming[4].valid, dut.u_arbiter.incoming[5].valid,
+                    dut.u_arbiter.incoming[6].valid, dut.u_arbiter.incoming[7].valid,
                     dut.g_free[0].u_queue.u_store_gate.enable, dut.g_free[1].u_queue.u_store_gate.enable,
                     dut.u_shift.u_out_gate.enable};
       if (open_gates != '0) begin
-        fail($sformatf("clock gates %b open while idle", open_gates));
+        fail($sformatf("register loads or clock gates %b open while idle", open_gates));
       end
     end
   endtask
