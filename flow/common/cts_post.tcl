@@ -96,6 +96,106 @@ foreach inst [$block getInsts] {
   puts "Clock gate [$inst getName] driven by clkbuf_gate_$count beside it, [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / 1000.0}] um from [[$driver getInst] getName]"
 }
 
+# Free-running registers onto the gated registers' arrival
+# The gate buffers above add a stage that the tree builder never saw, so the
+# 34 registers behind no gate (the front end's valid, hit and command
+# registers) were clocked up to 51 ps ahead of the mean at SS, outside the
+# 5% window that port registers must keep. Each branch that holds no gate
+# gets buffers ahead of its root until its mean arrival at SS lies within
+# half a buffer's delay of the gated registers' mean.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {![regexp {r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no arrival at [get_full_name $pin]" }
+  expr {($early + $late) / 2}
+}
+
+# Walk a clock net down through buffers: its register pins, and whether a
+# gate lies anywhere below it
+proc clock_branch {net} {
+  set registers {}
+  set gated 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]]} {
+      lassign [clock_branch [[$inst findITerm Y] getNet]] below below_gated
+      lappend registers {*}$below
+      set gated [expr {$gated || $below_gated}]
+    } elseif {[string match ICG* [$master getName]]} {
+      set gated 1
+    } elseif {[$master getType] ne "BLOCK"} {
+      lappend registers $iterm
+    }
+  }
+  list $registers $gated
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms { set sum [expr {$sum + [clock_arrival $iterm]}] }
+  expr {$sum / [llength $iterms]}
+}
+
+# Topmost buffers with no gate below them
+proc free_branches {net} {
+  set roots {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    lassign [clock_branch $output] registers gated
+    if {$gated} {
+      lappend roots {*}[free_branches $output]
+    } elseif {[llength $registers] > 0} {
+      lappend roots [list [$inst findITerm A] $registers]
+    }
+  }
+  return $roots
+}
+
+set gated_registers {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  lappend gated_registers {*}[lindex [clock_branch [[$inst findITerm GCLK] getNet]] 0]
+}
+set target [mean_arrival $gated_registers]
+puts "Gated registers: [llength $gated_registers], mean clock arrival [format %.1f $target] ps at SS"
+
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+foreach branch [free_branches [[$block findBTerm clk] getNet]] {
+  lassign $branch root registers
+  set inst [$root getInst]
+  set before [mean_arrival $registers]
+  set now $before
+  set step 20.0
+  set added 0
+  while {$target - $now > $step / 2 && $added < 8} {
+    set name "clkbuf_delay_[$inst getName]_$added"
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set output [odb::dbNet_create $block "clknet_delay_[$inst getName]_$added"]
+    $output setSigType CLOCK
+    set input [$root getNet]
+    $root disconnect
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $root connect $output
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set last $now
+    set now [mean_arrival $registers]
+    set step [expr {max($now - $last, 1.0)}]
+    incr added
+  }
+  puts "Free-running branch [$inst getName]: [llength $registers] registers, [format %.1f $before] to [format %.1f $now] ps with $added buffers"
+}
+
 global_connect
 detailed_placement
 
