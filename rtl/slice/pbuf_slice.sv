@@ -668,8 +668,16 @@ module pbuf_slice
   assign scan_out = 4'd0;
 
   // protocol checks
+  // The checks start after the first edge that samples rst_n low. Before it,
+  // reset_q and the front end hold whatever state they started in. The flag
+  // drives nothing, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset_q) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !reset_q) begin
       assert (!(chunk_pop && chunk_head[0] != ig_q.index));
       assert (!(hdr_pop && hdr_count == 7'd0));
       assert (!(lnk_hit_q && 32'(ig_q.lnk_index) >= CHUNKS));

@@ -168,8 +168,20 @@ module pbuf_slice_cluster_rx (
   // in the cycle after the completion beat, while ready is low.
   assign busy = cmp_valid_q || header_phase_q || write_valid_q;
 
+  // protocol checks
+  // The checks wait until init has been high on two edges in a row. From a
+  // random start, init can be high for one edge before the slice has been
+  // reset, because its sources (reset_q and the MBIST finish) are registers,
+  // but not for two. Synthesis drops both flags, which drive nothing.
+  logic previous_init = 1'b0;
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!init) begin
+    previous_init <= init;
+    if (init && previous_init) begin
+      checking <= 1'b1;
+    end
+    if (checking && !init) begin
       assert (!(accept && cl_rx_last && cmp_taken));
       assert (!(accept_header && beat_q == 2'd3 && !cl_rx_last));
       assert (!(accept_cmp && cl_rx_data[7] && cl_rx_last));

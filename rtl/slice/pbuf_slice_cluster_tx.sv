@@ -256,8 +256,20 @@ module pbuf_slice_cluster_tx (
 
   assign busy = state_q != TX_IDLE || flight_q.valid || buffer_count_q != 2'd0 || entry_valid;
 
+  // protocol checks
+  // The checks wait until init has been high on two edges in a row. From a
+  // random start, init can be high for one edge before the slice has been
+  // reset, because its sources (reset_q and the MBIST finish) are registers,
+  // but not for two. Synthesis drops both flags, which drive nothing.
+  logic previous_init = 1'b0;
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!init) begin
+    previous_init <= init;
+    if (init && previous_init) begin
+      checking <= 1'b1;
+    end
+    if (checking && !init) begin
       assert (!(state_q == TX_DESC && !ring_data_valid));
       assert (!(state_q == TX_DESC && ring_data_valid && desc_hdr_len == 8'd0));
       assert (!(buffer_push && buffer_count_q == 2'd3));

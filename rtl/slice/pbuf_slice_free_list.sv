@@ -118,8 +118,19 @@ module pbuf_slice_free_list #(
   assign count = count_q;
 
   // list discipline
+  // The checks wait until init has been high on two edges in a row. From a
+  // random start, init can be high for one edge before the slice has been
+  // reset, because its sources (reset_q and the MBIST finish) are registers,
+  // but not for two. Synthesis drops both flags, which drive nothing.
+  logic previous_init = 1'b0;
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!init) begin
+    previous_init <= init;
+    if (init && previous_init) begin
+      checking <= 1'b1;
+    end
+    if (checking && !init) begin
       assert (!(pop && count_q == 7'd0));
       assert (!(push && count_q == 7'(DEPTH) && !pop));
       assert (back_count_q == 7'd0 || head_count_q == HEAD_COUNT_W'(HEAD_DEPTH));

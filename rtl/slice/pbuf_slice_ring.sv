@@ -318,8 +318,19 @@ module pbuf_slice_ring
   assign busy = cmp_valid || read_owner_q != READ_NONE || tx_entry_valid || (head_exists && !request_q.valid && (!head_desc_valid_q || head_complete_q || head_cmp_valid_q));
 
   // protocol
+  // The checks wait until init has been high on two edges in a row. From a
+  // random start, init can be high for one edge before the slice has been
+  // reset, because its sources (reset_q and the MBIST finish) are registers,
+  // but not for two. Synthesis drops both flags, which drive nothing.
+  logic previous_init = 1'b0;
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!init) begin
+    previous_init <= init;
+    if (init && previous_init) begin
+      checking <= 1'b1;
+    end
+    if (checking && !init) begin
       assert (!(push && hold));
       assert (!(push && write_ptr_q == {!release_ptr_q[6], release_ptr_q[5:0]}));
       assert (!(ack && !request_q.valid));

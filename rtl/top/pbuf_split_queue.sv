@@ -100,8 +100,15 @@ module pbuf_split_queue
     end
   end
 
+  // The check starts after the first edge that samples rst_n low, for the
+  // same reason as the splitter's. The flag drives nothing.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n) begin
       assert (count_next <= (CW+2)'(DEPTH));
     end
   end

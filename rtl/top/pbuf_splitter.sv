@@ -844,8 +844,20 @@ module pbuf_splitter
     pending_descriptor <= describe_word[IG_W-1 -: DSC_W];
   end
 
+  // checks
+  // The checks start after the first edge that samples rst_n low. Before it,
+  // rst_n and the state hold whatever a random start left in them. The flag
+  // drives nothing, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(push_header && push_join));
       for (int r = 0; r < 2; r++) begin
         assert (!(pending[r] && push_describe && push_dsc_slice[2] == r[0] && !push_describe_same));
@@ -899,7 +911,7 @@ module pbuf_splitter
   assign queue_ok = (row_load[0] <= 3'd2) && (row_load[1] <= 3'd2);
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(split_double && (row_count[0] == 2'd2 || row_count[1] == 2'd2)));
     end
   end
