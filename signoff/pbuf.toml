@@ -120,66 +120,123 @@ scheme = "other"
 from = ["trst_n"]
 reason = "the 1149.1 TAP reset clears the TAP flops directly; with tms high, as the standard's pull-up holds it, no TAP flop's next value differs from its cleared one, so the release needs no synchronizer"
 
-# Supply: bumps on a 50 um grid, VDD and VSS alternating, each fed at three points on its
-# own M9 strap under the 16 um pad (the grid's VDD strap 3.2 um east of the bump centre, VSS 4.8 um west)
+# Supply: bumps on a 50 um grid, VDD and VSS alternating. Each 16 um pad covers two M9 straps
+# of its own net, and the bump feeds both at three points (the straps 1.563 um west and
+# 4.687 um east of a VDD bump's centre, 1.562 um east and 4.688 um west of a VSS bump's)
 [power]
 sources.VDD = [
-  ["M9", 44.2, 39.0], ["M9", 44.2, 45.0], ["M9", 44.2, 51.0], ["M9", 44.2, 139.0], ["M9", 44.2, 145.0], ["M9", 44.2, 151.0],
-  ["M9", 44.2, 239.0], ["M9", 44.2, 245.0], ["M9", 44.2, 251.0], ["M9", 44.2, 339.0], ["M9", 44.2, 345.0], ["M9", 44.2, 351.0],
-  ["M9", 94.2, 89.0], ["M9", 94.2, 95.0], ["M9", 94.2, 101.0], ["M9", 94.2, 189.0], ["M9", 94.2, 195.0], ["M9", 94.2, 201.0],
-  ["M9", 94.2, 289.0], ["M9", 94.2, 295.0], ["M9", 94.2, 301.0], ["M9", 94.2, 389.0], ["M9", 94.2, 395.0], ["M9", 94.2, 401.0],
-  ["M9", 144.2, 39.0], ["M9", 144.2, 45.0], ["M9", 144.2, 51.0], ["M9", 144.2, 139.0], ["M9", 144.2, 145.0], ["M9", 144.2, 151.0],
-  ["M9", 144.2, 239.0], ["M9", 144.2, 245.0], ["M9", 144.2, 251.0], ["M9", 144.2, 339.0], ["M9", 144.2, 345.0], ["M9", 144.2, 351.0],
-  ["M9", 194.2, 89.0], ["M9", 194.2, 95.0], ["M9", 194.2, 101.0], ["M9", 194.2, 189.0], ["M9", 194.2, 195.0], ["M9", 194.2, 201.0],
-  ["M9", 194.2, 289.0], ["M9", 194.2, 295.0], ["M9", 194.2, 301.0], ["M9", 194.2, 389.0], ["M9", 194.2, 395.0], ["M9", 194.2, 401.0],
-  ["M9", 244.2, 39.0], ["M9", 244.2, 45.0], ["M9", 244.2, 51.0], ["M9", 244.2, 139.0], ["M9", 244.2, 145.0], ["M9", 244.2, 151.0],
-  ["M9", 244.2, 239.0], ["M9", 244.2, 245.0], ["M9", 244.2, 251.0], ["M9", 244.2, 339.0], ["M9", 244.2, 345.0], ["M9", 244.2, 351.0],
-  ["M9", 294.2, 89.0], ["M9", 294.2, 95.0], ["M9", 294.2, 101.0], ["M9", 294.2, 189.0], ["M9", 294.2, 195.0], ["M9", 294.2, 201.0],
-  ["M9", 294.2, 289.0], ["M9", 294.2, 295.0], ["M9", 294.2, 301.0], ["M9", 294.2, 389.0], ["M9", 294.2, 395.0], ["M9", 294.2, 401.0],
-  ["M9", 344.2, 39.0], ["M9", 344.2, 45.0], ["M9", 344.2, 51.0], ["M9", 344.2, 139.0], ["M9", 344.2, 145.0], ["M9", 344.2, 151.0],
-  ["M9", 344.2, 239.0], ["M9", 344.2, 245.0], ["M9", 344.2, 251.0], ["M9", 344.2, 339.0], ["M9", 344.2, 345.0], ["M9", 344.2, 351.0],
-  ["M9", 394.2, 89.0], ["M9", 394.2, 95.0], ["M9", 394.2, 101.0], ["M9", 394.2, 189.0], ["M9", 394.2, 195.0], ["M9", 394.2, 201.0],
-  ["M9", 394.2, 289.0], ["M9", 394.2, 295.0], ["M9", 394.2, 301.0], ["M9", 394.2, 389.0], ["M9", 394.2, 395.0], ["M9", 394.2, 401.0],
-  ["M9", 444.2, 39.0], ["M9", 444.2, 45.0], ["M9", 444.2, 51.0], ["M9", 444.2, 139.0], ["M9", 444.2, 145.0], ["M9", 444.2, 151.0],
-  ["M9", 444.2, 239.0], ["M9", 444.2, 245.0], ["M9", 444.2, 251.0], ["M9", 444.2, 339.0], ["M9", 444.2, 345.0], ["M9", 444.2, 351.0],
-  ["M9", 494.2, 89.0], ["M9", 494.2, 95.0], ["M9", 494.2, 101.0], ["M9", 494.2, 189.0], ["M9", 494.2, 195.0], ["M9", 494.2, 201.0],
-  ["M9", 494.2, 289.0], ["M9", 494.2, 295.0], ["M9", 494.2, 301.0], ["M9", 494.2, 389.0], ["M9", 494.2, 395.0], ["M9", 494.2, 401.0],
-  ["M9", 544.2, 39.0], ["M9", 544.2, 45.0], ["M9", 544.2, 51.0], ["M9", 544.2, 139.0], ["M9", 544.2, 145.0], ["M9", 544.2, 151.0],
-  ["M9", 544.2, 239.0], ["M9", 544.2, 245.0], ["M9", 544.2, 251.0], ["M9", 544.2, 339.0], ["M9", 544.2, 345.0], ["M9", 544.2, 351.0],
-  ["M9", 594.2, 89.0], ["M9", 594.2, 95.0], ["M9", 594.2, 101.0], ["M9", 594.2, 189.0], ["M9", 594.2, 195.0], ["M9", 594.2, 201.0],
-  ["M9", 594.2, 289.0], ["M9", 594.2, 295.0], ["M9", 594.2, 301.0], ["M9", 594.2, 389.0], ["M9", 594.2, 395.0], ["M9", 594.2, 401.0],
-  ["M9", 644.2, 39.0], ["M9", 644.2, 45.0], ["M9", 644.2, 51.0], ["M9", 644.2, 139.0], ["M9", 644.2, 145.0], ["M9", 644.2, 151.0],
-  ["M9", 644.2, 239.0], ["M9", 644.2, 245.0], ["M9", 644.2, 251.0], ["M9", 644.2, 339.0], ["M9", 644.2, 345.0], ["M9", 644.2, 351.0],
-  ["M9", 694.2, 89.0], ["M9", 694.2, 95.0], ["M9", 694.2, 101.0], ["M9", 694.2, 189.0], ["M9", 694.2, 195.0], ["M9", 694.2, 201.0],
-  ["M9", 694.2, 289.0], ["M9", 694.2, 295.0], ["M9", 694.2, 301.0], ["M9", 694.2, 389.0], ["M9", 694.2, 395.0], ["M9", 694.2, 401.0],
+  ["M9", 39.437, 39.0], ["M9", 39.437, 45.0], ["M9", 39.437, 51.0], ["M9", 45.687, 39.0], ["M9", 45.687, 45.0], ["M9", 45.687, 51.0],
+  ["M9", 39.437, 139.0], ["M9", 39.437, 145.0], ["M9", 39.437, 151.0], ["M9", 45.687, 139.0], ["M9", 45.687, 145.0], ["M9", 45.687, 151.0],
+  ["M9", 39.437, 239.0], ["M9", 39.437, 245.0], ["M9", 39.437, 251.0], ["M9", 45.687, 239.0], ["M9", 45.687, 245.0], ["M9", 45.687, 251.0],
+  ["M9", 39.437, 339.0], ["M9", 39.437, 345.0], ["M9", 39.437, 351.0], ["M9", 45.687, 339.0], ["M9", 45.687, 345.0], ["M9", 45.687, 351.0],
+  ["M9", 89.437, 89.0], ["M9", 89.437, 95.0], ["M9", 89.437, 101.0], ["M9", 95.687, 89.0], ["M9", 95.687, 95.0], ["M9", 95.687, 101.0],
+  ["M9", 89.437, 189.0], ["M9", 89.437, 195.0], ["M9", 89.437, 201.0], ["M9", 95.687, 189.0], ["M9", 95.687, 195.0], ["M9", 95.687, 201.0],
+  ["M9", 89.437, 289.0], ["M9", 89.437, 295.0], ["M9", 89.437, 301.0], ["M9", 95.687, 289.0], ["M9", 95.687, 295.0], ["M9", 95.687, 301.0],
+  ["M9", 89.437, 389.0], ["M9", 89.437, 395.0], ["M9", 89.437, 401.0], ["M9", 95.687, 389.0], ["M9", 95.687, 395.0], ["M9", 95.687, 401.0],
+  ["M9", 139.437, 39.0], ["M9", 139.437, 45.0], ["M9", 139.437, 51.0], ["M9", 145.687, 39.0], ["M9", 145.687, 45.0], ["M9", 145.687, 51.0],
+  ["M9", 139.437, 139.0], ["M9", 139.437, 145.0], ["M9", 139.437, 151.0], ["M9", 145.687, 139.0], ["M9", 145.687, 145.0], ["M9", 145.687, 151.0],
+  ["M9", 139.437, 239.0], ["M9", 139.437, 245.0], ["M9", 139.437, 251.0], ["M9", 145.687, 239.0], ["M9", 145.687, 245.0], ["M9", 145.687, 251.0],
+  ["M9", 139.437, 339.0], ["M9", 139.437, 345.0], ["M9", 139.437, 351.0], ["M9", 145.687, 339.0], ["M9", 145.687, 345.0], ["M9", 145.687, 351.0],
+  ["M9", 189.437, 89.0], ["M9", 189.437, 95.0], ["M9", 189.437, 101.0], ["M9", 195.687, 89.0], ["M9", 195.687, 95.0], ["M9", 195.687, 101.0],
+  ["M9", 189.437, 189.0], ["M9", 189.437, 195.0], ["M9", 189.437, 201.0], ["M9", 195.687, 189.0], ["M9", 195.687, 195.0], ["M9", 195.687, 201.0],
+  ["M9", 189.437, 289.0], ["M9", 189.437, 295.0], ["M9", 189.437, 301.0], ["M9", 195.687, 289.0], ["M9", 195.687, 295.0], ["M9", 195.687, 301.0],
+  ["M9", 189.437, 389.0], ["M9", 189.437, 395.0], ["M9", 189.437, 401.0], ["M9", 195.687, 389.0], ["M9", 195.687, 395.0], ["M9", 195.687, 401.0],
+  ["M9", 239.437, 39.0], ["M9", 239.437, 45.0], ["M9", 239.437, 51.0], ["M9", 245.687, 39.0], ["M9", 245.687, 45.0], ["M9", 245.687, 51.0],
+  ["M9", 239.437, 139.0], ["M9", 239.437, 145.0], ["M9", 239.437, 151.0], ["M9", 245.687, 139.0], ["M9", 245.687, 145.0], ["M9", 245.687, 151.0],
+  ["M9", 239.437, 239.0], ["M9", 239.437, 245.0], ["M9", 239.437, 251.0], ["M9", 245.687, 239.0], ["M9", 245.687, 245.0], ["M9", 245.687, 251.0],
+  ["M9", 239.437, 339.0], ["M9", 239.437, 345.0], ["M9", 239.437, 351.0], ["M9", 245.687, 339.0], ["M9", 245.687, 345.0], ["M9", 245.687, 351.0],
+  ["M9", 289.437, 89.0], ["M9", 289.437, 95.0], ["M9", 289.437, 101.0], ["M9", 295.687, 89.0], ["M9", 295.687, 95.0], ["M9", 295.687, 101.0],
+  ["M9", 289.437, 189.0], ["M9", 289.437, 195.0], ["M9", 289.437, 201.0], ["M9", 295.687, 189.0], ["M9", 295.687, 195.0], ["M9", 295.687, 201.0],
+  ["M9", 289.437, 289.0], ["M9", 289.437, 295.0], ["M9", 289.437, 301.0], ["M9", 295.687, 289.0], ["M9", 295.687, 295.0], ["M9", 295.687, 301.0],
+  ["M9", 289.437, 389.0], ["M9", 289.437, 395.0], ["M9", 289.437, 401.0], ["M9", 295.687, 389.0], ["M9", 295.687, 395.0], ["M9", 295.687, 401.0],
+  ["M9", 339.437, 39.0], ["M9", 339.437, 45.0], ["M9", 339.437, 51.0], ["M9", 345.687, 39.0], ["M9", 345.687, 45.0], ["M9", 345.687, 51.0],
+  ["M9", 339.437, 139.0], ["M9", 339.437, 145.0], ["M9", 339.437, 151.0], ["M9", 345.687, 139.0], ["M9", 345.687, 145.0], ["M9", 345.687, 151.0],
+  ["M9", 339.437, 239.0], ["M9", 339.437, 245.0], ["M9", 339.437, 251.0], ["M9", 345.687, 239.0], ["M9", 345.687, 245.0], ["M9", 345.687, 251.0],
+  ["M9", 339.437, 339.0], ["M9", 339.437, 345.0], ["M9", 339.437, 351.0], ["M9", 345.687, 339.0], ["M9", 345.687, 345.0], ["M9", 345.687, 351.0],
+  ["M9", 389.437, 89.0], ["M9", 389.437, 95.0], ["M9", 389.437, 101.0], ["M9", 395.687, 89.0], ["M9", 395.687, 95.0], ["M9", 395.687, 101.0],
+  ["M9", 389.437, 189.0], ["M9", 389.437, 195.0], ["M9", 389.437, 201.0], ["M9", 395.687, 189.0], ["M9", 395.687, 195.0], ["M9", 395.687, 201.0],
+  ["M9", 389.437, 289.0], ["M9", 389.437, 295.0], ["M9", 389.437, 301.0], ["M9", 395.687, 289.0], ["M9", 395.687, 295.0], ["M9", 395.687, 301.0],
+  ["M9", 389.437, 389.0], ["M9", 389.437, 395.0], ["M9", 389.437, 401.0], ["M9", 395.687, 389.0], ["M9", 395.687, 395.0], ["M9", 395.687, 401.0],
+  ["M9", 439.437, 39.0], ["M9", 439.437, 45.0], ["M9", 439.437, 51.0], ["M9", 445.687, 39.0], ["M9", 445.687, 45.0], ["M9", 445.687, 51.0],
+  ["M9", 439.437, 139.0], ["M9", 439.437, 145.0], ["M9", 439.437, 151.0], ["M9", 445.687, 139.0], ["M9", 445.687, 145.0], ["M9", 445.687, 151.0],
+  ["M9", 439.437, 239.0], ["M9", 439.437, 245.0], ["M9", 439.437, 251.0], ["M9", 445.687, 239.0], ["M9", 445.687, 245.0], ["M9", 445.687, 251.0],
+  ["M9", 439.437, 339.0], ["M9", 439.437, 345.0], ["M9", 439.437, 351.0], ["M9", 445.687, 339.0], ["M9", 445.687, 345.0], ["M9", 445.687, 351.0],
+  ["M9", 489.437, 89.0], ["M9", 489.437, 95.0], ["M9", 489.437, 101.0], ["M9", 495.687, 89.0], ["M9", 495.687, 95.0], ["M9", 495.687, 101.0],
+  ["M9", 489.437, 189.0], ["M9", 489.437, 195.0], ["M9", 489.437, 201.0], ["M9", 495.687, 189.0], ["M9", 495.687, 195.0], ["M9", 495.687, 201.0],
+  ["M9", 489.437, 289.0], ["M9", 489.437, 295.0], ["M9", 489.437, 301.0], ["M9", 495.687, 289.0], ["M9", 495.687, 295.0], ["M9", 495.687, 301.0],
+  ["M9", 489.437, 389.0], ["M9", 489.437, 395.0], ["M9", 489.437, 401.0], ["M9", 495.687, 389.0], ["M9", 495.687, 395.0], ["M9", 495.687, 401.0],
+  ["M9", 539.437, 39.0], ["M9", 539.437, 45.0], ["M9", 539.437, 51.0], ["M9", 545.687, 39.0], ["M9", 545.687, 45.0], ["M9", 545.687, 51.0],
+  ["M9", 539.437, 139.0], ["M9", 539.437, 145.0], ["M9", 539.437, 151.0], ["M9", 545.687, 139.0], ["M9", 545.687, 145.0], ["M9", 545.687, 151.0],
+  ["M9", 539.437, 239.0], ["M9", 539.437, 245.0], ["M9", 539.437, 251.0], ["M9", 545.687, 239.0], ["M9", 545.687, 245.0], ["M9", 545.687, 251.0],
+  ["M9", 539.437, 339.0], ["M9", 539.437, 345.0], ["M9", 539.437, 351.0], ["M9", 545.687, 339.0], ["M9", 545.687, 345.0], ["M9", 545.687, 351.0],
+  ["M9", 589.437, 89.0], ["M9", 589.437, 95.0], ["M9", 589.437, 101.0], ["M9", 595.687, 89.0], ["M9", 595.687, 95.0], ["M9", 595.687, 101.0],
+  ["M9", 589.437, 189.0], ["M9", 589.437, 195.0], ["M9", 589.437, 201.0], ["M9", 595.687, 189.0], ["M9", 595.687, 195.0], ["M9", 595.687, 201.0],
+  ["M9", 589.437, 289.0], ["M9", 589.437, 295.0], ["M9", 589.437, 301.0], ["M9", 595.687, 289.0], ["M9", 595.687, 295.0], ["M9", 595.687, 301.0],
+  ["M9", 589.437, 389.0], ["M9", 589.437, 395.0], ["M9", 589.437, 401.0], ["M9", 595.687, 389.0], ["M9", 595.687, 395.0], ["M9", 595.687, 401.0],
+  ["M9", 639.437, 39.0], ["M9", 639.437, 45.0], ["M9", 639.437, 51.0], ["M9", 645.687, 39.0], ["M9", 645.687, 45.0], ["M9", 645.687, 51.0],
+  ["M9", 639.437, 139.0], ["M9", 639.437, 145.0], ["M9", 639.437, 151.0], ["M9", 645.687, 139.0], ["M9", 645.687, 145.0], ["M9", 645.687, 151.0],
+  ["M9", 639.437, 239.0], ["M9", 639.437, 245.0], ["M9", 639.437, 251.0], ["M9", 645.687, 239.0], ["M9", 645.687, 245.0], ["M9", 645.687, 251.0],
+  ["M9", 639.437, 339.0], ["M9", 639.437, 345.0], ["M9", 639.437, 351.0], ["M9", 645.687, 339.0], ["M9", 645.687, 345.0], ["M9", 645.687, 351.0],
+  ["M9", 689.437, 89.0], ["M9", 689.437, 95.0], ["M9", 689.437, 101.0], ["M9", 695.687, 89.0], ["M9", 695.687, 95.0], ["M9", 695.687, 101.0],
+  ["M9", 689.437, 189.0], ["M9", 689.437, 195.0], ["M9", 689.437, 201.0], ["M9", 695.687, 189.0], ["M9", 695.687, 195.0], ["M9", 695.687, 201.0],
+  ["M9", 689.437, 289.0], ["M9", 689.437, 295.0], ["M9", 689.437, 301.0], ["M9", 695.687, 289.0], ["M9", 695.687, 295.0], ["M9", 695.687, 301.0],
+  ["M9", 689.437, 389.0], ["M9", 689.437, 395.0], ["M9", 689.437, 401.0], ["M9", 695.687, 389.0], ["M9", 695.687, 395.0], ["M9", 695.687, 401.0],
 ]
 sources.VSS = [
-  ["M9", 36.2, 89.0], ["M9", 36.2, 95.0], ["M9", 36.2, 101.0], ["M9", 36.2, 189.0], ["M9", 36.2, 195.0], ["M9", 36.2, 201.0],
-  ["M9", 36.2, 289.0], ["M9", 36.2, 295.0], ["M9", 36.2, 301.0], ["M9", 36.2, 389.0], ["M9", 36.2, 395.0], ["M9", 36.2, 401.0],
-  ["M9", 86.2, 39.0], ["M9", 86.2, 45.0], ["M9", 86.2, 51.0], ["M9", 86.2, 139.0], ["M9", 86.2, 145.0], ["M9", 86.2, 151.0],
-  ["M9", 86.2, 239.0], ["M9", 86.2, 245.0], ["M9", 86.2, 251.0], ["M9", 86.2, 339.0], ["M9", 86.2, 345.0], ["M9", 86.2, 351.0],
-  ["M9", 136.2, 89.0], ["M9", 136.2, 95.0], ["M9", 136.2, 101.0], ["M9", 136.2, 189.0], ["M9", 136.2, 195.0], ["M9", 136.2, 201.0],
-  ["M9", 136.2, 289.0], ["M9", 136.2, 295.0], ["M9", 136.2, 301.0], ["M9", 136.2, 389.0], ["M9", 136.2, 395.0], ["M9", 136.2, 401.0],
-  ["M9", 186.2, 39.0], ["M9", 186.2, 45.0], ["M9", 186.2, 51.0], ["M9", 186.2, 139.0], ["M9", 186.2, 145.0], ["M9", 186.2, 151.0],
-  ["M9", 186.2, 239.0], ["M9", 186.2, 245.0], ["M9", 186.2, 251.0], ["M9", 186.2, 339.0], ["M9", 186.2, 345.0], ["M9", 186.2, 351.0],
-  ["M9", 236.2, 89.0], ["M9", 236.2, 95.0], ["M9", 236.2, 101.0], ["M9", 236.2, 189.0], ["M9", 236.2, 195.0], ["M9", 236.2, 201.0],
-  ["M9", 236.2, 289.0], ["M9", 236.2, 295.0], ["M9", 236.2, 301.0], ["M9", 236.2, 389.0], ["M9", 236.2, 395.0], ["M9", 236.2, 401.0],
-  ["M9", 286.2, 39.0], ["M9", 286.2, 45.0], ["M9", 286.2, 51.0], ["M9", 286.2, 139.0], ["M9", 286.2, 145.0], ["M9", 286.2, 151.0],
-  ["M9", 286.2, 239.0], ["M9", 286.2, 245.0], ["M9", 286.2, 251.0], ["M9", 286.2, 339.0], ["M9", 286.2, 345.0], ["M9", 286.2, 351.0],
-  ["M9", 336.2, 89.0], ["M9", 336.2, 95.0], ["M9", 336.2, 101.0], ["M9", 336.2, 189.0], ["M9", 336.2, 195.0], ["M9", 336.2, 201.0],
-  ["M9", 336.2, 289.0], ["M9", 336.2, 295.0], ["M9", 336.2, 301.0], ["M9", 336.2, 389.0], ["M9", 336.2, 395.0], ["M9", 336.2, 401.0],
-  ["M9", 386.2, 39.0], ["M9", 386.2, 45.0], ["M9", 386.2, 51.0], ["M9", 386.2, 139.0], ["M9", 386.2, 145.0], ["M9", 386.2, 151.0],
-  ["M9", 386.2, 239.0], ["M9", 386.2, 245.0], ["M9", 386.2, 251.0], ["M9", 386.2, 339.0], ["M9", 386.2, 345.0], ["M9", 386.2, 351.0],
-  ["M9", 436.2, 89.0], ["M9", 436.2, 95.0], ["M9", 436.2, 101.0], ["M9", 436.2, 189.0], ["M9", 436.2, 195.0], ["M9", 436.2, 201.0],
-  ["M9", 436.2, 289.0], ["M9", 436.2, 295.0], ["M9", 436.2, 301.0], ["M9", 436.2, 389.0], ["M9", 436.2, 395.0], ["M9", 436.2, 401.0],
-  ["M9", 486.2, 39.0], ["M9", 486.2, 45.0], ["M9", 486.2, 51.0], ["M9", 486.2, 139.0], ["M9", 486.2, 145.0], ["M9", 486.2, 151.0],
-  ["M9", 486.2, 239.0], ["M9", 486.2, 245.0], ["M9", 486.2, 251.0], ["M9", 486.2, 339.0], ["M9", 486.2, 345.0], ["M9", 486.2, 351.0],
-  ["M9", 536.2, 89.0], ["M9", 536.2, 95.0], ["M9", 536.2, 101.0], ["M9", 536.2, 189.0], ["M9", 536.2, 195.0], ["M9", 536.2, 201.0],
-  ["M9", 536.2, 289.0], ["M9", 536.2, 295.0], ["M9", 536.2, 301.0], ["M9", 536.2, 389.0], ["M9", 536.2, 395.0], ["M9", 536.2, 401.0],
-  ["M9", 586.2, 39.0], ["M9", 586.2, 45.0], ["M9", 586.2, 51.0], ["M9", 586.2, 139.0], ["M9", 586.2, 145.0], ["M9", 586.2, 151.0],
-  ["M9", 586.2, 239.0], ["M9", 586.2, 245.0], ["M9", 586.2, 251.0], ["M9", 586.2, 339.0], ["M9", 586.2, 345.0], ["M9", 586.2, 351.0],
-  ["M9", 636.2, 89.0], ["M9", 636.2, 95.0], ["M9", 636.2, 101.0], ["M9", 636.2, 189.0], ["M9", 636.2, 195.0], ["M9", 636.2, 201.0],
-  ["M9", 636.2, 289.0], ["M9", 636.2, 295.0], ["M9", 636.2, 301.0], ["M9", 636.2, 389.0], ["M9", 636.2, 395.0], ["M9", 636.2, 401.0],
-  ["M9", 686.2, 39.0], ["M9", 686.2, 45.0], ["M9", 686.2, 51.0], ["M9", 686.2, 139.0], ["M9", 686.2, 145.0], ["M9", 686.2, 151.0],
-  ["M9", 686.2, 239.0], ["M9", 686.2, 245.0], ["M9", 686.2, 251.0], ["M9", 686.2, 339.0], ["M9", 686.2, 345.0], ["M9", 686.2, 351.0],
+  ["M9", 36.312, 89.0], ["M9", 36.312, 95.0], ["M9", 36.312, 101.0], ["M9", 42.562, 89.0], ["M9", 42.562, 95.0], ["M9", 42.562, 101.0],
+  ["M9", 36.312, 189.0], ["M9", 36.312, 195.0], ["M9", 36.312, 201.0], ["M9", 42.562, 189.0], ["M9", 42.562, 195.0], ["M9", 42.562, 201.0],
+  ["M9", 36.312, 289.0], ["M9", 36.312, 295.0], ["M9", 36.312, 301.0], ["M9", 42.562, 289.0], ["M9", 42.562, 295.0], ["M9", 42.562, 301.0],
+  ["M9", 36.312, 389.0], ["M9", 36.312, 395.0], ["M9", 36.312, 401.0], ["M9", 42.562, 389.0], ["M9", 42.562, 395.0], ["M9", 42.562, 401.0],
+  ["M9", 86.312, 39.0], ["M9", 86.312, 45.0], ["M9", 86.312, 51.0], ["M9", 92.562, 39.0], ["M9", 92.562, 45.0], ["M9", 92.562, 51.0],
+  ["M9", 86.312, 139.0], ["M9", 86.312, 145.0], ["M9", 86.312, 151.0], ["M9", 92.562, 139.0], ["M9", 92.562, 145.0], ["M9", 92.562, 151.0],
+  ["M9", 86.312, 239.0], ["M9", 86.312, 245.0], ["M9", 86.312, 251.0], ["M9", 92.562, 239.0], ["M9", 92.562, 245.0], ["M9", 92.562, 251.0],
+  ["M9", 86.312, 339.0], ["M9", 86.312, 345.0], ["M9", 86.312, 351.0], ["M9", 92.562, 339.0], ["M9", 92.562, 345.0], ["M9", 92.562, 351.0],
+  ["M9", 136.312, 89.0], ["M9", 136.312, 95.0], ["M9", 136.312, 101.0], ["M9", 142.562, 89.0], ["M9", 142.562, 95.0], ["M9", 142.562, 101.0],
+  ["M9", 136.312, 189.0], ["M9", 136.312, 195.0], ["M9", 136.312, 201.0], ["M9", 142.562, 189.0], ["M9", 142.562, 195.0], ["M9", 142.562, 201.0],
+  ["M9", 136.312, 289.0], ["M9", 136.312, 295.0], ["M9", 136.312, 301.0], ["M9", 142.562, 289.0], ["M9", 142.562, 295.0], ["M9", 142.562, 301.0],
+  ["M9", 136.312, 389.0], ["M9", 136.312, 395.0], ["M9", 136.312, 401.0], ["M9", 142.562, 389.0], ["M9", 142.562, 395.0], ["M9", 142.562, 401.0],
+  ["M9", 186.312, 39.0], ["M9", 186.312, 45.0], ["M9", 186.312, 51.0], ["M9", 192.562, 39.0], ["M9", 192.562, 45.0], ["M9", 192.562, 51.0],
+  ["M9", 186.312, 139.0], ["M9", 186.312, 145.0], ["M9", 186.312, 151.0], ["M9", 192.562, 139.0], ["M9", 192.562, 145.0], ["M9", 192.562, 151.0],
+  ["M9", 186.312, 239.0], ["M9", 186.312, 245.0], ["M9", 186.312, 251.0], ["M9", 192.562, 239.0], ["M9", 192.562, 245.0], ["M9", 192.562, 251.0],
+  ["M9", 186.312, 339.0], ["M9", 186.312, 345.0], ["M9", 186.312, 351.0], ["M9", 192.562, 339.0], ["M9", 192.562, 345.0], ["M9", 192.562, 351.0],
+  ["M9", 236.312, 89.0], ["M9", 236.312, 95.0], ["M9", 236.312, 101.0], ["M9", 242.562, 89.0], ["M9", 242.562, 95.0], ["M9", 242.562, 101.0],
+  ["M9", 236.312, 189.0], ["M9", 236.312, 195.0], ["M9", 236.312, 201.0], ["M9", 242.562, 189.0], ["M9", 242.562, 195.0], ["M9", 242.562, 201.0],
+  ["M9", 236.312, 289.0], ["M9", 236.312, 295.0], ["M9", 236.312, 301.0], ["M9", 242.562, 289.0], ["M9", 242.562, 295.0], ["M9", 242.562, 301.0],
+  ["M9", 236.312, 389.0], ["M9", 236.312, 395.0], ["M9", 236.312, 401.0], ["M9", 242.562, 389.0], ["M9", 242.562, 395.0], ["M9", 242.562, 401.0],
+  ["M9", 286.312, 39.0], ["M9", 286.312, 45.0], ["M9", 286.312, 51.0], ["M9", 292.562, 39.0], ["M9", 292.562, 45.0], ["M9", 292.562, 51.0],
+  ["M9", 286.312, 139.0], ["M9", 286.312, 145.0], ["M9", 286.312, 151.0], ["M9", 292.562, 139.0], ["M9", 292.562, 145.0], ["M9", 292.562, 151.0],
+  ["M9", 286.312, 239.0], ["M9", 286.312, 245.0], ["M9", 286.312, 251.0], ["M9", 292.562, 239.0], ["M9", 292.562, 245.0], ["M9", 292.562, 251.0],
+  ["M9", 286.312, 339.0], ["M9", 286.312, 345.0], ["M9", 286.312, 351.0], ["M9", 292.562, 339.0], ["M9", 292.562, 345.0], ["M9", 292.562, 351.0],
+  ["M9", 336.312, 89.0], ["M9", 336.312, 95.0], ["M9", 336.312, 101.0], ["M9", 342.562, 89.0], ["M9", 342.562, 95.0], ["M9", 342.562, 101.0],
+  ["M9", 336.312, 189.0], ["M9", 336.312, 195.0], ["M9", 336.312, 201.0], ["M9", 342.562, 189.0], ["M9", 342.562, 195.0], ["M9", 342.562, 201.0],
+  ["M9", 336.312, 289.0], ["M9", 336.312, 295.0], ["M9", 336.312, 301.0], ["M9", 342.562, 289.0], ["M9", 342.562, 295.0], ["M9", 342.562, 301.0],
+  ["M9", 336.312, 389.0], ["M9", 336.312, 395.0], ["M9", 336.312, 401.0], ["M9", 342.562, 389.0], ["M9", 342.562, 395.0], ["M9", 342.562, 401.0],
+  ["M9", 386.312, 39.0], ["M9", 386.312, 45.0], ["M9", 386.312, 51.0], ["M9", 392.562, 39.0], ["M9", 392.562, 45.0], ["M9", 392.562, 51.0],
+  ["M9", 386.312, 139.0], ["M9", 386.312, 145.0], ["M9", 386.312, 151.0], ["M9", 392.562, 139.0], ["M9", 392.562, 145.0], ["M9", 392.562, 151.0],
+  ["M9", 386.312, 239.0], ["M9", 386.312, 245.0], ["M9", 386.312, 251.0], ["M9", 392.562, 239.0], ["M9", 392.562, 245.0], ["M9", 392.562, 251.0],
+  ["M9", 386.312, 339.0], ["M9", 386.312, 345.0], ["M9", 386.312, 351.0], ["M9", 392.562, 339.0], ["M9", 392.562, 345.0], ["M9", 392.562, 351.0],
+  ["M9", 436.312, 89.0], ["M9", 436.312, 95.0], ["M9", 436.312, 101.0], ["M9", 442.562, 89.0], ["M9", 442.562, 95.0], ["M9", 442.562, 101.0],
+  ["M9", 436.312, 189.0], ["M9", 436.312, 195.0], ["M9", 436.312, 201.0], ["M9", 442.562, 189.0], ["M9", 442.562, 195.0], ["M9", 442.562, 201.0],
+  ["M9", 436.312, 289.0], ["M9", 436.312, 295.0], ["M9", 436.312, 301.0], ["M9", 442.562, 289.0], ["M9", 442.562, 295.0], ["M9", 442.562, 301.0],
+  ["M9", 436.312, 389.0], ["M9", 436.312, 395.0], ["M9", 436.312, 401.0], ["M9", 442.562, 389.0], ["M9", 442.562, 395.0], ["M9", 442.562, 401.0],
+  ["M9", 486.312, 39.0], ["M9", 486.312, 45.0], ["M9", 486.312, 51.0], ["M9", 492.562, 39.0], ["M9", 492.562, 45.0], ["M9", 492.562, 51.0],
+  ["M9", 486.312, 139.0], ["M9", 486.312, 145.0], ["M9", 486.312, 151.0], ["M9", 492.562, 139.0], ["M9", 492.562, 145.0], ["M9", 492.562, 151.0],
+  ["M9", 486.312, 239.0], ["M9", 486.312, 245.0], ["M9", 486.312, 251.0], ["M9", 492.562, 239.0], ["M9", 492.562, 245.0], ["M9", 492.562, 251.0],
+  ["M9", 486.312, 339.0], ["M9", 486.312, 345.0], ["M9", 486.312, 351.0], ["M9", 492.562, 339.0], ["M9", 492.562, 345.0], ["M9", 492.562, 351.0],
+  ["M9", 536.312, 89.0], ["M9", 536.312, 95.0], ["M9", 536.312, 101.0], ["M9", 542.562, 89.0], ["M9", 542.562, 95.0], ["M9", 542.562, 101.0],
+  ["M9", 536.312, 189.0], ["M9", 536.312, 195.0], ["M9", 536.312, 201.0], ["M9", 542.562, 189.0], ["M9", 542.562, 195.0], ["M9", 542.562, 201.0],
+  ["M9", 536.312, 289.0], ["M9", 536.312, 295.0], ["M9", 536.312, 301.0], ["M9", 542.562, 289.0], ["M9", 542.562, 295.0], ["M9", 542.562, 301.0],
+  ["M9", 536.312, 389.0], ["M9", 536.312, 395.0], ["M9", 536.312, 401.0], ["M9", 542.562, 389.0], ["M9", 542.562, 395.0], ["M9", 542.562, 401.0],
+  ["M9", 586.312, 39.0], ["M9", 586.312, 45.0], ["M9", 586.312, 51.0], ["M9", 592.562, 39.0], ["M9", 592.562, 45.0], ["M9", 592.562, 51.0],
+  ["M9", 586.312, 139.0], ["M9", 586.312, 145.0], ["M9", 586.312, 151.0], ["M9", 592.562, 139.0], ["M9", 592.562, 145.0], ["M9", 592.562, 151.0],
+  ["M9", 586.312, 239.0], ["M9", 586.312, 245.0], ["M9", 586.312, 251.0], ["M9", 592.562, 239.0], ["M9", 592.562, 245.0], ["M9", 592.562, 251.0],
+  ["M9", 586.312, 339.0], ["M9", 586.312, 345.0], ["M9", 586.312, 351.0], ["M9", 592.562, 339.0], ["M9", 592.562, 345.0], ["M9", 592.562, 351.0],
+  ["M9", 636.312, 89.0], ["M9", 636.312, 95.0], ["M9", 636.312, 101.0], ["M9", 642.562, 89.0], ["M9", 642.562, 95.0], ["M9", 642.562, 101.0],
+  ["M9", 636.312, 189.0], ["M9", 636.312, 195.0], ["M9", 636.312, 201.0], ["M9", 642.562, 189.0], ["M9", 642.562, 195.0], ["M9", 642.562, 201.0],
+  ["M9", 636.312, 289.0], ["M9", 636.312, 295.0], ["M9", 636.312, 301.0], ["M9", 642.562, 289.0], ["M9", 642.562, 295.0], ["M9", 642.562, 301.0],
+  ["M9", 636.312, 389.0], ["M9", 636.312, 395.0], ["M9", 636.312, 401.0], ["M9", 642.562, 389.0], ["M9", 642.562, 395.0], ["M9", 642.562, 401.0],
+  ["M9", 686.312, 39.0], ["M9", 686.312, 45.0], ["M9", 686.312, 51.0], ["M9", 692.562, 39.0], ["M9", 692.562, 45.0], ["M9", 692.562, 51.0],
+  ["M9", 686.312, 139.0], ["M9", 686.312, 145.0], ["M9", 686.312, 151.0], ["M9", 692.562, 139.0], ["M9", 692.562, 145.0], ["M9", 692.562, 151.0],
+  ["M9", 686.312, 239.0], ["M9", 686.312, 245.0], ["M9", 686.312, 251.0], ["M9", 692.562, 239.0], ["M9", 692.562, 245.0], ["M9", 692.562, 251.0],
+  ["M9", 686.312, 339.0], ["M9", 686.312, 345.0], ["M9", 686.312, 351.0], ["M9", 692.562, 339.0], ["M9", 692.562, 345.0], ["M9", 692.562, 351.0],
 ]

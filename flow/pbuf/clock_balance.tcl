@@ -1,5 +1,5 @@
 # Clock balance between the register groups and the slices at SS
-# Each group (the free-running registers of a column, each clock gate's
+# Each group (the free-running registers of a column's band, each clock gate's
 # registers, and each slice) is measured on a sample of
 # its leaves and delayed by buffers ahead of its root until it meets the
 # latest group. A slice's leaves are taken as its clock pin plus
@@ -47,9 +47,10 @@ proc group_mean {net} {
 
 # Groups: the root pin that a delay goes in front of, and the net below it
 set groups {}
-foreach side {west east} {
-  set root [$block findInst clk_${side}_registers]
-  lappend groups [list [$root findITerm A] [[$root findITerm Y] getNet]]
+foreach root [$block getInsts] {
+  if {[string match clk_registers_* [$root getName]]} {
+    lappend groups [list [$root findITerm A] [[$root findITerm Y] getNet]]
+  }
 }
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {

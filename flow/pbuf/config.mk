@@ -60,12 +60,20 @@ export PRE_CTS_TCL = $(PBUF_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(PBUF_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export TOP_COLUMN_BANDS = 4
+# Clock gates are copied by location ahead of the tree, each copy driving at most this many registers
+export TOP_GATE_SINKS = 128
 # The slice's view gives 254 to 323 ps of insertion at SS. Balanced to 330 ps, the
 # cluster inputs missed by 117 ps and the return chain by 17 ps, and each moves
 # one for one with this figure, so 280 ps evens the two.
 export TOP_CLOCK_SLICE_INSERTION ?= 320
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Routing: repair on the extracted route
+export POST_DETAIL_ROUTE_TCL = $(TOP_ROUTE_REPAIR_TCL)
+export TOP_ROUTE_SETUP_MARGIN = 5
+export TOP_ROUTE_HOLD_MARGIN = 10
 
 # Final report: M8 and M9 carry no resistance in the platform
 export PRE_FINAL_REPORT_TCL = $(PBUF_FLOW)/final_pre.tcl

@@ -12,16 +12,14 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 
-# Bumps sit on a 50 um grid (x = 41 + 50i, y = 45 + 50j) with VDD and VSS alternating, so
-# an M9 pair 8 um apart lies under each bump column, inside a 16 um pad, and an M8 pair
-# under each bump row. Three more pairs of each run between them, at the layers' widest
-# strap (2 um), because the drop at 1.25 times peak was mostly in M8 and M9 with one pair
-# every 25 um. The tool wants a pitch of 16 um or more for one set, so
-# each layer takes two sets at 25 um, 12.5 um apart. Offsets count from the core edge at 1.08 um.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 6.0 -pitch 25.0 -offset 1.62
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 6.0 -pitch 25.0 -offset 14.12
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 6.0 -pitch 25.0 -offset 10.12
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 6.0 -pitch 25.0 -offset 22.62
+# Bumps sit on a 50 um grid (x = 41 + 50i, y = 45 + 50j) with VDD and VSS alternating.
+# Most of the drop from a bump to the cells far from it is spreading in M8 and M9. Neither
+# layer carries signals, so each takes a VDD and a VSS strap of 2 um (the layers' widest)
+# every 6.25 um, eight pairs to a bump pitch, and every 16 um bump pad covers two straps of
+# its own net. The 1.125 um gap clears the kit's 1 um spacing for long wide wires there.
+# The offset counts from the core edge at 1.08 um to the centre of the first (VSS) strap.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 3.982
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 3.982
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
