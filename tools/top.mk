@@ -11,6 +11,12 @@ TOP_SLICE_NETLIST ?= build/pbuf_slice/orfs/results/asap7/pbuf_slice/base/6_final
 TOP_CLOCK_SLICE_INSERTION ?= 320
 TOP_THREADS ?= 4
 
+# Barred cells: the platform's *xp* cells except the kit's hold buffers (HB1xp67 to
+# HB4xp67), which give hold repair about twice the delay of a BUFx2 for its area
+TOP_DONT_USE = *x1p*_ASAP7* $(foreach letter,A B C D E F G I J K L M N O P Q R S T U V W X Y Z,$(letter)*xp*_ASAP7*) \
+  HAxp5_ASAP7* HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL \
+  SDF* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4_ASAP7*
+
 TOP_ORFS_RESULTS = $(TOP_BUILD)/orfs/results/asap7/pbuf/base
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/pbuf/config.mk \
@@ -23,7 +29,8 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   SLICE_FAST_LIB="$(abspath $(TOP_SLICE_FAST_LIB))" \
   SLICE_GDS=$(abspath $(TOP_SLICE_GDS)) \
   TOP_CLOCK_SLICE_INSERTION=$(TOP_CLOCK_SLICE_INSERTION) \
-  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4_ASAP7*" \
+  TOP_ROUTE_REPAIR_TCL=$(CURDIR)/tools/top_route_repair.tcl \
+  DONT_USE_CELLS="$(TOP_DONT_USE)" \
   -o $(abspath $(TOP_ORFS_RESULTS))/1_2_yosys.v \
   -o $(abspath $(TOP_ORFS_RESULTS))/1_2_yosys.sdc
 
