@@ -107,7 +107,13 @@ set_output_delay {*}$outside -min 0 [get_ports {rd_out[*] rt_out[*] er_out[*] fs
 # pin shares only the trunk, and the derate over the rest cost the top's
 # cluster ports up to 126 ps when the slice took the whole 416 ps.
 set_input_delay {*}$outside -max 547 [get_ports {cl_rx_data[*] cl_rx_last cl_rx_valid cl_tx_ready}]
-set_input_delay {*}$outside -min 20 [get_ports {cl_rx_data[*] cl_rx_last cl_rx_valid cl_tx_ready}]
+# For hold the same derate works the other way: at FF the top's port buffer
+# reaches the slice pin about 6 ps before the slice's mean register arrival
+# once the top's tree to the slice pin is derated, so the slice pads its own
+# short paths from a minimum of -10 ps. With 20 ps here the top padded the
+# shared pin instead, and its hold buffers then sat on the slice's longer
+# paths from the same pin, which missed setup at SS by up to 42.6 ps.
+set_input_delay {*}$outside -min -10 [get_ports {cl_rx_data[*] cl_rx_last cl_rx_valid cl_tx_ready}]
 set_output_delay {*}$outside -max 547 [get_ports {cl_tx_data[*] cl_tx_last cl_tx_valid cl_rx_ready}]
 set_output_delay {*}$outside -min 0 [get_ports {cl_tx_data[*] cl_tx_last cl_tx_valid cl_rx_ready}]
 

@@ -38,6 +38,8 @@ export PDN_TCL = $(PBUF_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PBUF_FLOW)/grt_pre.tcl
+# Hold buffers left surplus by the repair after global routing are taken out
+export POST_GLOBAL_ROUTE_TCL = $(abspath $(PBUF_FLOW)/../common)/hold_recover.tcl
 
 # Pins
 export IO_PLACER_H = M4

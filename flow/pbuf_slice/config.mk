@@ -64,6 +64,8 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/grt_pre.tcl
+# Hold buffers left surplus by the repair after global routing are taken out
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_COMMON_DIR)/hold_recover.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
