@@ -72,7 +72,8 @@ export TOP_CLOCK_SLICE_INSERTION ?= 320
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
-# Routing: repair on the extracted route
+# Routing: slew on the constant test trees before detailed routing, repair on the extracted route
+export PRE_DETAIL_ROUTE_TCL = $(PBUF_FLOW)/drt_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_ROUTE_REPAIR_TCL)
 export TOP_ROUTE_SETUP_MARGIN = 5
 export TOP_ROUTE_HOLD_MARGIN = 10
