@@ -327,8 +327,12 @@ def top_activity(arguments):
         lines.append(f"set_power_activity -pins [get_pins {{{name}/{pin}}}] "
                      f"-density {toggles / window:.6g} -duty {min(max(duty, 0.0), 1.0):.4f}")
     for name, pins in sorted(cells.items()):
+        # The top's clock tree copies a clock gate by location as NAME_partN, with
+        # the original's enable and clock, so each copy switches as the original
+        # does in the RTL run
+        original = re.sub(r"_part\d+$", "", name)
         for pin in pins:
-            bits = counts.get(f"{name.replace('.', '/')}/{pin}")
+            bits = counts.get(f"{original.replace('.', '/')}/{pin}")
             if not bits:
                 missing.append(f"{name}/{pin}")
                 continue
