@@ -66,3 +66,14 @@ top final,-0.0423,-6.3550,-0.0742,,,14832.0,,1cad666
 top final,-0.0555,-0.2217,-0.0338,4312,12,14706.5,90403,4ced365
 top flat SS,-0.0429,-0.0770,-0.0304,,,,,4ced365
 top flat FF,,,-0.0265,,,,,4ced365
+slice synth,,,,,,14667.7,19828,0bead4e
+top synth,,,,,,142605.3,58519,0bead4e
+top final,-0.0418,-0.7255,0.0055,,0,14650.5,90147,f25e29c
+top flat SS,-0.0426,-3.3049,0.0176,,,,,f25e29c
+top flat FF,0.1499,0,0.0073,,,,,f25e29c
+top final,0.0051,0,0.0040,,8,13903.3,79048,0bead4e
+top flat SS,0.0035,0,0.0144,,,,,0bead4e
+top flat FF,0.1725,0,0.0040,,,,,0bead4e
+top final,0.0115,0,0.0110,,8,14015.0,81529,c8a7b48
+top flat SS,0.0052,0,0.0190,,,,,c8a7b48
+top flat FF,0.1745,0,0.0101,,,,,c8a7b48

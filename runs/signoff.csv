@@ -1,5 +1,5 @@
 name,figure,value
-pbuf_slice,bench_cycles,5260
+pbuf_slice,bench_cycles,5488
 pbuf_slice,bench_egress_cycles_per_packet,2
 pbuf_slice,bench_egress_latency_cycles,9
 pbuf_slice,bench_idle_end_ns,1834.4
@@ -10,16 +10,16 @@ pbuf_slice,bench_random_egress_drops,0
 pbuf_slice,bench_window_end_ns,2197.4
 pbuf_slice,bench_window_start_ns,834.1
 pbuf_slice,bench_workload_drops,0
-pbuf_slice,cell_area_um2,4544.12
+pbuf_slice,cell_area_um2,4632.68
 pbuf_slice,core_area_um2,29785.2
 pbuf_slice,die_area_um2,29785.2
 pbuf_slice,excepted_endpoints,3792
 pbuf_slice,exceptions,8
-pbuf_slice,hold_slack_ns,0.010123
+pbuf_slice,hold_slack_ns,0.008528
 pbuf_slice,multicycles,3
 pbuf_slice,period_ns,0.8333
-pbuf_slice,power_mw,69.7426
-pbuf_slice,setup_slack_ns,0.015611
-pbuf_slice,synth_cells,18942
-pbuf_slice,timed_endpoints,47148
-pbuf_slice,wire_length_um,719813
+pbuf_slice,power_mw,64.7313
+pbuf_slice,setup_slack_ns,0.008715
+pbuf_slice,synth_cells,19819
+pbuf_slice,timed_endpoints,49268
+pbuf_slice,wire_length_um,713458
