@@ -39,11 +39,11 @@ step top-layout make top-synth top-place top-cts top-route top-final TOP_THREADS
 step top-views make top-views top-scan-order TOP_THREADS="$threads"
 
 # the project's own checks, and the cases each must fail
-step own-timing make -k sta-checks
+step own-timing make -k sta-checks route-checks
 step own-netlist make -k netlist-sims
 step own-power make -k idle-power-share ir-drop-peak
 step own-cases make -k sta-checks-bad netlist-sims-bad netlist-mbist-bad idle-power-share-bad ir-drop-peak-bad \
-  check-floorplan-bad check-vt-share-bad
+  check-floorplan-bad check-vt-share-bad route-checks-bad
 
 wait "$slice_branch"
 cat "$logs/slice-branch.out"
