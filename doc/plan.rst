@@ -434,6 +434,17 @@ its root gate. The skew target of 100 ps is measured flat over both levels.
 The macros' clock pins hang on the register tree, clocked slightly late,
 because they need about 50 ps of hold at every corner.
 
+At the top, each column's free-running registers hang on four bands rooted
+at the column's tap, and the registers between the slices (the reset
+controller, the scan lockups) on the nearest slice position net. Each clock
+gate is copied by location, so that no copy drives more than 128 registers,
+and every group is delayed to the latest group's arrival at SS. The
+latency this leaves, about 700 ps at SS, costs the port paths 5% derate on
+the part of the tree that a port's reference and a slice's pin do not
+share; hold buffers left surplus by earlier repair are therefore taken out
+after global routing, and the slices pad their own cluster inputs' short
+paths (the run record of the top's clock tree by place).
+
 Idle power and clock gating
 ---------------------------
 

@@ -137,3 +137,34 @@ ports before detailed routing for one slew and capacitance repair with a
 10% margin (18 nets, 23 buffers), and holds them at 0 again. On the routed
 top of run h the layout tool reads no pin over 288 ps with both ports free.
 
+Sign-off on run h
+-----------------
+
+The top's whole run does not fit this machine, so its checks ran on the
+layout of run h in ``--only`` groups, each with its own ``--out``:
+
+* slack (96 of 96 items), electrical (25 of 25), corners and parasitics
+  pass. Parasitics had been open since the slice hops were drawn as special
+  wires; 5949013's hop routing cured it.
+* structure, equiv, placement, macros, grid, power, levels, gatesim (24 of
+  24), bench and goals pass; every item of rtl, crossings and ir passes
+  (VDD 1.576%, VSS 1.907%), and those runs failed only on their old pending
+  rows, since removed.
+* size stays open (58,379 cells against 51,000).
+* routing: 5 of 19 items. Sign-off's check reads 5,717 markers between
+  top wires and the slice abstract that it takes from the slice's hand-off
+  views, which blocks every occupied layer. 4,664 of the 4,705 shorts lie
+  within 1 um of a slice edge, most along the outer and middle edges where
+  the cluster pins and the middle channel are. The top's router works on a
+  second abstract, grown from the routed slice, with the west and east edge
+  strips opened for pin access (flow/pbuf/slice_lef.py), so the two views of
+  the slice edges disagree. Which of the markers are real metal conflicts
+  only DRC and LVS on the GDS would tell.
+* drc was stopped after 12 of its 652 windows in 6 minutes at six cores;
+  lvs took 33 GB in two minutes, after 16 minutes of preparation, and a
+  memory guard stopped it with 3.4 GB of the machine's 47 GB left.
+* clocks, sdc, constrained and exceptions ran at two cores for 2 h 33 min:
+  about an hour of timing sessions, then the port audit, 58 minutes for
+  func at SS and still running for shift after 33 minutes. The group was
+  stopped without a verdict to leave time to land.
+

@@ -17,38 +17,36 @@ with the test or run that covers each finding.
 
 ## Status
 
-**The design is not signed off.** Both levels go from a clean checkout to
-GDS with `make signoff`. The slice (`pbuf_slice`) ran its whole sign-off and
-passes every check but two: the port clock skew (50.7 ps against 41.7 ps)
-and the record of its figures. The top (`pbuf`) misses setup and hold by
-tens of picoseconds and its size ceiling, and its whole sign-off does not fit
-this machine: the command's own process reached 45.6 GB of the 47 GB and the
-kernel killed it after nine checks had reported. A second run of the
-layout checks in a smaller group reported rtl and the VDD drop and finished
-most of its timing sessions before the disk filled; DRC (652 windows, about five hours) and LVS
-(over 33 GB alone) did not run (the verdicts are listed below the table). The RTL is frozen at fab24cb (runs/rtl_03). One change
-came after it, asked for by the four-state reset check: 778761c
-(`m_axis_tlast` known after reset). A second one (976f300, a register array
-that the sign-off reader took for a memory) was reverted, because it made the
-CI's mutant check run far longer.
+**The design is not signed off.** The slice `pbuf_slice` is: its whole
+sign-off on 0bead4e ended in SIGNOFF PASS (27 checks, runs/slice_14). The
+top `pbuf` has no whole run. Its checks ran on the layout of c8a7b48 in
+groups (`--only` runs, none of which is a sign-off). Its open items are the
+size ceiling (58,379 cells against 51,000), sign-off's routing check (5,717
+markers where the top's wires meet the slices' edges) and the router's own
+check (8 violations), DRC, LVS and the clock, SDC, constraint and
+exception checks, which this machine cannot finish at the top's size, and
+the record that only a whole run writes. Setup and hold are met in every mode at SS, TT and
+FF, both by sign-off's timing group and by the project's flat timing over
+both levels. The RTL is frozen at fab24cb (runs/rtl_03); the changes after
+it are 778761c (`m_axis_tlast` known after reset) and b15f8b9 (the return
+arbiter's request registers on a plain enable, asked for by sign-off's
+setup miss on their clock gates' enables, -52.6 ps). ea0c97a holds the
+simulation-only checks of the slice, the splitter and its row queues off
+until the first reset,
+asked for by the gate-level runs; it leaves the netlists as they were.
 
 Figures come from these runs unless a row says otherwise:
 
-* Slice: the whole sign-off of `make signoff` on a clean clone of 1cad666,
-  which rebuilt the slice from RTL. The slice's files have not changed since
-  (its netlist rebuilt at 4ced365 is identical).
-* Top: the layout, hand-off views, own checks and whole sign-off of a clean
-  clone of 4ced365 (`make top-synth` to `top-final`, `top-views`,
-  `top-scan-order`, the own checks, then `signoff run`), with the slice
-  rebuilt in that clone. `make top-views` wrote the hand-off views there
-  (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC). The first `make
-  signoff` run stopped its top half
-  when three faults turned up in it (chain order, `m_axis_tlast`, the scan_in
-  cut in flat timing), which the three commits up to 4ced365 fixed. Two
-  later commits change what that layout was built from: 18dcdfa (no scan
-  segment ends on a synchronizer's first stage; its placement was checked,
-  not signed off), and 976f300 with its revert, which leave the RTL as it
-  was.
+* Slice: the whole sign-off of 0bead4e (`signoff run -j 4
+  signoff/pbuf_slice.toml --record`), on the slice built in this checkout
+  from RTL to GDS and its routed views (`make slice-final
+  slice-views-routed`). The slice's files are unchanged since.
+* Top: run h of runs/top_07, the layout of c8a7b48 (`make top-synth`
+  to `top-final`, then `top-views` and `top-scan-order`), the project's own
+  checks on it, and sign-off's `--only` groups on it. c8a7b48 changed only
+  the routing stages; synthesis and placement are those of 0bead4e.
+  Later commits change no RTL, constraint or flow file: 34d352e changes the
+  idle power check's reading of activity, the rest are records.
 
 Each row names the run that made its figure and the commit it ran on. Runs
 are recorded in runs/ (runs/runs.csv and one .rst per run that decided
@@ -57,77 +55,78 @@ signoff/pending.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Ingress rate, 65-byte packets: at most 2.0 cycles a packet | 2.000 | top bench (sign-off `--only` run), RTL 778761c | met |
+| Ingress rate, 65-byte packets: at most 2.0 cycles a packet | 2.000 | top `--only bench,goals` run (goals 3 of 3), c8a7b48 | met |
 | Egress rate, 65-byte packets: at most 2.0 cycles a packet | 2.000 (2.000 with random destinations and completion order) | same | met |
 | Drops in the sustained workload: 0 | 0 | same | met |
 | Egress latency, last completion beat to first beat: at most 11 cycles | 9 | same | met |
-| Coverage: 90% of lines and branches | top: check passes at 778761c (99.79% of lines, 99.02% of branches at aa52a5d); slice 99.6% and 99.2% | top `--only` run; slice whole sign-off, 1cad666 | met |
-| Mutants: 26 of 30, and 14 of 20 in control logic | top 27 of 30 and 16 of 20; slice 26 of 30 and 19 of 20 | top `--only` run, 778761c; slice whole sign-off, 1cad666 | met |
-| Slice size: about 24,000 cells (CHUNKS 32 to 64) | 19,819 cells at CHUNKS = 64 | slice whole sign-off, 1cad666 | under plan; 64 is the largest accepted CHUNKS |
-| Top size: locked ceiling 51,000 logic cells at synthesis | 57,392 cells | top sign-off size check, 4ced365 | missed |
-| Setup at SS, TT, FF in every mode (slice) | +16.4, +51.3, +67.2 ps | slice whole sign-off, 1cad666 | met |
-| Hold at SS, TT, FF (slice) | +14.7, +13.7, +10.1 ps | same | met |
-| Port clock skew (slice, 5% of the period) | 50.7 ps against 41.7 ps | same | missed |
-| Clock pin slew at TT: at most 60 ps (slice) | 26.4 ps | same | met |
+| Coverage: 90% of lines and branches | top: 99.79% of lines, 99.05% of branches; slice 99.62% and 99.25% | CI rehearsal on a clean clone of 074f3bc (`--only lock,design,bench,coverage,mutants`); slice whole sign-off, 0bead4e | met |
+| Mutants: 26 of 30, and 14 of 20 in control logic | top 27 of 30 (90%) and 17 of 20 (85%); slice 26 of 30 (86.7%) and 19 of 20 | same CI rehearsal, 074f3bc; slice whole sign-off, 0bead4e | met |
+| Slice size: about 24,000 cells (CHUNKS 32 to 64) | 19,819 cells at CHUNKS = 64 | slice whole sign-off, 0bead4e | under plan; 64 is the largest accepted CHUNKS |
+| Top size: locked ceiling 51,000 logic cells at synthesis | 58,379 cells (buffers and ties aside) | top sign-off size check, c8a7b48 | missed |
+| Setup at SS, TT, FF in every mode (slice) | +8.7, +48.7, +65.9 ps | slice whole sign-off, 0bead4e | met |
+| Hold at SS, TT, FF (slice) | +20.3, +16.9, +8.5 ps | same | met |
+| Port clock skew (slice, 5% of the period) | 17.0 ps against 41.7 ps | same | met |
+| Clock pin slew at TT: at most 60 ps (slice) | 27.6 ps | same | met |
 | Static IR drop, slice share 0.4% | 0.31% | same | met |
 | DRC and LVS (slice) | pass (0 judged markers), pass | same | met |
-| Setup and hold after routing (top), every mode, SS, TT, FF | setup -52.6 ps at SS (egress request gate enables), met at TT and FF; hold -40.8, -35.6 and -34.8 ps (splitter inputs `arrive_last_byte`); shift hold -8.5 ps at FF | sign-off timing sessions, 4ced365 (runs/top_06) | missed |
-| Flat timing over both levels, every mode, SS and FF (own check) | func SS setup -42.9 ps, hold -30.4 ps at SS and -26.5 ps at FF; shift hold -1.3 ps (SS), -8.4 ps (FF) | own-timing, 4ced365 | missed |
-| Clock skew across all registers of both levels: 100 ps | 86.0 ps at SS, 51.2 ps at FF | own-timing, 4ced365 | met |
-| Longest scan chain within 3% of the mean (32 chains) | 1,741 to 1,768 flops, 0.80% over the mean | own-timing, 4ced365 | met |
-| Scan shift through all 32 chains on the routed netlists | passes | own-netlist, 4ced365 | met |
-| No control output unknown after reset (four-state) | 43 outputs known | own-netlist, 4ced365 | met |
-| MBIST run on the final netlists | BENCH PASS | own-netlist, 4ced365 | met |
-| Idle cell power at most 14% of full load | 9.32% (19.7 mW idle, 211.5 mW at full load) | own-power, 4ced365 | met |
-| Static IR drop under 3% at 1.25 times peak, both loads | 3.86% (VDD) and 3.61% (VSS) under the workload, 2.79% and 3.23% under MBIST; 6.82%, 6.01%, 5.75% and 5.06% before the wider M8 and M9 grid | own-power, 4ced365 | missed on three of four |
-| Hold buffers under 10% of cell area | slice 4.1%, top 9.8% (17,233 buffers) | slice checks and top-hold-share, 4ced365 | met |
-| SLVT at most 28% of cells (slice) | 18.5% | slice checks, 4ced365 | met |
-| Utilization 54% (slice and columns) | slice 56.7%; west column 29.8%, east 25.6% | own-timing, 4ced365 | slice missed |
-| Top sign-off in every mode | see below: the run's own process was killed at 45.6 GB | runs/top_06, 4ced365 | not signed off |
+| Setup and hold after routing (top), every mode, SS, TT, FF | 96 of 96 items pass: setup and hold in func, shift, capture and mbist at SS, TT and FF | sign-off timing group, c8a7b48 | met |
+| Slew, capacitance, fanout (top) | 25 of 25 items pass | same | met |
+| Flat timing over both levels, every mode, SS and FF (own check) | func setup +5.21 ps at SS, hold +19.02 ps at SS and +10.12 ps at FF; shift hold +19.02 ps (SS), +10.12 ps (FF) | own-timing, c8a7b48 | met |
+| Clock skew across all registers of both levels: 100 ps | 89.9 ps at SS, 52.1 ps at FF | own-timing, c8a7b48 | met |
+| Longest scan chain within 3% of the mean (32 chains) | 1,741 to 1,769 flops, 0.85% over the mean | own-timing, c8a7b48 | met |
+| Scan shift through all 32 chains on the routed netlists | passes | own-netlist, c8a7b48 | met |
+| No control output unknown after reset (four-state) | 43 outputs known | own-netlist, c8a7b48 | met |
+| MBIST run on the final netlists | BENCH PASS | own-netlist, c8a7b48 | met |
+| Idle cell power at most 14% of full load | 8.52% (17.5 mW idle, 205.4 mW at full load) | own-power, c8a7b48 | met |
+| Static IR drop under 3% at 1.25 times peak, both loads | workload 2.03% (VDD) and 2.28% (VSS), MBIST 2.15% and 2.42% (3.86%, 3.61%, 2.79% and 3.23% on 4ced365) | own-power, c8a7b48 | met |
+| Static IR drop, top share 2% (sign-off) | VDD 1.576%, VSS 1.907% (VDD 2.159% on 4ced365) | sign-off ir, c8a7b48 | met |
+| Hold buffers under 10% of cell area | slice 2.9% (1,666 buffers), top 3.1% (6,251 buffers, 429.5 um2) | slice-hold-share and top-hold-share, c8a7b48 | met |
+| SLVT at most 28% of cells | slice 18.7% placed and 24.4% routed, top 11.7% routed (`scripts/vt_share.py` on the final DEFs) | check-vt-share (slice, 0bead4e) and scripts/vt_share.py on the final DEFs (c8a7b48) | met |
+| Utilization 54% (slice and columns) | slice 56.9%; west column 29.2%, east 25.7% | own-timing, c8a7b48 | slice missed |
+| Router rule and wiring check (own stand-in for DRC and LVS opens) | slice 0 and 0; top 8 M5 spacing violations, 0 wiring faults | route-checks, c8a7b48 | top missed |
+| Top sign-off in every mode | see below | sign-off groups, c8a7b48 | not signed off |
 
-Top sign-off on 4ced365, as far as it came (runs/top_06):
+The top's sign-off on c8a7b48, by groups (`signoff run signoff/pbuf.toml
+--only ...`, each with its own `--out`):
 
-    PASS  lock, design, placement, grid, power
-    OPEN  size         57,392 cells (at most 51,000)
-    FAIL  structure    only the pending row for penable, which is now read
-    FAIL  crossings    u_sync_ready.stage1 feeds scan_lockup_apb (18dcdfa)
-    FAIL  equiv        only the pending row for the slices' scan_in pins
-    OPEN  rtl          a register array read as a memory (passes packed, 976f300)
-    a later --only run, stopped at 38 minutes when the disk filled; the worst
-    slacks of its finished timing sessions:
-      func, capture, mbist  setup -52.6 ps SS, +121.8 ps TT, +176.1 ps FF
-                            hold  -40.8 ps SS, -35.6 ps TT, -34.8 ps FF
-      shift                 hold  -1.7 ps SS, -7.9 ps TT, -8.5 ps FF
-    OPEN  ir           VDD drop 2.159% (at most 2%), 15.1 mV at the west edge;
-                       VSS stopped
-    stopped: slack (sessions above), electrical, corners, parasitics, routing
-    not run: drc, lvs (machine too small), gatesim, clocks, sdc, constrained,
-             exceptions (the early run of this SDC passes the last three);
-             bench, coverage, mutants (their --only run on 778761c passes)
+    PASS  lock, design, bench, coverage, mutants   CI rehearsal on 074f3bc
+    PASS  slack (96 of 96), electrical (25 of 25), corners, parasitics
+    PASS  structure, equiv, placement, macros, grid, power, levels
+    PASS  gatesim (24 of 24), bench and goals (3 of 3)
+    all items pass: rtl, crossings, ir (VDD 1.576%, VSS 1.907%, at most 2%);
+          each run failed only on its old pending row, since removed
+    OPEN  size      58,379 cells (at most 51,000)
+    OPEN  routing   5 of 19 items: 5,717 markers at the slices' edges between
+                    top wires and the slice abstract that sign-off reads
+    stopped: clocks, sdc, constrained, exceptions (after 2 h 33 min at two
+             cores: timing sessions about an hour, the func audit at SS
+             58 minutes, the shift audit 33 minutes in and unfinished)
+    stopped: drc (12 of 652 windows in 6 minutes at six cores)
+    stopped: lvs (33 GB in two minutes after 16 minutes of preparation;
+             stopped with 3.4 GB of 47 GB left)
+    not run: record (written by a whole run only)
 
-The slice's whole sign-off (1cad666):
+The slice's whole sign-off (0bead4e):
 
-    SIGNOFF FAIL pbuf_slice (not signed off): 26 passed; failed: clocks, record
-    fail port_skew/func/SS/clk: 0.050734 ns (at most 0.041665)
+    SIGNOFF PASS pbuf_slice: 27 passed; not applicable: frozen, antenna,
+      rebuilt, levels, goals, faults, record
 
 What stands in the way, in short:
 
-* Top hold and setup. The top's clock reaches its registers about 850 ps
-  after the pin at SS, and the 5% derate on the part of it that a port's
-  reference and a slice's pin do not share costs the stream and cluster
-  inputs 50 to 100 ps of hold, which buffers pay for today (17,233 of them,
-  9.8% of the top's cell area). Setup misses sit on the egress request
-  gates' enables (runs/top_05, runs/top_06).
-* Top size: 57,392 cells against 51,000, which needs the payload stored
+* Top size: 58,379 cells against 51,000, which needs the payload stored
   unrotated (runs/rtl_02, runs/rtl_03).
-* IR at 1.25 times peak: 3.86% against 3%, after the wider M8 and M9 grid
-  halved the top's share.
-* The top's whole sign-off needs more than this machine's 47 GB, DRC about
-  five hours, and LVS over 33 GB alone. The slice hops, drawn as special
-  wires, have no extracted parasitics, and gate-level runs of the top stop on
-  slice assertions that are checked before the first reset (runs/top_04).
-* Slice: port clock skew (50.7 ps against 41.7 ps), and utilization 56.7%
-  against 54%.
+* Top routing: the router leaves one M5 spacing violation in each slice
+  copy, where the top's wire reaches `cl_tx_data[156]` inside the slice
+  abstract's obstruction at the slice's outer edge (runs/top_07).
+* DRC and LVS of the top: DRC cuts the top into 652 windows, about
+  five and a half hours on this machine, and was stopped; LVS took 33 GB in two minutes
+  and was stopped before it exhausted the machine's 47 GB. The router's rule
+  and wiring checks stand in and fail on the 8 violations above.
+* Top routing at the slice edges: the top's router reads a slice abstract
+  with its edge strips opened for pin access, and sign-off's routing check
+  reads the hand-off abstract, which blocks every occupied layer; the two
+  disagree at 5,717 places along the slice edges (signoff/pending).
+* Slice utilization 56.9% against 54%.
 
 ## Building and testing
 
@@ -143,24 +142,23 @@ its placement checks, the floorplan and scan check (and its failing case),
 the SLVT share check (and its failing case), equivalence of the placed slice
 with the RTL, the slice's early sign-off, the slice's timing views, the top's
 synthesis and the top's early sign-off. It ends with a line `ci: N passed, N
-failed`. On a clean clone of 666ef9f with an empty HOME it took 32 minutes
-(ci: 6 passed, 1 failed: the top's early sign-off found the 32 `scan_in`
-ports unconstrained, which 4ced365 fixed). A second rehearsal, on 26fff93,
-passed the other six steps; its early sign-off was stopped by the memory
-guard of the top's sign-off, and run again on its own in the same clone it
-passed (sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3, 18 minutes).
+failed`. On a clean clone of 074f3bc with an empty HOME (`env -i
+PATH=/usr/bin:/bin HOME=... CI=true bash .ci/run`) it took 30.4 minutes and
+ended `ci: 7 passed, 0 failed`; the top's function checks took 17 minutes
+of it and its early sign-off 21. The commits after 074f3bc change no file
+that CI reads but the pending list, which none of its checks judges.
 
 `make signoff` (scripts/signoff.sh) takes both levels from a clean checkout to
 GDS, runs the sign-off command whole on each, writes the hand-off views and
 runs the project's own checks with their failing cases, then prints one line
 a step. The slice's sign-off runs beside the top's layout and own checks, and
-the top's sign-off runs last, alone. It ran on a clean clone of 1cad666: the
-slice's half finished (its sign-off took 66 minutes at four threads), and
-the top's half was stopped after its own checks had found three faults,
-fixed in the commits up to 4ced365. The top's half was then run step by
-step on a clean clone of 4ced365. The top's whole sign-off does not fit this
-machine: the command's own process grew to 45.6 GB and the kernel killed it
-after nine checks had reported (signoff/pending, runs/top_06).
+the top's sign-off runs last, alone. It ran whole on a clean clone of
+1cad666 (runs/top_06). This round ran its steps one by one in this
+checkout's build instead: the slice from RTL to GDS and its whole sign-off,
+the top from synthesis to GDS, the hand-off views, the chain order, the own
+checks and their failing cases, and the top's sign-off in groups, since its
+whole run does not fit this machine: at 4ced365 the command's own process
+grew to 45.6 GB and the kernel killed it (runs/top_06).
 
 | target | what it does |
 |---|---|
@@ -171,6 +169,7 @@ after nine checks had reported (signoff/pending, runs/top_06).
 | `make signoff` | everything above, whole sign-off on both levels and the project's checks |
 | `make sta-checks`, `netlist-sims`, `idle-power-share`, `ir-drop-peak` | the project's own checks on the routed layouts; each has a `-bad` target that must fail |
 | `make check-floorplan`, `check-vt-share`, `slice-hold-share`, `top-hold-share` | the project's own checks of the placed or routed slice, and the top's hold-buffer share |
+| `make route-checks`, `route-checks-bad` | the router's rule and wiring checks on both routed levels, the own stand-in for DRC and the opens of LVS; the bad case moves three slice cells and must fail |
 | `make model` | the two protocol models (outside CI) |
 
 Builds go to `build/`, which may be a link to a cache folder.
