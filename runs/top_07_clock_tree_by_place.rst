@@ -166,5 +166,5 @@ layout of run h in ``--only`` groups, each with its own ``--out``:
 * clocks, sdc, constrained and exceptions ran at two cores for 2 h 33 min:
   about an hour of timing sessions, then the port audit, 58 minutes for
   func at SS and still running for shift after 33 minutes. The group was
-  stopped without a verdict to leave time to land.
+  stopped without a verdict.
 
