@@ -32,8 +32,8 @@ it are 778761c (`m_axis_tlast` known after reset) and b15f8b9 (the return
 arbiter's request registers on a plain enable, asked for by sign-off's
 setup miss on their clock gates' enables, -52.6 ps). ea0c97a holds the
 simulation-only checks of the slice, the splitter and its row queues off
-until the first reset,
-asked for by the gate-level runs; it leaves the netlists as they were.
+until the first reset, asked for by the gate-level runs; it leaves the
+netlists as they were.
 
 Figures come from these runs unless a row says otherwise:
 
@@ -46,7 +46,8 @@ Figures come from these runs unless a row says otherwise:
   checks on it, and sign-off's `--only` groups on it. c8a7b48 changed only
   the routing stages; synthesis and placement are those of 0bead4e.
   Later commits change no RTL, constraint or flow file: 34d352e changes the
-  idle power check's reading of activity, the rest are records.
+  idle power check's reading of activity, 2277ae2 adds the router checks to
+  `make signoff`, and the rest are records and the pending list.
 
 Each row names the run that made its figure and the commit it ran on. Runs
 are recorded in runs/ (runs/runs.csv and one .rst per run that decided
