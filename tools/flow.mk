@@ -117,8 +117,11 @@ SLICE_ABSTRACT_SOURCE ?= $(SLICE_RESULTS)/2_floorplan.odb
 .PHONY: slice-abstract
 slice-abstract:
 	mkdir -p $(SLICE_BUILD)/abstract
-	cd $(SLICE_BUILD) && env ODB=$(SLICE_ABSTRACT_SOURCE) LEF=$(SLICE_BUILD)/abstract/pbuf_slice.lef \
+	cd $(SLICE_BUILD) && env ODB=$(SLICE_ABSTRACT_SOURCE) OCCUPIED_LEF=$(SLICE_BUILD)/abstract/occupied.lef \
+	  REAL_LEF=$(SLICE_BUILD)/abstract/real.lef SUPPLY_EDGE=$(SLICE_BUILD)/abstract/supply_edge.txt \
 	  $(LAYOUT_EXE) -exit $(PROJECT_ROOT)/tools/slice_abstract.tcl > $(SLICE_BUILD)/abstract.log 2>&1
+	python3 $(PROJECT_ROOT)/flow/pbuf_slice/abstract_lef.py $(SLICE_BUILD)/abstract/occupied.lef \
+	  $(SLICE_BUILD)/abstract/real.lef $(SLICE_BUILD)/abstract/supply_edge.txt $(SLICE_BUILD)/abstract/pbuf_slice.lef
 
 # Timing views for the top, one session a corner
 # CI writes them from the clock tree with estimated wires, and

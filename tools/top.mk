@@ -3,7 +3,7 @@
 TOP_BUILD ?= build/pbuf
 TOP_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_SLICE_DEF ?= build/pbuf_slice/orfs/results/asap7/pbuf_slice/base/6_final.def
-TOP_SLICE_LEF ?= $(TOP_BUILD)/slice/pbuf_slice.lef
+TOP_SLICE_LEF ?= build/pbuf_slice/abstract/pbuf_slice.lef
 TOP_SLICE_LIB ?= $(wildcard build/pbuf_slice/abstract/pbuf_slice_slow.lib)
 TOP_SLICE_FAST_LIB ?= $(wildcard build/pbuf_slice/abstract/pbuf_slice_fast.lib)
 TOP_SLICE_GDS ?= build/pbuf_slice/orfs/results/asap7/pbuf_slice/base/6_final.gds
@@ -34,7 +34,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(TOP_ORFS_RESULTS))/1_2_yosys.v \
   -o $(abspath $(TOP_ORFS_RESULTS))/1_2_yosys.sdc
 
-.PHONY: top-synth top-early top-slice-lef top-place top-cts top-route top-final top-views top-scan-order top-image top-route-image top-clean
+.PHONY: top-synth top-early top-place top-cts top-route top-final top-views top-scan-order top-image top-route-image top-clean
 
 top-synth: $(TOP_BUILD)/synth.v
 
@@ -49,15 +49,6 @@ $(TOP_BUILD)/synth.v: tools/top_synth.tcl constraints/pbuf.sdc $(TOP_SOURCES)
 # carries a set_max_delay and is traced bit by bit.
 top-early: $(TOP_BUILD)/synth.v
 	signoff run signoff/pbuf.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/synth.v
-
-# Slice abstract for the top's router, from the routed slice, with its edge strips opened
-top-slice-lef: $(TOP_BUILD)/slice/pbuf_slice.lef
-
-$(TOP_BUILD)/slice/pbuf_slice.lef: $(TOP_SLICE_DEF) tools/top_slice_abstract.tcl flow/pbuf/slice_lef.py
-	mkdir -p $(TOP_BUILD)/slice
-	FLOW_HOME=$(FLOW_HOME) DEF=$(TOP_SLICE_DEF) LEF=$(TOP_BUILD)/slice/pbuf_slice_merged.lef \
-	  laypnr -exit tools/top_slice_abstract.tcl > $(TOP_BUILD)/slice/abstract.log 2>&1
-	python3 flow/pbuf/slice_lef.py $(TOP_BUILD)/slice/pbuf_slice_merged.lef $@
 
 # The flow takes the netlist as given (-o), so a stale floorplan would survive a new netlist
 top-place: $(TOP_BUILD)/synth.v $(TOP_SLICE_LEF)
