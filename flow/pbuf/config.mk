@@ -80,5 +80,8 @@ export TOP_ROUTE_HOLD_MARGIN = 10
 
 # Final report: M8 and M9 carry no resistance in the platform
 export PRE_FINAL_REPORT_TCL = $(PBUF_FLOW)/final_pre.tcl
+# Threshold-voltage ECO before the final report (eco_vt.tcl), in ps
+export TOP_ECO_SETUP_MARGIN = 14
+export TOP_ECO_HOLD_FLOOR = 8
 
 export SKIP_REPORT_METRICS = 1
