@@ -83,6 +83,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   puts "eco vt: pass $pass, [dict size $cells] cells on paths under $::env(TOP_ECO_SETUP_MARGIN) ps, $count swapped"
   if {$count == 0} break
 }
+# The case that must fail: one cell given another size (TOP_ECO_BAD_CELL)
+if {[info exists ::env(TOP_ECO_BAD_CELL)]} {
+  replace_cell $::env(TOP_ECO_BAD_CELL) BUFx4_ASAP7_75t_R
+  puts "eco vt: $::env(TOP_ECO_BAD_CELL) given BUFx4_ASAP7_75t_R, which must stop the stage"
+}
 set setup_after [worst_slack -max]
 set hold_after [worst_slack -min]
 set swapped 0
