@@ -77,3 +77,8 @@ top flat FF,0.1725,0,0.0040,,,,,0bead4e
 top final,0.0115,0,0.0110,,8,14015.0,81529,c8a7b48
 top flat SS,0.0052,0,0.0190,,,,,c8a7b48
 top flat FF,0.1745,0,0.0101,,,,,c8a7b48
+top final,0.0057,0,0.0080,,0,14101.6,81483,4d27b05
+top flat SS,0.00027,0,0.00984,,,,,4d27b05
+top final,0.00575,0,0.00816,,0,14101.6,81483,a28365b
+top flat SS,0.00032,0,0.00984,,,,,a28365b
+top flat FF,0.1701,0,0.01012,,,,,a28365b
