@@ -57,14 +57,16 @@ slice-picture:
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
 	pngquant --force --strip --speed 1 64 --output doc/images/pbuf_slice_place.png $(SLICE_BUILD)/pbuf_slice_place.png
 
-# Early sign-off of the placed slice
+# Early sign-off of the placed slice, and the slice's function checks. Each writes
+# to a folder of its own: the default folder holds the slice's whole run, which
+# the top's levels and lvs checks read, and every run empties its folder first.
 .PHONY: slice-early
 slice-early:
-	signoff run -j $(NUM_CORES) signoff/pbuf_slice.toml --early $(SLICE_PLACE_DEF)
+	signoff run -j $(NUM_CORES) signoff/pbuf_slice.toml --early $(SLICE_PLACE_DEF) --out $(BUILD_ROOT)/signoff/pbuf_slice_early
 
 .PHONY: slice-lock
 slice-lock:
-	signoff run -j $(NUM_CORES) signoff/pbuf_slice.toml --only lock,design,bench
+	signoff run -j $(NUM_CORES) signoff/pbuf_slice.toml --only lock,design,bench --out $(BUILD_ROOT)/signoff/pbuf_slice_lock
 
 # What CI runs
 # CI: function checks of both levels, the slice flow and the early sign-off of both levels
