@@ -18,20 +18,29 @@ with the test or run that covers each finding.
 ## Status
 
 **The design is not signed off.** The slice `pbuf_slice` is: its whole
-sign-off on 0bead4e ended in SIGNOFF PASS (27 checks, runs/slice_14). The
-top `pbuf` has no whole run. Its checks ran on the layout of c8a7b48 in
-groups (`--only` runs, none of which is a sign-off). Its open items are the
-size ceiling (58,379 cells against 51,000), sign-off's routing check (5,717
-markers where the top's wires meet the slices' edges) and the router's own
-check (8 violations), DRC, LVS and the clock, SDC, constraint and
-exception checks, which this machine cannot finish at the top's size, and
-the record that only a whole run writes. Setup and hold are met in every mode at SS, TT and
-FF, both by sign-off's timing group and by the project's flat timing over
-both levels. The RTL is frozen at fab24cb (runs/rtl_03); the changes after
-it are 778761c (`m_axis_tlast` known after reset) and b15f8b9 (the return
-arbiter's request registers on a plain enable, asked for by sign-off's
-setup miss on their clock gates' enables, -52.6 ps). ea0c97a holds the
-simulation-only checks of the slice, the splitter and its row queues off
+sign-off ended in SIGNOFF PASS on 0bead4e (27 checks, runs/slice_14) and again
+on 690277e, on the slice rebuilt from RTL on a new machine (28 checks, the
+same figures, runs/top_09). The top `pbuf` has no whole run. At 4ced365 the
+command's whole run outgrew this machine (its own process reached 45.6 GB);
+its LVS step, which then read the slices whole, now traces them to their pins,
+so a whole run may fit, but it takes longer than this round had left (DRC
+alone 3 hours, the clock group over three and a half). Its checks ran on the
+layout of a28365b in groups (`--only` runs, none of which is a sign-off),
+runs/top_09. That layout routes the top against the slice's hand-off abstract,
+which sign-off reads too, and ends with a threshold-voltage ECO on the paths
+nearest the setup limit. Every group passes there but size and drc; LVS passes
+at the top for the first time; the clock group gave no verdict within this
+round. Open at the top: the size ceiling (58,379 cells against 51,000); DRC,
+where rule M4.W.3 fails on the slice's via pads over its SRAMs, which the
+top's run reads without the SRAMs' pins (a 'tool:' row); the clock, SDC,
+constraint and exception checks, with no verdict yet (a 'tool:' row); and the
+record that only a whole run writes. Setup and hold are met in every mode at
+SS, TT and FF, both by sign-off's timing group and by the project's flat
+timing over both levels. The RTL is frozen at fab24cb (runs/rtl_03); the
+changes after it are 778761c (`m_axis_tlast` known after reset) and b15f8b9
+(the return arbiter's request registers on a plain enable, asked for by
+sign-off's setup miss on their clock gates' enables, -52.6 ps). ea0c97a holds
+the simulation-only checks of the slice, the splitter and its row queues off
 until the first reset, asked for by the gate-level runs; it leaves the
 netlists as they were.
 
@@ -40,14 +49,20 @@ Figures come from these runs unless a row says otherwise:
 * Slice: the whole sign-off of 0bead4e (`signoff run -j 4
   signoff/pbuf_slice.toml --record`), on the slice built in this checkout
   from RTL to GDS and its routed views (`make slice-final
-  slice-views-routed`). The slice's files are unchanged since.
-* Top: run h of runs/top_07, the layout of c8a7b48 (`make top-synth`
-  to `top-final`, then `top-views` and `top-scan-order`), the project's own
-  checks on it, and sign-off's `--only` groups on it. c8a7b48 changed only
-  the routing stages; synthesis and placement are those of 0bead4e.
-  Later commits change no RTL, constraint or flow file: 34d352e changes the
-  idle power check's reading of activity, 2277ae2 adds the router checks to
-  `make signoff`, and the rest are records and the pending list.
+  slice-views-routed`), repeated whole on 690277e (`signoff run -j 4
+  signoff/pbuf_slice.toml`, 73 minutes) with every figure the same. The
+  slice's layout, netlist and Liberty views are unchanged since 0bead4e;
+  its abstract LEF is now written by flow/pbuf_slice/abstract_lef.py
+  (5a1584c, 2613e3c), which the slice's own sign-off does not read.
+* Top: the layout of a28365b (runs/top_09), built again at 690277e in a
+  clean build folder: `make top-synth top-place top-cts top-route top-final
+  TOP_THREADS=8` (synthesis, RTL and constraints those of 0bead4e), then
+  `top-views` and `top-scan-order`, which repeated the first build's chain
+  order and ECO counts; the project's own checks on it; and sign-off's
+  `--only` groups on it. The commits after a28365b change no RTL,
+  constraint or flow step: 0709bc7 adds the ECO stage's failing case (off
+  unless asked for), and the rest are records, the pending list, the chain
+  order and the layout picture.
 
 Each row names the run that made its figure and the commit it ran on. Runs
 are recorded in runs/ (runs/runs.csv and one .rst per run that decided
@@ -56,78 +71,88 @@ signoff/pending.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Ingress rate, 65-byte packets: at most 2.0 cycles a packet | 2.000 | top `--only bench,goals` run (goals 3 of 3), c8a7b48 | met |
+| Ingress rate, 65-byte packets: at most 2.0 cycles a packet | 2.000 | top `--only gatesim,bench,goals` run (goals 3 of 3), a28365b | met |
 | Egress rate, 65-byte packets: at most 2.0 cycles a packet | 2.000 (2.000 with random destinations and completion order) | same | met |
 | Drops in the sustained workload: 0 | 0 | same | met |
 | Egress latency, last completion beat to first beat: at most 11 cycles | 9 | same | met |
 | Coverage: 90% of lines and branches | top: 99.79% of lines, 99.05% of branches; slice 99.62% and 99.25% | CI rehearsal on a clean clone of 074f3bc (`--only lock,design,bench,coverage,mutants`); slice whole sign-off, 0bead4e | met |
 | Mutants: 26 of 30, and 14 of 20 in control logic | top 27 of 30 (90%) and 17 of 20 (85%); slice 26 of 30 (86.7%) and 19 of 20 | same CI rehearsal, 074f3bc; slice whole sign-off, 0bead4e | met |
-| Slice size: about 24,000 cells (CHUNKS 32 to 64) | 19,819 cells at CHUNKS = 64 | slice whole sign-off, 0bead4e | under plan; 64 is the largest accepted CHUNKS |
-| Top size: locked ceiling 51,000 logic cells at synthesis | 58,379 cells (buffers and ties aside) | top sign-off size check, c8a7b48 | missed |
+| Slice size: about 24,000 cells (CHUNKS 32 to 64) | 19,819 cells at CHUNKS = 64; 216,619 over both levels (all_levels_cells) | slice whole sign-off, 0bead4e; top levels check, a28365b | under plan; 64 is the largest accepted CHUNKS |
+| Top size: locked ceiling 51,000 logic cells at synthesis | 58,379 cells (buffers and ties aside) | top sign-off size check, a28365b (synthesis of 0bead4e) | missed |
 | Setup at SS, TT, FF in every mode (slice) | +8.7, +48.7, +65.9 ps | slice whole sign-off, 0bead4e | met |
 | Hold at SS, TT, FF (slice) | +20.3, +16.9, +8.5 ps | same | met |
 | Port clock skew (slice, 5% of the period) | 17.0 ps against 41.7 ps | same | met |
 | Clock pin slew at TT: at most 60 ps (slice) | 27.6 ps | same | met |
 | Static IR drop, slice share 0.4% | 0.31% | same | met |
 | DRC and LVS (slice) | pass (0 judged markers), pass | same | met |
-| Setup and hold after routing (top), every mode, SS, TT, FF | 96 of 96 items pass: setup and hold in func, shift, capture and mbist at SS, TT and FF | sign-off timing group, c8a7b48 | met |
+| Setup and hold after routing (top), every mode, SS, TT, FF | 96 of 96 items pass; func setup +0.3 ps at SS (`cl0_rx_data[239]`), +99.7 ps at TT, +144.4 ps at FF; hold +14.2, +10.8, +4.4 ps; shift setup +4,030 ps at SS | sign-off timing group, a28365b | met |
 | Slew, capacitance, fanout (top) | 25 of 25 items pass | same | met |
-| Flat timing over both levels, every mode, SS and FF (own check) | func setup +5.21 ps at SS, hold +19.02 ps at SS and +10.12 ps at FF; shift hold +19.02 ps (SS), +10.12 ps (FF) | own-timing, c8a7b48 | met |
-| Clock skew across all registers of both levels: 100 ps | 89.9 ps at SS, 52.1 ps at FF | own-timing, c8a7b48 | met |
-| Longest scan chain within 3% of the mean (32 chains) | 1,741 to 1,769 flops, 0.85% over the mean | own-timing, c8a7b48 | met |
-| Scan shift through all 32 chains on the routed netlists | passes | own-netlist, c8a7b48 | met |
-| No control output unknown after reset (four-state) | 43 outputs known | own-netlist, c8a7b48 | met |
-| MBIST run on the final netlists | BENCH PASS | own-netlist, c8a7b48 | met |
-| Idle cell power at most 14% of full load | 8.52% (17.5 mW idle, 205.4 mW at full load) | own-power, c8a7b48 | met |
-| Static IR drop under 3% at 1.25 times peak, both loads | workload 2.03% (VDD) and 2.28% (VSS), MBIST 2.15% and 2.42% (3.86%, 3.61%, 2.79% and 3.23% on 4ced365) | own-power, c8a7b48 | met |
-| Static IR drop, top share 2% (sign-off) | VDD 1.576%, VSS 1.907% (VDD 2.159% on 4ced365) | sign-off ir, c8a7b48 | met |
-| Hold buffers under 10% of cell area | slice 2.9% (1,666 buffers), top 3.1% (6,251 buffers, 429.5 um2) | slice-hold-share and top-hold-share, c8a7b48 | met |
-| SLVT at most 28% of cells | slice 18.7% placed and 24.4% routed, top 11.7% routed (`scripts/vt_share.py` on the final DEFs) | check-vt-share (slice, 0bead4e) and scripts/vt_share.py on the final DEFs (c8a7b48) | met |
-| Utilization 54% (slice and columns) | slice 56.9%; west column 29.2%, east 25.7% | own-timing, c8a7b48 | slice missed |
-| Router rule and wiring check (own stand-in for DRC and LVS opens) | slice 0 and 0; top 8 M5 spacing violations, 0 wiring faults | route-checks, c8a7b48 | top missed |
-| Top sign-off in every mode | see below | sign-off groups, c8a7b48 | not signed off |
+| Flat timing over both levels, every mode, SS and FF (own check) | func setup +0.32 ps at SS (`cl0_rx_data[239]` into slice 0), hold +9.84 ps at SS and +10.12 ps at FF; shift setup +4,035 ps, hold the same as func | own-timing, a28365b | met |
+| Clock skew across all registers of both levels: 100 ps | 76.9 ps at SS, 39.0 ps at FF | own-timing, a28365b | met |
+| Longest scan chain within 3% of the mean (32 chains) | 1,741 to 1,768 flops, 0.80% over the mean | own-timing, a28365b | met |
+| Scan shift through all 32 chains on the routed netlists | passes (56,129 scan flops) | own-netlist, a28365b | met |
+| No control output unknown after reset (four-state) | 43 outputs known | own-netlist, a28365b | met |
+| MBIST run on the final netlists | BENCH PASS | own-netlist, a28365b | met |
+| Idle cell power at most 14% of full load | 9.08% (18.878 mW idle, 207.850 mW at full load) | own-power, a28365b | met |
+| Static IR drop under 3% at 1.25 times peak, both loads | workload 1.97% (VDD) and 2.28% (VSS), MBIST 2.15% and 2.42% (3.86%, 3.61%, 2.79% and 3.23% on 4ced365) | own-power, a28365b | met |
+| Static IR drop, top share 2% (sign-off) | VDD 1.577%, VSS 1.907% at u_slice7 (VDD 2.159% on 4ced365) | sign-off ir, a28365b | met |
+| Hold buffers under 10% of cell area | slice 2.9% (1,666 buffers), top 2.4% (4,894 buffers, 342.4 of 14,101.6 um2) | slice-hold-share (0bead4e) and top-hold-share (a28365b) | met |
+| SLVT at most 28% of cells | slice 18.7% placed and 24.4% routed, top 18.6% routed (`scripts/vt_share.py` on the final DEFs) | check-vt-share (slice, 0bead4e) and scripts/vt_share.py on the final DEFs (a28365b) | met |
+| Utilization 54% (slice and columns) | slice 56.9%; west column 29.4%, east 25.7% | own-timing, a28365b | slice missed |
+| Router rule and wiring check (own stand-in for DRC and LVS opens) | slice 0 and 0; top 0 rule violations, 0 wiring faults | route-checks, a28365b | met |
+| Top sign-off in every mode | see below | sign-off groups, a28365b | not signed off |
 
-The top's sign-off on c8a7b48, by groups (`signoff run signoff/pbuf.toml
---only ...`, each with its own `--out`):
+The top's sign-off on the layout of a28365b, by groups (`signoff run
+signoff/pbuf.toml --only ... -j N`, each with its own `--out`, side by side;
+runs/top_09):
 
-    PASS  lock, design, bench, coverage, mutants   CI rehearsal on 074f3bc
-    PASS  slack (96 of 96), electrical (25 of 25), corners, parasitics
-    PASS  structure, equiv, placement, macros, grid, power, levels
-    PASS  gatesim (24 of 24), bench and goals (3 of 3)
-    all items pass: rtl, crossings, ir (VDD 1.576%, VSS 1.907%, at most 2%);
-          each run failed only on its old pending row, since removed
+    PASS  lock, design, bench, coverage, mutants   CI rehearsal on 58fefda
+    PASS  slack (96 of 96), electrical (25 of 25), corners (17 of 17),
+          parasitics (3 of 3)
+    PASS  lock, design, structure, placement, equiv, crossings, grid,
+          macros, rtl, power, levels (the slice's run says PASS)
+    PASS  ir        VDD 1.5766%, VSS 1.9071% (at most 2%)
+    PASS  gatesim (24 of 24), bench (17 of 17), goals (3 of 3)
+    PASS  routing   every item; the run failed only on its old pending row,
+                    since removed
+    PASS  lvs       7 of 7: 0 shorts, 0 of 101,561 nets open, 0 of 5,485
+                    ports unlabelled (the slices traced to their pins)
     OPEN  size      58,379 cells (at most 51,000)
-    OPEN  routing   5 of 19 items: 5,717 markers at the slices' edges between
-                    top wires and the slice abstract that sign-off reads
-    stopped: clocks, sdc, constrained, exceptions (after 2 h 33 min at two
-             cores: timing sessions about an hour, the func audit at SS
-             58 minutes, the shift audit 33 minutes in and unfinished)
-    stopped: drc (12 of 652 windows in 6 minutes at six cores)
-    stopped: lvs (33 GB in two minutes after 16 minutes of preparation;
-             stopped with 3.4 GB of 47 GB left)
+    OPEN  drc       3 of 4 items: 258 rules ran on 652 of 3,256 windows;
+                    rule/M4.W.3 fails with 16,668 markers, all of them the
+                    slice's V4 landing pads on its SRAMs' supply pins, which
+                    the top's run reads without the SRAMs' LEF pins (tool row)
+    running: clocks, sdc, constrained, exceptions (-j 3; port audits of
+             func and shift at SS 60 minutes each, then capture and mbist;
+             no verdict by the end of this round)
+    N/A   antenna   the kit has no antenna rules
     not run: record (written by a whole run only)
 
-The slice's whole sign-off (0bead4e):
+The slice's whole sign-off on 690277e (on 0bead4e: 27 passed, with record
+not applicable):
 
-    SIGNOFF PASS pbuf_slice: 27 passed; not applicable: frozen, antenna,
-      rebuilt, levels, goals, faults, record
+    SIGNOFF PASS pbuf_slice: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, goals, faults
 
 What stands in the way, in short:
 
 * Top size: 58,379 cells against 51,000, which needs the payload stored
   unrotated (runs/rtl_02, runs/rtl_03).
-* Top routing: the router leaves one M5 spacing violation in each slice
-  copy, where the top's wire reaches `cl_tx_data[156]` inside the slice
-  abstract's obstruction at the slice's outer edge (runs/top_07).
-* DRC and LVS of the top: DRC cuts the top into 652 windows, about
-  five and a half hours on this machine, and was stopped; LVS took 33 GB in two minutes
-  and was stopped before it exhausted the machine's 47 GB. The router's rule
-  and wiring checks stand in and fail on the 8 violations above.
-* Top routing at the slice edges: the top's router reads a slice abstract
-  with its edge strips opened for pin access, and sign-off's routing check
-  reads the hand-off abstract, which blocks every occupied layer; the two
-  disagree at 5,717 places along the slice edges (signoff/pending).
-* Slice utilization 56.9% against 54%.
+* The top's whole sign-off run: it outgrew this machine's 47 GB at
+  4ced365, when LVS still read the slices whole, and takes longer than a
+  round (DRC 3 hours, the clock group over three and a half); its checks
+  run in groups, and the record is written only by a whole run.
+* DRC of the top: rule M4.W.3 fails on the landing pads of the slice's
+  vias onto its SRAMs' supply pins, since the top's run reads the SRAMs
+  inside the slice without their LEF pins, where the slice's own run reads
+  them with their pins and passes; the router's check of the top stands in
+  (0 rule violations). The command cannot judge this rule on a slice that
+  holds the kit's empty SRAM layouts: a 'tool:' row.
+* The clock, SDC, constraint and exception checks of the top: their group
+  runs one port audit a mode, about an hour each at SS, one after another,
+  and gave no verdict within this round (signoff/pending).
+* Slice utilization 56.9% against 54%: the slice needs about 153 um of
+  width at its present height (signoff/pending).
 
 ## Building and testing
 
@@ -143,23 +168,24 @@ its placement checks, the floorplan and scan check (and its failing case),
 the SLVT share check (and its failing case), equivalence of the placed slice
 with the RTL, the slice's early sign-off, the slice's timing views, the top's
 synthesis and the top's early sign-off. It ends with a line `ci: N passed, N
-failed`. On a clean clone of 074f3bc with an empty HOME (`env -i
-PATH=/usr/bin:/bin HOME=... CI=true bash .ci/run`) it took 30.4 minutes and
-ended `ci: 7 passed, 0 failed`; the top's function checks took 17 minutes
-of it and its early sign-off 21. The commits after 074f3bc change no file
-that CI reads but the pending list, which none of its checks judges.
+failed`. On a clean clone of 58fefda with an empty HOME (`env -i
+PATH=/usr/bin:/bin HOME=... CI=true bash .ci/run`) it took 32.1 minutes and
+ended `ci: 7 passed, 0 failed`; the top's function checks took 16.5 minutes
+of it and its early sign-off 22.5. The commits after 58fefda change no file
+that CI reads but the pending list's rows for drc and the clock group, checks
+that CI does not run.
 
 `make signoff` (scripts/signoff.sh) takes both levels from a clean checkout to
 GDS, runs the sign-off command whole on each, writes the hand-off views and
-runs the project's own checks with their failing cases, then prints one line
-a step. The slice's sign-off runs beside the top's layout and own checks, and
-the top's sign-off runs last, alone. It ran whole on a clean clone of
-1cad666 (runs/top_06). This round ran its steps one by one in this
-checkout's build instead: the slice from RTL to GDS and its whole sign-off,
-the top from synthesis to GDS, the hand-off views, the chain order, the own
-checks and their failing cases, and the top's sign-off in groups, since its
-whole run does not fit this machine: at 4ced365 the command's own process
-grew to 45.6 GB and the kernel killed it (runs/top_06).
+runs the project's own checks with their failing cases, then prints one line a
+step. The slice's sign-off runs beside the top's layout and own checks, and
+the top's sign-off runs last, alone. It ran whole on a clean clone of 1cad666
+(runs/top_06). This round ran its steps one by one in a clean build folder at
+690277e instead (runs/top_09): the slice from RTL to GDS and its whole
+sign-off, the top from synthesis to GDS, the hand-off views, the chain order,
+the own checks and the failing cases that CI does not run, and the top's
+sign-off in groups side by side, since its whole run had outgrown this machine
+at 4ced365 (runs/top_06) and takes longer than the round had left.
 
 | target | what it does |
 |---|---|
