@@ -28,14 +28,14 @@ alone 3 hours, the clock group over three and a half). Its checks ran on the
 layout of a28365b in groups (`--only` runs, none of which is a sign-off),
 runs/top_09. That layout routes the top against the slice's hand-off abstract,
 which sign-off reads too, and ends with a threshold-voltage ECO on the paths
-nearest the setup limit. Every group passes there but size and drc; LVS passes
-at the top for the first time; the clock group gave no verdict within this
-round. Open at the top: the size ceiling (58,379 cells against 51,000); DRC,
-where rule M4.W.3 fails on the slice's via pads over its SRAMs, which the
-top's run reads without the SRAMs' pins (a 'tool:' row); the clock, SDC,
-constraint and exception checks, with no verdict yet (a 'tool:' row); and the
-record that only a whole run writes. Setup and hold are met in every mode at
-SS, TT and FF, both by sign-off's timing group and by the project's flat
+nearest the setup limit. Every check that finished passes there but size and
+drc; LVS passes at the top for the first time; the clock group gave no verdict
+within this round. Open at the top: the size ceiling (58,379 cells against
+51,000); DRC, where rule M4.W.3 fails on the slice's via pads over its SRAMs,
+which the top's run reads without the SRAMs' pins (a 'tool:' row); the clock,
+SDC, constraint and exception checks, with no verdict yet (a 'tool:' row); and
+the record that only a whole run writes. Setup and hold are met in every mode
+at SS, TT and FF, both by sign-off's timing group and by the project's flat
 timing over both levels. The RTL is frozen at fab24cb (runs/rtl_03); the
 changes after it are 778761c (`m_axis_tlast` known after reset) and b15f8b9
 (the return arbiter's request registers on a plain enable, asked for by
