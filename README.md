@@ -77,14 +77,16 @@ signoff/pending.
 | Egress latency, last completion beat to first beat: at most 11 cycles | 9 | same | met |
 | Coverage: 90% of lines and branches | top: 99.79% of lines, 99.05% of branches; slice 99.62% and 99.25% | CI rehearsal on a clean clone of 074f3bc (`--only lock,design,bench,coverage,mutants`); slice whole sign-off, 0bead4e | met |
 | Mutants: 26 of 30, and 14 of 20 in control logic | top 27 of 30 (90%) and 17 of 20 (85%); slice 26 of 30 (86.7%) and 19 of 20 | same CI rehearsal, 074f3bc; slice whole sign-off, 0bead4e | met |
-| Slice size: about 24,000 cells (CHUNKS 32 to 64) | 19,819 cells at CHUNKS = 64; 216,619 over both levels (all_levels_cells) | slice whole sign-off, 0bead4e; top levels check, a28365b | under plan; 64 is the largest accepted CHUNKS |
+| Slice size: about 24,000 cells (CHUNKS 32 to 64) | 19,819 cells at CHUNKS = 64; 216,619 over both levels (all_levels_cells) | slice whole sign-off, 0bead4e and 690277e; top levels check, a28365b | under plan; 64 is the largest accepted CHUNKS |
 | Top size: locked ceiling 51,000 logic cells at synthesis | 58,379 cells (buffers and ties aside) | top sign-off size check, a28365b (synthesis of 0bead4e) | missed |
-| Setup at SS, TT, FF in every mode (slice) | +8.7, +48.7, +65.9 ps | slice whole sign-off, 0bead4e | met |
+| Setup at SS, TT, FF in every mode (slice) | +8.7, +48.7, +65.9 ps | slice whole sign-off, 0bead4e and 690277e | met |
 | Hold at SS, TT, FF (slice) | +20.3, +16.9, +8.5 ps | same | met |
 | Port clock skew (slice, 5% of the period) | 17.0 ps against 41.7 ps | same | met |
 | Clock pin slew at TT: at most 60 ps (slice) | 27.6 ps | same | met |
 | Static IR drop, slice share 0.4% | 0.31% | same | met |
 | DRC and LVS (slice) | pass (0 judged markers), pass | same | met |
+| DRC and LVS (top) | DRC: 258 rules on 652 of 3,256 windows, all pass but M4.W.3 (16,668 markers, every one a slice via pad over an SRAM, read without the SRAM's pins); LVS 7 of 7 (0 shorts, 0 of 101,561 nets open) | sign-off drc and lvs groups, a28365b | LVS met; DRC open ('tool:' row) |
+| Clocks, SDC, constraints and exceptions (top) | no verdict: the group's port audits run one mode at a time, about an hour each at SS | sign-off clock group, a28365b | open ('tool:' row) |
 | Setup and hold after routing (top), every mode, SS, TT, FF | 96 of 96 items pass; func setup +0.3 ps at SS (`cl0_rx_data[239]`), +99.7 ps at TT, +144.4 ps at FF; hold +14.2, +10.8, +4.4 ps; shift setup +4,030 ps at SS | sign-off timing group, a28365b | met |
 | Slew, capacitance, fanout (top) | 25 of 25 items pass | same | met |
 | Flat timing over both levels, every mode, SS and FF (own check) | func setup +0.32 ps at SS (`cl0_rx_data[239]` into slice 0), hold +9.84 ps at SS and +10.12 ps at FF; shift setup +4,035 ps, hold the same as func | own-timing, a28365b | met |
