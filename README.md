@@ -75,8 +75,8 @@ signoff/pending.
 | Egress rate, 65-byte packets: at most 2.0 cycles a packet | 2.000 (2.000 with random destinations and completion order) | same | met |
 | Drops in the sustained workload: 0 | 0 | same | met |
 | Egress latency, last completion beat to first beat: at most 11 cycles | 9 | same | met |
-| Coverage: 90% of lines and branches | top: 99.79% of lines, 99.05% of branches; slice 99.62% and 99.25% | CI rehearsal on a clean clone of 074f3bc (`--only lock,design,bench,coverage,mutants`); slice whole sign-off, 0bead4e | met |
-| Mutants: 26 of 30, and 14 of 20 in control logic | top 27 of 30 (90%) and 17 of 20 (85%); slice 26 of 30 (86.7%) and 19 of 20 | same CI rehearsal, 074f3bc; slice whole sign-off, 0bead4e | met |
+| Coverage: 90% of lines and branches | top: 99.79% of lines, 99.05% of branches; slice 99.62% and 99.25% | top `--only coverage,mutants` on f35a306 (the same on a clean clone of 074f3bc); slice whole sign-off, 690277e | met |
+| Mutants: 26 of 30, and 14 of 20 in control logic | top 27 of 30 (90%) and 17 of 20 (85%); slice 26 of 30 (86.7%) and 19 of 20 | same runs | met; survivors listed below |
 | Slice size: about 24,000 cells (CHUNKS 32 to 64) | 19,819 cells at CHUNKS = 64; 216,619 over both levels (all_levels_cells) | slice whole sign-off, 0bead4e and 690277e; top levels check, a28365b | under plan; 64 is the largest accepted CHUNKS |
 | Top size: locked ceiling 51,000 logic cells at synthesis | 58,379 cells (buffers and ties aside) | top sign-off size check, a28365b (synthesis of 0bead4e) | missed |
 | Setup at SS, TT, FF in every mode (slice) | +8.7, +48.7, +65.9 ps | slice whole sign-off, 0bead4e and 690277e | met |
@@ -155,6 +155,13 @@ What stands in the way, in short:
   and gave no verdict within this round (signoff/pending).
 * Slice utilization 56.9% against 54%: the slice needs about 153 um of
   width at its present height (signoff/pending).
+* Mutant survivors that no test catches yet, though both draws meet their
+  bars: in the top's draw (f35a306) all-logic survivors 1 (a clock gate's
+  test enable stuck at 0), 5 (`u_regs.u_bridge.prdata[25]` stuck at 0) and
+  11 (a constant bit of the allocator's index), control survivors 95 (the
+  ring's busy term in a slice), 97 (the splitter's `queue_ok` row load) and
+  101 (a slice free list's `init`); in the slice's draw (690277e) 8, 10, 14
+  and 27, and control survivor 108 (`mbist_hold` in the slice's `active`).
 
 ## Building and testing
 
