@@ -1,5 +1,5 @@
 Top routed against the slice's hand-off abstract
-===============================================
+================================================
 
 On the layout of c8a7b48 (run h of runs/top_07) sign-off's routing check
 read 5,717 markers between top wires and the slice, and the router's own
@@ -203,7 +203,7 @@ another from L to SL of the same function count once; the swaps are the 27
 and 3 of its two passes.
 
 Sign-off on the layout of a28365b (rebuilt at 690277e)
------------------------------------------------------
+------------------------------------------------------
 
 The slice's whole run came first, since the top's levels check reads it:
 ``signoff run -j 4 signoff/pbuf_slice.toml``, 73 minutes, ended ``SIGNOFF
@@ -256,7 +256,8 @@ found such a run was not recorded. A working run of ``make slice-early`` or
 ``make slice-lock`` wrote to that same folder and would have emptied it;
 58fefda gives both targets folders of their own.
 
-Every other rule passed, and the GDS and the database agree. The M4.W.3
+In the drc group every other rule passed, and the GDS and the database
+agree. The M4.W.3
 markers, read from ``drc/violations.txt`` against the slice origins of the
 top DEF and the SRAM placements of the slice DEF (a script of a few lines,
 not kept): all 16,668 are edges 96 nm long, and every one lies over one of the
