@@ -61,8 +61,9 @@ Figures come from these runs unless a row says otherwise:
   order and ECO counts; the project's own checks on it; and sign-off's
   `--only` groups on it. The commits after a28365b change no RTL,
   constraint or flow step: 0709bc7 adds the ECO stage's failing case (off
-  unless asked for), and the rest are records, the pending list, the chain
-  order and the layout picture.
+  unless asked for), 58fefda gives two working sign-off targets folders of
+  their own, and the rest are records, the pending list, the chain order
+  and the layout picture.
 
 Each row names the run that made its figure and the commit it ran on. Runs
 are recorded in runs/ (runs/runs.csv and one .rst per run that decided
