@@ -242,10 +242,14 @@ side under a memory guard (``signoff run signoff/pbuf.toml --only ... -j N``)::
               stock blocks have none
          note: 815518 markers lie in 16 rules that stock blocks break too, and
               are not judged
-   running: clocks, sdc, constrained, exceptions (-j 3): timing sessions done
-            in 15 minutes; port audits at SS one mode at a time on one core,
-            func 22:26 to 23:26, shift to 00:26, capture from 00:26; no
-            verdict when this record was written
+   OPEN  sdc, exceptions, constrained, clocks: 0 of 1 items each  (-j 3, 4 h 47 min)
+         error run: openroad had not finished after 60 minutes (patience = 3
+              triples every time-out); see .../timing/func/SS/audit.log
+
+The clock group's timing sessions were done in 15 minutes; it then audited
+the ports one mode at a time on one core: func at SS from 22:26 to 23:26,
+shift to 00:26, capture to 01:26 and mbist to 02:26, each ended by its
+time-out, so no check of the group has a verdict.
 
 LVS at the top had run out of memory before (c8a7b48: 33 GB in two minutes
 and growing, stopped by a memory guard). This time it traced the slices only

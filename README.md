@@ -24,25 +24,25 @@ same figures, runs/top_09). The top `pbuf` has no whole run. At 4ced365 the
 command's whole run outgrew this machine (its own process reached 45.6 GB);
 its LVS step, which then read the slices whole, now traces them to their pins,
 so a whole run may fit, but it takes longer than this round had left (DRC
-alone 3 hours, the clock group over three and a half). Its checks ran on the
-layout of a28365b in groups (`--only` runs, none of which is a sign-off),
-runs/top_09. That layout routes the top against the slice's hand-off abstract,
-which sign-off reads too, and ends with a threshold-voltage ECO on the paths
-nearest the setup limit. Every check that finished passes there but size and
-drc; LVS passes at the top for the first time; the clock group gave no verdict
-within this round. Open at the top: the size ceiling (58,379 cells against
-51,000); DRC, where rule M4.W.3 fails on the slice's via pads over its SRAMs,
-which the top's run reads without the SRAMs' pins (a 'tool:' row); the clock,
-SDC, constraint and exception checks, with no verdict yet (a 'tool:' row); and
-the record that only a whole run writes. Setup and hold are met in every mode
-at SS, TT and FF, both by sign-off's timing group and by the project's flat
-timing over both levels. The RTL is frozen at fab24cb (runs/rtl_03); the
-changes after it are 778761c (`m_axis_tlast` known after reset) and b15f8b9
-(the return arbiter's request registers on a plain enable, asked for by
-sign-off's setup miss on their clock gates' enables, -52.6 ps). ea0c97a holds
-the simulation-only checks of the slice, the splitter and its row queues off
-until the first reset, asked for by the gate-level runs; it leaves the
-netlists as they were.
+alone 3 hours, the clock group 4 h 47 min without a verdict). Its checks ran
+on the layout of a28365b in groups (`--only` runs, none of which is a
+sign-off), runs/top_09. That layout routes the top against the slice's
+hand-off abstract, which sign-off reads too, and ends with a threshold-voltage
+ECO on the paths nearest the setup limit. Every check that finished passes
+there but size and drc; LVS passes at the top for the first time; the clock
+group's port audits stopped at their time-out, so it gave no verdict. Open at
+the top: the size ceiling (58,379 cells against 51,000); DRC, where rule
+M4.W.3 fails on the slice's via pads over its SRAMs, which the top's run reads
+without the SRAMs' pins (a 'tool:' row); the clock, SDC, constraint and
+exception checks, with no verdict (a 'tool:' row); and the record that
+only a whole run writes. Setup and hold are met in every mode at SS, TT and
+FF, both by sign-off's timing group and by the project's flat timing over both
+levels. The RTL is frozen at fab24cb (runs/rtl_03); the changes after it are
+778761c (`m_axis_tlast` known after reset) and b15f8b9 (the return arbiter's
+request registers on a plain enable, asked for by sign-off's setup miss on
+their clock gates' enables, -52.6 ps). ea0c97a holds the simulation-only
+checks of the slice, the splitter and its row queues off until the first
+reset, asked for by the gate-level runs; it leaves the netlists as they were.
 
 Figures come from these runs unless a row says otherwise:
 
@@ -87,7 +87,7 @@ signoff/pending.
 | Static IR drop, slice share 0.4% | 0.31% | same | met |
 | DRC and LVS (slice) | pass (0 judged markers), pass | same | met |
 | DRC and LVS (top) | DRC: 258 rules on 652 of 3,256 windows, all pass but M4.W.3 (16,668 markers, every one a slice via pad over an SRAM, read without the SRAM's pins); LVS 7 of 7 (0 shorts, 0 of 101,561 nets open) | sign-off drc and lvs groups, a28365b | LVS met; DRC open ('tool:' row) |
-| Clocks, SDC, constraints and exceptions (top) | no verdict: the group's port audits run one mode at a time, about an hour each at SS | sign-off clock group, a28365b | open ('tool:' row) |
+| Clocks, SDC, constraints and exceptions (top) | no verdict: the group's port audit of each mode at SS stopped at its 60-minute time-out, one mode after another (4 h 47 min) | sign-off clock group, a28365b | open ('tool:' row) |
 | Setup and hold after routing (top), every mode, SS, TT, FF | 96 of 96 items pass; func setup +0.3 ps at SS (`cl0_rx_data[239]`), +99.7 ps at TT, +144.4 ps at FF; hold +14.2, +10.8, +4.4 ps; shift setup +4,030 ps at SS | sign-off timing group, a28365b | met |
 | Slew, capacitance, fanout (top) | 25 of 25 items pass | same | met |
 | Flat timing over both levels, every mode, SS and FF (own check) | func setup +0.32 ps at SS (`cl0_rx_data[239]` into slice 0), hold +9.84 ps at SS and +10.12 ps at FF; shift setup +4,035 ps, hold the same as func | own-timing, a28365b | met |
@@ -125,9 +125,10 @@ runs/top_09):
                     rule/M4.W.3 fails with 16,668 markers, all of them the
                     slice's V4 landing pads on its SRAMs' supply pins, which
                     the top's run reads without the SRAMs' LEF pins (tool row)
-    running: clocks, sdc, constrained, exceptions (-j 3; port audits of
-             func and shift at SS 60 minutes each, then capture and mbist;
-             no verdict by the end of this round)
+    OPEN  clocks, sdc, constrained, exceptions: no verdict (4 h 47 min at
+          -j 3): each mode's port audit at SS, one at a time on one core,
+          stopped at its time-out, "openroad had not finished after 60
+          minutes (patience = 3 triples every time-out)" (tool rows)
     N/A   antenna   the kit has no antenna rules
     not run: record (written by a whole run only)
 
@@ -143,7 +144,7 @@ What stands in the way, in short:
   unrotated (runs/rtl_02, runs/rtl_03).
 * The top's whole sign-off run: it outgrew this machine's 47 GB at
   4ced365, when LVS still read the slices whole, and takes longer than a
-  round (DRC 3 hours, the clock group over three and a half); its checks
+  round (DRC 3 hours, the clock group 4 h 47 min); its checks
   run in groups, and the record is written only by a whole run.
 * DRC of the top: rule M4.W.3 fails on the landing pads of the slice's
   vias onto its SRAMs' supply pins, since the top's run reads the SRAMs
@@ -152,8 +153,10 @@ What stands in the way, in short:
   (0 rule violations). The command cannot judge this rule on a slice that
   holds the kit's empty SRAM layouts: a 'tool:' row.
 * The clock, SDC, constraint and exception checks of the top: their group
-  runs one port audit a mode, about an hour each at SS, one after another,
-  and gave no verdict within this round (signoff/pending).
+  audits the ports one mode at a time on one core, and each audit at SS
+  stopped at its 60-minute time-out, so the group ended after 4 h 47 min
+  with no verdict (signoff/pending). A larger `patience` would let the
+  audits finish, at some hours a mode.
 * Slice utilization 56.9% against 54%: the slice needs about 153 um of
   width at its present height (signoff/pending).
 * Mutant survivors that no test catches yet, though both draws meet their
