@@ -38,8 +38,19 @@ chain-balance:
 	python3 scripts/chain_balance.py --netlist $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST)
 	if [ -f $(CHAIN_ORDER) ]; then python3 scripts/chain_balance.py --order $(CHAIN_ORDER); fi
 
+# Utilization is judged where the plan sets it, at the floorplan after scan insertion. The
+# columns need cell positions, so both levels are read at their first global placement,
+# which follows scan insertion and comes before any buffering or repair. The routed
+# shares are printed as well.
+START_STAGE ?= 3_3_place_gp
 utilization:
-	python3 scripts/utilization.py --slice-def $(FLAT_SLICE_DEF) --top-def $(FLAT_TOP_DEF)
+	mkdir -p $(STA_CHECKS_BUILD)/start
+	env ODB=$(FLAT_SLICE_RESULTS)/$(START_STAGE).odb DEF=$(STA_CHECKS_BUILD)/start/pbuf_slice.def \
+	  $(LAYOUT_EXE) -exit scripts/write_def.tcl > $(STA_CHECKS_BUILD)/start/pbuf_slice.log 2>&1
+	env ODB=$(FLAT_TOP_RESULTS)/$(START_STAGE).odb DEF=$(STA_CHECKS_BUILD)/start/pbuf.def \
+	  $(LAYOUT_EXE) -exit scripts/write_def.tcl > $(STA_CHECKS_BUILD)/start/pbuf.log 2>&1
+	python3 scripts/utilization.py --slice-def $(STA_CHECKS_BUILD)/start/pbuf_slice.def --top-def $(STA_CHECKS_BUILD)/start/pbuf.def
+	python3 scripts/utilization.py --info --slice-def $(FLAT_SLICE_DEF) --top-def $(FLAT_TOP_DEF)
 
 # Hold buffers of the routed top, as a share of its standard-cell area
 HOLD_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

@@ -87,6 +87,8 @@ def main():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lef", nargs="+", help="cell and SRAM LEFs; the platform's by default")
     parser.add_argument("--max-pct", type=float, default=54.0)
+    parser.add_argument("--info", action="store_true",
+                        help="print the shares without judging them, as for a later stage of the layout")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -97,6 +99,9 @@ def main():
     def verdict(name, used, available, detail):
         nonlocal failed
         share = 100.0 * used / available
+        if args.info:
+            print(f"info utilization {name}: {share:.1f}% ({detail})")
+            return
         ok = share <= args.max_pct
         failed += not ok
         print(f"{'PASS' if ok else 'FAIL'} utilization {name}: {share:.1f}% ({detail}; at most {args.max_pct:g}%)")
@@ -164,6 +169,8 @@ def main():
     count, used = placed["channels"]
     print(f"info utilization channels: {count} cells, {used:.0f} um2 between and around the slices")
 
+    if args.info:
+        return 0
     print(f"{failed} utilization checks failed" if failed else "All utilization checks passed")
     return 1 if failed else 0
 

@@ -1,0 +1,3 @@
+# Database to DEF
+read_db $::env(ODB)
+write_def $::env(DEF)
