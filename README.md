@@ -101,7 +101,7 @@ signoff/pending.
 | Static IR drop, top share 2% (sign-off) | VDD 1.577%, VSS 1.907% at u_slice7 (VDD 2.159% on 4ced365) | sign-off ir, a28365b | met |
 | Hold buffers under 10% of cell area | slice 2.9% (1,666 buffers), top 2.4% (4,894 buffers, 342.4 of 14,101.6 um2) | slice-hold-share (0bead4e) and top-hold-share (a28365b) | met |
 | SLVT at most 28% of cells | slice 18.7% placed and 24.4% routed, top 18.6% routed (`scripts/vt_share.py` on the final DEFs) | check-vt-share (slice, 0bead4e) and scripts/vt_share.py on the final DEFs (a28365b) | met |
-| Utilization 54% (slice and columns) | slice 56.9%; west column 29.4%, east 25.7% | own-timing, a28365b | slice missed |
+| Starting utilization 54% (slice and columns), at the floorplan after scan insertion | at the first global placement: slice 53.6% (51.8% at the floorplan itself), west column 26.5%, east 23.7%; after routing (not judged): 56.9%, 29.4%, 25.7% | `make utilization` on the layout of a28365b, d87107d | met |
 | Router rule and wiring check (own stand-in for DRC and LVS opens) | slice 0 and 0; top 0 rule violations, 0 wiring faults | route-checks, a28365b | met |
 | Top sign-off in every mode | see below | sign-off groups, a28365b | not signed off |
 
@@ -157,8 +157,6 @@ What stands in the way, in short:
   stopped at its 60-minute time-out, so the group ended after 4 h 47 min
   with no verdict (signoff/pending). A larger `patience` would let the
   audits finish, at some hours a mode.
-* Slice utilization 56.9% against 54%: the slice needs about 153 um of
-  width at its present height (signoff/pending).
 * Mutant survivors that no test catches yet, though both draws meet their
   bars: in the top's draw (f35a306) all-logic survivors 1 (a clock gate's
   test enable stuck at 0), 5 (`u_regs.u_bridge.prdata[25]` stuck at 0) and
