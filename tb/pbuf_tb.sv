@@ -1451,6 +1451,8 @@ module pbuf_tb;
     packet p;
     packet second;
     packet row_full [$];
+    packet row_busy [$];
+    int unsigned queue_drops;
     clusters_prompt();
     drop_pct = 20;
 
@@ -1518,10 +1520,29 @@ module pbuf_tb;
     settle_scoreboard();
     completion_behind_head_sweep();
 
+    // Two-beat packets for cluster 0 end with two payload words for the
+    // south row in one cycle, and header-only packets for cluster 4 put
+    // their header and then their descriptor into that row. The row gets
+    // four words in three cycles and its chain takes three, so admission
+    // must drop for queue room, and every packet it admits must leave.
+    set_hlen(1, 4);
+    row_busy.delete();
+    for (int i = 0; i < 150; i++) begin
+      row_busy.push_back(send(100, 1, 0));
+      row_busy.push_back(send(4, 1, 4));
+    end
+    drain(20000);
+    settle_scoreboard();
+    queue_drops = 0;
+    foreach (row_busy[i]) if (row_busy[i].state == PKT_INGRESS_DROPPED) queue_drops++;
+    $display("south row backlog: %0d of %0d packets dropped at ingress", queue_drops, row_busy.size());
+    if (queue_drops == 0 || queue_drops > row_busy.size() / 2)
+      fail($sformatf("%0d of %0d packets dropped with the south row taking four words in three cycles, expected some but at most half",
+                     queue_drops, row_busy.size()));
+
     // One-chunk packets held by the north clusters take every south chunk.
     // Only a packet's first chunk is bound to the row opposite its header,
     // so longer packets could leave south chunks free.
-    set_hlen(1, 4);
     for (int n = 0; n < 4; n++) answer_budget[n] = 0;
     for (int i = 0; i < 4 * CHUNKS_PER_SLICE; i++) begin
       p = send(64 + CHUNK_BYTES, 0, i % 4);
