@@ -1768,10 +1768,10 @@ module pbuf_tb;
     tap_expect_idcode("in the first scan after trst_n");
     wait_ingress_idle();
 
-    // rst_n with traffic inside, cluster 6 idle and cluster 7 holding all
-    // but four of its entries
+    // rst_n with traffic inside, cluster 6 idle and cluster 7 holding every
+    // one of its entries, so that its header list is empty when it reloads
     answer_budget[7] = 0;
-    for (int i = 0; i < HEADER_SLOTS - 4; i++) p = send(65, 0, 7);
+    for (int i = 0; i < HEADER_SLOTS; i++) p = send(65, 0, 7);
     burst(100, 600, 6, 1'b0);
     wait_cycles(200);
     @(negedge clk);
