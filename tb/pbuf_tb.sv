@@ -1049,6 +1049,22 @@ module pbuf_tb;
     return 1'b1;
   endfunction
 
+  function automatic int unsigned inside_count(int unsigned n);
+    int unsigned count;
+    count = 0;
+    foreach (egress_queue[n][i]) if (egress_queue[n][i].state != PKT_CLUSTER_DROPPED) count++;
+    return count;
+  endfunction
+
+  // Wait until every packet that cluster n was given has left or was dropped
+  task automatic wait_left(input int unsigned n, input int unsigned limit);
+    longint unsigned start;
+    start = cycle;
+    while (inside_count(n) > 0 && cycle - start < limit) @(posedge clk);
+    if (inside_count(n) > 0)
+      fail($sformatf("cluster %0d still has %0d packets inside after %0d cycles", n, inside_count(n), limit));
+  endtask
+
   // Wait until every admitted packet has left or been dropped, and the ports
   // have been quiet long enough for anything still inside to show.
   task automatic drain(input int unsigned limit);
@@ -1597,6 +1613,75 @@ module pbuf_tb;
     set_hlen(1, HLEN_DEFAULT);
   endtask
 
+  // Header frees out of ring order. The north clusters hold every south
+  // chunk, and cluster 0 gives back its own, which are those of slice 4. A
+  // packet for cluster 0 then has its payload row in slice 4, and four-beat
+  // packets for cluster 0 behind it write that stripe in every cycle, so the
+  // row's read is refused until they stop and the south row of the read
+  // buffer frees nothing past it. Meanwhile cluster 5 answers six packets,
+  // whose header slots wait behind that read, and drops ten, whose slots are
+  // freed as their requests are taken. Slots 0 to 5 then rejoin the free
+  // list behind some of the dropped ones, so one lap later the packet at
+  // ring index 10 has one of them, and its rewritten header must reach that
+  // slot.
+  task automatic frees_behind_refused_read();
+    packet blocker;
+    packet held [$];
+    packet p;
+    int unsigned waited;
+    drop_pct = 0;
+    rewrite_pct = 0;
+    set_hlen(1, 4);
+
+    // cluster 0 gives back the chunks of slice 4
+    answer_budget[0] = -1;
+    wait_left(0, 2000);
+
+    // cluster 5 holds six answers and ten drops
+    answer_budget[5] = 0;
+    held.delete();
+    for (int i = 0; i < 16; i++) begin
+      p = send(urange(1, 64), 0, 5);
+      p.must_admit = 1'b1;
+      p.answer_drop = i >= 6;
+      held.push_back(p);
+    end
+    wait_ingress_idle();
+    wait_cycles(100);
+
+    // the refused read, then the stripe writes
+    answer_budget[0] = 1;
+    blocker = send(128, 0, 0);
+    blocker.must_admit = 1'b1;
+    for (int i = 0; i < 60; i++) begin
+      p = send(256, 1, 0);
+      p.must_admit = 1'b1;
+    end
+    waited = 0;
+    while (blocker.state != PKT_COMPLETED && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+    answer_budget[5] = -1;
+    wait_ingress_idle();
+    answer_budget[0] = -1;
+    wait_left(0, 5000);
+    wait_left(5, 5000);
+
+    // one more lap of cluster 5's ring, rewritten
+    rewrite_pct = 100;
+    rewrite_same_length = 1'b0;
+    for (int i = 0; i < HEADER_SLOTS - 16 + 11; i++) begin
+      p = send(urange(1, 200), 0, 5);
+      p.must_admit = 1'b1;
+    end
+    wait_ingress_idle();
+    wait_left(5, 5000);
+    if (p.ring_index != 10) fail($sformatf("%s took ring index %0d, expected 10", p.describe(), p.ring_index));
+    rewrite_pct = 0;
+  endtask
+
   // Free chunks crowded into one row while one cluster keeps reading and writing
   task automatic test_oneslice();
     packet p;
@@ -1608,11 +1693,11 @@ module pbuf_tb;
       p = send(64 + 256, 0, i % 4);
     end
     wait_ingress_idle();
+    frees_behind_refused_read();
 
     // Each north cluster in turn lets its packets go, which frees only the
     // south chunks it held, then takes one-beat packets with a payload and
     // holds them. These open chunks in the freed place in consecutive cycles.
-    set_hlen(1, 4);
     for (int n = 0; n < 4; n++) begin
       answer_budget[n] = -1;
       while (egress_queue[n].size() > 0) @(posedge clk);
