@@ -193,5 +193,8 @@ The workload figures are unchanged: ingress and egress 2.000 cycles a
 packet, no drops, and an egress latency of 9 cycles.
 
 In the four-state simulator the drops, resets and oneslice runs pass on
-3d3f35f. The sign-off's gate-level and coverage checks were not run, and the
-new steps have not been run on a netlist.
+3d3f35f. The coverage check on df0e9c1, whose bench and RTL are those of
+3d3f35f, gives the same figures as before: 99.79% of lines and 99.05% of
+branches at the top, 99.62% and 99.25% in the slice. The sign-off's
+gate-level check was not run, and the new steps have not been run on a
+netlist.
