@@ -77,7 +77,7 @@ signoff/pending.
 | Drops in the sustained workload: 0 | 0 | same | met |
 | Egress latency, last completion beat to first beat: at most 11 cycles | 9 | same | met |
 | Coverage: 90% of lines and branches | top: 99.79% of lines, 99.05% of branches; slice 99.62% and 99.25% | top `--only coverage,mutants` on f35a306 (the same on a clean clone of 074f3bc); slice whole sign-off, 690277e | met |
-| Mutants: 26 of 30, and 14 of 20 in control logic | top 27 of 30 (90%) and 17 of 20 (85%); slice 26 of 30 (86.7%) and 19 of 20 | same runs | met; survivors listed below |
+| Mutants: 26 of 30, and 14 of 20 in control logic | top 27 of 30 (90%) and 19 of 20 (95%); slice 27 of 30 (90%) and 19 of 20 (95%) | `--only bench,mutants` on each level, 3d3f35f (runs/bench_03) | met; survivors listed below |
 | Slice size: about 24,000 cells (CHUNKS 32 to 64) | 19,819 cells at CHUNKS = 64; 216,619 over both levels (all_levels_cells) | slice whole sign-off, 0bead4e and 690277e; top levels check, a28365b | under plan; 64 is the largest accepted CHUNKS |
 | Top size: locked ceiling 51,000 logic cells at synthesis | 58,379 cells (buffers and ties aside) | top sign-off size check, a28365b (synthesis of 0bead4e) | missed |
 | Setup at SS, TT, FF in every mode (slice) | +8.7, +48.7, +65.9 ps | slice whole sign-off, 0bead4e and 690277e | met |
@@ -157,13 +157,16 @@ What stands in the way, in short:
   stopped at its 60-minute time-out, so the group ended after 4 h 47 min
   with no verdict (signoff/pending). A larger `patience` would let the
   audits finish, at some hours a mode.
-* Mutant survivors that no test catches yet, though both draws meet their
-  bars: in the top's draw (f35a306) all-logic survivors 1 (a clock gate's
-  test enable stuck at 0), 5 (`u_regs.u_bridge.prdata[25]` stuck at 0) and
-  11 (a constant bit of the allocator's index), control survivors 95 (the
-  ring's busy term in a slice), 97 (the splitter's `queue_ok` row load) and
-  101 (a slice free list's `init`); in the slice's draw (690277e) 8, 10, 14
-  and 27, and control survivor 108 (`mbist_hold` in the slice's `active`).
+* Mutant survivors that no test catches (runs/bench_03, on 3d3f35f): in
+  the top's draw 1 and control 95, and in the slice's draw 8 and 27, which
+  only add clock edges at the slice's root gate while every register
+  behind it holds its next value; top 5 (`prdata[25]`, set only in a
+  counter of at least 2^25, about 28 ms of traffic); top 11 (a part-select
+  past the end of a word, which the simulator of the mutant check reads as
+  the unmutated bits, while the four-state simulator's X fails the oneslice
+  run); slice 10 (the chunk list's backing count never passes 56, so its
+  bit 6 never rises); and slice control 108 (`active` while MBIST holds the
+  slice, when the macros take MBIST's controls and the rings are empty).
 
 ## Building and testing
 
