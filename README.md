@@ -140,8 +140,12 @@ not applicable):
 
 What stands in the way, in short:
 
-* Top size: 58,379 cells against 51,000, which needs the payload stored
-  unrotated (runs/rtl_02, runs/rtl_03).
+* Top size: 58,379 cells against 51,000. Most of the excess is the
+  splitter's byte rotation with its joins and row queues (about 17,400 cells
+  by trial, runs/rtl_02) and the 16 x 512 read buffer. Storing the payload
+  unrotated would remove most of the first, but the requirements (section
+  Function) have the splitter realign both pieces of the packet, so that cut
+  is not open, and no other cut of that size is known.
 * The top's whole sign-off run: it outgrew this machine's 47 GB at
   4ced365, when LVS still read the slices whole, and takes longer than a
   round (DRC 3 hours, the clock group 4 h 47 min); its checks
