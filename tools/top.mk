@@ -6,6 +6,7 @@ TOP_SLICE_DEF ?= build/pbuf_slice/orfs/results/asap7/pbuf_slice/base/6_final.def
 TOP_SLICE_LEF ?= build/pbuf_slice/abstract/pbuf_slice.lef
 TOP_SLICE_LIB ?= $(wildcard build/pbuf_slice/abstract/pbuf_slice_slow.lib)
 TOP_SLICE_FAST_LIB ?= $(wildcard build/pbuf_slice/abstract/pbuf_slice_fast.lib)
+TOP_SLICE_TYPICAL_LIB ?= $(wildcard build/pbuf_slice/abstract/pbuf_slice_typical.lib)
 TOP_SLICE_GDS ?= build/pbuf_slice/orfs/results/asap7/pbuf_slice/base/6_final.gds
 TOP_SLICE_NETLIST ?= build/pbuf_slice/orfs/results/asap7/pbuf_slice/base/6_final.v
 TOP_CLOCK_SLICE_INSERTION ?= 320
@@ -78,6 +79,7 @@ ASAP7_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOP_SS_LIBS = $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
   OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz,$(ASAP7_NLDM)/asap7sc7p5t_$(group)))
 TOP_FF_LIBS = $(subst _SS_,_FF_,$(TOP_SS_LIBS))
+TOP_TT_LIBS = $(subst _SS_,_TT_,$(TOP_SS_LIBS))
 
 top-views:
 	mkdir -p $(TOP_VIEWS)
@@ -92,6 +94,9 @@ top-views:
 	ODB=$(TOP_ORFS_RESULTS)/6_final.odb SPEF=$(TOP_VIEWS)/pbuf.spef CORNER=fast TOP_SDC=constraints/pbuf.sdc \
 	  LIBS="$(TOP_FF_LIBS) $(abspath $(TOP_SLICE_FAST_LIB))" LIB=$(TOP_VIEWS)/pbuf_fast.lib \
 	  laypnr -exit tools/top_view.tcl > $(TOP_VIEWS)/fast.log 2>&1
+	ODB=$(TOP_ORFS_RESULTS)/6_final.odb SPEF=$(TOP_VIEWS)/pbuf.spef CORNER=typical TOP_SDC=constraints/pbuf.sdc \
+	  LIBS="$(TOP_TT_LIBS) $(abspath $(TOP_SLICE_TYPICAL_LIB))" LIB=$(TOP_VIEWS)/pbuf_typical.lib \
+	  laypnr -exit tools/top_view.tcl > $(TOP_VIEWS)/typical.log 2>&1
 	ls -l $(TOP_VIEWS)
 
 # Chain order from the routed top and slice netlists
