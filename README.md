@@ -210,7 +210,7 @@ at 4ced365 (runs/top_06) and takes longer than the round had left.
 | `make slice-synth`, `slice-place`, `slice-cts`, `slice-route`, `slice-final` | the slice from RTL to GDS, stage by stage |
 | `make slice-abstract`, `slice-views`, `slice-views-routed`, `slice-timing` | the slice's LEF and timing views (one corner a session), from the clock tree or the routed database; routed timing |
 | `make top-synth`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-early` | the top from synthesis to GDS with the slices as hardened blocks; early sign-off |
-| `make top-views`, `top-scan-order` | hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) and the scan chain order file |
+| `make top-views`, `top-scan-order` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, each corner written in a session of its own, netlist, SPEF, SDC) and the scan chain order file |
 | `make signoff` | everything above, whole sign-off on both levels and the project's checks |
 | `make sta-checks`, `netlist-sims`, `idle-power-share`, `ir-drop-peak` | the project's own checks on the routed layouts; each has a `-bad` target that must fail |
 | `make check-floorplan`, `check-vt-share`, `slice-hold-share`, `top-hold-share` | the project's own checks of the placed or routed slice, and the top's hold-buffer share |
