@@ -186,12 +186,12 @@ its placement checks, the floorplan and scan check (and its failing case),
 the SLVT share check (and its failing case), equivalence of the placed slice
 with the RTL, the slice's early sign-off, the slice's timing views, the top's
 synthesis and the top's early sign-off. It ends with a line `ci: N passed, N
-failed`. On a clean clone of 58fefda with an empty HOME (`env -i
-PATH=/usr/bin:/bin HOME=... CI=true bash .ci/run`) it took 32.1 minutes and
-ended `ci: 7 passed, 0 failed`; the top's function checks took 16.5 minutes
-of it and its early sign-off 22.5. The commits after 58fefda change no file
-that CI reads but the pending list's rows for drc and the clock group, checks
-that CI does not run.
+failed`. On a clean clone of 60bdd6e with an empty HOME (`env -i
+PATH=/usr/bin:/bin HOME=... CI=true bash .ci/run`) it took 29 minutes and
+ended `ci: 7 passed, 0 failed`; the top's function checks took 15.3 minutes
+of it (coverage 99.79% of lines and 99.05% of branches, mutants 27 of 30 and
+19 of 20) and its early sign-off 19.9. The machine was running the top's
+whole sign-off beside it.
 
 `make signoff` (scripts/signoff.sh) takes both levels from a clean checkout to
 GDS, runs the sign-off command whole on each, writes the hand-off views and
