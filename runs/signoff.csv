@@ -1,4 +1,24 @@
 name,figure,value
+pbuf,bench_cycles,5488
+pbuf,bench_egress_cycles_per_packet,2
+pbuf,bench_egress_latency_cycles,9
+pbuf,bench_idle_end_ns,1834.4
+pbuf,bench_idle_start_ns,166.7
+pbuf,bench_ingress_cycles_per_packet,2
+pbuf,bench_random_egress_cycles_per_packet,2
+pbuf,bench_random_egress_drops,0
+pbuf,bench_window_end_ns,2197.4
+pbuf,bench_window_start_ns,834.1
+pbuf,bench_workload_drops,0
+pbuf,cell_area_um2,14191.4
+pbuf,core_area_um2,319416
+pbuf,die_area_um2,322080
+pbuf,hold_slack_ns,0.004422
+pbuf,period_ns,0.8333
+pbuf,power_mw,564.638
+pbuf,setup_slack_ns,0.000315
+pbuf,synth_cells,58511
+pbuf,wire_length_um,1.21306e+06
 pbuf_slice,bench_cycles,5488
 pbuf_slice,bench_egress_cycles_per_packet,2
 pbuf_slice,bench_egress_latency_cycles,9

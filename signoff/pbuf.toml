@@ -2,11 +2,6 @@
 include = "signoff/pbuf.limits.toml"
 design = "design.json"
 
-# Tool time-outs: 18 times the default. The clock group's port audit searches from each of the
-# top's 5,485 ports, once before and once after the path exceptions, one mode a session; on
-# a28365b each mode's audit at SS ran past the 60 minutes that patience = 3 gives.
-patience = 18
-
 [files]
 synth = "build/pbuf/synth.v"
 def = "build/pbuf/final.def"
