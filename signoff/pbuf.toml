@@ -2,6 +2,12 @@
 include = "signoff/pbuf.limits.toml"
 design = "design.json"
 
+# Tool time-outs: twice the default. The clock group's port audit searches from each of the
+# top's 5,485 ports, once before and once after the exceptions, one mode a session. An early
+# run on the routed DEF needs about 70 minutes for shift; a whole run's audits need hours a
+# mode and stop at this limit, side by side while DRC runs.
+patience = 6
+
 [files]
 synth = "build/pbuf/synth.v"
 def = "build/pbuf/final.def"
