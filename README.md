@@ -20,29 +20,27 @@ with the test or run that covers each finding.
 **The design is not signed off.** The slice `pbuf_slice` is: its whole
 sign-off ended in SIGNOFF PASS on 0bead4e (27 checks, runs/slice_14) and again
 on 690277e, on the slice rebuilt from RTL on a new machine (28 checks, the
-same figures, runs/top_09). The top `pbuf` has no whole run. At 4ced365 the
-command's whole run outgrew this machine (its own process reached 45.6 GB);
-its LVS step, which then read the slices whole, now traces them to their pins,
-so a whole run may fit, but it takes longer than this round had left (DRC
-alone 3 hours, the clock group 4 h 47 min without a verdict). Its checks ran
-on the layout of a28365b in groups (`--only` runs, none of which is a
-sign-off), runs/top_09. That layout routes the top against the slice's
-hand-off abstract, which sign-off reads too, and ends with a threshold-voltage
-ECO on the paths nearest the setup limit. Every check that finished passes
-there but size and drc; LVS passes at the top for the first time; the clock
-group's port audits stopped at their time-out, so it gave no verdict. Open at
-the top: the size ceiling (58,379 cells against 51,000); DRC, where rule
-M4.W.3 fails on the slice's via pads over its SRAMs, which the top's run reads
-without the SRAMs' pins (a 'tool:' row); the clock, SDC, constraint and
-exception checks, with no verdict (a 'tool:' row); and the record that
-only a whole run writes. Setup and hold are met in every mode at SS, TT and
-FF, both by sign-off's timing group and by the project's flat timing over both
-levels. The RTL is frozen at fab24cb (runs/rtl_03); the changes after it are
+same figures, runs/top_09). The top `pbuf` now has a whole sign-off run, on
+the layout of a28365b (runs/top_10): 23 checks pass, among them slack in
+every mode at SS, TT and FF, electrical, LVS, IR, routing, equivalence,
+gate-level simulation, bench and goals. Open at the top: the size ceiling
+(58,379 cells against 51,000); DRC, where rule M4.W.3 fails on the slice's
+via pads over its SRAMs, which the top's run reads without the SRAMs' pins
+(a 'tool:' row); and the clock, SDC, constraint and exception checks, whose
+port audits need hours a mode and give no verdict within a run (a 'tool:'
+row). That run wrote the top's record to runs/signoff.csv and failed only
+on the pending row that had said no record was written yet; the row is
+gone. The layout routes the top against the slice's hand-off abstract,
+which sign-off reads too, and ends with a threshold-voltage ECO on the paths
+nearest the setup limit. Setup and hold are met in every mode at SS, TT and
+FF, both by sign-off and by the project's flat timing over both levels.
+The RTL is frozen at fab24cb (runs/rtl_03); the changes after it are
 778761c (`m_axis_tlast` known after reset) and b15f8b9 (the return arbiter's
 request registers on a plain enable, asked for by sign-off's setup miss on
 their clock gates' enables, -52.6 ps). ea0c97a holds the simulation-only
 checks of the slice, the splitter and its row queues off until the first
 reset, asked for by the gate-level runs; it leaves the netlists as they were.
+The bench gained cases after that (runs/bench_03), which change no RTL.
 
 Figures come from these runs unless a row says otherwise:
 
@@ -58,12 +56,16 @@ Figures come from these runs unless a row says otherwise:
   clean build folder: `make top-synth top-place top-cts top-route top-final
   TOP_THREADS=8` (synthesis, RTL and constraints those of 0bead4e), then
   `top-views` and `top-scan-order`, which repeated the first build's chain
-  order and ECO counts; the project's own checks on it; and sign-off's
-  `--only` groups on it. The commits after a28365b change no RTL,
-  constraint or flow step: 0709bc7 adds the ECO stage's failing case (off
+  order and ECO counts; the project's own checks on it; sign-off's `--only`
+  groups on it (runs/top_09) and its whole run on 764e8d2 (runs/top_10),
+  whose figures are the same. The commits after a28365b change no RTL,
+  constraint or layout step: 0709bc7 adds the ECO stage's failing case (off
   unless asked for), 58fefda gives two working sign-off targets folders of
-  their own, and the rest are records, the pending list, the chain order
-  and the layout picture.
+  their own, c3caf93 reads utilization at the first global placement,
+  42b0916 adds the top's typical-corner view, the bench gains cases
+  (runs/bench_03), the sign-off configuration sets its time-outs, and the
+  rest are records, the pending list, the chain order and the layout
+  picture.
 
 Each row names the run that made its figure and the commit it ran on. Runs
 are recorded in runs/ (runs/runs.csv and one .rst per run that decided
@@ -105,32 +107,28 @@ signoff/pending.
 | Router rule and wiring check (own stand-in for DRC and LVS opens) | slice 0 and 0; top 0 rule violations, 0 wiring faults | route-checks, a28365b | met |
 | Top sign-off in every mode | see below | sign-off groups, a28365b | not signed off |
 
-The top's sign-off on the layout of a28365b, by groups (`signoff run
-signoff/pbuf.toml --only ... -j N`, each with its own `--out`, side by side;
-runs/top_09):
+The top's whole sign-off on 764e8d2, on the layout of a28365b (`signoff run
+signoff/pbuf.toml -j 10 --record`, 143 minutes, runs/top_10):
 
-    PASS  lock, design, bench, coverage, mutants   CI rehearsal on 58fefda
-    PASS  slack (96 of 96), electrical (25 of 25), corners (17 of 17),
-          parasitics (3 of 3)
-    PASS  lock, design, structure, placement, equiv, crossings, grid,
-          macros, rtl, power, levels (the slice's run says PASS)
+    PASS  lock, design, structure, placement, bench (17 of 17), crossings
+          (16 of 16), coverage, equiv, grid, gatesim (24 of 24), rtl,
+          macros, mutants, power, parasitics, electrical (25 of 25), slack
+          (96 of 96), corners (17 of 17), routing, levels, goals (3 of 3)
+    PASS  lvs       7 of 7: the slices traced to their pins
     PASS  ir        VDD 1.5766%, VSS 1.9071% (at most 2%)
-    PASS  gatesim (24 of 24), bench (17 of 17), goals (3 of 3)
-    PASS  routing   every item; the run failed only on its old pending row,
-                    since removed
-    PASS  lvs       7 of 7: 0 shorts, 0 of 101,561 nets open, 0 of 5,485
-                    ports unlabelled (the slices traced to their pins)
     OPEN  size      58,379 cells (at most 51,000)
     OPEN  drc       3 of 4 items: 258 rules ran on 652 of 3,256 windows;
                     rule/M4.W.3 fails with 16,668 markers, all of them the
                     slice's V4 landing pads on its SRAMs' supply pins, which
                     the top's run reads without the SRAMs' LEF pins (tool row)
-    OPEN  clocks, sdc, constrained, exceptions: no verdict (4 h 47 min at
-          -j 3): each mode's port audit at SS, one at a time on one core,
-          stopped at its time-out, "openroad had not finished after 60
-          minutes (patience = 3 triples every time-out)" (tool rows)
-    N/A   antenna   the kit has no antenna rules
-    not run: record (written by a whole run only)
+    OPEN  clocks, sdc, constrained, exceptions: no verdict. The port audits
+          searched about 22 ports a minute of the 10,970 searches a mode
+          needs, and shift's stalled in its clock-pair census; they were
+          stopped after 40 minutes so that the run could end (tool rows)
+    FAIL  record    the run wrote the record, so the pending row that said
+                    none was written covered nothing; the row is removed
+    SIGNOFF FAIL pbuf (not signed off): 23 passed; failed: record; open:
+          size, drc, clocks, sdc, constrained, exceptions
 
 The slice's whole sign-off on 690277e (on 0bead4e: 27 passed, with record
 not applicable):
@@ -146,10 +144,6 @@ What stands in the way, in short:
   unrotated would remove most of the first, but the requirements (section
   Function) have the splitter realign both pieces of the packet, so that cut
   is not open, and no other cut of that size is known.
-* The top's whole sign-off run: it outgrew this machine's 47 GB at
-  4ced365, when LVS still read the slices whole, and takes longer than a
-  round (DRC 3 hours, the clock group 4 h 47 min); its checks
-  run in groups, and the record is written only by a whole run.
 * DRC of the top: rule M4.W.3 fails on the landing pads of the slice's
   vias onto its SRAMs' supply pins, since the top's run reads the SRAMs
   inside the slice without their LEF pins, where the slice's own run reads
@@ -157,10 +151,14 @@ What stands in the way, in short:
   (0 rule violations). The command cannot judge this rule on a slice that
   holds the kit's empty SRAM layouts: a 'tool:' row.
 * The clock, SDC, constraint and exception checks of the top: their group
-  audits the ports one mode at a time on one core, and each audit at SS
-  stopped at its 60-minute time-out, so the group ended after 4 h 47 min
-  with no verdict (signoff/pending). A larger `patience` would let the
-  audits finish, at some hours a mode.
+  audits every port of each mode at SS on one core, once before and once
+  after the exceptions. In the whole run the audits searched about 22
+  ports a minute, so a mode needs about 8 hours, and shift's stalled in
+  its census of clock pairs. `patience = 6` gives each audit two hours, in
+  which a whole run's audits stop beside DRC and an early run on the
+  routed DEF can finish. CI's early run of the synthesized netlist passes
+  sdc, constrained and exceptions in every mode, and the own flat skew
+  check passes (signoff/pending).
 * Mutant survivors that no test catches (runs/bench_03, on 3d3f35f): in
   the top's draw 1 and control 95, and in the slice's draw 8 and 27, which
   only add clock edges at the slice's root gate while every register
@@ -198,12 +196,11 @@ GDS, runs the sign-off command whole on each, writes the hand-off views and
 runs the project's own checks with their failing cases, then prints one line a
 step. The slice's sign-off runs beside the top's layout and own checks, and
 the top's sign-off runs last, alone. It ran whole on a clean clone of 1cad666
-(runs/top_06). This round ran its steps one by one in a clean build folder at
-690277e instead (runs/top_09): the slice from RTL to GDS and its whole
-sign-off, the top from synthesis to GDS, the hand-off views, the chain order,
-the own checks and the failing cases that CI does not run, and the top's
-sign-off in groups side by side, since its whole run had outgrown this machine
-at 4ced365 (runs/top_06) and takes longer than the round had left.
+(runs/top_06). At 690277e its steps ran one by one in a clean build folder
+(runs/top_09): the slice from RTL to GDS and its whole sign-off, the top from
+synthesis to GDS, the hand-off views, the chain order, the own checks and the
+failing cases that CI does not run. The top's whole sign-off then ran on that
+build at 764e8d2 in 143 minutes (runs/top_10), most of them DRC.
 
 | target | what it does |
 |---|---|
