@@ -95,8 +95,30 @@ constrained and exceptions in every mode (20 minutes in the rehearsal of
 With the default time-outs (60 minutes for each audit) the early run on the
 final DEF would stop in shift, and with 18 times them the whole run's
 audits still could not finish. 28afa65 sets ``patience = 6``: two hours,
-enough for the early run, while a whole run's audits stop side by side
-during DRC, which takes longer.
+enough for the early run. On that commit the early run on the final DEF
+passes in 63 minutes at four jobs (``--out build/s8_early_final2``), with
+shift's audit taking 57 of them::
+
+   PASS  lock         2 of 2 items passed
+   PASS  placement    2 of 2 items passed   (taps only)
+   PASS  exceptions   3 of 3 items passed
+         note: not proved here, and so in need of the project's proof or assertion:
+              the multicycle paths, or false paths inside one clock, at constraints/pbuf.sdc:130
+   PASS  sdc          40 of 40 items passed
+   PASS  constrained  33 of 33 items passed
+         note: 32 scan pins have no driver yet, which only an early run allows:
+              scan_out[0], scan_out[10], scan_out[11] and 29 more
+   SIGNOFF PARTIAL pbuf (not signed off): 5 passed
+
+It judges the SDC on the routed and stitched netlist, but with ideal clocks,
+no parasitics and bus bits that the SDC names alike traced together, so it
+stands in for the whole run's clock group without replacing it. The note on
+the scan outputs is not understood yet: in the final DEF each ``scan_out``
+port is driven through buffers from the matching slice's ``scan_out`` pin,
+and the slice's timing views give those pins arcs from ``clk``. The
+exception at line 130, a false path from the scan lockup latches outside
+shift, rests on the slice's equivalence check at ``scan_en = 0``, as its
+comment in the SDC says.
 
 Other changes in this round
 ---------------------------
