@@ -89,7 +89,7 @@ signoff/pending.
 | Static IR drop, slice share 0.4% | 0.31% | same | met |
 | DRC and LVS (slice) | pass (0 judged markers), pass | same | met |
 | DRC and LVS (top) | DRC: 258 rules on 652 of 3,256 windows, all pass but M4.W.3 (16,668 markers, every one a slice via pad over an SRAM, read without the SRAM's pins); LVS 7 of 7 (0 shorts, 0 of 101,561 nets open) | sign-off drc and lvs groups, a28365b | LVS met; DRC open ('tool:' row) |
-| Clocks, SDC, constraints and exceptions (top) | no verdict: the group's port audit of each mode at SS stopped at its 60-minute time-out, one mode after another (4 h 47 min) | sign-off clock group, a28365b | open ('tool:' row) |
+| Clocks, SDC, constraints and exceptions (top) | no verdict in a whole run: the port audits need about 8 hours a mode and were stopped; an early run on the routed DEF passes sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3 | whole sign-off on 764e8d2; early run on 28afa65 (runs/top_10) | open ('tool:' row) |
 | Setup and hold after routing (top), every mode, SS, TT, FF | 96 of 96 items pass; func setup +0.3 ps at SS (`cl0_rx_data[239]`), +99.7 ps at TT, +144.4 ps at FF; hold +14.2, +10.8, +4.4 ps; shift setup +4,030 ps at SS | sign-off timing group, a28365b | met |
 | Slew, capacitance, fanout (top) | 25 of 25 items pass | same | met |
 | Flat timing over both levels, every mode, SS and FF (own check) | func setup +0.32 ps at SS (`cl0_rx_data[239]` into slice 0), hold +9.84 ps at SS and +10.12 ps at FF; shift setup +4,035 ps, hold the same as func | own-timing, a28365b | met |
@@ -154,11 +154,12 @@ What stands in the way, in short:
   audits every port of each mode at SS on one core, once before and once
   after the exceptions. In the whole run the audits searched about 22
   ports a minute, so a mode needs about 8 hours, and shift's stalled in
-  its census of clock pairs. `patience = 6` gives each audit two hours, in
-  which a whole run's audits stop beside DRC and an early run on the
-  routed DEF can finish. CI's early run of the synthesized netlist passes
-  sdc, constrained and exceptions in every mode, and the own flat skew
-  check passes (signoff/pending).
+  its census of clock pairs. `patience = 6` gives each audit two hours,
+  enough for an early run on the routed DEF, which passes sdc (40 of 40),
+  constrained (33 of 33) and exceptions (3 of 3) in 63 minutes with ideal
+  clocks and alike bus bits traced together (runs/top_10). CI's early run
+  of the synthesized netlist passes them too, and the own flat skew check
+  passes (signoff/pending).
 * Mutant survivors that no test catches (runs/bench_03, on 3d3f35f): in
   the top's draw 1 and control 95, and in the slice's draw 8 and 27, which
   only add clock edges at the slice's root gate while every register
