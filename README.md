@@ -78,7 +78,7 @@ signoff/pending.
 | Egress rate, 65-byte packets: at most 2.0 cycles a packet | 2.000 (2.000 with random destinations and completion order) | same | met |
 | Drops in the sustained workload: 0 | 0 | same | met |
 | Egress latency, last completion beat to first beat: at most 11 cycles | 9 | same | met |
-| Coverage: 90% of lines and branches | top: 99.79% of lines, 99.05% of branches; slice 99.62% and 99.25% | top `--only coverage,mutants` on f35a306 (the same on a clean clone of 074f3bc); slice whole sign-off, 690277e | met |
+| Coverage: 90% of lines and branches | top: 99.79% of lines, 99.05% of branches; slice 99.62% and 99.25% | CI rehearsal on a clean clone of 7b93676 (top); slice whole sign-off, 690277e | met |
 | Mutants: 26 of 30, and 14 of 20 in control logic | top 27 of 30 (90%) and 19 of 20 (95%); slice 27 of 30 (90%) and 19 of 20 (95%) | `--only bench,mutants` on each level, 3d3f35f (runs/bench_03) | met; survivors listed below |
 | Slice size: about 24,000 cells (CHUNKS 32 to 64) | 19,819 cells at CHUNKS = 64; 216,619 over both levels (all_levels_cells) | slice whole sign-off, 0bead4e and 690277e; top levels check, a28365b | under plan; 64 is the largest accepted CHUNKS |
 | Top size: locked ceiling 51,000 logic cells at synthesis | 58,379 cells (buffers and ties aside) | top sign-off size check, a28365b (synthesis of 0bead4e) | missed |
@@ -185,12 +185,13 @@ its placement checks, the floorplan and scan check (and its failing case),
 the SLVT share check (and its failing case), equivalence of the placed slice
 with the RTL, the slice's early sign-off, the slice's timing views, the top's
 synthesis and the top's early sign-off. It ends with a line `ci: N passed, N
-failed`. On a clean clone of 60bdd6e with an empty HOME (`env -i
+failed`. On a clean clone of 7b93676 with an empty HOME (`env -i
 PATH=/usr/bin:/bin HOME=... CI=true bash .ci/run`) it took 29 minutes and
-ended `ci: 7 passed, 0 failed`; the top's function checks took 15.3 minutes
+ended `ci: 7 passed, 0 failed`; the top's function checks took 15.1 minutes
 of it (coverage 99.79% of lines and 99.05% of branches, mutants 27 of 30 and
-19 of 20) and its early sign-off 19.9. The machine was running the top's
-whole sign-off beside it.
+19 of 20) and its early sign-off 20.7. The machine was running the top's
+whole sign-off beside it. The commits after 7b93676 change only the README,
+runs/ and the pending list.
 
 `make signoff` (scripts/signoff.sh) takes both levels from a clean checkout to
 GDS, runs the sign-off command whole on each, writes the hand-off views and
