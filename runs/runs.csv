@@ -83,3 +83,4 @@ top final,0.00575,0,0.00816,,0,14101.6,81483,a28365b
 top flat SS,0.00032,0,0.00984,,,,,a28365b
 top flat FF,0.1701,0,0.01012,,,,,a28365b
 top signoff whole,0.000315,0,0.004422,,16668,14191.4,83537,764e8d2
+top signoff whole,0.000315,0,0.004422,,16668,14191.4,83537,28afa65

@@ -154,3 +154,41 @@ slices, 1.08 um and 1.11 um at the die's edges) the die comes to about
 664 x 440 um (292,000 um2, 1.51 to 1), against 732 x 440 um now. From the
 routed cells instead (slice 4,744 um2, columns 7,505 and 6,486 um2) it
 would be about 705 x 440 um.
+
+Second whole run (28afa65)
+--------------------------
+
+With the record row removed and ``patience = 6``, ``signoff run
+signoff/pbuf.toml -j 10`` ran again on the same layout, now with the bench
+of runs/bench_03. Its four port audits started at 06:03 to 06:12 and held
+four of the ten job slots, while the routing check's tiles held others, so
+DRC had finished only 46 of its 652 windows at 06:13. At that pace the run
+would have ended after the session, so we stopped the audits at 06:13,
+about ten minutes in, as in the first run. It ended after 126 minutes::
+
+   PASS  lock, design, structure, placement, crossings (16 of 16), equiv (6 of 6),
+         coverage, bench (17 of 17), rtl, grid, gatesim (24 of 24), macros, power,
+         parasitics, electrical (25 of 25), slack (96 of 96), corners (17 of 17),
+         mutants, lvs (7 of 7), ir, routing (6 of 6), levels, goals (3 of 3)
+   PASS  record       22 of 22 items passed
+   OPEN  size         1 of 2 items passed     58379 cells (at most 51000)
+   OPEN  drc          3 of 4 items passed     rule/M4.W.3: 16668 markers
+   OPEN  sdc, exceptions, clocks, constrained: 0 of 1 items passed
+         error run: openroad exited with -15
+   SIGNOFF OPEN pbuf (not signed off): 24 passed; open: size, drc, clocks, sdc,
+         constrained, exceptions; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compared the run's figures with the first run's and found
+them equal. The mutant check reads 27 of 30 and 19 of 20 with the new bench
+cases. Every open item is on the pending list, so this is the top's first
+SIGNOFF OPEN.
+
+Not checked
+-----------
+
+The clock group has still not judged the routed top: no whole run's port
+audit has finished, and the early run that passes judges ideal clocks and
+traces alike bus bits together. Whether a whole run's audits would pass,
+given the hours they need, is not known. The DRC row stays a 'tool:' row on
+the same reasoning as runs/top_09. Neither whole run was made from a clean
+checkout, since the layout was built at 690277e in this build folder.
