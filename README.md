@@ -20,17 +20,17 @@ with the test or run that covers each finding.
 **The design is not signed off.** The slice `pbuf_slice` is: its whole
 sign-off ended in SIGNOFF PASS on 0bead4e (27 checks, runs/slice_14) and again
 on 690277e, on the slice rebuilt from RTL on a new machine (28 checks, the
-same figures, runs/top_09). The top `pbuf` now has a whole sign-off run, on
-the layout of a28365b (runs/top_10): 23 checks pass, among them slack in
-every mode at SS, TT and FF, electrical, LVS, IR, routing, equivalence,
-gate-level simulation, bench and goals. Open at the top: the size ceiling
+same figures, runs/top_09). The top `pbuf` is not: its whole sign-off on
+28afa65, on the layout of a28365b, ends in SIGNOFF OPEN (runs/top_10). 24
+checks pass, among them slack in every mode at SS, TT and FF, electrical,
+LVS, IR, routing, equivalence, gate-level simulation, bench, goals and the
+record. Open at the top: the size ceiling
 (58,379 cells against 51,000); DRC, where rule M4.W.3 fails on the slice's
 via pads over its SRAMs, which the top's run reads without the SRAMs' pins
 (a 'tool:' row); and the clock, SDC, constraint and exception checks, whose
 port audits need hours a mode and give no verdict within a run (a 'tool:'
-row). That run wrote the top's record to runs/signoff.csv and failed only
-on the pending row that had said no record was written yet; the row is
-gone. The layout routes the top against the slice's hand-off abstract,
+row). The first whole run, on 764e8d2, wrote the top's record to
+runs/signoff.csv, and the second matched it. The layout routes the top against the slice's hand-off abstract,
 which sign-off reads too, and ends with a threshold-voltage ECO on the paths
 nearest the setup limit. Setup and hold are met in every mode at SS, TT and
 FF, both by sign-off and by the project's flat timing over both levels.
@@ -105,30 +105,30 @@ signoff/pending.
 | SLVT at most 28% of cells | slice 18.7% placed and 24.4% routed, top 18.6% routed (`scripts/vt_share.py` on the final DEFs) | check-vt-share (slice, 0bead4e) and scripts/vt_share.py on the final DEFs (a28365b) | met |
 | Starting utilization 54% (slice and columns), at the floorplan after scan insertion | at the first global placement: slice 53.6% (51.8% at the floorplan itself), west column 26.5%, east 23.7%; after routing (not judged): 56.9%, 29.4%, 25.7% | `make utilization` on the layout of a28365b, d87107d | met |
 | Router rule and wiring check (own stand-in for DRC and LVS opens) | slice 0 and 0; top 0 rule violations, 0 wiring faults | route-checks, a28365b | met |
-| Top sign-off in every mode | 23 checks pass; size, drc and the clock group open; the record written | whole sign-off on 764e8d2, layout of a28365b (runs/top_10) | not signed off |
+| Top sign-off in every mode | SIGNOFF OPEN: 24 checks pass; size, drc and the clock group open | whole sign-off on 28afa65, layout of a28365b (runs/top_10) | not signed off |
 
-The top's whole sign-off on 764e8d2, on the layout of a28365b (`signoff run
-signoff/pbuf.toml -j 10 --record`, 143 minutes, runs/top_10):
+The top's whole sign-off on 28afa65, on the layout of a28365b (`signoff run
+signoff/pbuf.toml -j 10`, 126 minutes, runs/top_10; the first whole run, on
+764e8d2, gave the same figures and wrote the record):
 
-    PASS  lock, design, structure, placement, bench (17 of 17), crossings
-          (16 of 16), coverage, equiv, grid, gatesim (24 of 24), rtl,
-          macros, mutants, power, parasitics, electrical (25 of 25), slack
-          (96 of 96), corners (17 of 17), routing, levels, goals (3 of 3)
+    PASS  lock, design, structure, placement, crossings (16 of 16), equiv,
+          coverage, bench (17 of 17), rtl, grid, gatesim (24 of 24), macros,
+          power, parasitics, electrical (25 of 25), slack (96 of 96),
+          corners (17 of 17), mutants, routing, levels, goals (3 of 3)
     PASS  lvs       7 of 7: the slices traced to their pins
     PASS  ir        VDD 1.5766%, VSS 1.9071% (at most 2%)
+    PASS  record    22 of 22 figures within 2% of runs/signoff.csv
     OPEN  size      58,379 cells (at most 51,000)
     OPEN  drc       3 of 4 items: 258 rules ran on 652 of 3,256 windows;
                     rule/M4.W.3 fails with 16,668 markers, all of them the
                     slice's V4 landing pads on its SRAMs' supply pins, which
                     the top's run reads without the SRAMs' LEF pins (tool row)
     OPEN  clocks, sdc, constrained, exceptions: no verdict. The port audits
-          searched about 22 ports a minute of the 10,970 searches a mode
-          needs, and shift's stalled in its clock-pair census; they were
-          stopped after 40 minutes so that the run could end (tool rows)
-    FAIL  record    the run wrote the record, so the pending row that said
-                    none was written covered nothing; the row is removed
-    SIGNOFF FAIL pbuf (not signed off): 23 passed; failed: record; open:
-          size, drc, clocks, sdc, constrained, exceptions
+          need about 8 hours a mode (22 ports a minute of 10,970 searches
+          in the first run), so they were stopped to let the run end
+          (tool rows)
+    SIGNOFF OPEN pbuf (not signed off): 24 passed; open: size, drc, clocks,
+          sdc, constrained, exceptions
 
 The slice's whole sign-off on 690277e (on 0bead4e: 27 passed, with record
 not applicable):
@@ -202,7 +202,8 @@ the top's sign-off runs last, alone. It ran whole on a clean clone of 1cad666
 (runs/top_09): the slice from RTL to GDS and its whole sign-off, the top from
 synthesis to GDS, the hand-off views, the chain order, the own checks and the
 failing cases that CI does not run. The top's whole sign-off then ran on that
-build at 764e8d2 in 143 minutes (runs/top_10), most of them DRC.
+build at 764e8d2 (143 minutes) and 28afa65 (126 minutes, SIGNOFF OPEN), most
+of it DRC, with the clock group's port audits stopped by hand (runs/top_10).
 
 | target | what it does |
 |---|---|
