@@ -57,7 +57,7 @@ Figures come from these runs unless a row says otherwise:
   TOP_THREADS=8` (synthesis, RTL and constraints those of 0bead4e), then
   `top-views` and `top-scan-order`, which repeated the first build's chain
   order and ECO counts; the project's own checks on it; sign-off's `--only`
-  groups on it (runs/top_09) and its whole run on 764e8d2 (runs/top_10),
+  groups on it (runs/top_09) and its whole runs on 764e8d2 and 28afa65 (runs/top_10),
   whose figures are the same. The commits after a28365b change no RTL,
   constraint or layout step: 0709bc7 adds the ECO stage's failing case (off
   unless asked for), 58fefda gives two working sign-off targets folders of
@@ -88,9 +88,9 @@ signoff/pending.
 | Clock pin slew at TT: at most 60 ps (slice) | 27.6 ps | same | met |
 | Static IR drop, slice share 0.4% | 0.31% | same | met |
 | DRC and LVS (slice) | pass (0 judged markers), pass | same | met |
-| DRC and LVS (top) | DRC: 258 rules on 652 of 3,256 windows, all pass but M4.W.3 (16,668 markers, every one a slice via pad over an SRAM, read without the SRAM's pins); LVS 7 of 7 (0 shorts, 0 of 101,561 nets open) | sign-off drc and lvs groups on a28365b, and the whole run on 764e8d2 (the same figures) | LVS met; DRC open ('tool:' row) |
-| Clocks, SDC, constraints and exceptions (top) | no verdict in a whole run: the port audits need about 8 hours a mode and were stopped; an early run on the routed DEF passes sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3 | whole sign-off on 764e8d2; early run on 28afa65 (runs/top_10) | open ('tool:' row) |
-| Setup and hold after routing (top), every mode, SS, TT, FF | 96 of 96 items pass; func setup +0.3 ps at SS (`cl0_rx_data[239]`), +99.7 ps at TT, +144.4 ps at FF; hold +14.2, +10.8, +4.4 ps; shift setup +4,030 ps at SS | sign-off timing group on a28365b, and the whole run on 764e8d2 (the same figures) | met |
+| DRC and LVS (top) | DRC: 258 rules on 652 of 3,256 windows, all pass but M4.W.3 (16,668 markers, every one a slice via pad over an SRAM, read without the SRAM's pins); LVS 7 of 7 (0 shorts, 0 of 101,561 nets open) | sign-off drc and lvs groups on a28365b, and the whole runs on 764e8d2 and 28afa65 (the same figures) | LVS met; DRC open ('tool:' row) |
+| Clocks, SDC, constraints and exceptions (top) | no verdict in a whole run: the port audits need about 8 hours a mode and were stopped; an early run on the routed DEF passes sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3 | whole sign-off on 764e8d2 and 28afa65; early run on 28afa65 (runs/top_10) | open ('tool:' row) |
+| Setup and hold after routing (top), every mode, SS, TT, FF | 96 of 96 items pass; func setup +0.3 ps at SS (`cl0_rx_data[239]`), +99.7 ps at TT, +144.4 ps at FF; hold +14.2, +10.8, +4.4 ps; shift setup +4,030 ps at SS | sign-off timing group on a28365b, and the whole runs on 764e8d2 and 28afa65 (the same figures) | met |
 | Slew, capacitance, fanout (top) | 25 of 25 items pass | same | met |
 | Flat timing over both levels, every mode, SS and FF (own check) | func setup +0.32 ps at SS (`cl0_rx_data[239]` into slice 0), hold +9.84 ps at SS and +10.12 ps at FF; shift setup +4,035 ps, hold the same as func | own-timing, a28365b | met |
 | Clock skew across all registers of both levels: 100 ps | 76.9 ps at SS, 39.0 ps at FF | own-timing, a28365b | met |
@@ -100,7 +100,7 @@ signoff/pending.
 | MBIST run on the final netlists | BENCH PASS | own-netlist, a28365b | met |
 | Idle cell power at most 14% of full load | 9.08% (18.878 mW idle, 207.850 mW at full load) | own-power, a28365b | met |
 | Static IR drop under 3% at 1.25 times peak, both loads | workload 1.97% (VDD) and 2.28% (VSS), MBIST 2.15% and 2.42% (3.86%, 3.61%, 2.79% and 3.23% on 4ced365) | own-power, a28365b | met |
-| Static IR drop, top share 2% (sign-off) | VDD 1.577%, VSS 1.907% at u_slice7 (VDD 2.159% on 4ced365) | sign-off ir on a28365b, and the whole run on 764e8d2 | met |
+| Static IR drop, top share 2% (sign-off) | VDD 1.577%, VSS 1.907% at u_slice7 (VDD 2.159% on 4ced365) | sign-off ir on a28365b, and the whole runs on 764e8d2 and 28afa65 | met |
 | Hold buffers under 10% of cell area | slice 2.9% (1,666 buffers), top 2.4% (4,894 buffers, 342.4 of 14,101.6 um2) | slice-hold-share (0bead4e) and top-hold-share (a28365b) | met |
 | SLVT at most 28% of cells | slice 18.7% placed and 24.4% routed, top 18.6% routed (`scripts/vt_share.py` on the final DEFs) | check-vt-share (slice, 0bead4e) and scripts/vt_share.py on the final DEFs (a28365b) | met |
 | Starting utilization 54% (slice and columns), at the floorplan after scan insertion | at the first global placement: slice 53.6% (51.8% at the floorplan itself), west column 26.5%, east 23.7%; after routing (not judged): 56.9%, 29.4%, 25.7% | `make utilization` on the layout of a28365b, d87107d | met |
