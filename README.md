@@ -24,14 +24,14 @@ same figures, runs/top_09). The top `pbuf` is not: its whole sign-off on
 28afa65, on the layout of a28365b, ends in SIGNOFF OPEN (runs/top_10). 24
 checks pass, among them slack in every mode at SS, TT and FF, electrical,
 LVS, IR, routing, equivalence, gate-level simulation, bench, goals and the
-record. Open at the top: the size ceiling
-(58,379 cells against 51,000); DRC, where rule M4.W.3 fails on the slice's
-via pads over its SRAMs, which the top's run reads without the SRAMs' pins
-(a 'tool:' row); and the clock, SDC, constraint and exception checks, whose
-port audits need hours a mode and give no verdict within a run (a 'tool:'
-row). The first whole run, on 764e8d2, wrote the top's record to
-runs/signoff.csv, and the second matched it. The layout routes the top against the slice's hand-off abstract,
-which sign-off reads too, and ends with a threshold-voltage ECO on the paths
+record. Open at the top: the size ceiling (58,379 cells against 51,000);
+DRC, where rule M4.W.3 fails on the slice's via pads over its SRAMs, which
+the top's run reads without the SRAMs' pins (a 'tool:' row); and the clock,
+SDC, constraint and exception checks, whose port audits need hours a mode
+and give no verdict within a run (a 'tool:' row). The first whole run, on
+764e8d2, wrote the top's record to runs/signoff.csv, and the second matched
+it. The layout routes the top against the slice's hand-off abstract, which
+sign-off reads too, and ends with a threshold-voltage ECO on the paths
 nearest the setup limit. Setup and hold are met in every mode at SS, TT and
 FF, both by sign-off and by the project's flat timing over both levels.
 The RTL is frozen at fab24cb (runs/rtl_03); the changes after it are
@@ -152,7 +152,7 @@ What stands in the way, in short:
   holds the kit's empty SRAM layouts: a 'tool:' row.
 * The clock, SDC, constraint and exception checks of the top: their group
   audits every port of each mode at SS on one core, once before and once
-  after the exceptions. In the whole run the audits searched about 22
+  after the exceptions. In the first whole run the audits searched about 22
   ports a minute, so a mode needs about 8 hours, and shift's stalled in
   its census of clock pairs. `patience = 6` gives each audit two hours,
   enough for an early run on the routed DEF, which passes sdc (40 of 40),
