@@ -20,15 +20,19 @@ with the test or run that covers each finding.
 **The design is not signed off.** The slice `pbuf_slice` is: its whole
 sign-off ended in SIGNOFF PASS on 0bead4e (27 checks, runs/slice_14) and again
 on 690277e, on the slice rebuilt from RTL on a new machine (28 checks, the
-same figures, runs/top_09). The top `pbuf` is not: its whole sign-off on
-28afa65, on the layout of a28365b, ends in SIGNOFF OPEN (runs/top_10). 24
-checks pass, among them slack in every mode at SS, TT and FF, electrical,
+same figures, runs/top_09), and again with sign-off 1.6d on bf638b3, on a
+new machine (runs/top_11). The top `pbuf` is not: its whole sign-off on
+28afa65, on the layout of a28365b, ends in SIGNOFF OPEN (runs/top_10), and
+so does the run with sign-off 1.6d on bf638b3, on the same layout rebuilt
+(runs/top_11, the same figures). 24 checks pass, among them slack in every mode at SS, TT and FF, electrical,
 LVS, IR, routing, equivalence, gate-level simulation, bench, goals and the
 record. Open at the top: the size ceiling (58,379 cells against 51,000);
 DRC, where rule M4.W.3 fails on the slice's via pads over its SRAMs, which
-the top's run reads without the SRAMs' pins (a 'tool:' row); and the clock,
-SDC, constraint and exception checks, whose port audits need hours a mode
-and give no verdict within a run (a 'tool:' row). The first whole run, on
+the top's run reads without the SRAMs' pins (a 'tool:' row, unchanged at
+1.6d); and the clock, SDC, constraint and exception checks, which have no
+verdict: at 1.6d their port audits search about 56 ports a minute (22
+before), so a whole run would end after about 4 h 25 min, and it was
+stopped at 2 h 15 min so that the session could land. The first whole run, on
 764e8d2, wrote the top's record to runs/signoff.csv, and the second matched
 it. The layout routes the top against the slice's hand-off abstract, which
 sign-off reads too, and ends with a threshold-voltage ECO on the paths
@@ -48,7 +52,9 @@ Figures come from these runs unless a row says otherwise:
   signoff/pbuf_slice.toml --record`), on the slice built in this checkout
   from RTL to GDS and its routed views (`make slice-final
   slice-views-routed`), repeated whole on 690277e (`signoff run -j 4
-  signoff/pbuf_slice.toml`, 73 minutes) with every figure the same. The
+  signoff/pbuf_slice.toml`, 73 minutes) with every figure the same, and
+  on bf638b3 with sign-off 1.6d after a rebuild on a new machine (32
+  minutes, the same figures, runs/top_11). The
   slice's layout, netlist and Liberty views are unchanged since 0bead4e;
   its abstract LEF is now written by flow/pbuf_slice/abstract_lef.py
   (5a1584c, 2613e3c), which the slice's own sign-off does not read.
@@ -58,7 +64,9 @@ Figures come from these runs unless a row says otherwise:
   `top-views` and `top-scan-order`, which repeated the first build's chain
   order and ECO counts; the project's own checks on it; sign-off's `--only`
   groups on it (runs/top_09) and its whole runs on 764e8d2 and 28afa65 (runs/top_10),
-  whose figures are the same. The commits after a28365b change no RTL,
+  whose figures are the same. On a new machine both levels were built again
+  at bf638b3 with the same commands and sign-off 1.6d ran whole on them
+  (runs/top_11): every figure is the same again. The commits after a28365b change no RTL,
   constraint or layout step: 0709bc7 adds the ECO stage's failing case (off
   unless asked for), 58fefda gives two working sign-off targets folders of
   their own, c3caf93 reads utilization at the first global placement,
@@ -88,8 +96,8 @@ signoff/pending.
 | Clock pin slew at TT: at most 60 ps (slice) | 27.6 ps | same | met |
 | Static IR drop, slice share 0.4% | 0.31% | same | met |
 | DRC and LVS (slice) | pass (0 judged markers), pass | same | met |
-| DRC and LVS (top) | DRC: 258 rules on 652 of 3,256 windows, all pass but M4.W.3 (16,668 markers, every one a slice via pad over an SRAM, read without the SRAM's pins); LVS 7 of 7 (0 shorts, 0 of 101,561 nets open) | sign-off drc and lvs groups on a28365b, and the whole runs on 764e8d2 and 28afa65 (the same figures) | LVS met; DRC open ('tool:' row) |
-| Clocks, SDC, constraints and exceptions (top) | no verdict in a whole run: the port audits need about 8 hours a mode and were stopped; an early run on the routed DEF passes sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3 | whole sign-off on 764e8d2 and 28afa65; early run on 28afa65 (runs/top_10) | open ('tool:' row) |
+| DRC and LVS (top) | DRC: 258 rules on 652 of 3,256 windows, all pass but M4.W.3 (16,668 markers, every one a slice via pad over an SRAM, read without the SRAM's pins); LVS 7 of 7 (0 shorts, 0 of 101,561 nets open) | sign-off drc and lvs groups on a28365b, and the whole runs on 764e8d2, 28afa65 and bf638b3 (sign-off 1.6d; the same figures) | LVS met; DRC open ('tool:' row) |
+| Clocks, SDC, constraints and exceptions (top) | no verdict in a whole run: with sign-off 1.6d the four port audits search about 56 ports a minute (shift about 31, after an hour's census) of 10,970 each, and would end about 4 h 25 min into the run; stopped at 2 h 15 min to land. An early run on the routed DEF passes sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3 | whole sign-off on bf638b3 (runs/top_11); early run on 28afa65 (runs/top_10) | open |
 | Setup and hold after routing (top), every mode, SS, TT, FF | 96 of 96 items pass; func setup +0.3 ps at SS (`cl0_rx_data[239]`), +99.7 ps at TT, +144.4 ps at FF; hold +14.2, +10.8, +4.4 ps; shift setup +4,030 ps at SS | sign-off timing group on a28365b, and the whole runs on 764e8d2 and 28afa65 (the same figures) | met |
 | Slew, capacitance, fanout (top) | 25 of 25 items pass | same | met |
 | Flat timing over both levels, every mode, SS and FF (own check) | func setup +0.32 ps at SS (`cl0_rx_data[239]` into slice 0), hold +9.84 ps at SS and +10.12 ps at FF; shift setup +4,035 ps, hold the same as func | own-timing, a28365b | met |
@@ -105,11 +113,12 @@ signoff/pending.
 | SLVT at most 28% of cells | slice 18.7% placed and 24.4% routed, top 18.6% routed (`scripts/vt_share.py` on the final DEFs) | check-vt-share (slice, 0bead4e) and scripts/vt_share.py on the final DEFs (a28365b) | met |
 | Starting utilization 54% (slice and columns), at the floorplan after scan insertion | at the first global placement: slice 53.6% (51.8% at the floorplan itself), west column 26.5%, east 23.7%; after routing (not judged): 56.9%, 29.4%, 25.7% | `make utilization` on the layout of a28365b, d87107d | met |
 | Router rule and wiring check (own stand-in for DRC and LVS opens) | slice 0 and 0; top 0 rule violations, 0 wiring faults | route-checks, a28365b | met |
-| Top sign-off in every mode | SIGNOFF OPEN: 24 checks pass; size, drc and the clock group open | whole sign-off on 28afa65, layout of a28365b (runs/top_10) | not signed off |
+| Top sign-off in every mode | SIGNOFF OPEN: 24 checks pass; size, drc and the clock group open | whole sign-off on 28afa65, layout of a28365b (runs/top_10), and with sign-off 1.6d on bf638b3 (runs/top_11, 135 minutes) | not signed off |
 
-The top's whole sign-off on 28afa65, on the layout of a28365b (`signoff run
-signoff/pbuf.toml -j 10`, 126 minutes, runs/top_10; the first whole run, on
-764e8d2, gave the same figures and wrote the record):
+The top's whole sign-off with sign-off 1.6d on bf638b3, on the layout of
+a28365b rebuilt on a new machine (`signoff run signoff/pbuf.toml -j 12`,
+135 minutes, runs/top_11; the runs on 764e8d2 and 28afa65, runs/top_10,
+gave the same figures, and the first wrote the record):
 
     PASS  lock, design, structure, placement, crossings (16 of 16), equiv,
           coverage, bench (17 of 17), rtl, grid, gatesim (24 of 24), macros,
@@ -124,14 +133,15 @@ signoff/pbuf.toml -j 10`, 126 minutes, runs/top_10; the first whole run, on
                     slice's V4 landing pads on its SRAMs' supply pins, which
                     the top's run reads without the SRAMs' LEF pins (tool row)
     OPEN  clocks, sdc, constrained, exceptions: no verdict. The port audits
-          need about 8 hours a mode (22 ports a minute of 10,970 searches
-          in the first run), so they were stopped to let the run end
-          (tool rows)
+          (10,970 searches a mode, the four modes side by side) searched
+          about 56 ports a minute, shift about 31 after an hour's census;
+          they would have ended about 4 h 25 min into the run, and were
+          stopped at 2 h 15 min so that the session could land
     SIGNOFF OPEN pbuf (not signed off): 24 passed; open: size, drc, clocks,
           sdc, constrained, exceptions
 
-The slice's whole sign-off on 690277e (on 0bead4e: 27 passed, with record
-not applicable):
+The slice's whole sign-off on bf638b3 with sign-off 1.6d (32 minutes), as
+on 690277e (on 0bead4e: 27 passed, with record not applicable):
 
     SIGNOFF PASS pbuf_slice: 28 passed; not applicable: frozen, antenna,
       rebuilt, levels, goals, faults
@@ -152,10 +162,14 @@ What stands in the way, in short:
   holds the kit's empty SRAM layouts: a 'tool:' row.
 * The clock, SDC, constraint and exception checks of the top: their group
   audits every port of each mode at SS on one core, once before and once
-  after the exceptions. In the first whole run the audits searched about 22
-  ports a minute, so a mode needs about 8 hours, and shift's stalled in
-  its census of clock pairs. `patience = 6` gives each audit two hours,
-  enough for an early run on the routed DEF, which passes sdc (40 of 40),
+  after the exceptions, the four modes side by side. In the earlier whole
+  runs the audits searched about 22 ports a minute, about 8 hours a mode.
+  With sign-off 1.6d (runs/top_11) they search about 56 a minute, and
+  shift about 31 after an hour's census of clock pairs, so a whole run
+  needs about 4 h 25 min; `patience = 6` gives each audit six hours. That
+  run was stopped at 2 h 15 min so that the session could land; a whole run
+  started as soon as both levels are built can end within a session. An
+  early run on the routed DEF passes sdc (40 of 40),
   constrained (33 of 33) and exceptions (3 of 3) in 63 minutes with ideal
   clocks and alike bus bits traced together (runs/top_10). CI's early run
   of the synthesized netlist passes them too, and the own flat skew check
@@ -190,7 +204,10 @@ PATH=/usr/bin:/bin HOME=... CI=true bash .ci/run`) it took 29 minutes and
 ended `ci: 7 passed, 0 failed`; the top's function checks took 15.1 minutes
 of it (coverage 99.79% of lines and 99.05% of branches, mutants 27 of 30 and
 19 of 20) and its early sign-off 20.7. The machine was running the top's
-whole sign-off beside it. The commits after 7b93676 change only the README,
+whole sign-off beside it. On a clean clone of bf638b3, on a new machine with
+sign-off 1.6d and the slice's build beside it, the same command ended `ci: 7
+passed, 0 failed` in 14.1 minutes (top function 709 s, top early sign-off
+609 s; runs/top_11). The commits after bf638b3 change only the README,
 runs/ and the pending list.
 
 `make signoff` (scripts/signoff.sh) takes both levels from a clean checkout to
@@ -203,7 +220,10 @@ the top's sign-off runs last, alone. It ran whole on a clean clone of 1cad666
 synthesis to GDS, the hand-off views, the chain order, the own checks and the
 failing cases that CI does not run. The top's whole sign-off then ran on that
 build at 764e8d2 (143 minutes) and 28afa65 (126 minutes, SIGNOFF OPEN), most
-of it DRC, with the clock group's port audits stopped by hand (runs/top_10).
+of it DRC, with the clock group's port audits stopped by hand (runs/top_10),
+and with sign-off 1.6d at bf638b3 on a rebuild on a new machine (135
+minutes, audits stopped at the same point for lack of session time,
+runs/top_11).
 
 | target | what it does |
 |---|---|
