@@ -129,15 +129,33 @@ audit six times the default hour, so all four would have ended inside their
 time-outs. The session had to land by 20:00, so the audits were stopped at
 18:11, and the four checks failed as unrun.
 
+The early run on the final DEF was repeated at 1.6d (``signoff run
+signoff/pbuf.toml --early build/pbuf/final.def -j 8 --out
+build/s9_early_final``, 18:45 to 19:12): it passes in 27 minutes, against
+63 before::
+
+   PASS  lock         2 of 2 items passed
+   PASS  placement    2 of 2 items passed   (taps only)
+   PASS  exceptions   3 of 3 items passed, 1612 s
+   PASS  constrained  33 of 33 items passed, 1627 s
+         note: 32 scan pins have no driver yet, which only an early run allows:
+              scan_out[0], scan_out[10], scan_out[11] and 29 more
+   PASS  sdc          40 of 40 items passed, 1627 s
+   SIGNOFF PARTIAL pbuf (not signed off): 5 passed
+
+Its func, capture and mbist audits had done both passes after 13 minutes;
+shift's took the rest. The note on the scan outputs is the same as in
+runs/top_10 and is still not understood.
+
 The rows in signoff/pending no longer say 'tool:': at 1.6d the command can
 give these checks a verdict in a whole run of about four and a half hours,
 which a session can hold if the run starts as soon as both levels are built.
-The early run on the final DEF (runs/top_10) and CI's early run still pass
-sdc, constrained and exceptions.
+The early run on the final DEF and CI's early run still pass sdc,
+constrained and exceptions.
 
 Not checked
 -----------
 
-The clock group's verdict on the routed top; the early run's note on the
-scan outputs (runs/top_10), which was not run again; a clean-checkout
+The clock group's verdict on the routed top; the cause of the early run's
+note on the scan outputs; a clean-checkout
 ``make signoff`` on this machine (the steps above ran in this checkout).

@@ -97,7 +97,7 @@ signoff/pending.
 | Static IR drop, slice share 0.4% | 0.31% | same | met |
 | DRC and LVS (slice) | pass (0 judged markers), pass | same | met |
 | DRC and LVS (top) | DRC: 258 rules on 652 of 3,256 windows, all pass but M4.W.3 (16,668 markers, every one a slice via pad over an SRAM, read without the SRAM's pins); LVS 7 of 7 (0 shorts, 0 of 101,561 nets open) | sign-off drc and lvs groups on a28365b, and the whole runs on 764e8d2, 28afa65 and bf638b3 (sign-off 1.6d; the same figures) | LVS met; DRC open ('tool:' row) |
-| Clocks, SDC, constraints and exceptions (top) | no verdict in a whole run: with sign-off 1.6d the four port audits search about 56 ports a minute (shift about 31, after an hour's census) of 10,970 each, and would end about 4 h 25 min into the run; stopped at 2 h 15 min to land. An early run on the routed DEF passes sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3 | whole sign-off on bf638b3 (runs/top_11); early run on 28afa65 (runs/top_10) | open |
+| Clocks, SDC, constraints and exceptions (top) | no verdict in a whole run: with sign-off 1.6d the four port audits search about 56 ports a minute (shift about 31, after an hour's census) of 10,970 each, and would end about 4 h 25 min into the run; stopped at 2 h 15 min to land. An early run on the routed DEF passes sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3 (27 minutes at 1.6d) | whole sign-off on bf638b3 (runs/top_11); early runs on 28afa65 (runs/top_10) and bf638b3 (runs/top_11) | open |
 | Setup and hold after routing (top), every mode, SS, TT, FF | 96 of 96 items pass; func setup +0.3 ps at SS (`cl0_rx_data[239]`), +99.7 ps at TT, +144.4 ps at FF; hold +14.2, +10.8, +4.4 ps; shift setup +4,030 ps at SS | sign-off timing group on a28365b, and the whole runs on 764e8d2 and 28afa65 (the same figures) | met |
 | Slew, capacitance, fanout (top) | 25 of 25 items pass | same | met |
 | Flat timing over both levels, every mode, SS and FF (own check) | func setup +0.32 ps at SS (`cl0_rx_data[239]` into slice 0), hold +9.84 ps at SS and +10.12 ps at FF; shift setup +4,035 ps, hold the same as func | own-timing, a28365b | met |
