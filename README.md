@@ -24,8 +24,8 @@ same figures, runs/top_09), and again with sign-off 1.6d on bf638b3, on a
 new machine (runs/top_11). The top `pbuf` is not: its whole sign-off on
 28afa65, on the layout of a28365b, ends in SIGNOFF OPEN (runs/top_10), and
 so does the run with sign-off 1.6d on bf638b3, on the same layout rebuilt
-(runs/top_11, the same figures). 24 checks pass, among them slack in every mode at SS, TT and FF, electrical,
-LVS, IR, routing, equivalence, gate-level simulation, bench, goals and the
+(runs/top_11, the same figures). 24 checks pass, among them slack in
+every mode at SS, TT and FF, electrical, LVS, IR, routing, equivalence, gate-level simulation, bench, goals and the
 record. Open at the top: the size ceiling (58,379 cells against 51,000);
 DRC, where rule M4.W.3 fails on the slice's via pads over its SRAMs, which
 the top's run reads without the SRAMs' pins (a 'tool:' row, unchanged at
@@ -33,8 +33,8 @@ the top's run reads without the SRAMs' pins (a 'tool:' row, unchanged at
 verdict: at 1.6d their port audits search about 56 ports a minute (22
 before), so a whole run would end after about 4 h 25 min, and it was
 stopped at 2 h 15 min so that the session could land. The first whole run, on
-764e8d2, wrote the top's record to runs/signoff.csv, and the second matched
-it. The layout routes the top against the slice's hand-off abstract, which
+764e8d2, wrote the top's record to runs/signoff.csv, and the later two
+matched it. The layout routes the top against the slice's hand-off abstract, which
 sign-off reads too, and ends with a threshold-voltage ECO on the paths
 nearest the setup limit. Setup and hold are met in every mode at SS, TT and
 FF, both by sign-off and by the project's flat timing over both levels.
