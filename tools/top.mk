@@ -39,7 +39,16 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 top-synth: $(TOP_BUILD)/synth.v
 
-$(TOP_BUILD)/synth.v: tools/top_synth.tcl constraints/pbuf.sdc $(TOP_SOURCES)
+# The slice's slow view is optional (CI synthesizes the top with no slice built), so the
+# netlist records which view it was made with: once a view appears or moves, the stamp's
+# content changes and the top is synthesized again with it.
+TOP_SLICE_LIB_STAMP = $(TOP_BUILD)/synth_slice_lib.txt
+.PHONY: top-slice-lib-stamp
+$(TOP_SLICE_LIB_STAMP): top-slice-lib-stamp
+	@mkdir -p $(TOP_BUILD)
+	@echo '$(TOP_SLICE_LIB)' | cmp -s - $@ || echo '$(TOP_SLICE_LIB)' > $@
+
+$(TOP_BUILD)/synth.v: tools/top_synth.tcl constraints/pbuf.sdc $(TOP_SOURCES) $(TOP_SLICE_LIB_STAMP) $(TOP_SLICE_LIB)
 	mkdir -p $(TOP_BUILD)
 	printf '%s\n' $(TOP_SOURCES) > $(TOP_BUILD)/sources.f
 	TOP_THREADS=$(TOP_THREADS) gatesyn tools/top_synth.tcl $(TOP_BUILD) $(TOP_BUILD)/sources.f $(TOP_SLICE_LIB) > $(TOP_BUILD)/synth.log 2>&1
