@@ -86,3 +86,5 @@ top signoff whole,0.000315,0,0.004422,,16668,14191.4,83537,764e8d2
 top signoff whole,0.000315,0,0.004422,,16668,14191.4,83537,28afa65
 slice signoff whole,0.008715,0,0.008528,,0,4632.7,30739,bf638b3
 top signoff whole,0.000315,0,0.004422,,16668,14191.4,83537,bf638b3
+slice signoff whole,0.008715,0,0.008528,,0,4632.7,30739,b4c9399
+top signoff whole,0.000315,0,0.004422,,16668,14191.4,83537,5383f3e
