@@ -20,21 +20,29 @@ with the test or run that covers each finding.
 **The design is not signed off.** The slice `pbuf_slice` is: its whole
 sign-off ended in SIGNOFF PASS on 0bead4e (27 checks, runs/slice_14) and again
 on 690277e, on the slice rebuilt from RTL on a new machine (28 checks, the
-same figures, runs/top_09), and again with sign-off 1.6d on bf638b3, on a
-new machine (runs/top_11). The top `pbuf` is not: its whole sign-off on
-28afa65, on the layout of a28365b, ends in SIGNOFF OPEN (runs/top_10), and
-so does the run with sign-off 1.6d on bf638b3, on the same layout rebuilt
-(runs/top_11, the same figures). 24 checks pass, among them slack in
-every mode at SS, TT and FF, electrical, LVS, IR, routing, equivalence, gate-level simulation, bench, goals and the
-record. Open at the top: the size ceiling (58,379 cells against 51,000);
-DRC, where rule M4.W.3 fails on the slice's via pads over its SRAMs, which
-the top's run reads without the SRAMs' pins (a 'tool:' row, unchanged at
-1.6d); and the clock, SDC, constraint and exception checks, which have no
-verdict: at 1.6d their port audits search about 56 ports a minute (22
-before), so a whole run would end after about 4 h 25 min, and it was
-stopped at 2 h 15 min so that the session could land. The first whole run, on
-764e8d2, wrote the top's record to runs/signoff.csv, and the later two
-matched it. The layout routes the top against the slice's hand-off abstract, which
+same figures, runs/top_09), and with sign-off 1.6d on bf638b3 and b4c9399,
+each on a new machine (runs/top_11, runs/top_12). The top `pbuf` is not.
+Its latest whole sign-off, on 5383f3e with sign-off 1.6d, on the layout of
+a28365b rebuilt on a new machine (runs/top_12, 3 h 40 min), is the first in
+which the clock group ended: clocks (41 items), sdc (40), constrained (33)
+and exceptions (3) pass every item, and failed only on their pending rows,
+which said they had no verdict and are now removed. That run ends in
+SIGNOFF FAIL for that reason and for the record, which lacks the four
+figures that the clock group gives (`pbuf:record:listed` in the pending
+list until a run with `--record` writes them). 23 checks passed, among them
+slack in every mode at SS, TT and FF, electrical, LVS, IR, routing,
+equivalence, gate-level simulation, bench and goals. Open at the top: the
+size ceiling (58,379 cells against 51,000); DRC, where rule M4.W.3 fails on
+the slice's via pads over its SRAMs, which the top's run reads without the
+SRAMs' pins (a 'tool:' row, unchanged at 1.6d); and the record's four new
+figures. With the pending list as committed, a whole run is expected to
+end SIGNOFF OPEN (size, DRC, record), and one with `--record` to leave
+size and DRC open; neither has been run. The project's own flat skew check
+leaves the 32 scan lockup latches out; counted as registers they take the
+top's own clock spread to 122.6 ps at SS, over the 100 ps limit (pending
+row clock_skew_latches). The earlier whole runs (764e8d2,
+28afa65, bf638b3) gave the same figures; the first wrote the top's record to
+runs/signoff.csv. The layout routes the top against the slice's hand-off abstract, which
 sign-off reads too, and ends with a threshold-voltage ECO on the paths
 nearest the setup limit. Setup and hold are met in every mode at SS, TT and
 FF, both by sign-off and by the project's flat timing over both levels.
@@ -53,8 +61,9 @@ Figures come from these runs unless a row says otherwise:
   from RTL to GDS and its routed views (`make slice-final
   slice-views-routed`), repeated whole on 690277e (`signoff run -j 4
   signoff/pbuf_slice.toml`, 73 minutes) with every figure the same, and
-  on bf638b3 with sign-off 1.6d after a rebuild on a new machine (32
-  minutes, the same figures, runs/top_11). The
+  on bf638b3 and b4c9399 with sign-off 1.6d, each after a rebuild on a
+  new machine (32 and 33 minutes, the same figures, runs/top_11 and
+  runs/top_12). The
   slice's layout, netlist and Liberty views are unchanged since 0bead4e;
   its abstract LEF is now written by flow/pbuf_slice/abstract_lef.py
   (5a1584c, 2613e3c), which the slice's own sign-off does not read.
@@ -66,12 +75,15 @@ Figures come from these runs unless a row says otherwise:
   groups on it (runs/top_09) and its whole runs on 764e8d2 and 28afa65 (runs/top_10),
   whose figures are the same. On a new machine both levels were built again
   at bf638b3 with the same commands and sign-off 1.6d ran whole on them
-  (runs/top_11): every figure is the same again. The commits after a28365b change no RTL,
+  (runs/top_11): every figure is the same again, and so on another new
+  machine at 5383f3e (runs/top_12), where the whole run also gave the
+  clock group's items. The commits after a28365b change no RTL,
   constraint or layout step: 0709bc7 adds the ECO stage's failing case (off
   unless asked for), 58fefda gives two working sign-off targets folders of
   their own, c3caf93 reads utilization at the first global placement,
   42b0916 adds the top's typical-corner view, the bench gains cases
-  (runs/bench_03), the sign-off configuration sets its time-outs, and the
+  (runs/bench_03), the sign-off configuration sets its time-outs, 5383f3e
+  makes the top's synthesis wait for the slice's timing view, and the
   rest are records, the pending list, the chain order and the layout
   picture.
 
@@ -97,11 +109,11 @@ signoff/pending.
 | Static IR drop, slice share 0.4% | 0.31% | same | met |
 | DRC and LVS (slice) | pass (0 judged markers), pass | same | met |
 | DRC and LVS (top) | DRC: 258 rules on 652 of 3,256 windows, all pass but M4.W.3 (16,668 markers, every one a slice via pad over an SRAM, read without the SRAM's pins); LVS 7 of 7 (0 shorts, 0 of 101,561 nets open) | sign-off drc and lvs groups on a28365b, and the whole runs on 764e8d2, 28afa65 and bf638b3 (sign-off 1.6d; the same figures) | LVS met; DRC open ('tool:' row) |
-| Clocks, SDC, constraints and exceptions (top) | no verdict in a whole run: with sign-off 1.6d the four port audits search about 56 ports a minute (shift about 31, after an hour's census) of 10,970 each, and would end about 4 h 25 min into the run; stopped at 2 h 15 min to land. An early run on the routed DEF passes sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3 (27 minutes at 1.6d) | whole sign-off on bf638b3 (runs/top_11); early runs on 28afa65 (runs/top_10) and bf638b3 (runs/top_11) | open |
+| Clocks, SDC, constraints and exceptions (top) | every item passes: clocks 41 (tree in every mode, clock-pin slew 22.5 ps at TT against 60, clk port-register skew 27.2 ps at SS against 41.7), sdc 40, constrained 33, exceptions 3 (25 exceptions, each with a reason and a path); the port audits ended 3 h 40 min into the run | whole sign-off on 5383f3e, layout of a28365b (runs/top_12) | met; the four figures the group adds are not yet in the record |
 | Setup and hold after routing (top), every mode, SS, TT, FF | 96 of 96 items pass; func setup +0.3 ps at SS (`cl0_rx_data[239]`), +99.7 ps at TT, +144.4 ps at FF; hold +14.2, +10.8, +4.4 ps; shift setup +4,030 ps at SS | sign-off timing group on a28365b, and the whole runs on 764e8d2 and 28afa65 (the same figures) | met |
 | Slew, capacitance, fanout (top) | 25 of 25 items pass | same | met |
 | Flat timing over both levels, every mode, SS and FF (own check) | func setup +0.32 ps at SS (`cl0_rx_data[239]` into slice 0), hold +9.84 ps at SS and +10.12 ps at FF; shift setup +4,035 ps, hold the same as func | own-timing, a28365b | met |
-| Clock skew across all registers of both levels: 100 ps | 76.9 ps at SS, 39.0 ps at FF | own-timing, a28365b | met |
+| Clock skew across all registers of both levels: 100 ps | flops and SRAM clock pins: 76.9 ps at SS, 39.0 ps at FF; the 32 scan lockup latches, which the own check leaves out, arrive 55 to 65 ps after the latest top flop, and sign-off's clock_skew_ns over the top's own clock pins is 122.6 ps at SS with them (57.8 ps without) | own-timing, a28365b; whole sign-off on 5383f3e (runs/top_12) | met for the flops; missed if the lockup latches count (pending clock_skew_latches) |
 | Longest scan chain within 3% of the mean (32 chains) | 1,741 to 1,768 flops, 0.80% over the mean | own-timing, a28365b | met |
 | Scan shift through all 32 chains on the routed netlists | passes (56,129 scan flops) | own-netlist, a28365b | met |
 | No control output unknown after reset (four-state) | 43 outputs known | own-netlist, a28365b | met |
@@ -113,12 +125,12 @@ signoff/pending.
 | SLVT at most 28% of cells | slice 18.7% placed and 24.4% routed, top 18.6% routed (`scripts/vt_share.py` on the final DEFs) | check-vt-share (slice, 0bead4e) and scripts/vt_share.py on the final DEFs (a28365b) | met |
 | Starting utilization 54% (slice and columns), at the floorplan after scan insertion | at the first global placement: slice 53.6% (51.8% at the floorplan itself), west column 26.5%, east 23.7%; after routing (not judged): 56.9%, 29.4%, 25.7% | `make utilization` on the layout of a28365b, d87107d | met |
 | Router rule and wiring check (own stand-in for DRC and LVS opens) | slice 0 and 0; top 0 rule violations, 0 wiring faults | route-checks, a28365b | met |
-| Top sign-off in every mode | SIGNOFF OPEN: 24 checks pass; size, drc and the clock group open | whole sign-off on 28afa65, layout of a28365b (runs/top_10), and with sign-off 1.6d on bf638b3 (runs/top_11, 135 minutes) | not signed off |
+| Top sign-off in every mode | SIGNOFF FAIL: 23 checks pass; the clock group passes every item but fails on its stale pending rows (now removed); record lacks four new figures; size and drc open | whole sign-off with sign-off 1.6d on 5383f3e, layout of a28365b (runs/top_12, 3 h 40 min); SIGNOFF OPEN with 24 passed on 28afa65 and bf638b3 (runs/top_10, runs/top_11) | not signed off |
 
-The top's whole sign-off with sign-off 1.6d on bf638b3, on the layout of
+The top's whole sign-off with sign-off 1.6d on 5383f3e, on the layout of
 a28365b rebuilt on a new machine (`signoff run signoff/pbuf.toml -j 12`,
-135 minutes, runs/top_11; the runs on 764e8d2 and 28afa65, runs/top_10,
-gave the same figures, and the first wrote the record):
+3 h 40 min, runs/top_12; the runs on 764e8d2, 28afa65 and bf638b3 gave the
+same figures, and the first wrote the record):
 
     PASS  lock, design, structure, placement, crossings (16 of 16), equiv,
           coverage, bench (17 of 17), rtl, grid, gatesim (24 of 24), macros,
@@ -126,22 +138,22 @@ gave the same figures, and the first wrote the record):
           corners (17 of 17), mutants, routing, levels, goals (3 of 3)
     PASS  lvs       7 of 7: the slices traced to their pins
     PASS  ir        VDD 1.5766%, VSS 1.9071% (at most 2%)
-    PASS  record    22 of 22 figures within 2% of runs/signoff.csv
     OPEN  size      58,379 cells (at most 51,000)
     OPEN  drc       3 of 4 items: 258 rules ran on 652 of 3,256 windows;
                     rule/M4.W.3 fails with 16,668 markers, all of them the
                     slice's V4 landing pads on its SRAMs' supply pins, which
                     the top's run reads without the SRAMs' LEF pins (tool row)
-    OPEN  clocks, sdc, constrained, exceptions: no verdict. The port audits
-          (10,970 searches a mode, the four modes side by side) searched
-          about 56 ports a minute, shift about 31 after an hour's census;
-          they would have ended about 4 h 25 min into the run, and were
-          stopped at 2 h 15 min so that the session could land
-    SIGNOFF OPEN pbuf (not signed off): 24 passed; open: size, drc, clocks,
-          sdc, constrained, exceptions
+    FAIL  clocks 41 of 42, sdc 40 of 41, constrained 33 of 34, exceptions
+          3 of 4: each fails only on "nothing fails under the pending row
+          pbuf:CHECK: remove the row" (removed since)
+    FAIL  record    21 of 22: "4 figures are not in runs/signoff.csv
+                    (--record writes them): excepted_endpoints, exceptions,
+                    max_delays_ns, timed_endpoints" (pending row since)
+    SIGNOFF FAIL pbuf (not signed off): 23 passed; failed: clocks, sdc,
+          constrained, exceptions, record; open: size, drc
 
-The slice's whole sign-off on bf638b3 with sign-off 1.6d (32 minutes), as
-on 690277e (on 0bead4e: 27 passed, with record not applicable):
+The slice's whole sign-off on b4c9399 with sign-off 1.6d (33 minutes), as
+on bf638b3 and 690277e (on 0bead4e: 27 passed, with record not applicable):
 
     SIGNOFF PASS pbuf_slice: 28 passed; not applicable: frozen, antenna,
       rebuilt, levels, goals, faults
@@ -160,20 +172,15 @@ What stands in the way, in short:
   them with their pins and passes; the router's check of the top stands in
   (0 rule violations). The command cannot judge this rule on a slice that
   holds the kit's empty SRAM layouts: a 'tool:' row.
-* The clock, SDC, constraint and exception checks of the top: their group
-  audits every port of each mode at SS on one core, once before and once
-  after the exceptions, the four modes side by side. In the earlier whole
-  runs the audits searched about 22 ports a minute, about 8 hours a mode.
-  With sign-off 1.6d (runs/top_11) they search about 56 a minute, and
-  shift about 31 after an hour's census of clock pairs, so a whole run
-  needs about 4 h 25 min; `patience = 6` gives each audit six hours. That
-  run was stopped at 2 h 15 min so that the session could land; a whole run
-  started as soon as both levels are built can end within a session. An
-  early run on the routed DEF passes sdc (40 of 40),
-  constrained (33 of 33) and exceptions (3 of 3) in 63 minutes with ideal
-  clocks and alike bus bits traced together (runs/top_10). CI's early run
-  of the synthesized netlist passes them too, and the own flat skew check
-  passes (signoff/pending).
+* The record of the top: the clock group's first finished run (runs/top_12)
+  gives four figures that runs/signoff.csv does not hold yet (timed and
+  excepted endpoints, exceptions, the longest set_max_delay). A whole run
+  with `--record` writes them; the clock group's port audits alone take
+  about 3 h 40 min, so it has to start early in a session.
+* Clock skew counted over the scan lockup latches: the own flat check
+  leaves the 32 negative-level lockup latches out; they arrive 55 to 65 ps
+  after the latest top flop, so counted as registers the top's own spread
+  is 122.6 ps at SS against the 100 ps limit (runs/top_12).
 * Mutant survivors that no test catches (runs/bench_03, on 3d3f35f): in
   the top's draw 1 and control 95, and in the slice's draw 8 and 27, which
   only add clock edges at the slice's root gate while every register
@@ -207,8 +214,10 @@ of it (coverage 99.79% of lines and 99.05% of branches, mutants 27 of 30 and
 whole sign-off beside it. On a clean clone of bf638b3, on a new machine with
 sign-off 1.6d and the slice's build beside it, the same command ended `ci: 7
 passed, 0 failed` in 14.1 minutes (top function 709 s, top early sign-off
-609 s; runs/top_11). The commits after bf638b3 change only the README,
-runs/ and the pending list.
+609 s; runs/top_11), and on a clean clone of 5383f3e, beside the top's
+whole sign-off, in 14.5 minutes (top early sign-off 613 s; runs/top_12).
+The commits after 5383f3e change only the README, runs/ and the pending
+list.
 
 `make signoff` (scripts/signoff.sh) takes both levels from a clean checkout to
 GDS, runs the sign-off command whole on each, writes the hand-off views and
@@ -221,9 +230,11 @@ synthesis to GDS, the hand-off views, the chain order, the own checks and the
 failing cases that CI does not run. The top's whole sign-off then ran on that
 build at 764e8d2 (143 minutes) and 28afa65 (126 minutes, SIGNOFF OPEN), most
 of it DRC, with the clock group's port audits stopped by hand (runs/top_10),
-and with sign-off 1.6d at bf638b3 on a rebuild on a new machine (135
+with sign-off 1.6d at bf638b3 on a rebuild on a new machine (135
 minutes, audits stopped at the same point for lack of session time,
-runs/top_11).
+runs/top_11), and at 5383f3e on another rebuild, started as soon as both
+levels were built, where the audits ended and the run took 3 h 40 min
+(runs/top_12).
 
 | target | what it does |
 |---|---|
