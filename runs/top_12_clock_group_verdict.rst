@@ -179,6 +179,9 @@ CI rehearsal
 On a clean clone of 5383f3e with an empty HOME (``env -i
 PATH=/usr/local/bin:/usr/bin:/bin HOME=... .ci/run``), beside the top's
 run: ``ci: 7 passed, 0 failed`` in 14.5 minutes (top-early 613 s).
+Again on a clean clone of f5b64be, with the pending list above, alone on
+the machine: ``ci: 7 passed, 0 failed`` in 14.1 minutes (top-function
+698 s, top-early 619 s).
 
 Not checked
 -----------

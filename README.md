@@ -215,9 +215,10 @@ whole sign-off beside it. On a clean clone of bf638b3, on a new machine with
 sign-off 1.6d and the slice's build beside it, the same command ended `ci: 7
 passed, 0 failed` in 14.1 minutes (top function 709 s, top early sign-off
 609 s; runs/top_11), and on a clean clone of 5383f3e, beside the top's
-whole sign-off, in 14.5 minutes (top early sign-off 613 s; runs/top_12).
-The commits after 5383f3e change only the README, runs/ and the pending
-list.
+whole sign-off, in 14.5 minutes (top early sign-off 613 s; runs/top_12),
+and on a clean clone of f5b64be, with the new pending list, in 14.1 minutes
+(top function 698 s, top early sign-off 619 s). The commits after f5b64be
+change only the README and runs/.
 
 `make signoff` (scripts/signoff.sh) takes both levels from a clean checkout to
 GDS, runs the sign-off command whole on each, writes the hand-off views and
