@@ -118,8 +118,9 @@ set_output_delay {*}$outside -max 547 [get_ports {cl_tx_data[*] cl_tx_last cl_tx
 set_output_delay {*}$outside -min 0 [get_ports {cl_tx_data[*] cl_tx_last cl_tx_valid cl_rx_ready}]
 
 # Reset, position and MBIST
-# rst_n and mbist_run come from registers in the west column, and the
-# slice's MBIST results go back there: half the cycle each way.
+# rst_n comes from the top's reset register for this slice and mbist_run from
+# the top's MBIST sequencer, which also takes the slice's MBIST results. Each
+# leg crosses the channel to a top register, so it gets half the cycle.
 set_input_delay {*}$outside -max 417 [get_ports {rst_n mbist_run}]
 set_input_delay {*}$outside -min 20 [get_ports {rst_n mbist_run}]
 set_output_delay {*}$outside -max 417 [get_ports {mbist_done mbist_fail}]
