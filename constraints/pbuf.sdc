@@ -107,10 +107,15 @@ set_output_delay {*}$tap_clock -clock_fall -min 0 [get_ports tdo]
 
 # Scan
 # The scan ports have no budget of their own, so each is bounded from or to its pin in
-# every mode. In shift this leaves 4 ns of the 10 ns period to the tester. Elsewhere the
-# chains hold functional data and the bound only keeps the ports timed.
+# every mode, with the clk pin's edge as time 0. The tester drives scan_in from 1 ns to
+# 4 ns after a rising edge and strobes scan_out from 6 ns after an edge until 0.2 ns
+# after the next one. The minimum bounds give the hold side of that window. Outside
+# shift, scan_en holds the chains off their scan inputs and the bounds only keep the
+# ports timed.
 set_max_delay 6000 -from [get_ports {scan_in[*]}]
+set_min_delay -1000 -from [get_ports {scan_in[*]}]
 set_max_delay 6000 -to [get_ports {scan_out[*]}]
+set_min_delay 200 -to [get_ports {scan_out[*]}]
 
 # Outside shift, scan_en is 0, and a slice's scan_in then reaches no register: the
 # slice's equivalence check, made at scan_en = 0 against RTL that never reads
