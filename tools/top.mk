@@ -106,6 +106,9 @@ top-views:
 	ODB=$(TOP_ORFS_RESULTS)/6_final.odb SPEF=$(TOP_VIEWS)/pbuf.spef CORNER=typical TOP_SDC=constraints/pbuf.sdc \
 	  LIBS="$(TOP_TT_LIBS) $(abspath $(TOP_SLICE_TYPICAL_LIB))" LIB=$(TOP_VIEWS)/pbuf_typical.lib \
 	  laypnr -exit tools/top_view.tcl > $(TOP_VIEWS)/typical.log 2>&1
+	$(foreach mode,func shift capture mbist,SIGNOFF_MODE=$(mode) ODB=$(TOP_ORFS_RESULTS)/6_final.odb SPEF=$(TOP_VIEWS)/pbuf.spef \
+	  TOP_SDC=constraints/pbuf.sdc LIBS="$(TOP_SS_LIBS) $(abspath $(TOP_SLICE_LIB))" MODE_SDC=$(TOP_VIEWS)/pbuf_$(mode).sdc \
+	  laypnr -exit tools/top_mode_sdc.tcl > $(TOP_VIEWS)/sdc_$(mode).log 2>&1 &&) true
 	ls -l $(TOP_VIEWS)
 
 # Chain order from the routed top and slice netlists
