@@ -53,7 +53,8 @@ Each reset can be asserted alone. Its effect is confined to its own domain:
        reserve go back to their defaults), the counters and the MBIST status.
        Packets in flight on the ports are lost.
      - APB transfers complete with ``pslverr`` high while the core is in
-       reset. The TAP keeps its state, and MBIST_STATUS reads zero.
+       reset. The TAP keeps its state, and MBIST_STATUS reads zero. A TAP
+       start while the core is in reset is lost.
    * - ``presetn``
      - The APB side of the register bridge. A transfer in progress is
        abandoned; the register it addressed may or may not have been written.
@@ -122,17 +123,34 @@ dropped when any of these holds at its first beat:
 * the destination slice has no header slot left (64 per slice; a slot and a
   ring entry are taken and returned together);
 * the free chunks of all slices, less the chunks that admitted packets may
-  still open, are fewer than RESERVE;
+  still open, are fewer than RESERVE (an admitted packet that may have
+  payload counts RESERVE chunks, or one if its first beat is also its last,
+  less the chunks it has opened, from its first beat until two cycles after
+  its last beat; a packet without payload counts none);
 * the packet may have payload (anything but a first beat that is also the
   last and holds at most H bytes) and the slice row opposite its header's row
   has no free chunk (only a packet's first chunk is bound to that row; later
   chunks may be in either row);
-* an ingress chain queue has fewer than four free places;
+* a row queue (three words in front of each row's ingress chain) holds
+  more than two words when counted as the words waiting in it, plus one if
+  the beat just before the first beat is a last beat that puts two words
+  into either row, plus one if the beat before that is a last beat that puts
+  two words into this row;
 * MBIST is active or draining.
+
+Each cycle a row's chain takes one word, and a word that carries only a
+descriptor or only a link takes its cycle like a data word.
 
 A packet whose payload exceeds RESERVE chunks keeps its first RESERVE x 256
 payload bytes, is flagged truncated, and counts in TRUNC_CNT. The rest of its
 bytes are consumed and discarded.
+
+A transmitted packet's header slot and chunks count as free for every packet
+whose first beat is taken five or more cycles after its last egress beat,
+unless other frees are queued ahead of them (each row sends one free a cycle).
+An entry that its cluster drops is walked in its ring's round-robin turn at
+about four cycles a chunk, with no output. Its header slot is freed as the
+walk starts and each chunk as the walk passes it.
 
 Egress stream
 -------------
@@ -207,7 +225,8 @@ Each cluster *N* (0 to 7) has one port pair, ``clN_tx_`` from the buffer and
 
 The slice sends every ring entry to its cluster in arrival order as one
 message: a descriptor beat, then ceil(h / 32) header beats of 32 bytes, where
-h is the stored header length. Bytes past h in the last beat are zero.
+h is the stored header length. Bytes past h in the last beat are zero. An
+entry is delivered once the last beat of its message has been taken.
 
 .. list-table:: Descriptor beat (``clN_tx_data``)
    :header-rows: 1
@@ -249,7 +268,8 @@ rewrite bit is set. ``clN_rx_last`` marks the message's final beat.
    * - 255:32
      - Ignored
 
-Without rewrite the stored header is sent unchanged, with H' = h. A
+Without rewrite the stored header is sent unchanged, with H' = h. Bytes
+past H' in the last rewritten header beat are ignored. A
 completion for an entry that was not delivered, or a second completion for
 one entry, is a protocol error of the cluster; its effect is undefined.
 The slice may hold ``clN_rx_ready`` low while its header store is busy. It
@@ -266,6 +286,11 @@ in the core domain behind a request and acknowledge bridge, so every access
 takes several ``pclk`` cycles. An access to an unlisted address, a write to a
 read-only register, an illegal value, or any access while the core is in reset
 completes with ``pslverr`` high and changes nothing.
+
+A CLASS_HLEN or RESERVE write applies to every packet whose first beat
+follows the write's APB answer, and a packet whose first beat falls within
+the transfer may use either value. A packet keeps the H and RESERVE of its
+first beat to its end, truncation included.
 
 .. list-table::
    :header-rows: 1
@@ -284,33 +309,39 @@ completes with ``pslverr`` high and changes nothing.
      - RESERVE
      - RW
      - 36
-     - Bits 5:0: chunks kept free for one maximum packet, 1 to 63.
+     - Bits 5:0: chunks kept free for one maximum packet, 1 to 63. A value
+       outside 1 to 63 (bits 31:6 included) is illegal.
    * - 0x008
      - MBIST_CTRL
      - WO
      - 0
-     - Bit 0: write 1 to start MBIST.
+     - Bit 0: write 1 to start MBIST. Reads return 0. Bits 31:1 are
+       ignored.
    * - 0x00C
      - MBIST_STATUS
      - RO
      - 0
-     - Bits 7:0 done per slice, 15:8 fail per slice, 16 busy,
-       17 contents reinitialized.
+     - Bits 7:0 done per slice, 15:8 fail per slice, 16 busy (from a start
+       through the drain and the test until bit 17 is set), 17 contents
+       reinitialized.
    * - 0x010
      - TRUNC_CNT
      - RC
      - 0
-     - Truncated packets.
+     - Truncated packets, counted six cycles after the packet's last beat.
    * - 0x014
      - EGRESS_CNT
      - RC
      - 0
-     - Packets transmitted on the egress stream.
+     - Packets transmitted on the egress stream, counted two cycles after
+       the last beat.
    * - 0x018
      - CL_DROP_CNT
      - RC
      - 0
-     - Packets dropped by a cluster's verdict.
+     - Packets dropped by a cluster's verdict, counted two cycles after the
+       rejoiner takes the entry for its walk (five cycles after the last
+       completion beat when the rejoiner is idle).
    * - 0x040 + 4c
      - CLASS_HLEN[c]
      - RW
@@ -320,15 +351,19 @@ completes with ``pslverr`` high and changes nothing.
      - ADMIT_CNT[n]
      - RC
      - 0
-     - Packets admitted for cluster n.
+     - Packets admitted for cluster n, counted five cycles after the
+       packet's first beat.
    * - 0x0C0 + 4n
      - DROP_CNT[n]
      - RC
      - 0
-     - Packets for cluster n dropped at ingress.
+     - Packets for cluster n dropped at ingress, counted five cycles after
+       the packet's first beat.
 
 RC counters read their value and are cleared by a write of any value. Counters
-saturate at 0xFFFF_FFFF.
+saturate at 0xFFFF_FFFF. A counter changes at the given number of ``clk``
+edges after the edge that takes its event's beat (or the request). A
+clearing write in the cycle of an event leaves the count at one.
 
 Test access port
 ----------------
@@ -350,7 +385,9 @@ after launch, where the chip's TAP network retimes it.
    * - 0010
      - MBIST_START
      - 1 bit; Update-DR with a 1 shifted in sends a one-cycle start pulse
-       to the core
+       to the core. The pulse rises at the ``tck`` rising edge that leaves
+       Update-DR, so with ``tck`` stopped at 0 in Update-DR the start waits
+       for the next edge.
    * - 0011
      - MBIST_STATUS
      - 18 bits, captured from MBIST_STATUS
@@ -374,6 +411,7 @@ slice's progress in the new test and hold its result until the next start or
 core reset. Every slice runs the same sequence from the same ``mbist_run``
 edge, so all eight done bits rise in the same cycle: a read shows none or all
 of them, and a fail bit is never set without its done bit. MBIST waits for the clusters to answer every outstanding entry.
+Registers and counters keep their values across MBIST.
 
 Test ports
 ----------
@@ -487,9 +525,10 @@ identifier is {slice[2:0], index[5:0]}.
 
 A descriptor refers to the header slot popped most recently before its word,
 never to one popped in the same word. A packet's descriptor leaves the
-splitter at most four cycles ahead of the last word of that packet (a beat or
-a link write) in the other row. With four registered hops that word reaches
-its slice at most seven cycles after the descriptor reaches its own, while the
+splitter at most three cycles ahead of the last word of that packet (a beat or
+a link write) in the other row, which is the deepest row queue's backlog.
+With four registered hops that word reaches its slice at most six cycles
+after the descriptor reaches its own, while the
 shortest path from a descriptor push to the rejoiner's first read of that
 packet takes nine cycles (ring write, cluster delivery, completion, request,
 arbitration and read command), so no read can overtake a queued write. A slice acts on the beat, link and
