@@ -26,10 +26,13 @@ so a stale status can only make it more careful.
 
 The splitter masks the header, rotates the payload left by H mod 64 bytes so
 that each chunk starts on a beat, and writes both rows' ingress chains through
-a queue per row. The chunk allocator picks each chunk's slice in rotation,
-skipping slices with no openable chunk, and predicts the index that the
-slice's free-list pop will give. It writes the link of the previous chunk in
-the same cycle in which it opens the next one. The descriptor (slot, lengths,
+a queue per row. A packet's first chunk goes to the row opposite its header,
+and each later chunk to the row opposite the previous chunk. A chunk whose
+preferred row can open none in its cycle goes to the other row. Within a row
+the slices are taken in rotation, skipping slices with no openable chunk, and
+the allocator predicts the index that the slice's free-list pop will give. It
+writes the link of the previous chunk in the same cycle in which it opens the
+next one. The descriptor (slot, lengths,
 first chunk) follows the packet's last beat into the ring of the header's
 slice.
 
@@ -62,9 +65,11 @@ and only at a packet's last beat, while the chain takes one. A word goes
 straight into the chain register when nothing waits. Only a last beat that
 completes a payload beat and also leaves a tail adds a word to a row's
 backlog, and at most one such beat is in the split and push stages at a time
-(the splitter asserts this). A packet is admitted when, in each row, the words
-waiting plus one for such a beat in flight come to at most two. With its own
-last beat no backlog then exceeds three words. An assertion in the queue
+(the splitter asserts this). The admission rule on queue room (the
+Anhinga-PBUF interface, Ingress stream) counts the words waiting and such a
+beat in flight against two places, so with its own last beat no backlog
+exceeds three words. Words that carry only a descriptor or only a link take a
+chain cycle like data words. An assertion in the queue
 checks that it never overflows. Every packet that a rule of one waiting word
 would admit is admitted. Queues of two words were tried and dropped packets
 in the mbist and tap bench runs that must be admitted.
@@ -72,14 +77,14 @@ in the mbist and tap bench runs that must be admitted.
 A packet's words can sit in the two row queues for different times, and
 without a bound a link or a chunk's first beat could still be queued when the
 cluster has already answered and the rejoiner reads or frees that chunk (the
-lifecycle model found this, see Protocol models). The splitter sends a
-descriptor at most three cycles ahead of its packet's last word in the other
-row, which is the deepest backlog. With four registered hops that word reaches
-its slice at most six cycles after the descriptor reaches its own, while the
-shortest path from the descriptor's capture to the rejoiner's first read in
-that slice is nine cycles (ring write, delivery, a cluster that answers at
-once, and edges 1 to 4 of the egress latency table). The margin is three
-cycles, and no bench run forces the shortest path yet.
+lifecycle model found this, see Protocol models). The deepest backlog of
+three words bounds how far a descriptor can run ahead of its packet's last
+word in the other row, and the bound is given in the Anhinga-PBUF interface,
+section Chain word formats. The shortest path from the descriptor's capture
+to the rejoiner's first read in that slice is nine cycles (ring write,
+delivery, a cluster that answers at once, and edges 1 to 4 of the egress
+latency table), which leaves a margin of three cycles. No bench run forces the
+shortest path yet.
 
 Allocation and the status loop
 ------------------------------
@@ -141,25 +146,30 @@ beat of a ring-head entry, with the egress idle and ``m_axis_tready`` high.
    * - 2
      - top request register after the request chain
    * - 3
-     - rejoiner command register (arbitration, header read)
+     - rejoiner command register (arbitration, header read, and the first
+       chunk read when it is on the other row)
    * - 4
      - slice command register, and the first chunk read leaves the rejoiner
+       when it is on the header's row
    * - 5
      - header macro captures the address
    * - 6
      - slice return register holds the header word
    * - 7
-     - rejoiner holds the header, the chunk word is in its slice's return
-       register
+     - read buffer holds the header word
    * - 8
-     - rejoiner holds the chunk word
+     - carry holds the header, the chunk word is in the read buffer
    * - 9
-     - shift by H' mod 64
+     - egress output register, the chunk word shifted by H' mod 64 behind
+       the header, ``m_axis_tvalid`` high
    * - 10
-     - egress output register, ``m_axis_tvalid`` high
+     - first beat taken by the traffic manager
 
-That is 10 cycles against the limit of 11, and no stage can be added on this
-path without removing another.
+Edge 0 is the edge that takes the last completion beat. ``m_axis_tvalid``
+rises after edge 9 and the first beat is taken at edge 10, against the limit
+of 11, and no stage can be added on this path without removing another. An
+RTL simulation of a8fce5a, in a scenario outside the bench, gave these edges
+for lone packets of 40, 65 and 300 bytes (H 64 and 128) on every cluster.
 
 A read leaves in the command register at edge e, its link is back in the
 rejoiner at e + 3 and its word at e + 4. The first read of a chunk asks for
@@ -244,6 +254,36 @@ the message's last beat, so the egress latency does not change. The worst case f
 free chunk in one slice. Then ingress writes that stripe on most cycles and
 the rejoiner's reads there are refused until ingress pauses. The oneslice
 bench run measures the egress rate for it.
+
+With free slots and chunks no packet is dropped at the 400GbE line rate, of
+any length, and the slower cases are those below. The figures come from RTL
+simulations of a8fce5a in scenarios outside the bench, with clusters that
+answer at once. Line rate means a packet every (max(L, 64) + 20) x 8 / 400 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Measured
+   * - line rate, 25 lengths from 1 to 16,383 bytes, H of 4, 64, 68 and 128,
+       random destinations
+     - no packet dropped
+   * - 65-byte packets at line rate to 4, 3 and 2 clusters in turn
+     - 2.04 cycles a packet out with none dropped; 2.78 out, falling behind;
+       179 of 600 dropped
+   * - one cluster's packets back to back (40 and 65 bytes)
+     - one every 8.1 and 8.4 cycles
+   * - one-beat packets back to back, one a cycle, to the clusters in turn
+     - 1.00 cycles each without payload; 2.00 with payload (H 4), and 335 of
+       1,600 dropped at admission; 1.49 for 1 to 64 bytes at H 4 or 64, and
+       80 of 1,600 dropped
+   * - 9,000-byte packets whose chunks are all in one row
+     - 1.00 beats a cycle alone, 0.71 to 1.00 while later packets are written
+       into that row (0.95 to 1.00 with chunks in both rows)
+
+A slice therefore takes a packet at most once every eight cycles, and
+line-rate 65-byte packets need their destinations spread over at least four
+clusters.
 
 Floorplan
 ---------
@@ -685,7 +725,8 @@ is idle and the rejoiner has sent its last packet. Only then does
 ``mbist_run`` rise. No completion can arrive during or after the test for an
 entry that the test destroyed, and a cluster that never answers keeps MBIST
 waiting. At the end the free lists, links and rings are reinitialized as at
-reset and status bit 17 is set.
+reset and status bit 17 is set, while registers and counters keep their
+values.
 
 Protocol models
 ---------------
