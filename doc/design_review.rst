@@ -133,8 +133,9 @@ corrected plan.
        rising-edge capture leaves nothing.
      - minor
      - None. The budget counts against the falling edge one period after
-       launch, where the chip's TAP network retimes ``tdo``, as the interface
-       and integration notes state.
+       launch, where the chip's TAP network retimes ``tdo``, as the
+       Anhinga-PBUF interface, section Test access port, and the
+       Anhinga-PBUF design plan, section Clocks and modes, state.
      - functional constraints and sign-off timing
    * - 16
      - The size limits are twice the cell estimates, so a design three times
@@ -151,8 +152,8 @@ corrected plan.
      - serious
      - A packet's first chunk goes to the row opposite its header, and a
        packet with payload is dropped when that row has no free chunk. Each
-       row has a queue in front of its chain, and admission needs four free
-       places in each.
+       row has a queue of three words in front of its chain, and admission
+       keeps room in each (the Anhinga-PBUF interface, Ingress stream).
      - drops (south row full: north-cluster packets dropped, south-cluster
        packets admitted, nothing admitted lost) and the splitter's unit test
        (queue overrun). From the ports the north drops cannot be told apart
@@ -186,9 +187,9 @@ corrected plan.
        link or first chunk beat of its packet still waits in the other row's
        queue, and a fast cluster lets the rejoiner read an unwritten link.
      - serious
-     - The splitter sends a descriptor at most four cycles ahead of its
+     - The splitter sends a descriptor at most three cycles ahead of its
        packet's last word in the other row. That word reaches its slice at
-       most seven cycles after the descriptor, and the shortest path from a
+       most six cycles after the descriptor, and the shortest path from a
        descriptor push to the first read of the packet is nine cycles.
      - by the bound in the Anhinga-PBUF interface, section Chain word
        formats; no bench run forces the nine-cycle path (planned)
