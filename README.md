@@ -97,7 +97,7 @@ signoff/pending.
 | Ingress rate, 65-byte packets: at most 2.0 cycles a packet | 2.000 | top `--only gatesim,bench,goals` run (goals 3 of 3), a28365b | met |
 | Egress rate, 65-byte packets: at most 2.0 cycles a packet | 2.000 (2.000 with random destinations and completion order) | same | met |
 | Drops in the sustained workload: 0 | 0 | same | met |
-| Egress latency, last completion beat to first beat: at most 11 cycles | 9 | same | met |
+| Egress latency, last completion beat to first beat: at most 11 cycles | first beat taken at edge 10, `m_axis_tvalid` high after edge 9, counting the edge that takes the last completion beat as edge 0 (the bench's figure, 9, counts to `m_axis_tvalid`) | same; the edges from an RTL simulation of a8fce5a | met |
 | Coverage: 90% of lines and branches | top: 99.79% of lines, 99.05% of branches; slice 99.62% and 99.25% | CI rehearsal on a clean clone of 7b93676 (top); slice whole sign-off, 690277e | met |
 | Mutants: 26 of 30, and 14 of 20 in control logic | top 27 of 30 (90%) and 19 of 20 (95%); slice 27 of 30 (90%) and 19 of 20 (95%) | `--only bench,mutants` on each level, 3d3f35f (runs/bench_03) | met; survivors listed below |
 | Slice size: about 24,000 cells (CHUNKS 32 to 64) | 19,819 cells at CHUNKS = 64; 216,619 over both levels (all_levels_cells) | slice whole sign-off, 0bead4e and 690277e; top levels check, a28365b | under plan; 64 is the largest accepted CHUNKS |
