@@ -231,8 +231,8 @@ module pbuf_splitter
   logic [8*FS_SLOT_W-1:0] status;
   logic [7:0]             freed;
   logic [9:0]             available;
-  logic [1:0]             row_ready;
-  logic [6:0]             openable;
+  logic [1:0]             row_open;
+  logic                   window_open;
   logic [6:0]             credit [8];
   logic [10:0]            committed;
 
@@ -274,9 +274,10 @@ module pbuf_splitter
   assign margin = $signed(headroom) - $signed({2'b00, committed})
                 - $signed({6'b0, split_admit ? split_commit : 7'd0});
   assign reserve_ok = (margin >= 0);
-  // Beyond the opposite-row rule, a packet with payload also needs a chunk
-  // that some slice can open. The count lags four grants, so we ask for five.
-  assign row_ok = !maybe_payload || (row_ready[!in_dest[2]] && openable >= 7'd5);
+  // A packet with payload needs a slice of the opposite row that can open its
+  // first chunk. One that may open more chunks also needs every slice to keep
+  // a listed entry free, which leaves a slice for its second chunk.
+  assign row_ok = !maybe_payload || (row_open[!in_dest[2]] && (in_last || window_open));
 
   assign in_admit = in_sop && credit_ok && reserve_ok && row_ok && queue_ok && !admit_stop;
   assign in_drop = in_sop && !in_admit;
@@ -308,6 +309,7 @@ module pbuf_splitter
   // split stage register
 
   logic         split_sop;
+  logic         split_opens;
   logic         split_last;
   logic         split_accept;
   logic         split_drop;
@@ -330,10 +332,12 @@ module pbuf_splitter
       split_valid <= 1'b0;
       split_admit <= 1'b0;
       split_drop <= 1'b0;
+      split_opens <= 1'b0;
     end else begin
       split_valid <= in_valid;
       split_admit <= in_admit;
       split_drop <= in_drop;
+      split_opens <= in_valid && in_accept && ((in_join && in_join_row == 2'd0) || (in_tail && in_tail_row == 2'd0));
     end
   end
 
@@ -414,7 +418,10 @@ module pbuf_splitter
     end
   end
 
-  assign prefer_south = (split_sop || !packet_opened) ? !split_dest[2] : !packet_current[8];
+  logic first_chunk;
+
+  assign first_chunk = split_sop || !packet_opened;
+  assign prefer_south = first_chunk ? !split_dest[2] : !packet_current[8];
 
   pbuf_alloc u_alloc (
     .clk          (clk),
@@ -423,14 +430,18 @@ module pbuf_splitter
     .resync       (resync),
     .request      (open_request),
     .prefer_south (prefer_south),
+    .bound        (first_chunk),
+    .opening      (split_opens),
     .granted      (open_granted),
     .chunk        (open_chunk),
     .available    (available),
-    .row_ready    (row_ready),
-    .openable     (openable)
+    .row_open     (row_open),
+    .window_open  (window_open)
   );
 
-  // a failed open ends the stored payload, and the packet is flagged truncated
+  // A failed open would end the stored payload and flag the packet truncated.
+  // Admission keeps a chunk openable for every admitted packet, which the
+  // checks below assert.
   assign open_failed = open_request && !open_granted;
   assign join_store = join_on && !(join_opens && !open_granted);
   assign tail_store = tail_on && !open_failed;
@@ -859,6 +870,9 @@ module pbuf_splitter
   always_ff @(posedge clk) begin
     if (reset_seen && rst_n) begin
       assert (!(push_header && push_join));
+      assert (!open_failed);
+      assert (!(open_granted && first_chunk && open_chunk[8] == split_dest[2]));
+      assert (!(split_opens == 1'b0 && open_request));
       for (int r = 0; r < 2; r++) begin
         assert (!(pending[r] && push_describe && push_dsc_slice[2] == r[0] && !push_describe_same));
       end
@@ -913,6 +927,9 @@ module pbuf_splitter
   always_ff @(posedge clk) begin
     if (reset_seen && rst_n) begin
       assert (!(split_double && (row_count[0] == 2'd2 || row_count[1] == 2'd2)));
+      for (int r = 0; r < 2; r++) begin
+        assert (!(row_count[r] == 2'd2 && !(push_join && push_tail)));
+      end
     end
   end
 
