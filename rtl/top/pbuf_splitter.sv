@@ -942,7 +942,20 @@ module pbuf_splitter
   assign north_out = ig_north;
   assign south_out = ig_south;
 
-  assign idle = !in_valid && !in_busy && !split_valid && !push_valid
+  // Only admitted work counts, so that a stream of dropped packets leaves the
+  // splitter idle. A first beat in the input stage is not counted, because it
+  // makes no grant and no word before the next cycle, which counts it.
+  logic push_live;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_live <= 1'b0;
+    end else begin
+      push_live <= split_valid && split_accept;
+    end
+  end
+
+  assign idle = !(in_busy && held_accept) && !(split_valid && split_accept) && !push_live
              && !pending[0] && !pending[1] && queue_empty[0] && queue_empty[1]
              && !(north_out.valid || north_out.lnk_valid || north_out.dsc_valid)
              && !(south_out.valid || south_out.lnk_valid || south_out.dsc_valid);
