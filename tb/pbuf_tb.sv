@@ -2234,6 +2234,243 @@ module pbuf_tb;
     tm_stall_period = 0;
   endtask
 
+  // Admission counters of one cluster against the scoreboard
+  task automatic check_cluster_counts(input int unsigned n, input string when);
+    logic [31:0] admitted;
+    logic [31:0] dropped;
+    apb_read(REG_ADMIT_CNT + 12'(4 * n), admitted);
+    apb_read(REG_DROP_CNT + 12'(4 * n), dropped);
+    if (admitted !== tally_admit[n] || dropped !== tally_drop[n])
+      fail($sformatf("%s: ADMIT_CNT[%0d] %0d and DROP_CNT[%0d] %0d, but cluster %0d received %0d and %0d never reached it",
+                     when, n, admitted, n, dropped, n, tally_admit[n], tally_drop[n]));
+  endtask
+
+  // Whatever cluster n has not received once it is empty was dropped at
+  // ingress. The other clusters may still hold their entries.
+  task automatic settle_cluster(input int unsigned n, input int unsigned limit);
+    packet p;
+    wait_ingress_idle();
+    wait_cycles(100);
+    wait_left(n, limit);
+    wait_cycles(100);
+    wait_left(n, limit);
+    while (sent_queue[n].size() > 0) begin
+      p = sent_queue[n].pop_front();
+      p.state = PKT_INGRESS_DROPPED;
+      tally_drop[n]++;
+      total_ingress_dropped++;
+      if (p.must_admit) fail($sformatf("%s was dropped at ingress with resources free", p.describe()));
+    end
+  endtask
+
+  // Cycle in which each watched packet left the block
+  packet           watched [$];
+  longint unsigned watched_left [int unsigned];
+
+  always @(posedge clk) begin
+    foreach (watched[i]) begin
+      if (watched[i].state == PKT_TRANSMITTED && !watched_left.exists(watched[i].id)) watched_left[watched[i].id] = cycle;
+    end
+  end
+
+  // Free chunks in all and in the south row. Only a packet's first chunk is
+  // bound to the row opposite its header, so the south count is kept as a
+  // range, which every admission and drop narrows.
+  localparam int unsigned ROW_CHUNKS = TOTAL_CHUNKS / 2;
+
+  int unsigned free_chunks = TOTAL_CHUNKS;
+  int unsigned south_low = ROW_CHUNKS;
+  int unsigned south_high = ROW_CHUNKS;
+
+  function automatic void rows_reset();
+    free_chunks = TOTAL_CHUNKS;
+    south_low = ROW_CHUNKS;
+    south_high = ROW_CHUNKS;
+  endfunction
+
+  function automatic void rows_limit();
+    if (south_high > free_chunks) south_high = free_chunks;
+    if (south_high > ROW_CHUNKS) south_high = ROW_CHUNKS;
+    if (free_chunks > ROW_CHUNKS && south_low < free_chunks - ROW_CHUNKS) south_low = free_chunks - ROW_CHUNKS;
+  endfunction
+
+  // Judge one packet with the block quiet and no cluster answering, so
+  // that every chunk taken so far is still held.
+  function automatic void judge_admission(packet p, int unsigned reserve, string what, inout int unsigned wrong);
+    bit admitted;
+    bit north_header;
+    bit slots_full;
+    int unsigned chunks;
+    int unsigned opposite_low;
+    int unsigned opposite_high;
+    string row;
+
+    admitted = p.state == PKT_DELIVERED;
+    north_header = p.cluster < 4;
+    row = north_header ? "south" : "north";
+    chunks = chunks_of(p.pay_len);
+    slots_full = pending[p.cluster].size() - admitted >= HEADER_SLOTS;
+    opposite_low = north_header ? south_low : free_chunks - south_high;
+    opposite_high = north_header ? south_high : free_chunks - south_low;
+
+    if (admitted) begin
+      if (slots_full || free_chunks < reserve || (chunks > 0 && opposite_high == 0)) begin
+        wrong++;
+        fail($sformatf("%s: %s admitted with %0d chunks free (at most %0d in the %s row), RESERVE %0d",
+                       what, p.describe(), free_chunks, opposite_high, row, reserve));
+      end
+      if (chunks == 0) return;
+      if (north_header) begin
+        if (south_low == 0) south_low = 1;
+        south_low = (south_low > chunks) ? south_low - chunks : 0;
+        if (south_high > 0) south_high--;
+      end else begin
+        if (south_high + 1 > free_chunks) south_high = (free_chunks > 0) ? free_chunks - 1 : 0;
+        south_low = (south_low > chunks - 1) ? south_low - (chunks - 1) : 0;
+      end
+      free_chunks = (free_chunks > chunks) ? free_chunks - chunks : 0;
+    end else if (!slots_full && free_chunks >= reserve && chunks > 0) begin
+      if (opposite_low > 0) begin
+        wrong++;
+        fail($sformatf("%s: %s dropped with %0d chunks free, at least %0d of them in the %s row opposite its header, RESERVE %0d",
+                       what, p.describe(), free_chunks, opposite_low, row, reserve));
+      end else if (north_header) begin
+        south_high = 0;
+      end else begin
+        south_low = free_chunks;
+      end
+    end
+    rows_limit();
+  endfunction
+
+  // One packet after the last has been taken and a quiet gap
+  task automatic send_judged(input int unsigned length, input int unsigned cluster, input int unsigned reserve,
+                             input int unsigned gap, input string what, inout int unsigned wrong, inout int unsigned admitted);
+    packet p;
+    int unsigned waited;
+    p = send(length, 0, cluster);
+    wait_ingress_idle();
+    waited = 0;
+    while (p.state == PKT_SENT && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited < gap) wait_cycles(gap - waited);
+    if (p.state == PKT_DELIVERED) admitted++;
+    judge_admission(p, reserve, what, wrong);
+  endtask
+
+  // Every chunk in north slice 3 after one-chunk packets of the south
+  // clusters fill the north row and cluster 7 gives its own back
+  task automatic test_first_chunk();
+    packet p;
+    packet probes [$];
+    int unsigned rounds;
+    int unsigned admitted;
+    int unsigned dropped;
+    int unsigned held;
+    int unsigned slot_free_drops;
+    int unsigned wrong;
+    int unsigned accepted;
+
+    clusters_prompt();
+    drop_pct = 0;
+    rewrite_pct = 0;
+    set_reserve(1);
+    set_hlen(1, 4);
+
+    // north row filled by the south clusters
+    for (int n = 0; n < CLUSTERS; n++) answer_budget[n] = 0;
+    for (int i = 0; i < 4 * CHUNKS_PER_SLICE; i++) begin
+      p = send(urange(65, 320), 0, 4 + i % 4);
+      p.must_admit = 1'b1;
+    end
+    wait_ingress_idle();
+    wait_cycles(200);
+    for (int n = 4; n < CLUSTERS; n++) begin
+      if (pending[n].size() != CHUNKS_PER_SLICE)
+        fail($sformatf("cluster %0d holds %0d entries after the north row was filled, expected %0d",
+                       n, pending[n].size(), CHUNKS_PER_SLICE));
+    end
+
+    // cluster 7 answers at once from here on
+    answer_budget[7] = -1;
+    wait_left(7, 3000);
+    wait_cycles(50);
+
+    // One-beat packets, one a cycle, put exactly one word into each row's
+    // chain, so no queue backlog builds and every listed rule admits them.
+    probes.delete();
+    for (int i = 0; i < 40; i++) begin
+      p = send(urange(5, 64), 1, 7);
+      probes.push_back(p);
+    end
+    settle_cluster(7, 3000);
+    admitted = 0;
+    foreach (probes[i]) if (probes[i].state == PKT_TRANSMITTED) admitted++;
+    $display("one-beat packets into north slice 3: %0d of %0d admitted", admitted, probes.size());
+    if (admitted != probes.size())
+      fail($sformatf("%0d of %0d one-beat packets for cluster 7 admitted with slots, north chunks and queue room free",
+                     admitted, probes.size()));
+    check_cluster_counts(7, "after the one-beat packets");
+
+    // Rounds of mixed one- and two-beat packets. Drops for header slots
+    // and queue room depend on the rate, so only the outcome is checked.
+    rounds = 4;
+    void'($value$plusargs("rounds=%d", rounds));
+    for (int round = 0; round < rounds; round++) begin
+      probes.delete();
+      for (int i = 0; i < 200; i++) begin
+        p = send(chance(35) ? urange(69, 128) : urange(5, 64), 1, 7);
+        probes.push_back(p);
+      end
+      watched = probes;
+      settle_cluster(7, 5000);
+      watched.delete();
+
+      // A packet that left 16 cycles before a first beat has given its
+      // slot back by then, so such drops had a slot and a north chunk.
+      admitted = 0;
+      dropped = 0;
+      slot_free_drops = 0;
+      foreach (probes[d]) begin
+        if (probes[d].state == PKT_TRANSMITTED) admitted++;
+        if (probes[d].state != PKT_INGRESS_DROPPED) continue;
+        dropped++;
+        held = 0;
+        foreach (probes[a]) begin
+          if (probes[a].state == PKT_TRANSMITTED && probes[a].first_cycle < probes[d].first_cycle
+              && watched_left[probes[a].id] + 16 > probes[d].first_cycle) held++;
+        end
+        if (held < HEADER_SLOTS) slot_free_drops++;
+      end
+      watched_left.delete();
+      $display("round %0d: %0d of %0d packets left, %0d dropped at ingress, %0d of them with a header slot free",
+               round, admitted, probes.size(), dropped, slot_free_drops);
+      check_cluster_counts(7, $sformatf("after round %0d", round));
+    end
+
+    // Every packet here has one chunk, so with cluster 7 holding the same
+    // one-beat packets each row's free count is known exactly. The north
+    // clusters must then fill every south chunk, and a first chunk that
+    // went into the south row shows as a drop.
+    answer_budget[7] = 0;
+    for (int i = 0; i < 40; i++) p = send(urange(5, 64), 1, 7);
+    wait_ingress_idle();
+    wait_cycles(200);
+    admitted = pending[7].size();
+    rows_reset();
+    free_chunks = TOTAL_CHUNKS - 3 * CHUNKS_PER_SLICE - admitted;
+    rows_limit();
+    wrong = 0;
+    accepted = 0;
+    for (int i = 0; i < ROW_CHUNKS; i++) send_judged(urange(65, 320), i % 4, 1, 10, "south row census", wrong, accepted);
+    $display("south row census: %0d of %0d one-chunk packets admitted after cluster 7 took %0d of 40 one-beat packets",
+             accepted, ROW_CHUNKS, admitted);
+    set_hlen(1, HLEN_DEFAULT);
+    set_reserve(RESERVE_DEFAULT);
+  endtask
+
   // watchdog
   initial begin
     int unsigned limit_us;
@@ -2299,6 +2536,7 @@ module pbuf_tb;
       "mbist":    test_mbist();
       "tap":      test_tap();
       "random":   test_random();
+      "first_chunk":   test_first_chunk();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
