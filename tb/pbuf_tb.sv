@@ -2471,6 +2471,48 @@ module pbuf_tb;
     set_reserve(RESERVE_DEFAULT);
   endtask
 
+  task automatic test_reserve_floor();
+    int unsigned order [8];
+    int unsigned wrong;
+    int unsigned admitted;
+
+    clusters_prompt();
+    drop_pct = 0;
+    rewrite_pct = 0;
+    rows_reset();
+
+    // three chunks each take 504 of 512 chunks
+    set_reserve(3);
+    for (int n = 0; n < CLUSTERS; n++) answer_budget[n] = 0;
+    wrong = 0;
+    admitted = 0;
+    for (int i = 0; i < 168; i++) send_judged(urange(577, 832), i % CLUSTERS, 3, 20, "RESERVE 3 fill", wrong, admitted);
+    $display("RESERVE 3: %0d of 168 three-chunk packets admitted, %0d chunks free, %0d to %0d of them south",
+             admitted, free_chunks, south_low, south_high);
+
+    // one-chunk packets alternating between the rows
+    order = '{0, 3, 6, 1, 4, 7, 2, 5};
+    admitted = 0;
+    foreach (order[i]) send_judged(urange(65, 265), order[i], 3, 40, "RESERVE 3", wrong, admitted);
+    $display("RESERVE 3: %0d of 8 one-chunk packets admitted, %0d chunks free, %0d judged against the rule",
+             admitted, free_chunks, wrong);
+    drain(20000);
+    settle_scoreboard();
+
+    // south row filled, then the north row to its last chunk
+    rows_reset();
+    set_reserve(1);
+    for (int n = 0; n < CLUSTERS; n++) answer_budget[n] = 0;
+    wrong = 0;
+    admitted = 0;
+    for (int i = 0; i < 2 * ROW_CHUNKS; i++) send_judged(urange(65, 265), (i < ROW_CHUNKS) ? i % 4 : 4 + i % 4, 1, 20, "RESERVE 1", wrong, admitted);
+    $display("RESERVE 1: %0d of %0d one-chunk packets admitted, %0d chunks free, %0d judged against the rule",
+             admitted, 2 * ROW_CHUNKS, free_chunks, wrong);
+    drain(40000);
+    settle_scoreboard();
+    set_reserve(RESERVE_DEFAULT);
+  endtask
+
   // watchdog
   initial begin
     int unsigned limit_us;
@@ -2537,6 +2579,7 @@ module pbuf_tb;
       "tap":      test_tap();
       "random":   test_random();
       "first_chunk":   test_first_chunk();
+      "reserve_floor": test_reserve_floor();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
