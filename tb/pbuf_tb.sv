@@ -2513,6 +2513,148 @@ module pbuf_tb;
     set_reserve(RESERVE_DEFAULT);
   endtask
 
+  // Two-beat packets to random clusters with a fixed idle gap, sent until
+  // traffic_on falls. Each packet waits for the last beat of the one before.
+  bit traffic_on = 1'b0;
+  bit traffic_done = 1'b1;
+
+  task automatic paced_traffic(input int unsigned gap);
+    packet p;
+    traffic_done = 1'b0;
+    while (traffic_on) begin
+      p = send(urange(65, 128), 0, urange(0, CLUSTERS - 1));
+      do @(negedge clk); while (p.last_cycle == 0);
+      repeat (gap - 1) @(negedge clk);
+    end
+    traffic_done = 1'b1;
+  endtask
+
+  // The rings drain in a few hundred cycles at this load and March C- takes
+  // 2,560 cycles on the payload macros. 440 cycles more cover the start,
+  // the reinitialization and the polling.
+  localparam int unsigned MBIST_DRAIN_CYCLES = 500;
+  localparam int unsigned MARCH_CYCLES = 2560;
+  localparam int unsigned MBIST_BOUND = MBIST_DRAIN_CYCLES + MARCH_CYCLES + 440;
+
+  task automatic mbist_under_traffic(input int unsigned gap);
+    logic [31:0] status;
+    longint unsigned start;
+    longint unsigned written;
+    longint unsigned read_start;
+    longint unsigned last_busy;
+    longint unsigned idle_from;
+    longint unsigned stopped;
+    int unsigned early_packets;
+    int unsigned held_packets;
+    int unsigned late_packets;
+    int unsigned wrong;
+    bit busy_seen;
+
+    clusters_prompt();
+    for (int n = 0; n < CLUSTERS; n++) answer_delay_max[n] = 2;
+    drop_pct = 0;
+    rewrite_pct = 0;
+    tm_ready_pct = 100;
+    ingress_log.delete();
+    log_ingress = 1'b1;
+    traffic_on = 1'b1;
+    fork
+      paced_traffic(gap);
+    join_none
+    wait_cycles(300);
+
+    // start, then poll until the test ends or the bound passes
+    start = cycle;
+    apb_write(REG_MBIST_CTRL, 32'd1);
+    written = cycle;
+    busy_seen = 1'b0;
+    last_busy = written;
+    do begin
+      read_start = cycle;
+      apb_read(REG_MBIST_STATUS, status);
+      check_mbist_progress(status);
+      if (status[STATUS_BUSY] === 1'b1) begin
+        busy_seen = 1'b1;
+        last_busy = read_start;
+      end
+    end while ((status[STATUS_BUSY] === 1'b1 || !busy_seen) && cycle - start < MBIST_BOUND);
+    idle_from = cycle;
+    if (!busy_seen) fail($sformatf("MBIST_STATUS %h, never busy after the start with an idle gap of %0d", status, gap));
+
+    // Past the bound the stream pauses until the test ends, so that the
+    // rest of the case still runs.
+    if (status[STATUS_BUSY] !== 1'b0) begin
+      fail($sformatf("MBIST_STATUS %h %0d cycles after the start with packets every %0d cycles, expected done within %0d",
+                     status, cycle - start, gap + 2, MBIST_BOUND));
+      traffic_on = 1'b0;
+      while (!traffic_done) @(posedge clk);
+      stopped = cycle;
+      do begin
+        read_start = cycle;
+        apb_read(REG_MBIST_STATUS, status);
+        check_mbist_progress(status);
+        if (status[STATUS_BUSY] === 1'b1) last_busy = read_start;
+      end while (status[STATUS_BUSY] === 1'b1 && cycle - stopped < 20000);
+      idle_from = cycle;
+      $display("MBIST with an idle gap of %0d: traffic paused %0d cycles after the start, test ended %0d cycles later",
+               gap, stopped - start, cycle - stopped);
+      traffic_on = 1'b1;
+      fork
+        paced_traffic(gap);
+      join_none
+    end else begin
+      $display("MBIST with an idle gap of %0d ended within %0d cycles of the start", gap, cycle - start);
+    end
+    check_mbist_status(status, 8'h00, $sformatf("after a start under traffic with an idle gap of %0d", gap), 1'b0);
+
+    // traffic goes on after the test
+    wait_cycles(1000);
+    traffic_on = 1'b0;
+    while (!traffic_done) @(posedge clk);
+    log_ingress = 1'b0;
+    drain(20000);
+    settle_scoreboard();
+
+    // Packets that began between the write and the last busy read must
+    // be dropped, and those before the start or after the end must leave.
+    early_packets = 0;
+    held_packets = 0;
+    late_packets = 0;
+    wrong = 0;
+    foreach (ingress_log[i]) begin
+      if (ingress_log[i].first_cycle < start || ingress_log[i].first_cycle > idle_from) begin
+        if (ingress_log[i].first_cycle < start) early_packets++;
+        else late_packets++;
+        if (ingress_log[i].state != PKT_TRANSMITTED) begin
+          wrong++;
+          if (wrong <= 5)
+            fail($sformatf("%s, first beat at cycle %0d, in state %s, expected transmitted (MBIST from %0d to %0d)",
+                           ingress_log[i].describe(), ingress_log[i].first_cycle, ingress_log[i].state.name(),
+                           start, idle_from));
+        end
+      end else if (ingress_log[i].first_cycle > written && ingress_log[i].first_cycle < last_busy) begin
+        held_packets++;
+        if (ingress_log[i].state != PKT_INGRESS_DROPPED) begin
+          wrong++;
+          if (wrong <= 5)
+            fail($sformatf("%s, first beat at cycle %0d, in state %s while MBIST was busy (%0d to %0d)",
+                           ingress_log[i].describe(), ingress_log[i].first_cycle, ingress_log[i].state.name(),
+                           written, last_busy));
+        end
+      end
+    end
+    $display("idle gap %0d: %0d packets before the start, %0d while MBIST was busy, %0d after it, %0d in the wrong state",
+             gap, early_packets, held_packets, late_packets, wrong);
+    if (late_packets == 0) fail($sformatf("no packet followed MBIST with an idle gap of %0d", gap));
+    check_counters($sformatf("after MBIST under traffic with an idle gap of %0d", gap));
+    ingress_log.delete();
+  endtask
+
+  task automatic test_mbist_traffic();
+    mbist_under_traffic(1);
+    mbist_under_traffic(2);
+  endtask
+
   // watchdog
   initial begin
     int unsigned limit_us;
@@ -2580,6 +2722,7 @@ module pbuf_tb;
       "random":   test_random();
       "first_chunk":   test_first_chunk();
       "reserve_floor": test_reserve_floor();
+      "mbist_traffic": test_mbist_traffic();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
