@@ -2234,6 +2234,427 @@ module pbuf_tb;
     tm_stall_period = 0;
   endtask
 
+  // Admission counters of one cluster against the scoreboard
+  task automatic check_cluster_counts(input int unsigned n, input string when);
+    logic [31:0] admitted;
+    logic [31:0] dropped;
+    apb_read(REG_ADMIT_CNT + 12'(4 * n), admitted);
+    apb_read(REG_DROP_CNT + 12'(4 * n), dropped);
+    if (admitted !== tally_admit[n] || dropped !== tally_drop[n])
+      fail($sformatf("%s: ADMIT_CNT[%0d] %0d and DROP_CNT[%0d] %0d, but cluster %0d received %0d and %0d never reached it",
+                     when, n, admitted, n, dropped, n, tally_admit[n], tally_drop[n]));
+  endtask
+
+  // Whatever cluster n has not received once it is empty was dropped at
+  // ingress. The other clusters may still hold their entries.
+  task automatic settle_cluster(input int unsigned n, input int unsigned limit);
+    packet p;
+    wait_ingress_idle();
+    wait_cycles(100);
+    wait_left(n, limit);
+    wait_cycles(100);
+    wait_left(n, limit);
+    while (sent_queue[n].size() > 0) begin
+      p = sent_queue[n].pop_front();
+      p.state = PKT_INGRESS_DROPPED;
+      tally_drop[n]++;
+      total_ingress_dropped++;
+      if (p.must_admit) fail($sformatf("%s was dropped at ingress with resources free", p.describe()));
+    end
+  endtask
+
+  // Cycle in which each watched packet left the block
+  packet           watched [$];
+  longint unsigned watched_left [int unsigned];
+
+  always @(posedge clk) begin
+    foreach (watched[i]) begin
+      if (watched[i].state == PKT_TRANSMITTED && !watched_left.exists(watched[i].id)) watched_left[watched[i].id] = cycle;
+    end
+  end
+
+  // Free chunks in all and in the south row. Only a packet's first chunk is
+  // bound to the row opposite its header, so the south count is kept as a
+  // range, which every admission and drop narrows.
+  localparam int unsigned ROW_CHUNKS = TOTAL_CHUNKS / 2;
+
+  int unsigned free_chunks = TOTAL_CHUNKS;
+  int unsigned south_low = ROW_CHUNKS;
+  int unsigned south_high = ROW_CHUNKS;
+
+  function automatic void rows_reset();
+    free_chunks = TOTAL_CHUNKS;
+    south_low = ROW_CHUNKS;
+    south_high = ROW_CHUNKS;
+  endfunction
+
+  function automatic void rows_limit();
+    if (south_high > free_chunks) south_high = free_chunks;
+    if (south_high > ROW_CHUNKS) south_high = ROW_CHUNKS;
+    if (free_chunks > ROW_CHUNKS && south_low < free_chunks - ROW_CHUNKS) south_low = free_chunks - ROW_CHUNKS;
+  endfunction
+
+  // Judge one packet with the block quiet and no cluster answering, so
+  // that every chunk taken so far is still held.
+  function automatic void judge_admission(packet p, int unsigned reserve, string what, inout int unsigned wrong);
+    bit admitted;
+    bit north_header;
+    bit slots_full;
+    int unsigned chunks;
+    int unsigned opposite_low;
+    int unsigned opposite_high;
+    string row;
+
+    admitted = p.state == PKT_DELIVERED;
+    north_header = p.cluster < 4;
+    row = north_header ? "south" : "north";
+    chunks = chunks_of(p.pay_len);
+    slots_full = pending[p.cluster].size() - admitted >= HEADER_SLOTS;
+    opposite_low = north_header ? south_low : free_chunks - south_high;
+    opposite_high = north_header ? south_high : free_chunks - south_low;
+
+    if (admitted) begin
+      if (slots_full || free_chunks < reserve || (chunks > 0 && opposite_high == 0)) begin
+        wrong++;
+        fail($sformatf("%s: %s admitted with %0d chunks free (at most %0d in the %s row), RESERVE %0d",
+                       what, p.describe(), free_chunks, opposite_high, row, reserve));
+      end
+      if (chunks == 0) return;
+      if (north_header) begin
+        if (south_low == 0) south_low = 1;
+        south_low = (south_low > chunks) ? south_low - chunks : 0;
+        if (south_high > 0) south_high--;
+      end else begin
+        if (south_high + 1 > free_chunks) south_high = (free_chunks > 0) ? free_chunks - 1 : 0;
+        south_low = (south_low > chunks - 1) ? south_low - (chunks - 1) : 0;
+      end
+      free_chunks = (free_chunks > chunks) ? free_chunks - chunks : 0;
+    end else if (!slots_full && free_chunks >= reserve && chunks > 0) begin
+      if (opposite_low > 0) begin
+        wrong++;
+        fail($sformatf("%s: %s dropped with %0d chunks free, at least %0d of them in the %s row opposite its header, RESERVE %0d",
+                       what, p.describe(), free_chunks, opposite_low, row, reserve));
+      end else if (north_header) begin
+        south_high = 0;
+      end else begin
+        south_low = free_chunks;
+      end
+    end
+    rows_limit();
+  endfunction
+
+  // One packet after the last has been taken and a quiet gap
+  task automatic send_judged(input int unsigned length, input int unsigned cluster, input int unsigned reserve,
+                             input int unsigned gap, input string what, inout int unsigned wrong, inout int unsigned admitted);
+    packet p;
+    int unsigned waited;
+    p = send(length, 0, cluster);
+    wait_ingress_idle();
+    waited = 0;
+    while (p.state == PKT_SENT && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited < gap) wait_cycles(gap - waited);
+    if (p.state == PKT_DELIVERED) admitted++;
+    judge_admission(p, reserve, what, wrong);
+  endtask
+
+  // Every chunk in north slice 3 after one-chunk packets of the south
+  // clusters fill the north row and cluster 7 gives its own back
+  task automatic test_first_chunk();
+    packet p;
+    packet probes [$];
+    int unsigned rounds;
+    int unsigned admitted;
+    int unsigned dropped;
+    int unsigned held;
+    int unsigned slot_free_drops;
+    int unsigned wrong;
+    int unsigned accepted;
+
+    clusters_prompt();
+    drop_pct = 0;
+    rewrite_pct = 0;
+    set_reserve(1);
+    set_hlen(1, 4);
+
+    // north row filled by the south clusters
+    for (int n = 0; n < CLUSTERS; n++) answer_budget[n] = 0;
+    for (int i = 0; i < 4 * CHUNKS_PER_SLICE; i++) begin
+      p = send(urange(65, 320), 0, 4 + i % 4);
+      p.must_admit = 1'b1;
+    end
+    wait_ingress_idle();
+    wait_cycles(200);
+    for (int n = 4; n < CLUSTERS; n++) begin
+      if (pending[n].size() != CHUNKS_PER_SLICE)
+        fail($sformatf("cluster %0d holds %0d entries after the north row was filled, expected %0d",
+                       n, pending[n].size(), CHUNKS_PER_SLICE));
+    end
+
+    // cluster 7 answers at once from here on
+    answer_budget[7] = -1;
+    wait_left(7, 3000);
+    wait_cycles(50);
+
+    // One-beat packets, one a cycle, put exactly one word into each row's
+    // chain, so no queue backlog builds and every listed rule admits them.
+    probes.delete();
+    for (int i = 0; i < 40; i++) begin
+      p = send(urange(5, 64), 1, 7);
+      probes.push_back(p);
+    end
+    settle_cluster(7, 3000);
+    admitted = 0;
+    foreach (probes[i]) if (probes[i].state == PKT_TRANSMITTED) admitted++;
+    $display("one-beat packets into north slice 3: %0d of %0d admitted", admitted, probes.size());
+    if (admitted != probes.size())
+      fail($sformatf("%0d of %0d one-beat packets for cluster 7 admitted with slots, north chunks and queue room free",
+                     admitted, probes.size()));
+    check_cluster_counts(7, "after the one-beat packets");
+
+    // Rounds of mixed one- and two-beat packets. Drops for header slots
+    // and queue room depend on the rate, so only the outcome is checked.
+    rounds = 4;
+    void'($value$plusargs("rounds=%d", rounds));
+    for (int round = 0; round < rounds; round++) begin
+      probes.delete();
+      for (int i = 0; i < 200; i++) begin
+        p = send(chance(35) ? urange(69, 128) : urange(5, 64), 1, 7);
+        probes.push_back(p);
+      end
+      watched = probes;
+      settle_cluster(7, 5000);
+      watched.delete();
+
+      // A packet that left 16 cycles before a first beat has given its
+      // slot back by then, so such drops had a slot and a north chunk.
+      admitted = 0;
+      dropped = 0;
+      slot_free_drops = 0;
+      foreach (probes[d]) begin
+        if (probes[d].state == PKT_TRANSMITTED) admitted++;
+        if (probes[d].state != PKT_INGRESS_DROPPED) continue;
+        dropped++;
+        held = 0;
+        foreach (probes[a]) begin
+          if (probes[a].state == PKT_TRANSMITTED && probes[a].first_cycle < probes[d].first_cycle
+              && watched_left[probes[a].id] + 16 > probes[d].first_cycle) held++;
+        end
+        if (held < HEADER_SLOTS) slot_free_drops++;
+      end
+      watched_left.delete();
+      $display("round %0d: %0d of %0d packets left, %0d dropped at ingress, %0d of them with a header slot free",
+               round, admitted, probes.size(), dropped, slot_free_drops);
+      check_cluster_counts(7, $sformatf("after round %0d", round));
+    end
+
+    // Every packet here has one chunk, so with cluster 7 holding the same
+    // one-beat packets each row's free count is known exactly. The north
+    // clusters must then fill every south chunk, and a first chunk that
+    // went into the south row shows as a drop.
+    answer_budget[7] = 0;
+    for (int i = 0; i < 40; i++) p = send(urange(5, 64), 1, 7);
+    wait_ingress_idle();
+    wait_cycles(200);
+    admitted = pending[7].size();
+    rows_reset();
+    free_chunks = TOTAL_CHUNKS - 3 * CHUNKS_PER_SLICE - admitted;
+    rows_limit();
+    wrong = 0;
+    accepted = 0;
+    for (int i = 0; i < ROW_CHUNKS; i++) send_judged(urange(65, 320), i % 4, 1, 10, "south row census", wrong, accepted);
+    $display("south row census: %0d of %0d one-chunk packets admitted after cluster 7 took %0d of 40 one-beat packets",
+             accepted, ROW_CHUNKS, admitted);
+    set_hlen(1, HLEN_DEFAULT);
+    set_reserve(RESERVE_DEFAULT);
+  endtask
+
+  task automatic test_reserve_floor();
+    int unsigned order [8];
+    int unsigned wrong;
+    int unsigned admitted;
+
+    clusters_prompt();
+    drop_pct = 0;
+    rewrite_pct = 0;
+    rows_reset();
+
+    // three chunks each take 504 of 512 chunks
+    set_reserve(3);
+    for (int n = 0; n < CLUSTERS; n++) answer_budget[n] = 0;
+    wrong = 0;
+    admitted = 0;
+    for (int i = 0; i < 168; i++) send_judged(urange(577, 832), i % CLUSTERS, 3, 20, "RESERVE 3 fill", wrong, admitted);
+    $display("RESERVE 3: %0d of 168 three-chunk packets admitted, %0d chunks free, %0d to %0d of them south",
+             admitted, free_chunks, south_low, south_high);
+
+    // one-chunk packets alternating between the rows
+    order = '{0, 3, 6, 1, 4, 7, 2, 5};
+    admitted = 0;
+    foreach (order[i]) send_judged(urange(65, 265), order[i], 3, 40, "RESERVE 3", wrong, admitted);
+    $display("RESERVE 3: %0d of 8 one-chunk packets admitted, %0d chunks free, %0d judged against the rule",
+             admitted, free_chunks, wrong);
+    drain(20000);
+    settle_scoreboard();
+
+    // south row filled, then the north row to its last chunk
+    rows_reset();
+    set_reserve(1);
+    for (int n = 0; n < CLUSTERS; n++) answer_budget[n] = 0;
+    wrong = 0;
+    admitted = 0;
+    for (int i = 0; i < 2 * ROW_CHUNKS; i++) send_judged(urange(65, 265), (i < ROW_CHUNKS) ? i % 4 : 4 + i % 4, 1, 20, "RESERVE 1", wrong, admitted);
+    $display("RESERVE 1: %0d of %0d one-chunk packets admitted, %0d chunks free, %0d judged against the rule",
+             admitted, 2 * ROW_CHUNKS, free_chunks, wrong);
+    drain(40000);
+    settle_scoreboard();
+    set_reserve(RESERVE_DEFAULT);
+  endtask
+
+  // Two-beat packets to random clusters with a fixed idle gap, sent until
+  // traffic_on falls. Each packet waits for the last beat of the one before.
+  bit traffic_on = 1'b0;
+  bit traffic_done = 1'b1;
+
+  task automatic paced_traffic(input int unsigned gap);
+    packet p;
+    traffic_done = 1'b0;
+    while (traffic_on) begin
+      p = send(urange(65, 128), 0, urange(0, CLUSTERS - 1));
+      do @(negedge clk); while (p.last_cycle == 0);
+      repeat (gap - 1) @(negedge clk);
+    end
+    traffic_done = 1'b1;
+  endtask
+
+  // The rings drain in a few hundred cycles at this load and March C- takes
+  // 2,560 cycles on the payload macros. 440 cycles more cover the start,
+  // the reinitialization and the polling.
+  localparam int unsigned MBIST_DRAIN_CYCLES = 500;
+  localparam int unsigned MARCH_CYCLES = 2560;
+  localparam int unsigned MBIST_BOUND = MBIST_DRAIN_CYCLES + MARCH_CYCLES + 440;
+
+  task automatic mbist_under_traffic(input int unsigned gap);
+    logic [31:0] status;
+    longint unsigned start;
+    longint unsigned written;
+    longint unsigned read_start;
+    longint unsigned last_busy;
+    longint unsigned idle_from;
+    longint unsigned stopped;
+    int unsigned early_packets;
+    int unsigned held_packets;
+    int unsigned late_packets;
+    int unsigned wrong;
+    bit busy_seen;
+
+    clusters_prompt();
+    for (int n = 0; n < CLUSTERS; n++) answer_delay_max[n] = 2;
+    drop_pct = 0;
+    rewrite_pct = 0;
+    tm_ready_pct = 100;
+    ingress_log.delete();
+    log_ingress = 1'b1;
+    traffic_on = 1'b1;
+    fork
+      paced_traffic(gap);
+    join_none
+    wait_cycles(300);
+
+    // start, then poll until the test ends or the bound passes
+    start = cycle;
+    apb_write(REG_MBIST_CTRL, 32'd1);
+    written = cycle;
+    busy_seen = 1'b0;
+    last_busy = written;
+    do begin
+      read_start = cycle;
+      apb_read(REG_MBIST_STATUS, status);
+      check_mbist_progress(status);
+      if (status[STATUS_BUSY] === 1'b1) begin
+        busy_seen = 1'b1;
+        last_busy = read_start;
+      end
+    end while ((status[STATUS_BUSY] === 1'b1 || !busy_seen) && cycle - start < MBIST_BOUND);
+    idle_from = cycle;
+    if (!busy_seen) fail($sformatf("MBIST_STATUS %h, never busy after the start with an idle gap of %0d", status, gap));
+
+    // Past the bound the stream pauses until the test ends, so that the
+    // rest of the case still runs.
+    if (status[STATUS_BUSY] !== 1'b0) begin
+      fail($sformatf("MBIST_STATUS %h %0d cycles after the start with packets every %0d cycles, expected done within %0d",
+                     status, cycle - start, gap + 2, MBIST_BOUND));
+      traffic_on = 1'b0;
+      while (!traffic_done) @(posedge clk);
+      stopped = cycle;
+      do begin
+        read_start = cycle;
+        apb_read(REG_MBIST_STATUS, status);
+        check_mbist_progress(status);
+        if (status[STATUS_BUSY] === 1'b1) last_busy = read_start;
+      end while (status[STATUS_BUSY] === 1'b1 && cycle - stopped < 20000);
+      idle_from = cycle;
+      $display("MBIST with an idle gap of %0d: traffic paused %0d cycles after the start, test ended %0d cycles later",
+               gap, stopped - start, cycle - stopped);
+      traffic_on = 1'b1;
+      fork
+        paced_traffic(gap);
+      join_none
+    end else begin
+      $display("MBIST with an idle gap of %0d ended within %0d cycles of the start", gap, cycle - start);
+    end
+    check_mbist_status(status, 8'h00, $sformatf("after a start under traffic with an idle gap of %0d", gap), 1'b0);
+
+    // traffic goes on after the test
+    wait_cycles(1000);
+    traffic_on = 1'b0;
+    while (!traffic_done) @(posedge clk);
+    log_ingress = 1'b0;
+    drain(20000);
+    settle_scoreboard();
+
+    // Packets that began between the write and the last busy read must
+    // be dropped, and those before the start or after the end must leave.
+    early_packets = 0;
+    held_packets = 0;
+    late_packets = 0;
+    wrong = 0;
+    foreach (ingress_log[i]) begin
+      if (ingress_log[i].first_cycle < start || ingress_log[i].first_cycle > idle_from) begin
+        if (ingress_log[i].first_cycle < start) early_packets++;
+        else late_packets++;
+        if (ingress_log[i].state != PKT_TRANSMITTED) begin
+          wrong++;
+          if (wrong <= 5)
+            fail($sformatf("%s, first beat at cycle %0d, in state %s, expected transmitted (MBIST from %0d to %0d)",
+                           ingress_log[i].describe(), ingress_log[i].first_cycle, ingress_log[i].state.name(),
+                           start, idle_from));
+        end
+      end else if (ingress_log[i].first_cycle > written && ingress_log[i].first_cycle < last_busy) begin
+        held_packets++;
+        if (ingress_log[i].state != PKT_INGRESS_DROPPED) begin
+          wrong++;
+          if (wrong <= 5)
+            fail($sformatf("%s, first beat at cycle %0d, in state %s while MBIST was busy (%0d to %0d)",
+                           ingress_log[i].describe(), ingress_log[i].first_cycle, ingress_log[i].state.name(),
+                           written, last_busy));
+        end
+      end
+    end
+    $display("idle gap %0d: %0d packets before the start, %0d while MBIST was busy, %0d after it, %0d in the wrong state",
+             gap, early_packets, held_packets, late_packets, wrong);
+    if (late_packets == 0) fail($sformatf("no packet followed MBIST with an idle gap of %0d", gap));
+    check_counters($sformatf("after MBIST under traffic with an idle gap of %0d", gap));
+    ingress_log.delete();
+  endtask
+
+  task automatic test_mbist_traffic();
+    mbist_under_traffic(1);
+    mbist_under_traffic(2);
+  endtask
+
   // watchdog
   initial begin
     int unsigned limit_us;
@@ -2299,6 +2720,9 @@ module pbuf_tb;
       "mbist":    test_mbist();
       "tap":      test_tap();
       "random":   test_random();
+      "first_chunk":   test_first_chunk();
+      "reserve_floor": test_reserve_floor();
+      "mbist_traffic": test_mbist_traffic();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
