@@ -128,9 +128,14 @@ dropped when any of these holds at its first beat:
   less the chunks it has opened, from its first beat until two cycles after
   its last beat; a packet without payload counts none);
 * the packet may have payload (anything but a first beat that is also the
-  last and holds at most H bytes) and the slice row opposite its header's row
-  has no free chunk (only a packet's first chunk is bound to that row; later
-  chunks may be in either row);
+  last and holds at most H bytes) and no slice of the row opposite its
+  header's row can still open its first chunk, because every slice of that
+  row has no free chunk left or has all eight listed entries in flight once
+  the chunks that earlier packets open up to the cycle after its first beat
+  are counted (a packet's first chunk always goes to that row; later chunks
+  may be in either row);
+* the packet may need a second chunk (its first beat is not its last) and a
+  slice would have seven chunks in flight;
 * a row queue (three words in front of each row's ingress chain) holds
   more than two words when counted as the words waiting in it, plus one if
   the beat just before the first beat is a last beat that puts two words
@@ -419,6 +424,21 @@ Test ports
 ``scan_in[31:0]``, ``scan_out[31:0]``, ``scan_en`` and ``test_mode`` serve
 the 32 scan chains; they are low in functional use. ``test_mode`` also holds
 every clock gate open.
+
+Shift runs ``clk`` at 100 MHz. Times below count from a rising edge of
+``clk`` at its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Tester timing in shift
+   * - ``scan_in[31:0]``
+     - Driven from 1 ns to 4 ns after the edge, held until 1 ns after the
+       next one.
+   * - ``scan_out[31:0]``
+     - Valid from 6 ns after the edge, held until 0.2 ns after the next
+       one. Strobe within that window.
 
 Slice ports
 -----------

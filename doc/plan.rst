@@ -27,8 +27,8 @@ so a stale status can only make it more careful.
 The splitter masks the header, rotates the payload left by H mod 64 bytes so
 that each chunk starts on a beat, and writes both rows' ingress chains through
 a queue per row. A packet's first chunk goes to the row opposite its header,
-and each later chunk to the row opposite the previous chunk. A chunk whose
-preferred row can open none in its cycle goes to the other row. Within a row
+and each later chunk to the row opposite the previous chunk. A later chunk
+whose preferred row can open none in its cycle goes to the other row. Within a row
 the slices are taken in rotation, skipping slices with no openable chunk, and
 the allocator predicts the index that the slice's free-list pop will give. It
 writes the link of the previous chunk in the same cycle in which it opens the
@@ -53,9 +53,10 @@ Ingress rows and the first chunk
 The first input beat of a packet can hold both header and payload bytes. After
 realignment it yields a header word and a payload word in the same cycle, and
 a row's chain takes one word a cycle. We therefore require a packet's first
-chunk to go to the row opposite its header. If that row has no free chunk, a
-packet with payload is dropped at admission, even when the header's own row
-has chunks. With H above 64 bytes the first beat does not show yet whether the
+chunk to go to the row opposite its header. If no slice of that row can open
+the chunk in time, counting the grants that the allocator's candidates do not
+show yet, a packet with payload is dropped at admission, even when the
+header's own row has chunks. With H above 64 bytes the first beat does not show yet whether the
 packet has payload, so the rule applies to every packet unless its first beat
 is also its last and holds at most H bytes.
 
@@ -115,19 +116,22 @@ position p (0 to 3 from the west) with an empty row queue, is as follows.
    * - a + 4 + p
      - splitter status capture register
    * - a + 5 + p
+     - allocator candidate register
+   * - a + 6 + p
      - first allocator decision that sees the pop
 
 The pop reaches the splitter two cycles after it happens, and the whole loop is
-p + 5 cycles, eight at the east end. Queue wait adds to it cycle for cycle.
+p + 6 cycles, nine at the east end. Queue wait adds to it cycle for cycle.
 Chunks open at most once a cycle. With 65-byte packets at line rate and every
 free chunk in one slice, a chunk opens every two cycles, so up to four pops
 are in flight at the east end and five with two cycles of queue wait. Three
 listed entries are too few for that case, and the allocator would have to
-skip the only slice that has free chunks. Eight cover it, and cover one-beat
-packets that open a
-chunk every cycle for the bare eight-cycle loop. Beyond that the allocator
-opens no chunk in a slice whose pops in flight would reach the eighth listed
-entry or the listed length, and takes another slice. Eight pops in flight also
+skip the only slice that has free chunks. Eight cover it. One-beat packets
+that open a chunk every cycle in one slice need nine entries at the east end,
+so admission drops those whose first chunk that slice could not open in time
+(eight of every ten are admitted). Beyond that the allocator opens no chunk in
+a slice whose pops in flight would reach the eighth listed entry or the listed
+length, and takes another slice, for a later chunk only. Eight pops in flight also
 keep the 4-bit pop count unambiguous.
 
 Egress path and the read buffer
