@@ -123,10 +123,12 @@ module pbuf_apb_bridge (
           end
         end
 
+        // An access that the core executed just before a reset was undone by
+        // it, so every answer while the core is seen in reset is an error.
         APB_WAIT: begin
           if (acknowledge_sync == request_toggle) begin
             pready <= 1'b1;
-            pslverr <= response_error;
+            pslverr <= response_error || !ready_sync;
             prdata <= response_rdata;
             apb_state <= APB_RESPOND;
           end
