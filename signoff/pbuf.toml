@@ -108,7 +108,7 @@ reason = "each status bit through two tck flops; done and fail settle four clk c
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "asserted asynchronously and released through the core reset synchronizer"
+reason = "asserted asynchronously into the core reset synchronizer and released through it; the core, the slices and the stream port gates take its output through two more clk flops, and only the APB ready flag and the release marker clear with it directly"
 
 [[crossing]]
 scheme = "other"

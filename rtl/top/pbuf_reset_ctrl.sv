@@ -1,4 +1,6 @@
-// Core reset: synchronized release, then a balanced pipeline to the top and the slices
+// Core reset: asserted and released through clk flops, then fanned out to the
+// top, the slices and the stream port gates from one stage. The ready flag for
+// the APB side alone clears with the synchronizer, so it falls at once.
 module pbuf_reset_ctrl (
   input  logic       clk,
   input  logic       rst_n,
@@ -12,6 +14,8 @@ module pbuf_reset_ctrl (
 
   logic synced_rst_n;
   logic selected_rst_n;
+  logic test_rst_n;
+  logic released;
   logic stage1;
   logic stage2;
 
@@ -23,47 +27,49 @@ module pbuf_reset_ctrl (
 
   // Scan takes the reset straight from the pin so that the tester controls it.
   assign selected_rst_n = test_mode ? rst_n : synced_rst_n;
+  assign test_rst_n = rst_n || !test_mode;
 
-  // Pipeline, asserted with the synchronizer and released three edges later.
-  // An asynchronous clear is used here so that the reset reaches every unit
-  // from the first instant, whatever state the flops start in.
+  // ready flag and release marker, cleared with the synchronizer
   always_ff @(posedge clk or negedge selected_rst_n) begin
     if (!selected_rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
-  end
-
-  // The last stage is replicated, one flop per load group. Synthesis must keep
-  // the copies apart, because each one is placed near its own slice.
-  always_ff @(posedge clk or negedge selected_rst_n) begin
-    if (!selected_rst_n) begin
-      core_rst_n <= 1'b0;
-      slice_rst_n <= '0;
+      released <= 1'b0;
       core_ready <= 1'b0;
     end else begin
-      core_rst_n <= stage2;
-      slice_rst_n <= {8{stage2}};
+      released <= 1'b1;
       core_ready <= stage2;
     end
   end
 
-  // Port gates, one flop at each stream port, with the pipeline's last stage
-  // as their next value. They clear with the synchronizer, so the ports close
-  // as soon as the pin is asserted and no handshake completes into logic
-  // about to be reset, and they reopen with core_ready. The synchronizer
-  // sits at the die centre, so the ports' handshakes start at these flops
-  // rather than at its output.
-  always_ff @(posedge clk or negedge selected_rst_n) begin
-    if (!selected_rst_n) begin
+  // The synchronizer's output falls at any phase of clk, so it is taken
+  // through two more flops before anything fans out. They clear
+  // asynchronously in test mode only.
+  always_ff @(posedge clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= selected_rst_n;
+      stage2 <= stage1;
+    end
+  end
+
+  // Outputs, one flop per load group, each placed near its own loads, so
+  // synthesis must keep the copies apart. The port gates fall at the edge
+  // after stage2, and the units, which reset synchronously, take the reset
+  // one edge later, so no beat is accepted into logic in reset. An output
+  // that is low rises only once released is high. From a random start this
+  // keeps each output from rising before the reset has gone through.
+  always_ff @(posedge clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      core_rst_n <= 1'b0;
+      slice_rst_n <= '0;
       ingress_open <= 1'b0;
       egress_open <= 1'b0;
     end else begin
-      ingress_open <= stage2;
-      egress_open <= stage2;
+      core_rst_n <= stage2 && (released || core_rst_n);
+      slice_rst_n <= {8{stage2}} & ({8{released}} | slice_rst_n);
+      ingress_open <= stage2 && (released || ingress_open);
+      egress_open <= stage2 && (released || egress_open);
     end
   end
 
