@@ -173,6 +173,10 @@ module pbuf
     .cl_drop_event   (cl_drop_event)
   );
 
+  logic        tap_status_request;
+  logic        tap_status_answer;
+  logic [17:0] tap_status;
+
   pbuf_tap u_tap (
     .tck             (tck),
     .trst_n          (trst_n),
@@ -180,7 +184,9 @@ module pbuf
     .tdi             (tdi),
     .tdo             (tdo),
     .mbist_start     (mbist_start_tap),
-    .mbist_status    (mbist_status)
+    .status_request  (tap_status_request),
+    .status_answer   (tap_status_answer),
+    .status_hold     (tap_status)
   );
 
   logic       admit_stop;
@@ -203,7 +209,10 @@ module pbuf
     .slice_fail      (slice_mbist_fail),
     .admit_stop      (admit_stop),
     .mbist_run       (mbist_run),
-    .status          (mbist_status)
+    .status          (mbist_status),
+    .tap_request     (tap_status_request),
+    .tap_answer      (tap_status_answer),
+    .tap_status      (tap_status)
   );
 
   // chains, one copy per row; hop k sits west of slice position k

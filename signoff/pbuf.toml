@@ -100,8 +100,18 @@ reason = "a start pulse of one tck period (40 ns) through two clk flops and an e
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.busy", "u_mbist.done", "u_mbist.fail", "u_mbist.reinitialized"]
-reason = "each status bit through two tck flops; done and fail settle four clk cycles before busy falls, so a read that sees busy low has the final result"
+from = ["u_tap.status_request"]
+reason = "the TAP's status request toggle into clk, through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.tap_answer"]
+reason = "the status answer toggle back into tck, through two flops cleared by trst_n"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.tap_status"]
+reason = "the whole status word, copied in the clk cycle that answers a request and held until the next request; the TAP loads it only once the synchronized answer matches its request, so the changes at a start (busy set, done, fail and bit 17 cleared), at the end (done and fail together) and at the exit (busy low, bit 17 set) are each taken entirely or not at all"
 
 # Resets
 [[crossing]]
@@ -124,7 +134,7 @@ reason = "asserted asynchronously and released through the APB reset synchronize
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "the 1149.1 TAP reset clears the TAP flops directly; with tms high, as the standard's pull-up holds it, no TAP flop's next value differs from its cleared one, so the release needs no synchronizer"
+reason = "the 1149.1 TAP reset clears the TAP flops directly; with tms high, as the standard's pull-up holds it, no TAP flop's next value differs from its cleared one except the first stage of the status answer's synchronizer, which its second stage resolves, so the release needs no synchronizer"
 
 # Supply: bumps on a 50 um grid, VDD and VSS alternating. Each 16 um pad covers two M9 straps
 # of its own net, and the bump feeds both at three points (the straps 1.563 um west and

@@ -14,7 +14,12 @@ module pbuf_mbist_ctrl (
   input  logic [7:0]  slice_fail,
   output logic        admit_stop,
   output logic        mbist_run,
-  output logic [17:0] status
+  output logic [17:0] status,
+
+  // status word for the TAP
+  input  logic        tap_request,
+  output logic        tap_answer,
+  output logic [17:0] tap_status
 );
 
   typedef enum logic [1:0] {
@@ -128,5 +133,25 @@ module pbuf_mbist_ctrl (
   end
 
   assign status = {reinitialized, busy, fail, done};
+
+  // status word for the TAP
+  // Each request toggle from the TAP is answered with a toggle and a copy of
+  // the status word, which then holds until the next request, so the TAP
+  // takes the word whole. The answer follows the request unconditionally and
+  // needs no reset, and a core reset passes the cleared status like any other.
+  logic request_sync;
+
+  pbuf_sync u_sync_request (
+    .clk (clk),
+    .d   (tap_request),
+    .q   (request_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    tap_answer <= request_sync;
+    if (request_sync != tap_answer) begin
+      tap_status <= status;
+    end
+  end
 
 endmodule

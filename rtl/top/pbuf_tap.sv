@@ -8,7 +8,11 @@ module pbuf_tap (
   input  logic        tdi,
   output logic        tdo,
   output logic        mbist_start,
-  input  logic [17:0] mbist_status
+
+  // MBIST status word from the core
+  output logic        status_request,
+  input  logic        status_answer,
+  input  logic [17:0] status_hold
 );
 
   localparam logic [3:0]  IR_CAPTURE = 4'b0101;
@@ -41,7 +45,9 @@ module pbuf_tap (
   logic [3:0]  ir_shift;
   logic [3:0]  instruction;
   logic [31:0] dr_shift;
-  logic [17:0] status_sync;
+  logic        answer_stage;
+  logic        answer_sync;
+  logic [17:0] status_word;
   logic        select_idcode;
   logic        select_start;
   logic        select_status;
@@ -100,14 +106,31 @@ module pbuf_tap (
   assign select_start = (instruction == IR_MBIST_START);
   assign select_status = (instruction == IR_MBIST_STATUS);
 
-  // MBIST status into tck, static while read
-  pbuf_sync #(
-    .WIDTH (18)
-  ) u_sync_status (
-    .clk (tck),
-    .d   (mbist_status),
-    .q   (status_sync)
-  );
+  // MBIST status word
+  // The word is requested with a toggle and taken once the core's answer
+  // toggle has come back through two flops. The core holds the word from its
+  // answer until the next request, which leaves here at the same edge, so
+  // the word never changes while it is taken. After trst_n the answer is
+  // taken as outstanding, so the first word taken is a whole one.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      answer_stage <= 1'b0;
+      answer_sync <= 1'b0;
+      status_request <= 1'b1;
+    end else begin
+      answer_stage <= status_answer;
+      answer_sync <= answer_stage;
+      if (answer_sync == status_request) begin
+        status_request <= !status_request;
+      end
+    end
+  end
+
+  always_ff @(posedge tck) begin
+    if (answer_sync == status_request) begin
+      status_word <= status_hold;
+    end
+  end
 
   // data registers, one shift register with the selected length
   always_ff @(posedge tck or negedge trst_n) begin
@@ -117,7 +140,7 @@ module pbuf_tap (
       if (select_idcode) begin
         dr_shift <= IDCODE_VALUE;
       end else if (select_status) begin
-        dr_shift <= {14'd0, status_sync};
+        dr_shift <= {14'd0, status_word};
       end else begin
         dr_shift <= 32'd0;
       end
