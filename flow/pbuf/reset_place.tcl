@@ -1,9 +1,10 @@
 # Reset block at the die centre, in the row channel between the slice rows
 
 # port_open gates s_axis_tready on the west edge and m_axis_tvalid on the east edge, each
-# with less than 0.5 ns left after its port budget, and it comes from core_ready and the
-# synchronizer. From either column the far port is 700 um away, about 0.45 ns of buffered
-# wire, so the synchronizer and the pipeline sit midway and the gates go to their ports.
+# with less than 0.5 ns left after its port budget, and it comes from stage2 and the
+# release flag behind the synchronizer. From either column the far port is 700 um away,
+# about 0.45 ns of buffered wire, so the synchronizer and the pipeline sit midway and the
+# gates go to their ports.
 # core_rst_n reaches both columns as well. slice_rst_n stays free, since each copy belongs
 # beside its own slice.
 # A fence in this channel left global placement no free rows, so the cells are placed by
@@ -37,7 +38,7 @@ proc overlaps {block x0 y0 x1 y1} {
 set members {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match {u_reset.u_reset_sync.*} $name] || [regexp {^u_reset\.(stage[12]|core_ready|core_rst_n)\$} $name]} {
+  if {[string match {u_reset.u_reset_sync.*} $name] || [regexp {^u_reset\.(stage[12]|released|core_ready|core_rst_n)\$} $name]} {
     lappend members $inst
   }
 }
