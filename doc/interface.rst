@@ -65,17 +65,26 @@ Each reset can be asserted alone. Its effect is confined to its own domain:
      - Traffic and registers are unaffected.
 
 No port accepts a transfer while the logic behind it is in reset. The core
-reset reaches the logic through a synchronizer and a three-stage pipeline.
-The stream handshakes (``s_axis_tready`` and ``m_axis_tvalid``) fall as soon
-as ``rst_n`` is asserted. Each slice closes its own cluster port when the
-reset reaches it, so ``clN_tx_valid`` and ``clN_rx_ready`` fall at most five
-``clk`` edges after the assertion, and until then the slice works normally.
+reset reaches the logic through a synchronizer and two more ``clk`` flops,
+which take its assertion as well as its release, so every output that a
+clocked partner samples changes only after a ``clk`` edge. Counting the first
+``clk`` edge after the assertion as edge 1, the stream handshakes
+(``s_axis_tready`` and ``m_axis_tvalid``) fall at edge 3 and the logic behind
+them takes the reset at edge 4, so a beat that they accept until then goes
+into logic that is not yet in reset and is lost with it. An assertion within
+the setup and hold window of edge 1 moves every edge one later. Each slice
+closes its own cluster port when the reset reaches it, so ``clN_rx_ready``
+falls at edge 4 and ``clN_tx_valid`` at edge 5 (5 and 6 with the window), and
+until then the slice works normally.
 ``s_axis_tready`` rises again at the fifth ``clk`` edge after the release,
 and from then on every port works normally, so the first transfer is
 accepted as any other. The APB side learns of the core reset through a
 synchronizer, so an access answers with ``pslverr`` from at most three ``pclk`` edges after the
 assertion until at most three ``pclk`` edges after ``s_axis_tready`` rises,
-and normally after that. The register bridge expects ``clk`` to run at least
+and normally after that. This holds when ``rst_n`` stays low for at least
+three ``pclk`` periods, because a shorter pulse can let the core execute,
+after its release, a request that the bridge then answers with ``pslverr``.
+The register bridge expects ``clk`` to run at least
 four times faster than ``pclk``, and to keep running while the core is in
 reset.
 
@@ -395,7 +404,9 @@ after launch, where the chip's TAP network retimes it.
        for the next edge.
    * - 0011
      - MBIST_STATUS
-     - 18 bits, captured from MBIST_STATUS
+     - 18 bits, a copy of MBIST_STATUS taken whole. A capture shows the
+       status as it was at most nine ``tck`` cycles earlier, counted from a
+       change, from a ``tck`` restart or from the release of ``trst_n``.
    * - 1111
      - BYPASS
      - 1 bit, captures 0
@@ -415,7 +426,10 @@ ignored. A start clears bit 17, and the done and fail bits then show each
 slice's progress in the new test and hold its result until the next start or
 core reset. Every slice runs the same sequence from the same ``mbist_run``
 edge, so all eight done bits rise in the same cycle: a read shows none or all
-of them, and a fail bit is never set without its done bit. MBIST waits for the clusters to answer every outstanding entry.
+of them, and a fail bit is never set without its done bit. The TAP takes
+the status word whole, so the changes at a start, at the end and at the exit
+each appear in a TAP read entirely or not at all. MBIST waits for the
+clusters to answer every outstanding entry.
 Registers and counters keep their values across MBIST.
 
 Test ports

@@ -650,10 +650,12 @@ ASAP7 scan flops have no reset pin. The core reset forces every clock gate in
 front of a register that it clears open, so gated slices see it, and is
 released through a balanced pipeline to all eight slices. The gates of the
 rejoiner's read buffer stay as they are, because the buffer holds only data.
-``s_axis_tready`` and ``m_axis_tvalid`` fall with the reset pin and reopen
-with the pipeline's last stage, each slice closes its cluster port when the
-reset reaches it, and the APB answer follows the last stage through a
-synchronizer. The timing at the ports is given in the Anhinga-PBUF
+The core reset's assertion is also taken through clk flops before it fans
+out, because ``s_axis_tready`` and ``m_axis_tvalid`` are sampled by a MAC and
+a traffic manager that the reset does not reach. Both fall from flops one edge
+ahead of the logic behind them and reopen with the pipeline's last stage,
+each slice closes its cluster port when the reset reaches it, and the APB
+answer follows the synchronizer through a synchronizer of its own. The timing at the ports is given in the Anhinga-PBUF
 interface, section Clocks and resets.
 
 .. list-table::
