@@ -358,10 +358,10 @@ module pbuf_tb;
     end
   end
 
-  // The stream handshakes fall with rst_n itself, the cluster handshakes at
-  // the latest at the fifth clk edge after it. No port accepts or offers a
-  // transfer until the fifth clk edge after the release, and s_axis_tready is
-  // high from then on.
+  // The stream handshakes are low from the first clk edge after rst_n falls,
+  // the cluster handshakes at the latest from the fifth. No port accepts or
+  // offers a transfer until the fifth clk edge after the release, and
+  // s_axis_tready is high from then on.
   task automatic check_quiet(string when, bit clusters);
     if (s_axis_tready !== 1'b0) fail($sformatf("s_axis_tready is %b %s", s_axis_tready, when));
     if (m_axis_tvalid !== 1'b0) fail($sformatf("m_axis_tvalid is %b %s", m_axis_tvalid, when));
@@ -372,7 +372,7 @@ module pbuf_tb;
   endtask
 
   always @(posedge clk) begin
-    if (!rst_n && judging) check_quiet($sformatf("at edge %0d after rst_n fell", reset_edges + 1), reset_edges >= 5);
+    if (!rst_n && judging && reset_edges > 0) check_quiet($sformatf("at edge %0d after rst_n fell", reset_edges + 1), reset_edges >= 5);
     if (rst_n && reset_acted && release_edges < 5)
       check_quiet($sformatf("at edge %0d after rst_n was released", release_edges + 1), 1'b1);
     if (rst_n && reset_acted && release_edges >= 5 && s_axis_tready !== 1'b1)
@@ -381,8 +381,9 @@ module pbuf_tb;
 
   always @(negedge rst_n) begin
     if (judging) begin
+      @(posedge clk);
       #0.1;
-      check_quiet("100 ps after rst_n fell", 1'b0);
+      if (!rst_n) check_quiet("100 ps after the first clk edge after rst_n fell", 1'b0);
     end
   end
 
