@@ -2246,6 +2246,87 @@ module pbuf_tb;
     $finish;
   end
 
+  // Core reset around APB writes. A write of RESERVE starts, rst_n falls 0 to
+  // 40 clk cycles into it and is released later. An answer given from the
+  // third pclk edge after the assertion until s_axis_tready rises must carry
+  // pslverr, one given from the third edge after that rise must not, and
+  // either is allowed in between. RESERVE then shows the write only if it
+  // was answered without pslverr after the core came out of reset.
+  realtime pclk_rise_time = 0.0;
+
+  always @(posedge pclk) pclk_rise_time = $realtime;
+
+  task automatic test_apb_reset();
+    logic [31:0] value;
+    bit error;
+    int unsigned written;
+    int unsigned hold_cycles;
+    real delay;
+    realtime assert_time;
+    realtime answer_time;
+    longint unsigned answer_edge;
+    longint unsigned first_error_edge;
+    longint unsigned first_normal_edge;
+    bit after_ready;
+    logic [31:0] expected;
+    int unsigned in_window;
+    int unsigned answered_error;
+
+    in_window = 0;
+    answered_error = 0;
+    for (int trial = 0; trial < 80; trial++) begin
+      written = urange(1, 35);
+      delay = clk_period * real'(urange(0, 4000)) / 100.0;
+      hold_cycles = urange(20, 120);
+
+      @(posedge pclk);
+      fork
+        begin
+          apb_access(1'b1, REG_RESERVE, written, value, error, 1'b1);
+          answer_edge = pclk_count;
+          answer_time = $realtime;
+        end
+        begin
+          #(delay);
+          // keep the assertion off the pclk edges, so that the edge count is exact
+          if ($realtime - pclk_rise_time < 0.02 || $realtime - pclk_rise_time > 9.98) #0.05;
+          rst_n = 1'b0;
+          assert_time = $realtime;
+          repeat (hold_cycles) @(posedge clk);
+          #(clk_period * real'(urange(10, 90)) / 100.0);
+          rst_n = 1'b1;
+        end
+      join
+      wait_core_ready();
+      wait_apb_reset_gone();
+      first_error_edge = error_from_edge;
+      first_normal_edge = normal_from_edge;
+
+      // answer_edge is the edge at which the bridge drove the answer, the
+      // one before the edge that sampled pready
+      after_ready = answer_time > assert_time && answer_edge + 2 >= first_normal_edge;
+      if (answer_time > assert_time && answer_edge >= first_error_edge && answer_edge + 3 <= first_normal_edge) begin
+        in_window++;
+        if (error !== 1'b1)
+          fail($sformatf("trial %0d: write of %0d to RESERVE answered at pclk edge %0d after rst_n fell (s_axis_tready rose before edge %0d) without pslverr",
+                         trial, written, answer_edge + 3 - first_error_edge, first_normal_edge - first_error_edge + 1));
+      end
+      if (answer_time > assert_time && answer_edge >= first_normal_edge && error !== 1'b0)
+        fail($sformatf("trial %0d: write of %0d to RESERVE answered %0d pclk edges after the third edge after s_axis_tready rose, with pslverr",
+                       trial, written, answer_edge - first_normal_edge));
+      if (error === 1'b1) answered_error++;
+
+      expected = (error === 1'b0 && after_ready) ? written : RESERVE_DEFAULT;
+      apb_read(REG_RESERVE, value);
+      if (value !== expected)
+        fail($sformatf("trial %0d: RESERVE reads %0d after a write of %0d answered with pslverr %b %s s_axis_tready rose, expected %0d",
+                       trial, value, written, error, after_ready ? "after" : "before", expected));
+      apb_write(REG_RESERVE, RESERVE_DEFAULT);
+    end
+    $display("apb_reset: %0d of 80 writes answered while the core was in reset, %0d with pslverr", in_window, answered_error);
+    if (in_window == 0) fail("no write was answered while the core was in reset");
+  endtask
+
   // main sequence
   initial begin
     logic [31:0] id_value;
@@ -2300,6 +2381,7 @@ module pbuf_tb;
       "mbist":    test_mbist();
       "tap":      test_tap();
       "random":   test_random();
+      "apb_reset":       test_apb_reset();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
