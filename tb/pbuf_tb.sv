@@ -2327,6 +2327,60 @@ module pbuf_tb;
     if (in_window == 0) fail("no write was answered while the core was in reset");
   endtask
 
+  // Stream handshakes against the clk edges. Every change of s_axis_tready
+  // or m_axis_tvalid must follow a rising clk edge within a few picoseconds,
+  // because the MAC and the traffic manager sample them with clk.
+  realtime clk_rise_time = 0.0;
+  bit      watch_handshakes = 1'b0;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  always @(s_axis_tready or m_axis_tvalid) begin
+    if (watch_handshakes && $realtime - clk_rise_time > 0.005)
+      fail($sformatf("s_axis_tready %b and m_axis_tvalid %b changed %0.3f ns after the last rising clk edge (rst_n %b)",
+                     s_axis_tready, m_axis_tvalid, $realtime - clk_rise_time, rst_n));
+  end
+
+  // rst_n at random phases of clk while a packet enters and another leaves.
+  // The packet presented when s_axis_tready rises again must be admitted, and
+  // the scoreboard rejects anything from before the reset that comes out.
+  task automatic test_reset_handshake();
+    packet first_after;
+    int unsigned both_busy;
+    int unsigned waited;
+
+    clusters_random(95, 20);
+    rewrite_pct = 30;
+    drop_pct = 10;
+    tm_ready_pct = 80;
+    watch_handshakes = 1'b1;
+    both_busy = 0;
+    for (int round = 0; round < 24; round++) begin
+      burst(30, 1200, CLUSTERS, 1'b0);
+      waited = 0;
+      while (!(mac_current != null && mac_beat > 0 && m_axis_tvalid === 1'b1) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (mac_current != null && mac_beat > 0 && m_axis_tvalid === 1'b1) both_busy++;
+
+      #(clk_period * real'(urange(4, 96)) / 100.0);
+      rst_n = 1'b0;
+      repeat (urange(8, 40)) @(posedge clk);
+      #(clk_period * real'(urange(4, 96)) / 100.0);
+      rst_n = 1'b1;
+
+      while (s_axis_tready !== 1'b1 && release_edges < 64) @(posedge clk);
+      if (s_axis_tready !== 1'b1) fail("s_axis_tready not high 64 cycles after rst_n was released");
+      first_after = mac_current;
+      if (first_after != null && mac_beat == 0) first_after.must_admit = 1'b1;
+      wait_cycles(urange(100, 400));
+    end
+    watch_handshakes = 1'b0;
+    $display("reset_handshake: %0d of 24 resets with a packet entering and a beat offered on egress", both_busy);
+    if (both_busy < 12) fail($sformatf("only %0d of 24 resets hit both streams busy", both_busy));
+  endtask
+
   // main sequence
   initial begin
     logic [31:0] id_value;
@@ -2382,6 +2436,7 @@ module pbuf_tb;
       "tap":      test_tap();
       "random":   test_random();
       "apb_reset":       test_apb_reset();
+      "reset_handshake": test_reset_handshake();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
