@@ -2381,6 +2381,150 @@ module pbuf_tb;
     if (both_busy < 12) fail($sformatf("only %0d of 24 resets hit both streams busy", both_busy));
   endtask
 
+  // TAP reads of MBIST_STATUS aimed at the status crossing. With the
+  // synchronizer model on, each bit that crosses into tck can arrive one
+  // edge late. A change seen before a falling tck edge is captured two rising
+  // edges later, from the first stage that resolved it, so each start, end
+  // and exit is read as the crossing first shows it.
+  realtime tck_rise_time = 0.0;
+  bit      status_watch_stop = 1'b0;
+  int unsigned aimed_captures = 0;
+  logic [17:0] status_allowed [$];
+
+  always @(posedge tck) tck_rise_time = $realtime;
+
+  function automatic logic [17:0] result_word(logic [7:0] fail_bits);
+    return {1'b1, 1'b0, fail_bits, 8'hFF};
+  endfunction
+
+  function automatic void check_captured_status(logic [17:0] status, string when);
+    bit known;
+    if (status[7:0] !== 8'h00 && status[7:0] !== 8'hFF)
+      fail($sformatf("TAP MBIST_STATUS %h %s: done bits %b, expected none or all", status, when, status[7:0]));
+    if ((status[15:8] & ~status[7:0]) !== 8'h00)
+      fail($sformatf("TAP MBIST_STATUS %h %s: a fail bit without its done bit", status, when));
+    if (status[16] === 1'b1 && status[17] !== 1'b0)
+      fail($sformatf("TAP MBIST_STATUS %h %s: busy with bit 17 set", status, when));
+    if (status[16] === 1'b0 && status !== '0 && (status[7:0] !== 8'hFF || status[17] !== 1'b1))
+      fail($sformatf("TAP MBIST_STATUS %h %s: not busy without a finished result", status, when));
+    known = 1'b0;
+    foreach (status_allowed[i]) if (status === status_allowed[i]) known = 1'b1;
+    if (!known) fail($sformatf("TAP MBIST_STATUS %h %s: a value that MBIST_STATUS never held (expected one of %p)",
+                               status, when, status_allowed));
+  endfunction
+
+  // From Run-Test/Idle with MBIST_STATUS selected, until status_watch_stop
+  task automatic watch_status_crossing();
+    logic [17:0] status;
+    bit captured;
+    realtime change;
+    while (!status_watch_stop) begin
+      @(negedge tck);
+      if (pbuf_sync_model_pkg::watched_change > tck_rise_time) begin
+        change = pbuf_sync_model_pkg::watched_change;
+        tms <= 1'b1;
+        tdi <= 1'b0;
+        @(posedge tck);
+        tap_step(1'b0, 1'b0, captured);
+        tap_step(1'b0, 1'b0, captured);
+        for (int i = 0; i < 18; i++) tap_step(i == 17, 1'b0, status[i]);
+        tap_step(1'b1, 1'b0, captured);
+        tap_step(1'b0, 1'b0, captured);
+        aimed_captures++;
+        check_captured_status(status, $sformatf("captured two tck edges after a change at %0.3f ns", change));
+      end else begin
+        tms <= 1'b0;
+        tdi <= 1'b0;
+      end
+    end
+  endtask
+
+  // One MBIST run, from APB in a chosen pclk slot of the tck period, or from
+  // the TAP with cluster 0 holding a completion until slot clk cycles after a
+  // tck edge. A start from the TAP is locked to tck, so the held completion
+  // is what moves its end against the tck edges. A stuck bit is planted
+  // where pattern is not empty.
+  task automatic status_crossing_run(input bit from_tap, input int unsigned slot, input string pattern,
+                                     input int unsigned address, input int unsigned bit_index, input bit stuck,
+                                     input logic [7:0] fail_bits, inout logic [17:0] previous);
+    logic [31:0] status;
+    logic [63:0] value;
+    packet held;
+    int unsigned waited;
+    string when;
+    when = from_tap ? $sformatf("after a start from the TAP released %0d cycles after a tck edge", slot)
+                    : $sformatf("after a start from APB in pclk slot %0d", slot);
+    if (from_tap) begin
+      answer_budget[0] = 0;
+      held = send(65, 0, 0);
+      held.must_admit = 1'b1;
+      waited = 0;
+      while (held.state != PKT_DELIVERED && waited < 500) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (held.state != PKT_DELIVERED) fail($sformatf("%s not delivered to cluster 0 within 500 cycles", held.describe()));
+    end
+    if (pattern.len() > 0) begin
+      sram_fault_pkg::pattern = pattern;
+      sram_fault_pkg::address = address;
+      sram_fault_pkg::bit_index = bit_index;
+      sram_fault_pkg::stuck_value = stuck;
+      sram_fault_pkg::enable = 1'b1;
+    end
+    status_allowed = '{previous, 18'h1_0000, {2'b01, fail_bits, 8'hFF}, result_word(fail_bits)};
+    if (from_tap) tap_start_mbist();
+    tap_shift_ir(IR_MBIST_STATUS);
+
+    status_watch_stop = 1'b0;
+    fork
+      watch_status_crossing();
+      begin
+        @(posedge tck);
+        if (from_tap) begin
+          wait_cycles(slot);
+          answer_budget[0] = -1;
+        end else begin
+          repeat (slot) @(posedge pclk);
+          apb_write(REG_MBIST_CTRL, 32'd1);
+        end
+        wait_mbist(status);
+        repeat (4) @(posedge tck);
+        status_watch_stop = 1'b1;
+      end
+    join
+    sram_fault_pkg::enable = 1'b0;
+
+    check_mbist_status(status, fail_bits, when, 1'b0);
+    tap_shift_dr(18, '0, value);
+    if (value[17:0] !== result_word(fail_bits))
+      fail($sformatf("TAP MBIST_STATUS %h %s, expected %h", value[17:0], when, result_word(fail_bits)));
+    previous = result_word(fail_bits);
+  endtask
+
+  task automatic test_tap_status();
+    logic [17:0] previous;
+    if (pbuf_sync_model_pkg::bound == 0) fail("no synchronizer model is bound, so the status crossing cannot be exercised");
+    pbuf_sync_model_pkg::watch_period_ns = 40.0;
+    pbuf_sync_model_pkg::enable = 1'b1;
+    tap_idle();
+    previous = '0;
+
+    status_crossing_run(1'b0, 0, "", 0, 0, 1'b0, 8'h00, previous);
+    status_crossing_run(1'b0, 1, "u_slice3.*g_stripe[2].u_stripe_ram", 5, 3, 1'b1, 8'h08, previous);
+    status_crossing_run(1'b0, 2, "", 0, 0, 1'b0, 8'h00, previous);
+    status_crossing_run(1'b0, 3, "u_slice6.*g_header[2].u_header_ram", 63, 200, 1'b0, 8'h40, previous);
+    status_crossing_run(1'b1, 0, "", 0, 0, 1'b0, 8'h00, previous);
+    status_crossing_run(1'b1, 16, "u_slice0.*g_stripe[1].u_stripe_ram", 130, 100, 1'b0, 8'h01, previous);
+    status_crossing_run(1'b1, 32, "", 0, 0, 1'b0, 8'h00, previous);
+
+    pbuf_sync_model_pkg::enable = 1'b0;
+    $display("tap_status: %0d synchronizers modelled, %0d on tck, %0d bits resolved late, %0d aimed captures",
+             pbuf_sync_model_pkg::bound, pbuf_sync_model_pkg::watched, pbuf_sync_model_pkg::resolved_old, aimed_captures);
+    if (pbuf_sync_model_pkg::watched == 0) fail("no synchronizer runs on tck");
+    if (aimed_captures < 4) fail($sformatf("only %0d captures followed a change of the status crossing", aimed_captures));
+  endtask
+
   // main sequence
   initial begin
     logic [31:0] id_value;
@@ -2437,6 +2581,7 @@ module pbuf_tb;
       "random":   test_random();
       "apb_reset":       test_apb_reset();
       "reset_handshake": test_reset_handshake();
+      "tap_status":      test_tap_status();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
