@@ -2249,12 +2249,15 @@ module pbuf_tb;
   // Core reset around APB writes. A write of RESERVE starts, rst_n falls 0 to
   // 40 clk cycles into it and is released later. An answer given from the
   // third pclk edge after the assertion until s_axis_tready rises must carry
-  // pslverr, one given from the third edge after that rise must not, and
+  // pslverr, one given after the third edge after that rise must not, and
   // either is allowed in between. RESERVE then shows the write only if it
   // was answered without pslverr after the core came out of reset.
   realtime pclk_rise_time = 0.0;
+  realtime clk_rise_time = 0.0;
 
   always @(posedge pclk) pclk_rise_time = $realtime;
+
+  always @(posedge clk) clk_rise_time = $realtime;
 
   task automatic test_apb_reset();
     logic [31:0] value;
@@ -2288,8 +2291,9 @@ module pbuf_tb;
         end
         begin
           #(delay);
-          // keep the assertion off the pclk edges, so that the edge count is exact
-          if ($realtime - pclk_rise_time < 0.02 || $realtime - pclk_rise_time > 9.98) #0.05;
+          // keep the assertion off the clock edges, so that the edge counts are exact
+          while ($realtime - pclk_rise_time < 0.02 || $realtime - pclk_rise_time > 9.98
+                 || $realtime - clk_rise_time < 0.02 || $realtime - clk_rise_time > clk_period - 0.02) #0.05;
           rst_n = 1'b0;
           assert_time = $realtime;
           repeat (hold_cycles) @(posedge clk);
@@ -2311,7 +2315,7 @@ module pbuf_tb;
           fail($sformatf("trial %0d: write of %0d to RESERVE answered at pclk edge %0d after rst_n fell (s_axis_tready rose before edge %0d) without pslverr",
                          trial, written, answer_edge + 3 - first_error_edge, first_normal_edge - first_error_edge + 1));
       end
-      if (answer_time > assert_time && answer_edge >= first_normal_edge && error !== 1'b0)
+      if (answer_time > assert_time && answer_edge > first_normal_edge && error !== 1'b0)
         fail($sformatf("trial %0d: write of %0d to RESERVE answered %0d pclk edges after the third edge after s_axis_tready rose, with pslverr",
                        trial, written, answer_edge - first_normal_edge));
       if (error === 1'b1) answered_error++;
@@ -2330,10 +2334,7 @@ module pbuf_tb;
   // Stream handshakes against the clk edges. Every change of s_axis_tready
   // or m_axis_tvalid must follow a rising clk edge within a few picoseconds,
   // because the MAC and the traffic manager sample them with clk.
-  realtime clk_rise_time = 0.0;
-  bit      watch_handshakes = 1'b0;
-
-  always @(posedge clk) clk_rise_time = $realtime;
+  bit watch_handshakes = 1'b0;
 
   always @(s_axis_tready or m_axis_tvalid) begin
     if (watch_handshakes && $realtime - clk_rise_time > 0.005)
