@@ -358,10 +358,10 @@ module pbuf_tb;
     end
   end
 
-  // The stream handshakes fall with rst_n itself, the cluster handshakes at
-  // the latest at the fifth clk edge after it. No port accepts or offers a
-  // transfer until the fifth clk edge after the release, and s_axis_tready is
-  // high from then on.
+  // The stream handshakes are low from the first clk edge after rst_n falls,
+  // the cluster handshakes at the latest from the fifth. No port accepts or
+  // offers a transfer until the fifth clk edge after the release, and
+  // s_axis_tready is high from then on.
   task automatic check_quiet(string when, bit clusters);
     if (s_axis_tready !== 1'b0) fail($sformatf("s_axis_tready is %b %s", s_axis_tready, when));
     if (m_axis_tvalid !== 1'b0) fail($sformatf("m_axis_tvalid is %b %s", m_axis_tvalid, when));
@@ -372,7 +372,7 @@ module pbuf_tb;
   endtask
 
   always @(posedge clk) begin
-    if (!rst_n && judging) check_quiet($sformatf("at edge %0d after rst_n fell", reset_edges + 1), reset_edges >= 5);
+    if (!rst_n && judging && reset_edges > 0) check_quiet($sformatf("at edge %0d after rst_n fell", reset_edges + 1), reset_edges >= 5);
     if (rst_n && reset_acted && release_edges < 5)
       check_quiet($sformatf("at edge %0d after rst_n was released", release_edges + 1), 1'b1);
     if (rst_n && reset_acted && release_edges >= 5 && s_axis_tready !== 1'b1)
@@ -381,8 +381,9 @@ module pbuf_tb;
 
   always @(negedge rst_n) begin
     if (judging) begin
+      @(posedge clk);
       #0.1;
-      check_quiet("100 ps after rst_n fell", 1'b0);
+      if (!rst_n) check_quiet("100 ps after the first clk edge after rst_n fell", 1'b0);
     end
   end
 
@@ -2666,6 +2667,286 @@ module pbuf_tb;
     $finish;
   end
 
+  // Core reset around APB writes. A write of RESERVE starts, rst_n falls 0 to
+  // 40 clk cycles into it and is released later. An answer given from the
+  // third pclk edge after the assertion until s_axis_tready rises must carry
+  // pslverr, one given after the third edge after that rise must not, and
+  // either is allowed in between. RESERVE then shows the write only if it
+  // was answered without pslverr after the core came out of reset.
+  realtime pclk_rise_time = 0.0;
+  realtime clk_rise_time = 0.0;
+
+  always @(posedge pclk) pclk_rise_time = $realtime;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  task automatic test_apb_reset();
+    logic [31:0] value;
+    bit error;
+    int unsigned written;
+    int unsigned hold_cycles;
+    real delay;
+    realtime assert_time;
+    realtime answer_time;
+    longint unsigned answer_edge;
+    longint unsigned first_error_edge;
+    longint unsigned first_normal_edge;
+    bit after_ready;
+    logic [31:0] expected;
+    int unsigned in_window;
+    int unsigned answered_error;
+
+    in_window = 0;
+    answered_error = 0;
+    for (int trial = 0; trial < 80; trial++) begin
+      written = urange(1, 35);
+      delay = clk_period * real'(urange(0, 4000)) / 100.0;
+      hold_cycles = urange(20, 120);
+
+      @(posedge pclk);
+      fork
+        begin
+          apb_access(1'b1, REG_RESERVE, written, value, error, 1'b1);
+          answer_edge = pclk_count;
+          answer_time = $realtime;
+        end
+        begin
+          #(delay);
+          // keep the assertion off the clock edges, so that the edge counts are exact
+          while ($realtime - pclk_rise_time < 0.02 || $realtime - pclk_rise_time > 9.98
+                 || $realtime - clk_rise_time < 0.02 || $realtime - clk_rise_time > clk_period - 0.02) #0.05;
+          rst_n = 1'b0;
+          assert_time = $realtime;
+          repeat (hold_cycles) @(posedge clk);
+          #(clk_period * real'(urange(10, 90)) / 100.0);
+          rst_n = 1'b1;
+        end
+      join
+      wait_core_ready();
+      wait_apb_reset_gone();
+      first_error_edge = error_from_edge;
+      first_normal_edge = normal_from_edge;
+
+      // answer_edge is the edge at which the bridge drove the answer, the
+      // one before the edge that sampled pready
+      after_ready = answer_time > assert_time && answer_edge + 2 >= first_normal_edge;
+      if (answer_time > assert_time && answer_edge >= first_error_edge && answer_edge + 3 <= first_normal_edge) begin
+        in_window++;
+        if (error !== 1'b1)
+          fail($sformatf("trial %0d: write of %0d to RESERVE answered at pclk edge %0d after rst_n fell (s_axis_tready rose before edge %0d) without pslverr",
+                         trial, written, answer_edge + 3 - first_error_edge, first_normal_edge - first_error_edge + 1));
+      end
+      if (answer_time > assert_time && answer_edge > first_normal_edge && error !== 1'b0)
+        fail($sformatf("trial %0d: write of %0d to RESERVE answered %0d pclk edges after the third edge after s_axis_tready rose, with pslverr",
+                       trial, written, answer_edge - first_normal_edge));
+      if (error === 1'b1) answered_error++;
+
+      expected = (error === 1'b0 && after_ready) ? written : RESERVE_DEFAULT;
+      apb_read(REG_RESERVE, value);
+      if (value !== expected)
+        fail($sformatf("trial %0d: RESERVE reads %0d after a write of %0d answered with pslverr %b %s s_axis_tready rose, expected %0d",
+                       trial, value, written, error, after_ready ? "after" : "before", expected));
+      apb_write(REG_RESERVE, RESERVE_DEFAULT);
+    end
+    $display("apb_reset: %0d of 80 writes answered while the core was in reset, %0d with pslverr", in_window, answered_error);
+    if (in_window == 0) fail("no write was answered while the core was in reset");
+  endtask
+
+  // Stream handshakes against the clk edges. Every change of s_axis_tready
+  // or m_axis_tvalid must follow a rising clk edge within a few picoseconds,
+  // because the MAC and the traffic manager sample them with clk.
+  bit watch_handshakes = 1'b0;
+
+  always @(s_axis_tready or m_axis_tvalid) begin
+    if (watch_handshakes && $realtime - clk_rise_time > 0.005)
+      fail($sformatf("s_axis_tready %b and m_axis_tvalid %b changed %0.3f ns after the last rising clk edge (rst_n %b)",
+                     s_axis_tready, m_axis_tvalid, $realtime - clk_rise_time, rst_n));
+  end
+
+  // rst_n at random phases of clk while a packet enters and another leaves.
+  // The packet presented when s_axis_tready rises again must be admitted, and
+  // the scoreboard rejects anything from before the reset that comes out.
+  task automatic test_reset_handshake();
+    packet first_after;
+    int unsigned both_busy;
+    int unsigned waited;
+
+    clusters_random(95, 20);
+    rewrite_pct = 30;
+    drop_pct = 10;
+    tm_ready_pct = 80;
+    watch_handshakes = 1'b1;
+    both_busy = 0;
+    for (int round = 0; round < 24; round++) begin
+      burst(30, 1200, CLUSTERS, 1'b0);
+      waited = 0;
+      while (!(mac_current != null && mac_beat > 0 && m_axis_tvalid === 1'b1) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (mac_current != null && mac_beat > 0 && m_axis_tvalid === 1'b1) both_busy++;
+
+      #(clk_period * real'(urange(4, 96)) / 100.0);
+      rst_n = 1'b0;
+      repeat (urange(8, 40)) @(posedge clk);
+      #(clk_period * real'(urange(4, 96)) / 100.0);
+      rst_n = 1'b1;
+
+      while (s_axis_tready !== 1'b1 && release_edges < 64) @(posedge clk);
+      if (s_axis_tready !== 1'b1) fail("s_axis_tready not high 64 cycles after rst_n was released");
+      first_after = mac_current;
+      if (first_after != null && mac_beat == 0) first_after.must_admit = 1'b1;
+      wait_cycles(urange(100, 400));
+    end
+    watch_handshakes = 1'b0;
+    $display("reset_handshake: %0d of 24 resets with a packet entering and a beat offered on egress", both_busy);
+    if (both_busy < 12) fail($sformatf("only %0d of 24 resets hit both streams busy", both_busy));
+  endtask
+
+  // TAP reads of MBIST_STATUS aimed at the status crossing. With the
+  // synchronizer model on, each bit that crosses into tck can arrive one
+  // edge late. A change seen before a falling tck edge is captured two rising
+  // edges later, from the first stage that resolved it, so each start, end
+  // and exit is read as the crossing first shows it.
+  realtime tck_rise_time = 0.0;
+  bit      status_watch_stop = 1'b0;
+  int unsigned aimed_captures = 0;
+  logic [17:0] status_allowed [$];
+
+  always @(posedge tck) tck_rise_time = $realtime;
+
+  function automatic logic [17:0] result_word(logic [7:0] fail_bits);
+    return {1'b1, 1'b0, fail_bits, 8'hFF};
+  endfunction
+
+  function automatic void check_captured_status(logic [17:0] status, string when);
+    bit known;
+    if (status[7:0] !== 8'h00 && status[7:0] !== 8'hFF)
+      fail($sformatf("TAP MBIST_STATUS %h %s: done bits %b, expected none or all", status, when, status[7:0]));
+    if ((status[15:8] & ~status[7:0]) !== 8'h00)
+      fail($sformatf("TAP MBIST_STATUS %h %s: a fail bit without its done bit", status, when));
+    if (status[16] === 1'b1 && status[17] !== 1'b0)
+      fail($sformatf("TAP MBIST_STATUS %h %s: busy with bit 17 set", status, when));
+    if (status[16] === 1'b0 && status !== '0 && (status[7:0] !== 8'hFF || status[17] !== 1'b1))
+      fail($sformatf("TAP MBIST_STATUS %h %s: not busy without a finished result", status, when));
+    known = 1'b0;
+    foreach (status_allowed[i]) if (status === status_allowed[i]) known = 1'b1;
+    if (!known) fail($sformatf("TAP MBIST_STATUS %h %s: a value that MBIST_STATUS never held (expected one of %p)",
+                               status, when, status_allowed));
+  endfunction
+
+  // From Run-Test/Idle with MBIST_STATUS selected, until status_watch_stop
+  task automatic watch_status_crossing();
+    logic [17:0] status;
+    bit captured;
+    realtime change;
+    while (!status_watch_stop) begin
+      @(negedge tck);
+      if (pbuf_sync_model_pkg::watched_change > tck_rise_time) begin
+        change = pbuf_sync_model_pkg::watched_change;
+        tms <= 1'b1;
+        tdi <= 1'b0;
+        @(posedge tck);
+        tap_step(1'b0, 1'b0, captured);
+        tap_step(1'b0, 1'b0, captured);
+        for (int i = 0; i < 18; i++) tap_step(i == 17, 1'b0, status[i]);
+        tap_step(1'b1, 1'b0, captured);
+        tap_step(1'b0, 1'b0, captured);
+        aimed_captures++;
+        check_captured_status(status, $sformatf("captured two tck edges after a change at %0.3f ns", change));
+      end else begin
+        tms <= 1'b0;
+        tdi <= 1'b0;
+      end
+    end
+  endtask
+
+  // One MBIST run, from APB in a chosen pclk slot of the tck period, or from
+  // the TAP with cluster 0 holding a completion until slot clk cycles after a
+  // tck edge. A start from the TAP is locked to tck, so the held completion
+  // is what moves its end against the tck edges. A stuck bit is planted
+  // where pattern is not empty.
+  task automatic status_crossing_run(input bit from_tap, input int unsigned slot, input string pattern,
+                                     input int unsigned address, input int unsigned bit_index, input bit stuck,
+                                     input logic [7:0] fail_bits, inout logic [17:0] previous);
+    logic [31:0] status;
+    logic [63:0] value;
+    packet held;
+    int unsigned waited;
+    string when;
+    when = from_tap ? $sformatf("after a start from the TAP released %0d cycles after a tck edge", slot)
+                    : $sformatf("after a start from APB in pclk slot %0d", slot);
+    if (from_tap) begin
+      answer_budget[0] = 0;
+      held = send(65, 0, 0);
+      held.must_admit = 1'b1;
+      waited = 0;
+      while (held.state != PKT_DELIVERED && waited < 500) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (held.state != PKT_DELIVERED) fail($sformatf("%s not delivered to cluster 0 within 500 cycles", held.describe()));
+    end
+    if (pattern.len() > 0) begin
+      sram_fault_pkg::pattern = pattern;
+      sram_fault_pkg::address = address;
+      sram_fault_pkg::bit_index = bit_index;
+      sram_fault_pkg::stuck_value = stuck;
+      sram_fault_pkg::enable = 1'b1;
+    end
+    status_allowed = '{previous, 18'h1_0000, {2'b01, fail_bits, 8'hFF}, result_word(fail_bits)};
+    if (from_tap) tap_start_mbist();
+    tap_shift_ir(IR_MBIST_STATUS);
+
+    status_watch_stop = 1'b0;
+    fork
+      watch_status_crossing();
+      begin
+        @(posedge tck);
+        if (from_tap) begin
+          wait_cycles(slot);
+          answer_budget[0] = -1;
+        end else begin
+          repeat (slot) @(posedge pclk);
+          apb_write(REG_MBIST_CTRL, 32'd1);
+        end
+        wait_mbist(status);
+        repeat (4) @(posedge tck);
+        status_watch_stop = 1'b1;
+      end
+    join
+    sram_fault_pkg::enable = 1'b0;
+
+    check_mbist_status(status, fail_bits, when, 1'b0);
+    tap_shift_dr(18, '0, value);
+    if (value[17:0] !== result_word(fail_bits))
+      fail($sformatf("TAP MBIST_STATUS %h %s, expected %h", value[17:0], when, result_word(fail_bits)));
+    previous = result_word(fail_bits);
+  endtask
+
+  task automatic test_tap_status();
+    logic [17:0] previous;
+    if (pbuf_sync_model_pkg::bound == 0) fail("no synchronizer model is bound, so the status crossing cannot be exercised");
+    pbuf_sync_model_pkg::watch_period_ns = 40.0;
+    pbuf_sync_model_pkg::enable = 1'b1;
+    tap_idle();
+    previous = '0;
+
+    status_crossing_run(1'b0, 0, "", 0, 0, 1'b0, 8'h00, previous);
+    status_crossing_run(1'b0, 1, "u_slice3.*g_stripe[2].u_stripe_ram", 5, 3, 1'b1, 8'h08, previous);
+    status_crossing_run(1'b0, 2, "", 0, 0, 1'b0, 8'h00, previous);
+    status_crossing_run(1'b0, 3, "u_slice6.*g_header[2].u_header_ram", 63, 200, 1'b0, 8'h40, previous);
+    status_crossing_run(1'b1, 0, "", 0, 0, 1'b0, 8'h00, previous);
+    status_crossing_run(1'b1, 16, "u_slice0.*g_stripe[1].u_stripe_ram", 130, 100, 1'b0, 8'h01, previous);
+    status_crossing_run(1'b1, 32, "", 0, 0, 1'b0, 8'h00, previous);
+
+    pbuf_sync_model_pkg::enable = 1'b0;
+    $display("tap_status: %0d synchronizers modelled, %0d on tck, %0d bits resolved late, %0d aimed captures",
+             pbuf_sync_model_pkg::bound, pbuf_sync_model_pkg::watched, pbuf_sync_model_pkg::resolved_old, aimed_captures);
+    if (pbuf_sync_model_pkg::watched == 0) fail("no synchronizer runs on tck");
+    if (aimed_captures < 4) fail($sformatf("only %0d captures followed a change of the status crossing", aimed_captures));
+  endtask
+
   // main sequence
   initial begin
     logic [31:0] id_value;
@@ -2723,6 +3004,9 @@ module pbuf_tb;
       "first_chunk":   test_first_chunk();
       "reserve_floor": test_reserve_floor();
       "mbist_traffic": test_mbist_traffic();
+      "apb_reset":       test_apb_reset();
+      "reset_handshake": test_reset_handshake();
+      "tap_status":      test_tap_status();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
