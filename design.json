@@ -74,17 +74,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
-      "+test=mixed +seed=1",
-      "+test=drops",
-      "+test=oneslice",
-      "+test=stalls +seed=2",
-      "+test=resets",
+      "+test=idle,mixed,drops,resets +seed=1",
+      "+test=oneslice,tap,reserve_floor",
       "+test=mbist",
-      "+test=tap",
+      "+test=mbist_traffic,first_chunk",
+      "+test=stalls +seed=2",
       "+test=random +seed=3",
       "+test=random +seed=4",
-      "+test=random +seed=5"
+      "+test=random +seed=5",
+      "+test=apb_reset,reset_handshake"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1140,13 +1140,20 @@ module pbuf_tb;
     clear_tallies();
   endtask
 
-  task automatic finish_run();
+  // Checks at the end of every case
+  int unsigned packets_made = 0;
+
+  task automatic finish_case();
     drain(40000);
     settle_scoreboard();
     check_counters("at the end of the run");
+    packets_made += next_id - 1;
+  endtask
+
+  task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
     $display("run %s: %0d packets made, %0d transmitted, %0d truncated, %0d dropped by clusters, %0d dropped at ingress, %0d lost in resets, %0d errors",
-             test_name, next_id - 1, total_transmitted, total_truncated, total_cluster_dropped, total_ingress_dropped, total_lost, errors);
+             test_name, packets_made, total_transmitted, total_truncated, total_cluster_dropped, total_ingress_dropped, total_lost, errors);
     if (errors > 0) begin
       $display("BENCH FAIL %0d errors in run %s", errors, test_name);
       $error("run %s failed", test_name);
@@ -2656,13 +2663,16 @@ module pbuf_tb;
     mbist_under_traffic(2);
   endtask
 
-  // watchdog
+  // Watchdog, restarted for every case of a list
+  realtime case_start = 0.0;
+  string   case_name = "";
+
   initial begin
     int unsigned limit_us;
     limit_us = 200;
     void'($value$plusargs("watchdog_us=%d", limit_us));
-    #(limit_us * 1000.0);
-    $display("BENCH FAIL watchdog: run %s still going after %0d us (cycle %0d)", test_name, limit_us, cycle);
+    do #(case_start + limit_us * 1000.0 - $realtime); while ($realtime < case_start + limit_us * 1000.0);
+    $display("BENCH FAIL watchdog: run %s still going after %0d us in case %s (cycle %0d)", test_name, limit_us, case_name, cycle);
     $error("run %s hung", test_name);
     $finish;
   end
@@ -2804,14 +2814,125 @@ module pbuf_tb;
   endtask
 
   // main sequence
-  initial begin
+  function automatic void seed_streams();
+    main_stream = new(64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15));
+    foreach (streams[i]) streams[i] = new(main_stream.state ^ (64'(i + 1) * 64'hD1B5_4A32_D192_ED03));
+  endfunction
+
+  // The ingress, cluster and egress monitors empty their own queues while
+  // rst_n is low. Everything else a case may have set is put back here.
+  function automatic void clear_bench();
+    mac_queue.delete();
+    mac_current = null;
+    mac_beat = 0;
+    ingress_log.delete();
+    log_ingress = 1'b0;
+    for (int n = 0; n < CLUSTERS; n++) begin
+      sent_queue[n].delete();
+      pending[n].delete();
+      egress_queue[n].delete();
+    end
+    next_id = 1;
+    clear_tallies();
+    reset_mirror();
+    clusters_prompt();
+    drop_pct = 0;
+    rewrite_pct = 0;
+    rewrite_same_length = 1'b0;
+    last_completion_cycle = 0;
+    tm_ready_pct = 100;
+    tm_stall_period = 0;
+    tm_stall_length = 0;
+    tm_edge_stalls = 1'b0;
+    egress_end_cycles.delete();
+    apb_abort = 1'b0;
+    watched.delete();
+    watched_left.delete();
+    rows_reset();
+    traffic_on = 1'b0;
+    watch_handshakes = 1'b0;
+    sram_fault_pkg::enable = 1'b0;
+  endfunction
+
+  // All three domains back in reset between two cases, then released as at
+  // power-on. Each assertion falls on its own clock's falling edge.
+  task automatic reset_between_cases();
+    judging = 1'b0;
+    traffic_on = 1'b0;
+    while (!traffic_done) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge pclk);
+    presetn = 1'b0;
+    @(negedge tck);
+    tms = 1'b1;
+    tdi = 1'b0;
+    trst_n = 1'b0;
+    tap_at_reset = 1'b1;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    clear_bench();
+    seed_streams();
+    case_start = $realtime;
+    repeat (4) @(posedge pclk);
+    @(posedge tck);
+    @(negedge clk);
+    rst_n <= 1'b1;
+    @(posedge pclk);
+    presetn <= 1'b1;
+    @(negedge tck);
+    trst_n <= 1'b1;
+  endtask
+
+  task automatic first_access(input string when);
     logic [31:0] id_value;
     bit id_error;
+    wait_core_ready();
+    judging = 1'b1;
+    wait_apb_reset_gone();
+    apb_access(1'b0, REG_ID, '0, id_value, id_error, 1'b1);
+    if (id_error !== 1'b0 || id_value !== BLOCK_ID)
+      fail($sformatf("first APB access after the %s: ID %h, pslverr %b (expected %h, 0)", when, id_value, id_error, BLOCK_ID));
+  endtask
+
+  task automatic run_case(input string name);
+    case (name)
+      "workload": test_workload();
+      "idle":     test_idle();
+      "mixed":    test_mixed();
+      "drops":    test_drops();
+      "oneslice": test_oneslice();
+      "stalls":   test_stalls();
+      "resets":   test_resets();
+      "mbist":    test_mbist();
+      "tap":      test_tap();
+      "random":   test_random();
+      "first_chunk":   test_first_chunk();
+      "reserve_floor": test_reserve_floor();
+      "mbist_traffic": test_mbist_traffic();
+      "apb_reset":       test_apb_reset();
+      "reset_handshake": test_reset_handshake();
+      default:    fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // +test takes one case or a comma-separated list
+  initial begin
+    string cases [$];
+    int unsigned from;
+    int unsigned case_errors;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    main_stream = new(64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15));
-    foreach (streams[i]) streams[i] = new(main_stream.state ^ (64'(i + 1) * 64'hD1B5_4A32_D192_ED03));
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        cases.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    seed_streams();
     reset_mirror();
     clear_tallies();
     clusters_prompt();
@@ -2839,31 +2960,20 @@ module pbuf_tb;
     presetn <= 1'b1;
     @(negedge tck);
     trst_n <= 1'b1;
-    wait_core_ready();
-    judging = 1'b1;
-    wait_apb_reset_gone();
-    apb_access(1'b0, REG_ID, '0, id_value, id_error, 1'b1);
-    if (id_error !== 1'b0 || id_value !== BLOCK_ID)
-      fail($sformatf("first APB access after the power-on reset: ID %h, pslverr %b (expected %h, 0)", id_value, id_error, BLOCK_ID));
+    first_access("power-on reset");
 
-    case (test_name)
-      "workload": test_workload();
-      "idle":     test_idle();
-      "mixed":    test_mixed();
-      "drops":    test_drops();
-      "oneslice": test_oneslice();
-      "stalls":   test_stalls();
-      "resets":   test_resets();
-      "mbist":    test_mbist();
-      "tap":      test_tap();
-      "random":   test_random();
-      "first_chunk":   test_first_chunk();
-      "reserve_floor": test_reserve_floor();
-      "mbist_traffic": test_mbist_traffic();
-      "apb_reset":       test_apb_reset();
-      "reset_handshake": test_reset_handshake();
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (cases[k]) begin
+      if (k > 0) begin
+        reset_between_cases();
+        first_access($sformatf("reset before case %s", cases[k]));
+      end
+      case_name = cases[k];
+      case_errors = errors;
+      run_case(cases[k]);
+      finish_case();
+      if (cases.size() > 1)
+        $display("case %s: %0d packets made, %0d errors, ended at cycle %0d", cases[k], next_id - 1, errors - case_errors, cycle);
+    end
     finish_run();
   end
 
