@@ -2368,6 +2368,10 @@ module pbuf_tb;
     judge_admission(p, reserve, what, wrong);
   endtask
 
+  // Cycles before a packet's first beat whose first beats still have their
+  // chunks in flight when it is judged
+  localparam int unsigned IN_FLIGHT_CYCLES = 9;
+
   // Every chunk in north slice 3 after one-chunk packets of the south
   // clusters fill the north row and cluster 7 gives its own back
   task automatic test_first_chunk();
@@ -2380,6 +2384,7 @@ module pbuf_tb;
     int unsigned slot_free_drops;
     int unsigned wrong;
     int unsigned accepted;
+    int unsigned in_flight;
 
     clusters_prompt();
     drop_pct = 0;
@@ -2407,7 +2412,11 @@ module pbuf_tb;
     wait_cycles(50);
 
     // One-beat packets, one a cycle, put exactly one word into each row's
-    // chain, so no queue backlog builds and every listed rule admits them.
+    // chain, so no queue backlog builds, and each opens one chunk, always in
+    // north slice 3. The allocator sees a pop nine cycles after it, so at the
+    // cycle after a packet's first beat the chunks of the packets whose first
+    // beats came in the nine cycles before are still in flight. The packet
+    // must be dropped exactly when eight of those were admitted.
     probes.delete();
     for (int i = 0; i < 40; i++) begin
       p = send(urange(5, 64), 1, 7);
@@ -2415,11 +2424,32 @@ module pbuf_tb;
     end
     settle_cluster(7, 3000);
     admitted = 0;
-    foreach (probes[i]) if (probes[i].state == PKT_TRANSMITTED) admitted++;
-    $display("one-beat packets into north slice 3: %0d of %0d admitted", admitted, probes.size());
-    if (admitted != probes.size())
-      fail($sformatf("%0d of %0d one-beat packets for cluster 7 admitted with slots, north chunks and queue room free",
-                     admitted, probes.size()));
+    wrong = 0;
+    foreach (probes[i]) begin
+      in_flight = 0;
+      for (int k = 0; k < i; k++) begin
+        if (probes[k].state == PKT_TRANSMITTED && probes[k].first_cycle + IN_FLIGHT_CYCLES >= probes[i].first_cycle)
+          in_flight++;
+      end
+      if (probes[i].state == PKT_TRANSMITTED) begin
+        admitted++;
+        if (in_flight >= 8) begin
+          wrong++;
+          fail($sformatf("%s admitted with %0d chunks of north slice 3 in flight", probes[i].describe(), in_flight));
+        end
+      end else if (probes[i].state == PKT_INGRESS_DROPPED) begin
+        if (in_flight < 8) begin
+          wrong++;
+          fail($sformatf("%s dropped with %0d chunks of north slice 3 in flight and slots and queue room free",
+                         probes[i].describe(), in_flight));
+        end
+      end else begin
+        wrong++;
+        fail($sformatf("%s in state %s after cluster 7 settled", probes[i].describe(), probes[i].state.name()));
+      end
+    end
+    $display("one-beat packets into north slice 3: %0d of %0d admitted, %0d against the in-flight rule",
+             admitted, probes.size(), wrong);
     check_cluster_counts(7, "after the one-beat packets");
 
     // Rounds of mixed one- and two-beat packets. Drops for header slots
