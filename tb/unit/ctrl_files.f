@@ -7,4 +7,6 @@ rtl/top/pbuf_apb_bridge.sv
 rtl/top/pbuf_regs.sv
 rtl/top/pbuf_tap.sv
 rtl/top/pbuf_mbist_ctrl.sv
+tb/unit/pbuf_sync_model_pkg.sv
+tb/unit/pbuf_sync_model.sv
 tb/unit/ctrl_tb.sv

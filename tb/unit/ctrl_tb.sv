@@ -93,14 +93,11 @@ module ctrl_tb;
     .test_mode     (test_mode)
   );
 
+  // The remaining ports connect by name, so that a TAP that also takes clk
+  // for its status hand-off fits as it is.
   pbuf_tap u_tap (
-    .tck          (tck),
-    .trst_n       (trst_n),
-    .tms          (tms),
-    .tdi          (tdi),
-    .tdo          (tdo),
-    .mbist_start  (mbist_start_tap),
-    .mbist_status (mbist_status)
+    .mbist_start (mbist_start_tap),
+    .*
   );
 
   pbuf_mbist_ctrl u_mbist (
@@ -141,9 +138,12 @@ module ctrl_tb;
     end
   endtask
 
-  // slice MBIST model: done after a per-slice run time, fail from the mask
+  // Slice MBIST model: done after a per-slice run time, fail from the mask.
+  // With finish_together set, every slice is done when finish_now rises.
   logic [7:0] fail_mask = '0;
   int         run_count [8];
+  bit         finish_together = 1'b0;
+  bit         finish_now = 1'b0;
 
   always @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
@@ -151,6 +151,9 @@ module ctrl_tb;
         run_count[s] <= 0;
         slice_done[s] <= 1'b0;
         slice_fail[s] <= 1'b0;
+      end else if (finish_together) begin
+        slice_done[s] <= finish_now;
+        slice_fail[s] <= finish_now && fail_mask[s];
       end else begin
         run_count[s] <= run_count[s] + 1;
         if (run_count[s] == 200 + 20 * s) begin
@@ -425,6 +428,131 @@ module ctrl_tb;
     check(last_exit_hold == 4, $sformatf("admit_stop held %0d cycles after the run, expected 4", last_exit_hold));
     check(!admit_stop, "admit_stop still high after the test");
     check(mbist_status == {1'b1, 1'b0, mask, 8'hFF}, $sformatf("MBIST status 0x%05h after the test", mbist_status));
+  endtask
+
+  // Status crossing into tck. Every change of MBIST_STATUS is logged with
+  // its time, and every value it takes is kept.
+  realtime     tck_rise = 0.0;
+  logic [17:0] status_before = '0;
+  realtime     change_times [$];
+  string       change_names [$];
+  bit          status_held [logic [17:0]];
+
+  always @(posedge tck) tck_rise = $realtime;
+
+  always @(mbist_status) begin
+    string name;
+    if (mbist_status[16] && !status_before[16]) begin
+      name = "start";
+    end else if (mbist_status[7:0] == 8'hFF && status_before[7:0] != 8'hFF) begin
+      name = (mbist_status[15:8] != 8'h00) ? "end with fail bits" : "end without fail bits";
+    end else if (!mbist_status[16] && status_before[16]) begin
+      name = "exit";
+    end else begin
+      name = "other change";
+    end
+    change_times.push_back($realtime);
+    change_names.push_back(name);
+    status_held[mbist_status] = 1'b1;
+    status_before = mbist_status;
+  end
+
+  task automatic check_captured(input logic [17:0] word, input string when);
+    check(word[7:0] == 8'h00 || word[7:0] == 8'hFF,
+          $sformatf("TAP MBIST_STATUS 0x%05h %s: done bits %b, expected none or all", word, when, word[7:0]));
+    check((word[15:8] & ~word[7:0]) == 8'h00,
+          $sformatf("TAP MBIST_STATUS 0x%05h %s: a fail bit without its done bit", word, when));
+    check(!word[16] || !word[17],
+          $sformatf("TAP MBIST_STATUS 0x%05h %s: busy and reinitialized together", word, when));
+    check(word[16] || word == 18'd0 || (word[7:0] == 8'hFF && word[17]),
+          $sformatf("TAP MBIST_STATUS 0x%05h %s: not busy without a finished result", word, when));
+    check(status_held.exists(word),
+          $sformatf("TAP MBIST_STATUS 0x%05h %s: a value that MBIST_STATUS never held", word, when));
+  endtask
+
+  // From Run-Test/Idle with MBIST_STATUS selected. A change before a falling
+  // tck edge reaches the first synchronizer stage at the next rising edge and
+  // the second one edge later, so the capture is made at the edge after that,
+  // where a bit that resolved late is still the old one.
+  bit watch_on = 1'b0;
+  bit capturing = 1'b0;
+  int aimed [string];
+
+  task automatic watch_crossing();
+    logic [17:0] word;
+    bit unused;
+    string events;
+    while (watch_on) begin
+      @(negedge tck);
+      if (!watch_on) break;
+      events = "";
+      foreach (change_times[i]) begin
+        if (change_times[i] > tck_rise) begin
+          events = (events == "") ? change_names[i] : {events, " and ", change_names[i]};
+          if (aimed.exists(change_names[i])) aimed[change_names[i]]++;
+          else aimed[change_names[i]] = 1;
+        end
+      end
+      change_times.delete();
+      change_names.delete();
+      if (events != "") begin
+        capturing = 1'b1;
+        tms = 1'b1;
+        tdi = 1'b0;
+        @(posedge tck);
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+        for (int i = 0; i < 18; i++) begin
+          tap_step(i == 17, 1'b0, word[i]);
+        end
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+        check_captured(word, $sformatf("captured three tck edges after the %s", events));
+        capturing = 1'b0;
+      end else begin
+        tms = 1'b0;
+        tdi = 1'b0;
+      end
+    end
+  endtask
+
+  // One test started from APB in a pclk slot of the tck period. With
+  // end_with_exit the slices finish right after a rising tck edge, so that
+  // the end and the exit are captured together. Otherwise they finish just
+  // before a rising edge, and the exit, four clk cycles later, is captured
+  // on its own.
+  task automatic crossing_run(input int slot, input bit end_with_exit, input logic [7:0] mask);
+    logic [3:0] captured_ir;
+    logic [63:0] captured;
+    fail_mask = mask;
+    finish_now = 1'b0;
+    watch_on = 1'b1;
+    fork
+      watch_crossing();
+      begin
+        @(posedge tck);
+        repeat (slot) @(posedge pclk);
+        expect_write(ADDR_MBIST_CTRL, 32'd1);
+        while (!mbist_run) @(posedge clk);
+        do @(posedge tck); while (capturing);
+        if (end_with_exit) begin
+          @(negedge clk);
+        end else begin
+          @(negedge tck);
+          #15800;
+          @(negedge clk);
+        end
+        finish_now = 1'b1;
+        while (mbist_run || admit_stop) @(posedge clk);
+        finish_now = 1'b0;
+        repeat (4) @(posedge tck);
+        while (capturing) @(posedge tck);
+        watch_on = 1'b0;
+      end
+    join
+    tap_dr(18, 64'd0, captured);
+    check(captured[17:0] == {2'b10, mask, 8'hFF},
+          $sformatf("TAP MBIST_STATUS 0x%05h after a test with fail bits %b, expected 0x%05h", captured[17:0], mask, {2'b10, mask, 8'hFF}));
   endtask
 
   // test sequence
@@ -771,6 +899,35 @@ module ctrl_tb;
     rst_n = 1'b1;
     wait_core_ready();
     expect_read(ADDR_MBIST_STATUS, 32'd0);
+
+    phase = "TAP MBIST_STATUS captured as the status changes, each synchronizer bit resolving at random";
+    begin
+      logic [7:0] masks [8];
+      masks = '{8'h00, 8'h24, 8'h00, 8'h81, 8'h5A, 8'h00, 8'hFF, 8'h00};
+      finish_together = 1'b1;
+      splitter_idle = 1'b1;
+      egress_idle = 1'b1;
+      hdr_credit_full = 8'hFF;
+      tap_ir(4'b0011, ir_out);
+      status_held.delete();
+      status_held[mbist_status] = 1'b1;
+      change_times.delete();
+      change_names.delete();
+      pbuf_sync_model_pkg::enable = 1'b1;
+      for (int r = 0; r < 8; r++) begin
+        crossing_run(r % 4, r % 4 < 2, masks[r]);
+      end
+      pbuf_sync_model_pkg::enable = 1'b0;
+      finish_together = 1'b0;
+      $display("status crossing: %0d synchronizers modelled, %0d bits resolved late, aimed captures %p",
+               pbuf_sync_model_pkg::bound, pbuf_sync_model_pkg::resolved_old, aimed);
+      check(pbuf_sync_model_pkg::resolved_old > 0, "no synchronizer bit resolved late");
+      foreach (masks[i]) begin
+        string name;
+        name = (i == 0) ? "start" : (i == 1) ? "end with fail bits" : (i == 2) ? "end without fail bits" : "exit";
+        if (i < 4) check(aimed.exists(name), $sformatf("no TAP capture aimed at a status %s", name));
+      end
+    end
 
     if (errors == 0) begin
       $display("PASS ctrl_tb: %0d checks", checks);
