@@ -23,7 +23,7 @@ step() {
 function_group() {
   step top-function signoff run -j 4 signoff/pbuf.toml --only lock,design,bench,coverage,mutants
   step slice-function make slice-lock NUM_CORES=4
-  step check-cases make netlist-sims-bad sta-checks-bad idle-power-share-bad
+  step check-cases make netlist-sims-bad sta-checks-bad idle-power-share-bad ctrl-unit
 }
 
 # the slice through global placement with its checks, then the early sign-off of the top
