@@ -358,10 +358,10 @@ module pbuf_tb;
     end
   end
 
-  // The stream handshakes fall with rst_n itself, the cluster handshakes at
-  // the latest at the fifth clk edge after it. No port accepts or offers a
-  // transfer until the fifth clk edge after the release, and s_axis_tready is
-  // high from then on.
+  // The stream handshakes are low from the first clk edge after rst_n falls,
+  // the cluster handshakes at the latest from the fifth. No port accepts or
+  // offers a transfer until the fifth clk edge after the release, and
+  // s_axis_tready is high from then on.
   task automatic check_quiet(string when, bit clusters);
     if (s_axis_tready !== 1'b0) fail($sformatf("s_axis_tready is %b %s", s_axis_tready, when));
     if (m_axis_tvalid !== 1'b0) fail($sformatf("m_axis_tvalid is %b %s", m_axis_tvalid, when));
@@ -372,7 +372,7 @@ module pbuf_tb;
   endtask
 
   always @(posedge clk) begin
-    if (!rst_n && judging) check_quiet($sformatf("at edge %0d after rst_n fell", reset_edges + 1), reset_edges >= 5);
+    if (!rst_n && judging && reset_edges > 0) check_quiet($sformatf("at edge %0d after rst_n fell", reset_edges + 1), reset_edges >= 5);
     if (rst_n && reset_acted && release_edges < 5)
       check_quiet($sformatf("at edge %0d after rst_n was released", release_edges + 1), 1'b1);
     if (rst_n && reset_acted && release_edges >= 5 && s_axis_tready !== 1'b1)
@@ -381,8 +381,9 @@ module pbuf_tb;
 
   always @(negedge rst_n) begin
     if (judging) begin
+      @(posedge clk);
       #0.1;
-      check_quiet("100 ps after rst_n fell", 1'b0);
+      if (!rst_n) check_quiet("100 ps after the first clk edge after rst_n fell", 1'b0);
     end
   end
 
@@ -1139,13 +1140,20 @@ module pbuf_tb;
     clear_tallies();
   endtask
 
-  task automatic finish_run();
+  // Checks at the end of every case
+  int unsigned packets_made = 0;
+
+  task automatic finish_case();
     drain(40000);
     settle_scoreboard();
     check_counters("at the end of the run");
+    packets_made += next_id - 1;
+  endtask
+
+  task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
     $display("run %s: %0d packets made, %0d transmitted, %0d truncated, %0d dropped by clusters, %0d dropped at ingress, %0d lost in resets, %0d errors",
-             test_name, next_id - 1, total_transmitted, total_truncated, total_cluster_dropped, total_ingress_dropped, total_lost, errors);
+             test_name, packets_made, total_transmitted, total_truncated, total_cluster_dropped, total_ingress_dropped, total_lost, errors);
     if (errors > 0) begin
       $display("BENCH FAIL %0d errors in run %s", errors, test_name);
       $error("run %s failed", test_name);
@@ -2360,6 +2368,10 @@ module pbuf_tb;
     judge_admission(p, reserve, what, wrong);
   endtask
 
+  // Cycles before a packet's first beat whose first beats still have their
+  // chunks in flight when it is judged
+  localparam int unsigned IN_FLIGHT_CYCLES = 9;
+
   // Every chunk in north slice 3 after one-chunk packets of the south
   // clusters fill the north row and cluster 7 gives its own back
   task automatic test_first_chunk();
@@ -2372,6 +2384,7 @@ module pbuf_tb;
     int unsigned slot_free_drops;
     int unsigned wrong;
     int unsigned accepted;
+    int unsigned in_flight;
 
     clusters_prompt();
     drop_pct = 0;
@@ -2399,7 +2412,11 @@ module pbuf_tb;
     wait_cycles(50);
 
     // One-beat packets, one a cycle, put exactly one word into each row's
-    // chain, so no queue backlog builds and every listed rule admits them.
+    // chain, so no queue backlog builds, and each opens one chunk, always in
+    // north slice 3. The allocator sees a pop nine cycles after it, so at the
+    // cycle after a packet's first beat the chunks of the packets whose first
+    // beats came in the nine cycles before are still in flight. The packet
+    // must be dropped exactly when eight of those were admitted.
     probes.delete();
     for (int i = 0; i < 40; i++) begin
       p = send(urange(5, 64), 1, 7);
@@ -2407,11 +2424,32 @@ module pbuf_tb;
     end
     settle_cluster(7, 3000);
     admitted = 0;
-    foreach (probes[i]) if (probes[i].state == PKT_TRANSMITTED) admitted++;
-    $display("one-beat packets into north slice 3: %0d of %0d admitted", admitted, probes.size());
-    if (admitted != probes.size())
-      fail($sformatf("%0d of %0d one-beat packets for cluster 7 admitted with slots, north chunks and queue room free",
-                     admitted, probes.size()));
+    wrong = 0;
+    foreach (probes[i]) begin
+      in_flight = 0;
+      for (int k = 0; k < i; k++) begin
+        if (probes[k].state == PKT_TRANSMITTED && probes[k].first_cycle + IN_FLIGHT_CYCLES >= probes[i].first_cycle)
+          in_flight++;
+      end
+      if (probes[i].state == PKT_TRANSMITTED) begin
+        admitted++;
+        if (in_flight >= 8) begin
+          wrong++;
+          fail($sformatf("%s admitted with %0d chunks of north slice 3 in flight", probes[i].describe(), in_flight));
+        end
+      end else if (probes[i].state == PKT_INGRESS_DROPPED) begin
+        if (in_flight < 8) begin
+          wrong++;
+          fail($sformatf("%s dropped with %0d chunks of north slice 3 in flight and slots and queue room free",
+                         probes[i].describe(), in_flight));
+        end
+      end else begin
+        wrong++;
+        fail($sformatf("%s in state %s after cluster 7 settled", probes[i].describe(), probes[i].state.name()));
+      end
+    end
+    $display("one-beat packets into north slice 3: %0d of %0d admitted, %0d against the in-flight rule",
+             admitted, probes.size(), wrong);
     check_cluster_counts(7, "after the one-beat packets");
 
     // Rounds of mixed one- and two-beat packets. Drops for header slots
@@ -2655,26 +2693,276 @@ module pbuf_tb;
     mbist_under_traffic(2);
   endtask
 
-  // watchdog
+  // Watchdog, restarted for every case of a list
+  realtime case_start = 0.0;
+  string   case_name = "";
+
   initial begin
     int unsigned limit_us;
     limit_us = 200;
     void'($value$plusargs("watchdog_us=%d", limit_us));
-    #(limit_us * 1000.0);
-    $display("BENCH FAIL watchdog: run %s still going after %0d us (cycle %0d)", test_name, limit_us, cycle);
+    do #(case_start + limit_us * 1000.0 - $realtime); while ($realtime < case_start + limit_us * 1000.0);
+    $display("BENCH FAIL watchdog: run %s still going after %0d us in case %s (cycle %0d)", test_name, limit_us, case_name, cycle);
     $error("run %s hung", test_name);
     $finish;
   end
 
+  // Core reset around APB writes. A write of RESERVE starts, rst_n falls 0 to
+  // 40 clk cycles into it and is released later. An answer given from the
+  // third pclk edge after the assertion until s_axis_tready rises must carry
+  // pslverr, one given after the third edge after that rise must not, and
+  // either is allowed in between. RESERVE then shows the write only if it
+  // was answered without pslverr after the core came out of reset.
+  realtime pclk_rise_time = 0.0;
+  realtime clk_rise_time = 0.0;
+
+  always @(posedge pclk) pclk_rise_time = $realtime;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  task automatic test_apb_reset();
+    logic [31:0] value;
+    bit error;
+    int unsigned written;
+    int unsigned hold_cycles;
+    real delay;
+    realtime assert_time;
+    realtime answer_time;
+    longint unsigned answer_edge;
+    longint unsigned first_error_edge;
+    longint unsigned first_normal_edge;
+    bit after_ready;
+    logic [31:0] expected;
+    int unsigned in_window;
+    int unsigned answered_error;
+
+    in_window = 0;
+    answered_error = 0;
+    for (int trial = 0; trial < 80; trial++) begin
+      written = urange(1, 35);
+      delay = clk_period * real'(urange(0, 4000)) / 100.0;
+      hold_cycles = urange(20, 120);
+
+      @(posedge pclk);
+      fork
+        begin
+          apb_access(1'b1, REG_RESERVE, written, value, error, 1'b1);
+          answer_edge = pclk_count;
+          answer_time = $realtime;
+        end
+        begin
+          #(delay);
+          // keep the assertion off the clock edges, so that the edge counts are exact
+          while ($realtime - pclk_rise_time < 0.02 || $realtime - pclk_rise_time > 9.98
+                 || $realtime - clk_rise_time < 0.02 || $realtime - clk_rise_time > clk_period - 0.02) #0.05;
+          rst_n = 1'b0;
+          assert_time = $realtime;
+          repeat (hold_cycles) @(posedge clk);
+          #(clk_period * real'(urange(10, 90)) / 100.0);
+          rst_n = 1'b1;
+        end
+      join
+      wait_core_ready();
+      wait_apb_reset_gone();
+      first_error_edge = error_from_edge;
+      first_normal_edge = normal_from_edge;
+
+      // answer_edge is the edge at which the bridge drove the answer, the
+      // one before the edge that sampled pready
+      after_ready = answer_time > assert_time && answer_edge + 2 >= first_normal_edge;
+      if (answer_time > assert_time && answer_edge >= first_error_edge && answer_edge + 3 <= first_normal_edge) begin
+        in_window++;
+        if (error !== 1'b1)
+          fail($sformatf("trial %0d: write of %0d to RESERVE answered at pclk edge %0d after rst_n fell (s_axis_tready rose before edge %0d) without pslverr",
+                         trial, written, answer_edge + 3 - first_error_edge, first_normal_edge - first_error_edge + 1));
+      end
+      if (answer_time > assert_time && answer_edge > first_normal_edge && error !== 1'b0)
+        fail($sformatf("trial %0d: write of %0d to RESERVE answered %0d pclk edges after the third edge after s_axis_tready rose, with pslverr",
+                       trial, written, answer_edge - first_normal_edge));
+      if (error === 1'b1) answered_error++;
+
+      expected = (error === 1'b0 && after_ready) ? written : RESERVE_DEFAULT;
+      apb_read(REG_RESERVE, value);
+      if (value !== expected)
+        fail($sformatf("trial %0d: RESERVE reads %0d after a write of %0d answered with pslverr %b %s s_axis_tready rose, expected %0d",
+                       trial, value, written, error, after_ready ? "after" : "before", expected));
+      apb_write(REG_RESERVE, RESERVE_DEFAULT);
+    end
+    $display("apb_reset: %0d of 80 writes answered while the core was in reset, %0d with pslverr", in_window, answered_error);
+    if (in_window == 0) fail("no write was answered while the core was in reset");
+  endtask
+
+  // Stream handshakes against the clk edges. Every change of s_axis_tready
+  // or m_axis_tvalid must follow a rising clk edge within a few picoseconds,
+  // because the MAC and the traffic manager sample them with clk.
+  bit watch_handshakes = 1'b0;
+
+  always @(s_axis_tready or m_axis_tvalid) begin
+    if (watch_handshakes && $realtime - clk_rise_time > 0.005)
+      fail($sformatf("s_axis_tready %b and m_axis_tvalid %b changed %0.3f ns after the last rising clk edge (rst_n %b)",
+                     s_axis_tready, m_axis_tvalid, $realtime - clk_rise_time, rst_n));
+  end
+
+  // rst_n at random phases of clk while a packet enters and another leaves.
+  // The packet presented when s_axis_tready rises again must be admitted, and
+  // the scoreboard rejects anything from before the reset that comes out.
+  task automatic test_reset_handshake();
+    packet first_after;
+    int unsigned both_busy;
+    int unsigned waited;
+
+    clusters_random(95, 20);
+    rewrite_pct = 30;
+    drop_pct = 10;
+    tm_ready_pct = 80;
+    watch_handshakes = 1'b1;
+    both_busy = 0;
+    for (int round = 0; round < 24; round++) begin
+      burst(30, 1200, CLUSTERS, 1'b0);
+      waited = 0;
+      while (!(mac_current != null && mac_beat > 0 && m_axis_tvalid === 1'b1) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (mac_current != null && mac_beat > 0 && m_axis_tvalid === 1'b1) both_busy++;
+
+      #(clk_period * real'(urange(4, 96)) / 100.0);
+      rst_n = 1'b0;
+      repeat (urange(8, 40)) @(posedge clk);
+      #(clk_period * real'(urange(4, 96)) / 100.0);
+      rst_n = 1'b1;
+
+      while (s_axis_tready !== 1'b1 && release_edges < 64) @(posedge clk);
+      if (s_axis_tready !== 1'b1) fail("s_axis_tready not high 64 cycles after rst_n was released");
+      first_after = mac_current;
+      if (first_after != null && mac_beat == 0) first_after.must_admit = 1'b1;
+      wait_cycles(urange(100, 400));
+    end
+    watch_handshakes = 1'b0;
+    $display("reset_handshake: %0d of 24 resets with a packet entering and a beat offered on egress", both_busy);
+    if (both_busy < 12) fail($sformatf("only %0d of 24 resets hit both streams busy", both_busy));
+  endtask
+
   // main sequence
-  initial begin
+  function automatic void seed_streams();
+    main_stream = new(64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15));
+    foreach (streams[i]) streams[i] = new(main_stream.state ^ (64'(i + 1) * 64'hD1B5_4A32_D192_ED03));
+  endfunction
+
+  // The ingress, cluster and egress monitors empty their own queues while
+  // rst_n is low. Everything else a case may have set is put back here.
+  function automatic void clear_bench();
+    mac_queue.delete();
+    mac_current = null;
+    mac_beat = 0;
+    ingress_log.delete();
+    log_ingress = 1'b0;
+    for (int n = 0; n < CLUSTERS; n++) begin
+      sent_queue[n].delete();
+      pending[n].delete();
+      egress_queue[n].delete();
+    end
+    next_id = 1;
+    clear_tallies();
+    reset_mirror();
+    clusters_prompt();
+    drop_pct = 0;
+    rewrite_pct = 0;
+    rewrite_same_length = 1'b0;
+    last_completion_cycle = 0;
+    tm_ready_pct = 100;
+    tm_stall_period = 0;
+    tm_stall_length = 0;
+    tm_edge_stalls = 1'b0;
+    egress_end_cycles.delete();
+    apb_abort = 1'b0;
+    watched.delete();
+    watched_left.delete();
+    rows_reset();
+    traffic_on = 1'b0;
+    watch_handshakes = 1'b0;
+    sram_fault_pkg::enable = 1'b0;
+  endfunction
+
+  // All three domains back in reset between two cases, then released as at
+  // power-on. Each assertion falls on its own clock's falling edge.
+  task automatic reset_between_cases();
+    judging = 1'b0;
+    traffic_on = 1'b0;
+    while (!traffic_done) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge pclk);
+    presetn = 1'b0;
+    @(negedge tck);
+    tms = 1'b1;
+    tdi = 1'b0;
+    trst_n = 1'b0;
+    tap_at_reset = 1'b1;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    clear_bench();
+    seed_streams();
+    case_start = $realtime;
+    repeat (4) @(posedge pclk);
+    @(posedge tck);
+    @(negedge clk);
+    rst_n <= 1'b1;
+    @(posedge pclk);
+    presetn <= 1'b1;
+    @(negedge tck);
+    trst_n <= 1'b1;
+  endtask
+
+  task automatic first_access(input string when);
     logic [31:0] id_value;
     bit id_error;
+    wait_core_ready();
+    judging = 1'b1;
+    wait_apb_reset_gone();
+    apb_access(1'b0, REG_ID, '0, id_value, id_error, 1'b1);
+    if (id_error !== 1'b0 || id_value !== BLOCK_ID)
+      fail($sformatf("first APB access after the %s: ID %h, pslverr %b (expected %h, 0)", when, id_value, id_error, BLOCK_ID));
+  endtask
+
+  task automatic run_case(input string name);
+    case (name)
+      "workload": test_workload();
+      "idle":     test_idle();
+      "mixed":    test_mixed();
+      "drops":    test_drops();
+      "oneslice": test_oneslice();
+      "stalls":   test_stalls();
+      "resets":   test_resets();
+      "mbist":    test_mbist();
+      "tap":      test_tap();
+      "random":   test_random();
+      "first_chunk":   test_first_chunk();
+      "reserve_floor": test_reserve_floor();
+      "mbist_traffic": test_mbist_traffic();
+      "apb_reset":       test_apb_reset();
+      "reset_handshake": test_reset_handshake();
+      default:    fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // +test takes one case or a comma-separated list
+  initial begin
+    string cases [$];
+    int unsigned from;
+    int unsigned case_errors;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    main_stream = new(64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15));
-    foreach (streams[i]) streams[i] = new(main_stream.state ^ (64'(i + 1) * 64'hD1B5_4A32_D192_ED03));
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        cases.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    seed_streams();
     reset_mirror();
     clear_tallies();
     clusters_prompt();
@@ -2702,29 +2990,20 @@ module pbuf_tb;
     presetn <= 1'b1;
     @(negedge tck);
     trst_n <= 1'b1;
-    wait_core_ready();
-    judging = 1'b1;
-    wait_apb_reset_gone();
-    apb_access(1'b0, REG_ID, '0, id_value, id_error, 1'b1);
-    if (id_error !== 1'b0 || id_value !== BLOCK_ID)
-      fail($sformatf("first APB access after the power-on reset: ID %h, pslverr %b (expected %h, 0)", id_value, id_error, BLOCK_ID));
+    first_access("power-on reset");
 
-    case (test_name)
-      "workload": test_workload();
-      "idle":     test_idle();
-      "mixed":    test_mixed();
-      "drops":    test_drops();
-      "oneslice": test_oneslice();
-      "stalls":   test_stalls();
-      "resets":   test_resets();
-      "mbist":    test_mbist();
-      "tap":      test_tap();
-      "random":   test_random();
-      "first_chunk":   test_first_chunk();
-      "reserve_floor": test_reserve_floor();
-      "mbist_traffic": test_mbist_traffic();
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (cases[k]) begin
+      if (k > 0) begin
+        reset_between_cases();
+        first_access($sformatf("reset before case %s", cases[k]));
+      end
+      case_name = cases[k];
+      case_errors = errors;
+      run_case(cases[k]);
+      finish_case();
+      if (cases.size() > 1)
+        $display("case %s: %0d packets made, %0d errors, ended at cycle %0d", cases[k], next_id - 1, errors - case_errors, cycle);
+    end
     finish_run();
   end
 
