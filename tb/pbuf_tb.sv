@@ -358,7 +358,7 @@ module pbuf_tb;
     end
   end
 
-  // The stream handshakes are low from the first clk edge after rst_n falls,
+  // The stream handshakes are low from the third clk edge after rst_n falls,
   // the cluster handshakes at the latest from the fifth. No port accepts or
   // offers a transfer until the fifth clk edge after the release, and
   // s_axis_tready is high from then on.
@@ -372,18 +372,36 @@ module pbuf_tb;
   endtask
 
   always @(posedge clk) begin
-    if (!rst_n && judging && reset_edges > 0) check_quiet($sformatf("at edge %0d after rst_n fell", reset_edges + 1), reset_edges >= 5);
+    if (!rst_n && judging && reset_edges >= 3) check_quiet($sformatf("at edge %0d after rst_n fell", reset_edges + 1), reset_edges >= 5);
     if (rst_n && reset_acted && release_edges < 5)
       check_quiet($sformatf("at edge %0d after rst_n was released", release_edges + 1), 1'b1);
     if (rst_n && reset_acted && release_edges >= 5 && s_axis_tready !== 1'b1)
       fail($sformatf("s_axis_tready is %b after edge %0d after rst_n was released", s_axis_tready, release_edges));
   end
 
+  // Until the third clk edge after rst_n falls the stream ports work as
+  // before, so an open ingress stays open and a stalled egress beat is held.
+  // An assertion within 5 ps of a clk edge may act one edge later, so the
+  // bench keeps its assertions clear of that window and flags any that is not.
   always @(negedge rst_n) begin
+    realtime fell;
+    bit open;
+    bit stalled;
     if (judging) begin
-      @(posedge clk);
-      #0.1;
-      if (!rst_n) check_quiet("100 ps after the first clk edge after rst_n fell", 1'b0);
+      fell = $realtime;
+      open = s_axis_tready === 1'b1;
+      for (int k = 1; k <= 3 && !rst_n; k++) begin
+        @(posedge clk);
+        if (k == 1 && ($realtime - fell < 0.005 || $realtime - fell > clk_period - 0.005))
+          fail($sformatf("rst_n fell %0.3f ns before a clk edge, within 5 ps of one", $realtime - fell));
+        stalled = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+        #0.1;
+        if (!rst_n && k < 3 && open && s_axis_tready !== 1'b1)
+          fail($sformatf("s_axis_tready is %b 100 ps after edge %0d after rst_n fell, before the third", s_axis_tready, k));
+        if (!rst_n && k < 3 && stalled && m_axis_tvalid !== 1'b1)
+          fail($sformatf("m_axis_tvalid fell while the beat was stalled, 100 ps after edge %0d after rst_n fell", k));
+      end
+      if (!rst_n) check_quiet("100 ps after the third clk edge after rst_n fell", 1'b0);
     end
   end
 
