@@ -2782,12 +2782,21 @@ module pbuf_tb;
   end
 
   // rst_n at random phases of clk while a packet enters and another leaves.
-  // The packet presented when s_axis_tready rises again must be admitted, and
-  // the scoreboard rejects anything from before the reset that comes out.
+  // The stream handshakes must fall just after the third clk edge. A packet
+  // with beats taken until then is either lost or, offered again from its
+  // first beat, delivered whole. The packet presented when s_axis_tready
+  // rises again must be admitted, and the scoreboard rejects anything from
+  // before the reset that comes out.
   task automatic test_reset_handshake();
     packet first_after;
+    packet offered;
+    packet taken [$];
     int unsigned both_busy;
     int unsigned waited;
+    int unsigned hold;
+    int unsigned valid_at_third;
+    int unsigned lost;
+    int unsigned whole;
 
     clusters_random(95, 20);
     rewrite_pct = 30;
@@ -2795,6 +2804,7 @@ module pbuf_tb;
     tm_ready_pct = 80;
     watch_handshakes = 1'b1;
     both_busy = 0;
+    valid_at_third = 0;
     for (int round = 0; round < 24; round++) begin
       burst(30, 1200, CLUSTERS, 1'b0);
       waited = 0;
@@ -2806,7 +2816,22 @@ module pbuf_tb;
 
       #(clk_period * real'(urange(4, 96)) / 100.0);
       rst_n = 1'b0;
-      repeat (urange(8, 40)) @(posedge clk);
+      hold = urange(8, 40);
+
+      // handshakes as the MAC and the traffic manager sample them
+      for (int k = 1; k <= 4; k++) begin
+        offered = mac_current;
+        @(posedge clk);
+        if (k <= 3 && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && offered != null
+            && (taken.size() == 0 || taken[$] != offered)) taken.push_back(offered);
+        if (s_axis_tready !== (k <= 3))
+          fail($sformatf("round %0d: s_axis_tready is %b at clk edge %0d after rst_n fell, expected %b", round, s_axis_tready, k, k <= 3));
+        if (k == 3 && m_axis_tvalid === 1'b1) valid_at_third++;
+        if (k == 4 && m_axis_tvalid !== 1'b0)
+          fail($sformatf("round %0d: m_axis_tvalid is %b at clk edge 4 after rst_n fell", round, m_axis_tvalid));
+        #0.1;
+      end
+      repeat (hold - 4) @(posedge clk);
       #(clk_period * real'(urange(4, 96)) / 100.0);
       rst_n = 1'b1;
 
@@ -2819,6 +2844,21 @@ module pbuf_tb;
     watch_handshakes = 1'b0;
     $display("reset_handshake: %0d of 24 resets with a packet entering and a beat offered on egress", both_busy);
     if (both_busy < 12) fail($sformatf("only %0d of 24 resets hit both streams busy", both_busy));
+
+    // packets with beats taken after rst_n fell
+    drain(20000);
+    settle_scoreboard();
+    lost = 0;
+    whole = 0;
+    foreach (taken[i]) begin
+      if (taken[i].state == PKT_LOST) lost++;
+      else if (taken[i].state == PKT_TRANSMITTED || taken[i].state == PKT_CLUSTER_DROPPED) whole++;
+      else fail($sformatf("%s, with beats taken up to the third clk edge after rst_n fell, ended %s",
+                          taken[i].describe(), taken[i].state.name()));
+    end
+    $display("reset_handshake: m_axis_tvalid high at the third clk edge in %0d resets, %0d packets with beats taken after rst_n fell, %0d lost, %0d delivered whole",
+             valid_at_third, taken.size(), lost, whole);
+    if (taken.size() == 0) fail("no beat was taken between rst_n falling and the third clk edge");
   endtask
 
   // TAP reads of MBIST_STATUS aimed at the status crossing. With the
