@@ -358,7 +358,7 @@ module pbuf_tb;
     end
   end
 
-  // The stream handshakes are low from the first clk edge after rst_n falls,
+  // The stream handshakes are low from the third clk edge after rst_n falls,
   // the cluster handshakes at the latest from the fifth. No port accepts or
   // offers a transfer until the fifth clk edge after the release, and
   // s_axis_tready is high from then on.
@@ -372,18 +372,36 @@ module pbuf_tb;
   endtask
 
   always @(posedge clk) begin
-    if (!rst_n && judging && reset_edges > 0) check_quiet($sformatf("at edge %0d after rst_n fell", reset_edges + 1), reset_edges >= 5);
+    if (!rst_n && judging && reset_edges >= 3) check_quiet($sformatf("at edge %0d after rst_n fell", reset_edges + 1), reset_edges >= 5);
     if (rst_n && reset_acted && release_edges < 5)
       check_quiet($sformatf("at edge %0d after rst_n was released", release_edges + 1), 1'b1);
     if (rst_n && reset_acted && release_edges >= 5 && s_axis_tready !== 1'b1)
       fail($sformatf("s_axis_tready is %b after edge %0d after rst_n was released", s_axis_tready, release_edges));
   end
 
+  // Until the third clk edge after rst_n falls the stream ports work as
+  // before, so an open ingress stays open and a stalled egress beat is held.
+  // An assertion within 5 ps of a clk edge may act one edge later, so the
+  // bench keeps its assertions clear of that window and flags any that is not.
   always @(negedge rst_n) begin
+    realtime fell;
+    bit open;
+    bit stalled;
     if (judging) begin
-      @(posedge clk);
-      #0.1;
-      if (!rst_n) check_quiet("100 ps after the first clk edge after rst_n fell", 1'b0);
+      fell = $realtime;
+      open = s_axis_tready === 1'b1;
+      for (int k = 1; k <= 3 && !rst_n; k++) begin
+        @(posedge clk);
+        if (k == 1 && ($realtime - fell < 0.005 || $realtime - fell > clk_period - 0.005))
+          fail($sformatf("rst_n fell %0.3f ns before a clk edge, within 5 ps of one", $realtime - fell));
+        stalled = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+        #0.1;
+        if (!rst_n && k < 3 && open && s_axis_tready !== 1'b1)
+          fail($sformatf("s_axis_tready is %b 100 ps after edge %0d after rst_n fell, before the third", s_axis_tready, k));
+        if (!rst_n && k < 3 && stalled && m_axis_tvalid !== 1'b1)
+          fail($sformatf("m_axis_tvalid fell while the beat was stalled, 100 ps after edge %0d after rst_n fell", k));
+      end
+      if (!rst_n) check_quiet("100 ps after the third clk edge after rst_n fell", 1'b0);
     end
   end
 
@@ -2804,12 +2822,21 @@ module pbuf_tb;
   end
 
   // rst_n at random phases of clk while a packet enters and another leaves.
-  // The packet presented when s_axis_tready rises again must be admitted, and
-  // the scoreboard rejects anything from before the reset that comes out.
+  // The stream handshakes must fall just after the third clk edge. A packet
+  // with beats taken until then is either lost or, offered again from its
+  // first beat, delivered whole. The packet presented when s_axis_tready
+  // rises again must be admitted, and the scoreboard rejects anything from
+  // before the reset that comes out.
   task automatic test_reset_handshake();
     packet first_after;
+    packet offered;
+    packet taken [$];
     int unsigned both_busy;
     int unsigned waited;
+    int unsigned hold;
+    int unsigned valid_at_third;
+    int unsigned lost;
+    int unsigned whole;
 
     clusters_random(95, 20);
     rewrite_pct = 30;
@@ -2817,6 +2844,7 @@ module pbuf_tb;
     tm_ready_pct = 80;
     watch_handshakes = 1'b1;
     both_busy = 0;
+    valid_at_third = 0;
     for (int round = 0; round < 24; round++) begin
       burst(30, 1200, CLUSTERS, 1'b0);
       waited = 0;
@@ -2828,7 +2856,22 @@ module pbuf_tb;
 
       #(clk_period * real'(urange(4, 96)) / 100.0);
       rst_n = 1'b0;
-      repeat (urange(8, 40)) @(posedge clk);
+      hold = urange(8, 40);
+
+      // handshakes as the MAC and the traffic manager sample them
+      for (int k = 1; k <= 4; k++) begin
+        offered = mac_current;
+        @(posedge clk);
+        if (k <= 3 && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && offered != null
+            && (taken.size() == 0 || taken[$] != offered)) taken.push_back(offered);
+        if (s_axis_tready !== (k <= 3))
+          fail($sformatf("round %0d: s_axis_tready is %b at clk edge %0d after rst_n fell, expected %b", round, s_axis_tready, k, k <= 3));
+        if (k == 3 && m_axis_tvalid === 1'b1) valid_at_third++;
+        if (k == 4 && m_axis_tvalid !== 1'b0)
+          fail($sformatf("round %0d: m_axis_tvalid is %b at clk edge 4 after rst_n fell", round, m_axis_tvalid));
+        #0.1;
+      end
+      repeat (hold - 4) @(posedge clk);
       #(clk_period * real'(urange(4, 96)) / 100.0);
       rst_n = 1'b1;
 
@@ -2841,6 +2884,21 @@ module pbuf_tb;
     watch_handshakes = 1'b0;
     $display("reset_handshake: %0d of 24 resets with a packet entering and a beat offered on egress", both_busy);
     if (both_busy < 12) fail($sformatf("only %0d of 24 resets hit both streams busy", both_busy));
+
+    // packets with beats taken after rst_n fell
+    drain(20000);
+    settle_scoreboard();
+    lost = 0;
+    whole = 0;
+    foreach (taken[i]) begin
+      if (taken[i].state == PKT_LOST) lost++;
+      else if (taken[i].state == PKT_TRANSMITTED || taken[i].state == PKT_CLUSTER_DROPPED) whole++;
+      else fail($sformatf("%s, with beats taken up to the third clk edge after rst_n fell, ended %s",
+                          taken[i].describe(), taken[i].state.name()));
+    end
+    $display("reset_handshake: m_axis_tvalid high at the third clk edge in %0d resets, %0d packets with beats taken after rst_n fell, %0d lost, %0d delivered whole",
+             valid_at_third, taken.size(), lost, whole);
+    if (taken.size() == 0) fail("no beat was taken between rst_n falling and the third clk edge");
   endtask
 
   // main sequence
