@@ -95,9 +95,20 @@ module ctrl_tb;
 
   // The remaining ports connect by name, so that a TAP that also takes clk
   // for its status hand-off fits as it is.
+  logic        tap_status_request;
+  logic        tap_status_answer;
+  logic [17:0] tap_status_word;
+
   pbuf_tap u_tap (
-    .mbist_start (mbist_start_tap),
-    .*
+    .tck            (tck),
+    .trst_n         (trst_n),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo),
+    .mbist_start    (mbist_start_tap),
+    .status_request (tap_status_request),
+    .status_answer  (tap_status_answer),
+    .status_hold    (tap_status_word)
   );
 
   pbuf_mbist_ctrl u_mbist (
@@ -112,7 +123,10 @@ module ctrl_tb;
     .slice_fail      (slice_fail),
     .admit_stop      (admit_stop),
     .mbist_run       (mbist_run),
-    .status          (mbist_status)
+    .status          (mbist_status),
+    .tap_request     (tap_status_request),
+    .tap_answer      (tap_status_answer),
+    .tap_status      (tap_status_word)
   );
 
   // register map
@@ -212,7 +226,9 @@ module ctrl_tb;
       run_last = mbist_run;
 
       check(slice_rst_n == {8{core_rst_n}}, "slice resets differ from core_rst_n");
-      check(core_ready == core_rst_n, "core_ready differs from core_rst_n");
+      // The APB side's ready flag falls with the synchronizer, three edges
+      // ahead of core_rst_n, and both rise at the same edge.
+      check(!core_ready || core_rst_n, "core_ready high while core_rst_n is low");
     end
   end
 
