@@ -10,15 +10,15 @@ pbuf,bench_random_egress_drops,0
 pbuf,bench_window_end_ns,2197.4
 pbuf,bench_window_start_ns,834.1
 pbuf,bench_workload_drops,0
-pbuf,cell_area_um2,14191.4
+pbuf,cell_area_um2,13851.5
 pbuf,core_area_um2,319416
 pbuf,die_area_um2,322080
-pbuf,hold_slack_ns,0.004422
+pbuf,hold_slack_ns,0.005876
 pbuf,period_ns,0.8333
-pbuf,power_mw,564.638
-pbuf,setup_slack_ns,0.000315
-pbuf,synth_cells,58511
-pbuf,wire_length_um,1.21306e+06
+pbuf,power_mw,563.133
+pbuf,setup_slack_ns,0.005241
+pbuf,synth_cells,58725
+pbuf,wire_length_um,1.20958e+06
 pbuf_slice,bench_cycles,5488
 pbuf_slice,bench_egress_cycles_per_packet,2
 pbuf_slice,bench_egress_latency_cycles,9
