@@ -82,7 +82,7 @@ signoff/pending.
 | Static IR drop, slice share 0.4% | 0.31% | same | met |
 | DRC and LVS (slice) | pass (0 judged markers), pass | same | met |
 | DRC and LVS (top) | LVS 7 of 7 on 89c44f9. DRC on a28365b: 258 rules on 652 of 3,256 windows, all pass but M4.W.3 (16,668 markers, every one a slice via pad over an SRAM, read without the SRAM's pins) | lvs in group A on 89c44f9; drc in the whole runs on a28365b's layout (764e8d2, 28afa65, bf638b3, 5383f3e) | LVS met; DRC open ('tool:' row) |
-| Clocks, SDC, constraints and exceptions (top) | on a28365b every item passed (clocks 41, sdc 40, constrained 33, exceptions 3; 25 exceptions, each with a reason and a path); on 89c44f9 see the group B note below the table | whole sign-off on 5383f3e, layout of a28365b (runs/top_12); group B on 89c44f9 | met on the previous layout |
+| Clocks, SDC, constraints and exceptions (top) | on a28365b every item passed (clocks 41, sdc 40, constrained 33, exceptions 3; 25 exceptions, each with a reason and a path); group B on 89c44f9 was stopped before it ended | whole sign-off on 5383f3e, layout of a28365b (runs/top_12) | met on the previous layout; not judged on 89c44f9 |
 | Setup and hold after routing (top), every mode, SS, TT, FF | 96 of 96 items pass; func setup +5.2 ps at SS, +94.2 ps at TT, +140.7 ps at FF; hold +14.5, +13.4, +5.9 ps; shift setup +4,016 ps at SS, shift hold +8.9 ps at FF (scan ports included) | sign-off slack in group A on 89c44f9 | met |
 | Slew, capacitance, fanout (top) | 25 of 25 items pass | electrical in group A on 89c44f9 | met |
 | Flat timing over both levels, every mode, SS and FF (own check) | func setup +2.00 ps at SS (`s_axis_tdata[421]`), hold +9.50 ps at SS and +7.84 ps at FF; shift setup +3,991 ps, hold the same as func | own-timing, 89c44f9 | met |
@@ -98,7 +98,7 @@ signoff/pending.
 | SLVT at most 28% of cells | slice 18.7% placed and 24.4% routed; top 18.6% routed on a28365b (not read on 89c44f9) | check-vt-share (slice, 0bead4e) and scripts/vt_share.py (a28365b) | met |
 | Starting utilization 54% (slice and columns), at the floorplan after scan insertion | at the first global placement: slice 53.6%, west column 26.5%, east 23.8%; after routing (not judged): 56.9%, 28.7%, 25.3% | `make utilization`, 89c44f9 | met |
 | Router rule and wiring check (own stand-in for DRC and LVS opens) | slice 0 and 0; top 0 rule violations, 0 wiring faults | route-checks, 89c44f9 | met |
-| Top sign-off in every mode | group A: 15 checks pass; crossings fails (reset scheme on the release and ready flags, pending row); size open; groups B, C and F below | sign-off groups on 89c44f9 (runs/top_13) | not signed off |
+| Top sign-off in every mode | group A: 15 checks pass; crossings fails (reset scheme on the release and ready flags, pending row); size open; group F: 7 pass; group C: drc open (tool row); group B stopped unfinished | sign-off groups on 89c44f9 (runs/top_13) | not signed off |
 
 Sign-off 1.6d on 89c44f9, the layout built at 40e8901, in groups with
 `--record`, each in a folder of its own (runs/top_13). Group A (structure
@@ -122,9 +122,16 @@ to routing, `-j 4`, 80 minutes):
     FAIL  record      only on the pending row pbuf:record:listed, since
                       removed
 
-Groups B (clocks, sdc, constrained, exceptions), C (drc) and F (lock,
-design, bench, coverage, mutants, gatesim, goals) were started on the same
-layout; their state at the end of the session is given here.
+Group F (lock, design, bench, coverage, mutants, gatesim, goals; `-j 4`,
+35 minutes): lock, design (14 of 14), bench (15 of 15), coverage, gatesim
+(20 of 20), mutants (90% of all, 95% of control) and goals (3 of 3) pass;
+record failed only on the row already removed. Group C (drc; `-j 6`, 2 h
+42 min): 3 of 4 items, rule/M4.W.3 with 17,032 markers as before ('tool:'
+row), every other rule passing on 652 windows. Group B (clocks, sdc,
+constrained, exceptions; `-j 4`) had not ended after 3 h 53 min, when it
+was stopped to land the session: the clock group has no verdict on this
+layout, and its figures (with clock_skew_ns over the lockup latches) stand
+from a28365b.
 
 The slice's whole sign-off on the slice of cb431f3 with sign-off 1.6d (33
 minutes), as on every rebuild since 0bead4e:
@@ -189,24 +196,17 @@ The test command, which CI runs on a clean checkout, is:
 It runs, in two groups side by side at four threads each: the sign-off
 command's lock, design, bench, coverage and mutant checks on the top and lock,
 design and bench on the slice, and the failing cases of the project's own
-netlist, timing and power checks; and the slice flow through placement with
+netlist, timing and power checks and the control units' unit bench; and the slice flow through placement with
 its placement checks, the floorplan and scan check (and its failing case),
 the SLVT share check (and its failing case), equivalence of the placed slice
 with the RTL, the slice's early sign-off, the slice's timing views, the top's
 synthesis and the top's early sign-off. It ends with a line `ci: N passed, N
-failed`. On a clean clone of 7b93676 with an empty HOME (`env -i
-PATH=/usr/bin:/bin HOME=... CI=true bash .ci/run`) it took 29 minutes and
-ended `ci: 7 passed, 0 failed`; the top's function checks took 15.1 minutes
-of it (coverage 99.79% of lines and 99.05% of branches, mutants 27 of 30 and
-19 of 20) and its early sign-off 20.7. The machine was running the top's
-whole sign-off beside it. On a clean clone of bf638b3, on a new machine with
-sign-off 1.6d and the slice's build beside it, the same command ended `ci: 7
-passed, 0 failed` in 14.1 minutes (top function 709 s, top early sign-off
-609 s; runs/top_11), and on a clean clone of 5383f3e, beside the top's
-whole sign-off, in 14.5 minutes (top early sign-off 613 s; runs/top_12),
-and on a clean clone of f5b64be, with the new pending list, in 14.1 minutes
-(top function 698 s, top early sign-off 619 s). The commits after f5b64be
-change only the README and runs/.
+failed`. On a clean clone of 72f058f with an empty HOME (`env -i
+PATH=/usr/local/bin:/usr/bin:/bin HOME=... bash .ci/run`), beside three
+sign-off groups of the top, it ended `ci: 7 passed, 0 failed` in 35
+minutes (top function 1,251 s, top early sign-off 1,465 s, check cases with
+the unit bench 55 s). The commits after 72f058f change only the README,
+runs/ and the pending list.
 
 `make signoff` (scripts/signoff.sh) takes both levels from a clean checkout to
 GDS, runs the sign-off command whole on each, writes the hand-off views and
@@ -235,6 +235,7 @@ levels were built, where the audits ended and the run took 3 h 40 min
 | `make sta-checks`, `netlist-sims`, `idle-power-share`, `ir-drop-peak` | the project's own checks on the routed layouts; each has a `-bad` target that must fail |
 | `make check-floorplan`, `check-vt-share`, `slice-hold-share`, `top-hold-share` | the project's own checks of the placed or routed slice, and the top's hold-buffer share |
 | `make route-checks`, `route-checks-bad` | the router's rule and wiring checks on both routed levels, the own stand-in for DRC and the opens of LVS; the bad case moves three slice cells and must fail |
+| `make ctrl-unit` | the control units' unit bench (reset controller, APB bridge and registers, TAP, MBIST sequencer), with a synchronizer model for the TAP's status hand-off |
 | `make model` | the two protocol models (outside CI) |
 
 Builds go to `build/`, which may be a link to a cache folder.
