@@ -145,5 +145,10 @@ Not run or not ended
 --------------------
 
 The slice's whole sign-off ran on the slice of cb431f3 (SIGNOFF PASS, 28
-passed, the same figures). Groups B and C on the top and the CI rehearsal
-are reported in the README as they ended or were stopped.
+passed, the same figures). Group F passed every check (bench 15 of 15,
+gatesim 20 of 20, mutants 90% and 95%, goals 3 of 3). Group C left DRC open
+on M4.W.3 alone (17,032 markers, the 'tool:' row). Group B, the clock
+group, had not ended after 3 h 53 min and was stopped, so clocks, sdc,
+constrained and exceptions have no verdict on this layout. The own power
+checks (idle share, IR at peak) and the SLVT share were not run on it. CI
+on a clean clone of 72f058f: ci: 7 passed, 0 failed, 35 minutes.
