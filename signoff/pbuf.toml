@@ -118,7 +118,8 @@ reason = "the whole status word, copied in the clk cycle that answers a request 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "asserted asynchronously into the core reset synchronizer and released through it; the core, the slices and the stream port gates take its output through two more clk flops, and only the APB ready flag and the release marker clear with it directly"
+gated_by = ["u_reset.stage2"]
+reason = "asserted asynchronously into the core reset synchronizer and released through it; the core, the slices and the stream port gates take its output through two more clk flops, and the release marker and the APB ready flag clear with it directly, each at the end of a two-flop chain whose first flop feeds it alone; the ready flag's second flop also waits for stage2 of the pipeline, so that it rises with core_rst_n"
 
 [[crossing]]
 scheme = "other"

@@ -38,7 +38,7 @@ proc overlaps {block x0 y0 x1 y1} {
 set members {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match {u_reset.u_reset_sync.*} $name] || [regexp {^u_reset\.(stage[12]|released|core_ready|core_rst_n)\$} $name]} {
+  if {[string match {u_reset.u_reset_sync.*} $name] || [regexp {^u_reset\.(stage[12]|release1|released|ready1|core_ready|core_rst_n)\$} $name]} {
     lappend members $inst
   }
 }

@@ -1,6 +1,7 @@
 // Core reset: asserted and released through clk flops, then fanned out to the
-// top, the slices and the stream port gates from one stage. The ready flag for
-// the APB side alone clears with the synchronizer, so it falls at once.
+// top, the slices and the stream port gates from one stage. The release marker
+// and the ready flag for the APB side clear with the synchronizer, each at the
+// end of a two-flop chain of its own, so the ready flag falls at once.
 module pbuf_reset_ctrl (
   input  logic       clk,
   input  logic       rst_n,
@@ -15,7 +16,9 @@ module pbuf_reset_ctrl (
   logic synced_rst_n;
   logic selected_rst_n;
   logic test_rst_n;
+  logic release1;
   logic released;
+  logic ready1;
   logic stage1;
   logic stage2;
 
@@ -29,14 +32,21 @@ module pbuf_reset_ctrl (
   assign selected_rst_n = test_mode ? rst_n : synced_rst_n;
   assign test_rst_n = rst_n || !test_mode;
 
-  // ready flag and release marker, cleared with the synchronizer
+  // Release marker and ready flag, cleared with the synchronizer. Each is the
+  // second flop of a chain whose first flop feeds it alone: the marker rises
+  // at the edge at which stage2 rises, and the ready flag one edge later, at
+  // the edge at which core_rst_n rises.
   always_ff @(posedge clk or negedge selected_rst_n) begin
     if (!selected_rst_n) begin
+      release1 <= 1'b0;
       released <= 1'b0;
+      ready1 <= 1'b0;
       core_ready <= 1'b0;
     end else begin
-      released <= 1'b1;
-      core_ready <= stage2;
+      release1 <= 1'b1;
+      released <= release1;
+      ready1 <= 1'b1;
+      core_ready <= ready1 && stage2;
     end
   end
 
