@@ -22,31 +22,33 @@ sign-off ended in SIGNOFF PASS on 0bead4e (runs/slice_14), and again on
 every rebuild since, last on the slice of cb431f3 with sign-off 1.6d (28
 checks, the same figures, runs/top_13). The top `pbuf` is not.
 
-The top was laid out again at 40e8901 from RTL and constraints that mend
-seven faults found at its ports and in its constraints (runs/top_13): a
-packet's first chunk now never goes to its header's row, and admission
-drops by two listed rules a packet whose first chunk the opposite row
-cannot open in time; admission counts the grants in flight instead of a
-floor of five openable chunks; MBIST drains on admitted work, so it starts
-under traffic; an APB access answers `pslverr` whenever the core is not
-ready; the stream handshakes close from `clk` flops behind a synchronized
-assertion, three edges after `rst_n` falls; the TAP takes the MBIST status
-word whole; and the scan ports have a hold bound for a stated tester
-window. Each mend has a bench case that fails on the RTL before it (the
-TAP's in the control units' bench, which models synchronizer resolution).
+The top was laid out at 40e8901 from RTL and constraints that mend seven
+faults found at its ports and in its constraints (runs/top_13): a packet's
+first chunk now never goes to its header's row, and admission drops by two
+listed rules a packet whose first chunk the opposite row cannot open in
+time; admission counts the grants in flight instead of a floor of five
+openable chunks; MBIST drains on admitted work, so it starts under traffic;
+an APB access answers `pslverr` whenever the core is not ready; the stream
+handshakes close from `clk` flops behind a synchronized assertion, three
+edges after `rst_n` falls; the TAP takes the MBIST status word whole; and
+the scan ports have a hold bound for a stated tester window. Each mend has a
+bench case that fails on the RTL before it (the TAP's in the control units'
+bench, which models synchronizer resolution).
 
-Sign-off 1.6d ran on that layout at 89c44f9 in groups, side by side, since
-a whole run takes about 3 h 40 min. Structure, placement, grid,
-equivalence, rtl, macros, power, IR, parasitics, electrical, slack (96 of
-96, setup +5.2 ps at SS, hold +5.9 ps at FF), corners, LVS, routing and
-levels pass. Open at the top: the size ceiling (58,565 cells against
-51,000), DRC rule M4.W.3 (a 'tool:' row), and a new crossings miss: the
-reset scheme takes the reset controller's release flag and the APB side's
-ready flag, both cleared by the synchronizer's output, for first stages of
-a reset chain (pending row `pbuf:crossings:reset/rst_n`, mend known, for
-the next layout). The lockup latches' clock skew stays listed
-(clock_skew_latches). The results of the clock, DRC and function groups on
-this layout are given below as far as they ended in the session.
+Sign-off's crossings check failed on that layout's reset scheme, so the
+reset controller's release marker and APB ready flag were made the second
+flops of two-flop chains of their own, with no edge moved (13829a6), and
+the top was laid out again from that commit (runs/top_14). Sign-off 1.6d
+ran whole on it at 57740ce with `--record`: slack (96 of 96,
+setup +13.0 ps at SS, hold +6.1 ps at FF), electrical, LVS (7 of 7), IR,
+routing, equivalence, rtl, bench (15 of 15), gatesim (20 of 20), mutants,
+coverage and the rest of the 20 checks that ended pass, and crossings
+passes 18 of 18 once its pending row went. Open: the size ceiling (58,652
+cells against 51,000) and DRC rule M4.W.3 (a 'tool:' row). The clock group
+(clocks, sdc, constrained, exceptions), levels, goals and the record had
+not ended when the session had to land: their port audits ran slower
+beside DRC and the other runs. The lockup latches' clock
+skew stays listed (clock_skew_latches).
 
 Figures come from these runs unless a row says otherwise:
 
@@ -54,11 +56,11 @@ Figures come from these runs unless a row says otherwise:
   signoff/pbuf_slice.toml --record`), repeated whole after each rebuild,
   last on the slice of cb431f3 with sign-off 1.6d (33 minutes). The slice's
   layout, netlist and Liberty views are unchanged since 0bead4e.
-* Top: the layout built at 40e8901 in a clean build folder (`make
-  top-synth top-place top-cts top-route top-final top-views
-  top-scan-order TOP_THREADS=8`), judged by sign-off's groups on 89c44f9
-  (runs/top_13) and by the project's own checks on that layout. Rows marked
-  a28365b come from the previous layout and have not been run again.
+* Top: the layout built at 13829a6 (`make top-synth top-place top-cts
+  top-route top-final top-views top-scan-order TOP_THREADS=8`), judged by
+  sign-off's whole run on 57740ce (runs/top_14) and by the project's own
+  checks on that layout. Rows marked with an older commit come from an
+  earlier layout and have not been run again.
 
 Each row names the run that made its figure and the commit it ran on. Runs
 are recorded in runs/ (runs/runs.csv and one .rst per run that decided
@@ -74,64 +76,57 @@ signoff/pending.
 | Coverage: 90% of lines and branches | top: 99.79% of lines, 99.05% of branches; slice 99.62% and 99.25% | CI rehearsal on a clean clone of 7b93676 (top); slice whole sign-off, 690277e | met |
 | Mutants: 26 of 30, and 14 of 20 in control logic | top 27 of 30 (90%) and 19 of 20 (95%); slice 27 of 30 (90%) and 19 of 20 (95%) | `--only bench,mutants` on each level, 3d3f35f (runs/bench_03) | met; survivors listed below |
 | Slice size: about 24,000 cells (CHUNKS 32 to 64) | 19,819 cells at CHUNKS = 64; 216,619 over both levels (all_levels_cells) | slice whole sign-off, 0bead4e and 690277e; top levels check, a28365b | under plan; 64 is the largest accepted CHUNKS |
-| Top size: locked ceiling 51,000 logic cells at synthesis | 58,565 cells (buffers and ties aside; 58,379 at a28365b) | sign-off size check, group A on 89c44f9 | missed |
+| Top size: locked ceiling 51,000 logic cells at synthesis | 58,652 cells (buffers and ties aside; 58,565 at 89c44f9, 58,379 at a28365b) | sign-off size check, whole run on 57740ce | missed |
 | Setup at SS, TT, FF in every mode (slice) | +8.7, +48.7, +65.9 ps | slice whole sign-off, 0bead4e and 690277e | met |
 | Hold at SS, TT, FF (slice) | +20.3, +16.9, +8.5 ps | same | met |
 | Port clock skew (slice, 5% of the period) | 17.0 ps against 41.7 ps | same | met |
 | Clock pin slew at TT: at most 60 ps (slice) | 27.6 ps | same | met |
 | Static IR drop, slice share 0.4% | 0.31% | same | met |
 | DRC and LVS (slice) | pass (0 judged markers), pass | same | met |
-| DRC and LVS (top) | LVS 7 of 7 on 89c44f9. DRC on a28365b: 258 rules on 652 of 3,256 windows, all pass but M4.W.3 (16,668 markers, every one a slice via pad over an SRAM, read without the SRAM's pins) | lvs in group A on 89c44f9; drc in the whole runs on a28365b's layout (764e8d2, 28afa65, bf638b3, 5383f3e) | LVS met; DRC open ('tool:' row) |
-| Clocks, SDC, constraints and exceptions (top) | on a28365b every item passed (clocks 41, sdc 40, constrained 33, exceptions 3; 25 exceptions, each with a reason and a path); group B on 89c44f9 was stopped before it ended | whole sign-off on 5383f3e, layout of a28365b (runs/top_12) | met on the previous layout; not judged on 89c44f9 |
-| Setup and hold after routing (top), every mode, SS, TT, FF | 96 of 96 items pass; func setup +5.2 ps at SS, +94.2 ps at TT, +140.7 ps at FF; hold +14.5, +13.4, +5.9 ps; shift setup +4,016 ps at SS, shift hold +8.9 ps at FF (scan ports included) | sign-off slack in group A on 89c44f9 | met |
-| Slew, capacitance, fanout (top) | 25 of 25 items pass | electrical in group A on 89c44f9 | met |
-| Flat timing over both levels, every mode, SS and FF (own check) | func setup +2.00 ps at SS (`s_axis_tdata[421]`), hold +9.50 ps at SS and +7.84 ps at FF; shift setup +3,991 ps, hold the same as func | own-timing, 89c44f9 | met |
-| Clock skew across all registers of both levels: 100 ps | flops and SRAM clock pins: 82.8 ps at SS, 48.1 ps at FF (own check, 56,131 pins); on a28365b the 32 scan lockup latches arrived 55 to 65 ps after the latest top flop, and sign-off's clock_skew_ns over the top's own clock pins was 122.6 ps at SS with them | own-timing, 89c44f9; whole sign-off on 5383f3e (runs/top_12) | met for the flops; missed if the lockup latches count (pending clock_skew_latches) |
-| Longest scan chain within 3% of the mean (32 chains) | 1,741 to 1,769 flops, 0.85% over the mean | own-timing, 89c44f9 | met |
-| Scan shift through all 32 chains on the routed netlists | passes (32 chains) | own-netlist, 89c44f9 | met |
-| No control output unknown after reset (four-state) | 43 outputs known | own-netlist, 89c44f9 | met |
-| MBIST run on the final netlists | BENCH PASS | own-netlist, 89c44f9 | met |
-| Idle cell power at most 14% of full load | 9.08% (18.878 mW idle, 207.850 mW at full load) | own-power, a28365b (not run on 89c44f9) | met on the previous layout |
-| Static IR drop under 3% at 1.25 times peak, both loads | workload 1.97% (VDD) and 2.28% (VSS), MBIST 2.15% and 2.42% | own-power, a28365b (not run on 89c44f9) | met on the previous layout |
-| Static IR drop, top share 2% (sign-off) | 1.907% (13.3 mV) | sign-off ir in group A on 89c44f9 | met |
-| Hold buffers under 10% of cell area | slice 2.9% (1,666 buffers), top 1.7% (3,138 buffers, 237.5 um2) | slice-hold-share (0bead4e) and top-hold-share (89c44f9) | met |
-| SLVT at most 28% of cells | slice 18.7% placed and 24.4% routed; top 18.6% routed on a28365b (not read on 89c44f9) | check-vt-share (slice, 0bead4e) and scripts/vt_share.py (a28365b) | met |
-| Starting utilization 54% (slice and columns), at the floorplan after scan insertion | at the first global placement: slice 53.6%, west column 26.5%, east 23.8%; after routing (not judged): 56.9%, 28.7%, 25.3% | `make utilization`, 89c44f9 | met |
-| Router rule and wiring check (own stand-in for DRC and LVS opens) | slice 0 and 0; top 0 rule violations, 0 wiring faults | route-checks, 89c44f9 | met |
-| Top sign-off in every mode | group A: 15 checks pass; crossings fails (reset scheme on the release and ready flags, pending row); size open; group F: 7 pass; group C: drc open (tool row); group B stopped unfinished | sign-off groups on 89c44f9 (runs/top_13) | not signed off |
+| DRC and LVS (top) | LVS 7 of 7. DRC: 652 of 3,256 windows, every rule passes but M4.W.3 (16,848 markers; on a28365b all 16,668 were slice via pads over an SRAM, read without the SRAM's pins) | lvs and drc in the whole run on 57740ce | LVS met; DRC open ('tool:' row) |
+| Clocks, SDC, constraints and exceptions (top) | on a28365b every item passed (clocks 41, sdc 40, constrained 33, exceptions 3; 25 exceptions, each with a reason and a path). On the layout of 13829a6 the whole run's port audits had not ended when the session had to land, so clocks has no verdict on it (an early run on its routed DEF, with ideal clocks and no parasitics, was started as well; see runs/top_14) | whole sign-off on 5383f3e, layout of a28365b (runs/top_12); early run on 57740ce (runs/top_14) | met on a28365b; clocks not judged on the new layout |
+| Setup and hold after routing (top), every mode, SS, TT, FF | 96 of 96 items pass; func setup +13.0 ps at SS, +128.8 ps at TT, +169.4 ps at FF; hold +19.6, +18.1, +6.1 ps; shift setup +4,155 ps at SS, shift hold +12.3 ps at FF (scan ports included) | sign-off slack in the whole run on 57740ce (worst slacks read from its timing tables) | met |
+| Slew, capacitance, fanout (top) | 25 of 25 items pass | electrical in the whole run on 57740ce | met |
+| Flat timing over both levels, every mode, SS and FF (own check) | func setup +5.21 ps at SS (inside slice 6), hold +18.91 ps at SS and +8.78 ps at FF; shift setup +4,174 ps, hold +10.12 ps at FF | own-timing, 57740ce | met |
+| Clock skew across all registers of both levels: 100 ps | flops and SRAM clock pins: 89.1 ps at SS, 48.2 ps at FF (own check, 56,133 pins); on a28365b the 32 scan lockup latches arrived 55 to 65 ps after the latest top flop, and sign-off's clock_skew_ns over the top's own clock pins was 122.6 ps at SS with them | own-timing, 57740ce; whole sign-off on 5383f3e (runs/top_12) | met for the flops; missed if the lockup latches count (pending clock_skew_latches) |
+| Longest scan chain within 3% of the mean (32 chains) | 1,741 to 1,769 flops, 0.85% over the mean | own-timing, 57740ce | met |
+| Scan shift through all 32 chains on the routed netlists | passes (32 chains) | own-netlist, 57740ce | met |
+| No control output unknown after reset (four-state) | 43 outputs known | own-netlist, 57740ce | met |
+| MBIST run on the final netlists | BENCH PASS | own-netlist, 57740ce | met |
+| Idle cell power at most 14% of full load | 8.49% (17.504 mW idle, 206.259 mW at full load) | own-power, 57740ce | met |
+| Static IR drop under 3% at 1.25 times peak, both loads | workload 1.97% (VDD) and 2.28% (VSS), MBIST 2.16% and 2.42% | own-power, 57740ce | met |
+| Static IR drop, top share 2% (sign-off) | 1.91% (13.3 mV on VSS; VDD 1.58%, 11.0 mV), as the check's analysis logs print them | sign-off ir in the whole run on 57740ce | met |
+| Hold buffers under 10% of cell area | slice 2.9% (1,666 buffers), top 3.7% (7,608 buffers, 513.4 um2) | slice-hold-share (0bead4e) and top-hold-share (57740ce) | met |
+| SLVT at most 28% of cells | slice 18.7% placed and 24.4% routed; top 11.2% of 84,541 cells routed | check-vt-share (slice, 0bead4e) and scripts/vt_share.py (57740ce) | met |
+| Starting utilization 54% (slice and columns), at the floorplan after scan insertion | at the first global placement: slice 53.6%, west column 26.5%, east 23.8%; after routing (not judged): 56.9%, 29.1%, 25.6% | `make utilization`, 57740ce | met |
+| Router rule and wiring check (own stand-in for DRC and LVS opens) | slice 0 and 0; top 0 rule violations, 0 wiring faults | route-checks, 57740ce | met |
+| Top sign-off in every mode | whole run: 20 checks pass, size open, drc open ('tool:' row), crossings fails only on its removed pending row (18 of 18 alone); clocks, sdc, constrained, exceptions, levels, goals and record not ended | whole sign-off on 57740ce (runs/top_14) | not signed off |
 
-Sign-off 1.6d on 89c44f9, the layout built at 40e8901, in groups with
-`--record`, each in a folder of its own (runs/top_13). Group A (structure
-to routing, `-j 4`, 80 minutes):
+Sign-off 1.6d, whole, on 57740ce (the layout built at 13829a6), `signoff
+run -j 12 signoff/pbuf.toml --record`, started at 15:36 (runs/top_14). By
+the landing, 20 checks had passed and two were open on their pending rows;
+the clock group, levels, goals and the record had not ended:
 
-    PASS  structure, placement, grid, equiv, macros, power, rtl,
-          parasitics, corners, levels
-    PASS  slack       96 of 96: setup +5.241 ps (func, SS), hold +5.876 ps
+    PASS  lock, structure, design (14 of 14), placement, bench (15 of 15),
+          equiv, coverage, grid, gatesim (20 of 20), rtl, mutants, power,
+          macros, lvs (7 of 7), parasitics, electrical (25 of 25),
+          corners (17 of 17), ir, routing (6 of 6)
+    PASS  slack       96 of 96: setup +13.0 ps (func, SS), hold +6.1 ps
                       (func, FF)
-    PASS  electrical  25 of 25
-    PASS  lvs         7 of 7
-    PASS  ir          1.907% (at most 2%)
-    PASS  routing     6 of 6
-    OPEN  size        58,565 cells (at most 51,000)
-    FAIL  crossings   17 of 18: "rst_n to u_reset.core_ready: stage 1 of 2
-                      (u_reset.core_ready) must feed one flip-flop of its
-                      own clock and nothing else, and feeds
-                      u_regs.u_bridge.u_sync_ready.stage1, rst_n to
-                      u_reset.released: ... feeds u_reset.core_rst_n,
-                      u_reset.egress_open, u_reset.ingress_open and 8 more"
-    FAIL  record      only on the pending row pbuf:record:listed, since
-                      removed
+    OPEN  size        58,652 cells (at most 51,000)
+    OPEN  drc         3 of 4: rule/M4.W.3, 16,848 markers ('tool:' row)
+    FAIL  crossings   18 of 19, only on its pending row: "nothing fails
+                      under the pending row pbuf:crossings:reset/rst_n:
+                      remove the row"; the row was removed and `--only
+                      crossings` on the same commit passed 18 of 18,
+                      reset/rst_n included
+    not ended         clocks, sdc, constrained, exceptions (each mode's
+                      port audit at SS had searched about 4,900 of the
+                      5,485 ports once in func, capture and mbist, and 68
+                      in shift, after 3 h 45 min), levels, goals, record
 
-Group F (lock, design, bench, coverage, mutants, gatesim, goals; `-j 4`,
-35 minutes): lock, design (14 of 14), bench (15 of 15), coverage, gatesim
-(20 of 20), mutants (90% of all, 95% of control) and goals (3 of 3) pass;
-record failed only on the row already removed. Group C (drc; `-j 6`, 2 h
-42 min): 3 of 4 items, rule/M4.W.3 with 17,032 markers as before ('tool:'
-row), every other rule passing on 652 windows. Group B (clocks, sdc,
-constrained, exceptions; `-j 4`) had not ended after 3 h 53 min, when it
-was stopped to land the session: the clock group has no verdict on this
-layout, and its figures (with clock_skew_ns over the lockup latches) stand
-from a28365b.
+The run was stopped before the landing, so it gave no verdict and wrote no
+record; runs/signoff.csv keeps the figures of 5383f3e.
 
 The slice's whole sign-off on the slice of cb431f3 with sign-off 1.6d (33
 minutes), as on every rebuild since 0bead4e:
@@ -141,7 +136,13 @@ minutes), as on every rebuild since 0bead4e:
 
 What stands in the way, in short:
 
-* Top size: 58,565 cells against 51,000 (89c44f9). Most of the excess is the
+* The clock group on the new layout: in a whole run its port audits take
+  hours a mode at one core each, and they ran slower here beside DRC, the
+  own checks and a CI rehearsal than in the run of 5383f3e (runs/top_12),
+  where they ended within 3 h 40 min. Next: run the clock group first and
+  alone in a session, on this layout.
+
+* Top size: 58,652 cells against 51,000 (57740ce). Most of the excess is the
   splitter's byte rotation with its joins and row queues (about 17,400 cells
   by trial, runs/rtl_02) and the 16 x 512 read buffer. Storing the payload
   unrotated would remove most of the first, but the requirements (section
@@ -153,18 +154,11 @@ What stands in the way, in short:
   them with their pins and passes; the router's check of the top stands in
   (0 rule violations). The command cannot judge this rule on a slice that
   holds the kit's empty SRAM layouts: a 'tool:' row.
-* The reset scheme of the crossings check: the release flag and the APB
-  side's ready flag in the core reset controller are cleared by the
-  synchronizer's output, so the check takes each as the first stage of a
-  reset chain, which must feed one flop of its own clock. Both are
-  released synchronously, so the logic is sound, but the check fails. The
-  mend, a two-flop release chain with the ready flag behind it, keeps every
-  edge and waits for the next layout (pending `pbuf:crossings:reset/rst_n`).
 * Clock skew counted over the scan lockup latches: the own flat check
   leaves the 32 negative-level lockup latches out; they arrive 55 to 65 ps
   after the latest top flop, so counted as registers the top's own spread
   is 122.6 ps at SS against the 100 ps limit (runs/top_12, on the previous
-  layout; the own check gives 82.8 ps for the flops on 89c44f9).
+  layout; the own check gives 89.1 ps for the flops on 57740ce).
 * Weaknesses of the new bench cases, found in writing them: while rst_n
   is low the bench's MAC does not count the beats that the block takes, so
   a packet whose beats are taken at edges 1 to 3 is offered again whole
@@ -201,12 +195,12 @@ its placement checks, the floorplan and scan check (and its failing case),
 the SLVT share check (and its failing case), equivalence of the placed slice
 with the RTL, the slice's early sign-off, the slice's timing views, the top's
 synthesis and the top's early sign-off. It ends with a line `ci: N passed, N
-failed`. On a clean clone of 72f058f with an empty HOME (`env -i
-PATH=/usr/local/bin:/usr/bin:/bin HOME=... bash .ci/run`), beside three
-sign-off groups of the top, it ended `ci: 7 passed, 0 failed` in 35
-minutes (top function 1,251 s, top early sign-off 1,465 s, check cases with
-the unit bench 55 s). The commits after 72f058f change only the README,
-runs/ and the pending list.
+failed`. On a clean clone of 65a1408 with an empty HOME (`env -i
+PATH=/usr/local/bin:/usr/bin:/bin HOME=... bash .ci/run`), at a lower
+priority beside the top's whole sign-off run and the own power checks, it
+ended `ci: 7 passed, 0 failed` in 57.5 minutes (35 minutes on 72f058f
+beside three sign-off groups). The commits after 65a1408 change only the
+README, runs/ and the pending list.
 
 `make signoff` (scripts/signoff.sh) takes both levels from a clean checkout to
 GDS, runs the sign-off command whole on each, writes the hand-off views and
