@@ -121,11 +121,24 @@ reset/rst_n included.
 
 The clock group did not end. After 3 h 45 min each mode's port audit at
 SS had searched about 4,900 of the 5,485 ports once (the first of its two
-passes) in func, capture and mbist, and 68 in shift; at 19:49 func had
-5,408. In the run of 5383f3e (runs/top_12) the audits ended within
+passes) in func, capture and mbist, and 68 in shift; at 20:14 func had
+searched 5,413 ports in the first pass and 182 in the second. In the run of 5383f3e (runs/top_12) the audits ended within
 3 h 40 min; here they ran beside DRC (until 9,540 s), the own checks and a
 CI rehearsal, and went at about 30 ports a minute against about 56 there.
 The run was stopped before the landing, so levels, goals and the record
 were not judged either and runs/signoff.csv keeps the figures of
 5383f3e.
+
+An early run on the routed DEF (`signoff run -j 4 signoff/pbuf.toml
+--early build/pbuf/final.def`, its own folder), started at 19:15 to judge
+sdc, constrained and exceptions with ideal clocks, passed lock and the tap
+rule; its port audits had ended in func, capture and mbist by 19:49, but
+the one in shift had not ended at 20:15 (about a third of its lines
+written), so it too was stopped before the landing with no verdict on
+those checks. In earlier sessions the same early run took 27 to 63
+minutes.
+
+Next: on this layout, run the clock group first and alone
+(`--only clocks,sdc,constrained,exceptions`, its own folder), with nothing
+else on the machine, then levels, goals and the record.
 

@@ -84,7 +84,7 @@ signoff/pending.
 | Static IR drop, slice share 0.4% | 0.31% | same | met |
 | DRC and LVS (slice) | pass (0 judged markers), pass | same | met |
 | DRC and LVS (top) | LVS 7 of 7. DRC: 652 of 3,256 windows, every rule passes but M4.W.3 (16,848 markers; on a28365b all 16,668 were slice via pads over an SRAM, read without the SRAM's pins) | lvs and drc in the whole run on 57740ce | LVS met; DRC open ('tool:' row) |
-| Clocks, SDC, constraints and exceptions (top) | on a28365b every item passed (clocks 41, sdc 40, constrained 33, exceptions 3; 25 exceptions, each with a reason and a path). On the layout of 13829a6 the whole run's port audits had not ended when the session had to land, so clocks has no verdict on it (an early run on its routed DEF, with ideal clocks and no parasitics, was started as well; see runs/top_14) | whole sign-off on 5383f3e, layout of a28365b (runs/top_12); early run on 57740ce (runs/top_14) | met on a28365b; clocks not judged on the new layout |
+| Clocks, SDC, constraints and exceptions (top) | on a28365b every item passed (clocks 41, sdc 40, constrained 33, exceptions 3; 25 exceptions, each with a reason and a path). On the layout of 13829a6 the whole run's port audits had not ended when the session had to land, so clocks has no verdict on it; an early run on its routed DEF (ideal clocks, no parasitics), started at 19:15 for sdc, constrained and exceptions, had ended its audits in func, capture and mbist but not in shift by the landing, so it gave no verdict either | whole sign-off on 5383f3e, layout of a28365b (runs/top_12); early run on 57740ce (runs/top_14) | met on a28365b; clocks not judged on the new layout |
 | Setup and hold after routing (top), every mode, SS, TT, FF | 96 of 96 items pass; func setup +13.0 ps at SS, +128.8 ps at TT, +169.4 ps at FF; hold +19.6, +18.1, +6.1 ps; shift setup +4,155 ps at SS, shift hold +12.3 ps at FF (scan ports included) | sign-off slack in the whole run on 57740ce (worst slacks read from its timing tables) | met |
 | Slew, capacitance, fanout (top) | 25 of 25 items pass | electrical in the whole run on 57740ce | met |
 | Flat timing over both levels, every mode, SS and FF (own check) | func setup +5.21 ps at SS (inside slice 6), hold +18.91 ps at SS and +8.78 ps at FF; shift setup +4,174 ps, hold +10.12 ps at FF | own-timing, 57740ce | met |
@@ -141,7 +141,6 @@ What stands in the way, in short:
   own checks and a CI rehearsal than in the run of 5383f3e (runs/top_12),
   where they ended within 3 h 40 min. Next: run the clock group first and
   alone in a session, on this layout.
-
 * Top size: 58,652 cells against 51,000 (57740ce). Most of the excess is the
   splitter's byte rotation with its joins and row queues (about 17,400 cells
   by trial, runs/rtl_02) and the 16 x 512 read buffer. Storing the payload
