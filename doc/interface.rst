@@ -159,9 +159,12 @@ A packet whose payload exceeds RESERVE chunks keeps its first RESERVE x 256
 payload bytes, is flagged truncated, and counts in TRUNC_CNT. The rest of its
 bytes are consumed and discarded.
 
-A transmitted packet's header slot and chunks count as free for every packet
-whose first beat is taken five or more cycles after its last egress beat,
-unless other frees are queued ahead of them (each row sends one free a cycle).
+A transmitted packet's header slot counts as free for every packet whose first
+beat is taken three or more cycles after the clk edge that takes its last
+egress beat, and its chunks from five cycles, plus one when H' exceeds 64 and
+plus one when the packet leaves in one beat fewer than ceil(H' / 64) +
+ceil(P / 64), whatever the slices that hold them; later still when other frees
+are queued ahead of them (each row sends one free a cycle).
 An entry that its cluster drops is walked in its ring's round-robin turn at
 about four cycles a chunk, with no output. Its header slot is freed as the
 walk starts and each chunk as the walk passes it.
