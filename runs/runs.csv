@@ -91,3 +91,5 @@ top signoff whole,0.000315,0,0.004422,,16668,14191.4,83537,5383f3e
 top signoff groups,0.005241,0,0.005876,,,13851.5,80380,89c44f9
 slice signoff whole,0.008715,0,0.008528,,0,4632.7,30739,cb431f3
 top signoff whole (clock group not ended),0.013041,0,0.006066,,16848,,,57740ce
+slice signoff whole,0.008715,0,0.008528,,0,4632.7,30739,33ce3dd
+top signoff whole,0.013041,0,0.006066,,16848,14089.8,58822,807d6ff

@@ -10,15 +10,19 @@ pbuf,bench_random_egress_drops,0
 pbuf,bench_window_end_ns,2197.4
 pbuf,bench_window_start_ns,834.1
 pbuf,bench_workload_drops,0
-pbuf,cell_area_um2,13851.5
+pbuf,cell_area_um2,14089.8
 pbuf,core_area_um2,319416
 pbuf,die_area_um2,322080
-pbuf,hold_slack_ns,0.005876
+pbuf,excepted_endpoints,7407
+pbuf,exceptions,27
+pbuf,hold_slack_ns,0.006066
+pbuf,max_delays_ns,36.8333
 pbuf,period_ns,0.8333
-pbuf,power_mw,563.133
-pbuf,setup_slack_ns,0.005241
-pbuf,synth_cells,58725
-pbuf,wire_length_um,1.20958e+06
+pbuf,power_mw,563.023
+pbuf,setup_slack_ns,0.013041
+pbuf,synth_cells,58822
+pbuf,timed_endpoints,209762
+pbuf,wire_length_um,1.20819e+06
 pbuf_slice,bench_cycles,5488
 pbuf_slice,bench_egress_cycles_per_packet,2
 pbuf_slice,bench_egress_latency_cycles,9
