@@ -19,8 +19,10 @@ with the test or run that covers each finding.
 
 **The design is not signed off.** The slice `pbuf_slice` is: its whole
 sign-off ended in SIGNOFF PASS on 0bead4e (runs/slice_14), and again on
-every rebuild since, last on the slice of cb431f3 with sign-off 1.6d (28
-checks, the same figures, runs/top_13). The top `pbuf` is not.
+every rebuild since, last on the rebuild of 33ce3dd with sign-off 1.6d (28
+checks, the same figures, runs/top_15). The top `pbuf` is not: its whole
+sign-off on 807d6ff ends SIGNOFF OPEN, every check passing but the size
+ceiling and one DRC rule that the command cannot judge ('tool:' row).
 
 The top was laid out at 40e8901 from RTL and constraints that mend seven
 faults found at its ports and in its constraints (runs/top_13): a packet's
@@ -38,29 +40,30 @@ bench, which models synchronizer resolution).
 Sign-off's crossings check failed on that layout's reset scheme, so the
 reset controller's release marker and APB ready flag were made the second
 flops of two-flop chains of their own, with no edge moved (13829a6), and
-the top was laid out again from that commit (runs/top_14). Sign-off 1.6d
-ran whole on it at 57740ce with `--record`: slack (96 of 96,
-setup +13.0 ps at SS, hold +6.1 ps at FF), electrical, LVS (7 of 7), IR,
-routing, equivalence, rtl, bench (15 of 15), gatesim (20 of 20), mutants,
-coverage and the rest of the 20 checks that ended pass, and crossings
-passes 18 of 18 once its pending row went. Open: the size ceiling (58,652
-cells against 51,000) and DRC rule M4.W.3 (a 'tool:' row). The clock group
-(clocks, sdc, constrained, exceptions), levels, goals and the record had
-not ended when the session had to land: their port audits ran slower
-beside DRC and the other runs. The lockup latches' clock
-skew stays listed (clock_skew_latches).
+the top was laid out again from that commit (runs/top_14). On a new
+machine both levels were built again from 33ce3dd and came out the same,
+and sign-off 1.6d ran whole on 807d6ff with `--record`, alone on the
+machine (runs/top_15): 27 checks pass, among them the clock group (clocks
+41 of 41, sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3), crossings
+(18 of 18), slack (96 of 96, setup +13.0 ps at SS, hold +6.1 ps at FF),
+electrical, LVS (7 of 7), IR, routing, equivalence, bench (15 of 15),
+gatesim (20 of 20), mutants, coverage, levels and goals. Open: the size
+ceiling (58,652 cells against 51,000) and DRC rule M4.W.3 (a 'tool:' row).
+The lockup latches' clock skew stays listed (clock_skew_latches).
 
 Figures come from these runs unless a row says otherwise:
 
 * Slice: the whole sign-off of 0bead4e (`signoff run -j 4
   signoff/pbuf_slice.toml --record`), repeated whole after each rebuild,
-  last on the slice of cb431f3 with sign-off 1.6d (33 minutes). The slice's
-  layout, netlist and Liberty views are unchanged since 0bead4e.
+  last on the rebuild of 33ce3dd with sign-off 1.6d (43 minutes, beside the
+  top's layout). The slice's layout, netlist and Liberty views are unchanged
+  since 0bead4e.
 * Top: the layout built at 13829a6 (`make top-synth top-place top-cts
   top-route top-final top-views top-scan-order TOP_THREADS=8`), judged by
-  sign-off's whole run on 57740ce (runs/top_14) and by the project's own
-  checks on that layout. Rows marked with an older commit come from an
-  earlier layout and have not been run again.
+  sign-off's whole run on 807d6ff (runs/top_15; the same layout rebuilt
+  from 33ce3dd) and by the project's own checks on it, which gave the
+  figures of 57740ce (runs/top_14) again. Rows marked with an older commit
+  come from an earlier layout and have not been run again.
 
 Each row names the run that made its figure and the commit it ran on. Runs
 are recorded in runs/ (runs/runs.csv and one .rst per run that decided
@@ -83,12 +86,12 @@ signoff/pending.
 | Clock pin slew at TT: at most 60 ps (slice) | 27.6 ps | same | met |
 | Static IR drop, slice share 0.4% | 0.31% | same | met |
 | DRC and LVS (slice) | pass (0 judged markers), pass | same | met |
-| DRC and LVS (top) | LVS 7 of 7. DRC: 652 of 3,256 windows, every rule passes but M4.W.3 (16,848 markers; on a28365b all 16,668 were slice via pads over an SRAM, read without the SRAM's pins) | lvs and drc in the whole run on 57740ce | LVS met; DRC open ('tool:' row) |
-| Clocks, SDC, constraints and exceptions (top) | on a28365b every item passed (clocks 41, sdc 40, constrained 33, exceptions 3; 25 exceptions, each with a reason and a path). On the layout of 13829a6 the whole run's port audits had not ended when the session had to land, so clocks has no verdict on it; an early run on its routed DEF (ideal clocks, no parasitics), started at 19:15 for sdc, constrained and exceptions, had ended its audits in func, capture and mbist but not in shift by the landing, so it gave no verdict either | whole sign-off on 5383f3e, layout of a28365b (runs/top_12); early run on 57740ce (runs/top_14) | met on a28365b; clocks not judged on the new layout |
-| Setup and hold after routing (top), every mode, SS, TT, FF | 96 of 96 items pass; func setup +13.0 ps at SS, +128.8 ps at TT, +169.4 ps at FF; hold +19.6, +18.1, +6.1 ps; shift setup +4,155 ps at SS, shift hold +12.3 ps at FF (scan ports included) | sign-off slack in the whole run on 57740ce (worst slacks read from its timing tables) | met |
-| Slew, capacitance, fanout (top) | 25 of 25 items pass | electrical in the whole run on 57740ce | met |
+| DRC and LVS (top) | LVS 7 of 7. DRC: 652 of 3,256 windows, every rule passes but M4.W.3 (16,848 markers; on a28365b all 16,668 were slice via pads over an SRAM, read without the SRAM's pins) | lvs and drc in the whole runs on 807d6ff and 57740ce (the same count in both) | LVS met; DRC open ('tool:' row) |
+| Clocks, SDC, constraints and exceptions (top) | every item passes: clocks 41 of 41, sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3 (27 exceptions over 7,407 endpoints, each with a reason and a path); port skew 20.5 ps | whole sign-off on 807d6ff, layout of 13829a6 (runs/top_15) | met |
+| Setup and hold after routing (top), every mode, SS, TT, FF | 96 of 96 items pass; func setup +13.0 ps at SS, +128.8 ps at TT, +169.4 ps at FF; hold +19.6, +18.1, +6.1 ps; shift setup +4,155 ps at SS, shift hold +12.3 ps at FF (scan ports included) | sign-off slack in the whole run on 57740ce (worst slacks read from its timing tables); 96 of 96 again on 807d6ff, with the same worst setup and hold | met |
+| Slew, capacitance, fanout (top) | 25 of 25 items pass | electrical in the whole runs on 57740ce and 807d6ff | met |
 | Flat timing over both levels, every mode, SS and FF (own check) | func setup +5.21 ps at SS (inside slice 6), hold +18.91 ps at SS and +8.78 ps at FF; shift setup +4,174 ps, hold +10.12 ps at FF | own-timing, 57740ce | met |
-| Clock skew across all registers of both levels: 100 ps | flops and SRAM clock pins: 89.1 ps at SS, 48.2 ps at FF (own check, 56,133 pins); on a28365b the 32 scan lockup latches arrived 55 to 65 ps after the latest top flop, and sign-off's clock_skew_ns over the top's own clock pins was 122.6 ps at SS with them | own-timing, 57740ce; whole sign-off on 5383f3e (runs/top_12) | met for the flops; missed if the lockup latches count (pending clock_skew_latches) |
+| Clock skew across all registers of both levels: 100 ps | flops and SRAM clock pins: 89.1 ps at SS, 48.2 ps at FF (own check, 56,133 pins); the 32 scan lockup latches, which that check leaves out, arrive 18.7 to 43.3 ps after the latest top flop in sign-off's timing, whose clock_skew_ns over the top's own clock pins is 92.1 ps at SS with them (48.7 ps without) | own-timing, 57740ce and the rebuild of 33ce3dd; whole sign-off on 807d6ff (runs/top_15) | met for the flops; not measured over both levels with the lockup latches (pending clock_skew_latches) |
 | Longest scan chain within 3% of the mean (32 chains) | 1,741 to 1,769 flops, 0.85% over the mean | own-timing, 57740ce | met |
 | Scan shift through all 32 chains on the routed netlists | passes (32 chains) | own-netlist, 57740ce | met |
 | No control output unknown after reset (four-state) | 43 outputs known | own-netlist, 57740ce | met |
@@ -100,48 +103,36 @@ signoff/pending.
 | SLVT at most 28% of cells | slice 18.7% placed and 24.4% routed; top 11.2% of 84,541 cells routed | check-vt-share (slice, 0bead4e) and scripts/vt_share.py (57740ce) | met |
 | Starting utilization 54% (slice and columns), at the floorplan after scan insertion | at the first global placement: slice 53.6%, west column 26.5%, east 23.8%; after routing (not judged): 56.9%, 29.1%, 25.6% | `make utilization`, 57740ce | met |
 | Router rule and wiring check (own stand-in for DRC and LVS opens) | slice 0 and 0; top 0 rule violations, 0 wiring faults | route-checks, 57740ce | met |
-| Top sign-off in every mode | whole run: 20 checks pass, size open, drc open ('tool:' row), crossings fails only on its removed pending row (18 of 18 alone); clocks, sdc, constrained, exceptions, levels, goals and record not ended | whole sign-off on 57740ce (runs/top_14) | not signed off |
+| Top sign-off in every mode | SIGNOFF OPEN: 27 checks pass, size open, drc open ('tool:' row) | whole sign-off on 807d6ff (runs/top_15) | not signed off |
 
-Sign-off 1.6d, whole, on 57740ce (the layout built at 13829a6), `signoff
-run -j 12 signoff/pbuf.toml --record`, started at 15:36 (runs/top_14). By
-the landing, 20 checks had passed and two were open on their pending rows;
-the clock group, levels, goals and the record had not ended:
+Sign-off 1.6d, whole, on 807d6ff (the layout built at 13829a6, rebuilt from
+33ce3dd), `signoff run -j 12 signoff/pbuf.toml --record`, 23:02 to 02:40
+(runs/top_15):
 
-    PASS  lock, structure, design (14 of 14), placement, bench (15 of 15),
-          equiv, coverage, grid, gatesim (20 of 20), rtl, mutants, power,
-          macros, lvs (7 of 7), parasitics, electrical (25 of 25),
-          corners (17 of 17), ir, routing (6 of 6)
-    PASS  slack       96 of 96: setup +13.0 ps (func, SS), hold +6.1 ps
-                      (func, FF)
-    OPEN  size        58,652 cells (at most 51,000)
-    OPEN  drc         3 of 4: rule/M4.W.3, 16,848 markers ('tool:' row)
-    FAIL  crossings   18 of 19, only on its pending row: "nothing fails
-                      under the pending row pbuf:crossings:reset/rst_n:
-                      remove the row"; the row was removed and `--only
-                      crossings` on the same commit passed 18 of 18,
-                      reset/rst_n included
-    not ended         clocks, sdc, constrained, exceptions (each mode's
-                      port audit at SS had searched about 4,900 of the
-                      5,485 ports once in func, capture and mbist, and 68
-                      in shift, after 3 h 45 min), levels, goals, record
+    PASS  lock, structure, placement, design (14 of 14), bench (15 of 15),
+          crossings (18 of 18), equiv, coverage, rtl, grid, macros,
+          gatesim (20 of 20), parasitics, electrical (25 of 25), corners
+          (17 of 17), power, lvs (7 of 7), ir, mutants, routing (6 of 6)
+    PASS  slack        96 of 96: setup +13.0 ps (func, SS), hold +6.1 ps
+                       (func, FF)
+    PASS  exceptions   3 of 3      PASS  clocks       41 of 41
+    PASS  constrained  33 of 33    PASS  sdc          40 of 40
+    PASS  levels       1 of 1      PASS  goals        3 of 3
+    OPEN  size         58,652 cells (at most 51,000), buffers and ties aside
+    OPEN  drc          3 of 4: rule/M4.W.3, 16,848 markers ('tool:' row)
+    N/A   record       24 figures were written to runs/signoff.csv
+    SIGNOFF OPEN pbuf (not signed off): 27 passed; open: size, drc;
+      not applicable: frozen, antenna, rebuilt, faults, record
 
-The run was stopped before the landing, so it gave no verdict and wrote no
-record; runs/signoff.csv keeps the figures of 5383f3e.
-
-The slice's whole sign-off on the slice of cb431f3 with sign-off 1.6d (33
-minutes), as on every rebuild since 0bead4e:
+The slice's whole sign-off on the rebuild of 33ce3dd with sign-off 1.6d,
+as on every rebuild since 0bead4e:
 
     SIGNOFF PASS pbuf_slice: 28 passed; not applicable: frozen, antenna,
       rebuilt, levels, goals, faults
 
 What stands in the way, in short:
 
-* The clock group on the new layout: in a whole run its port audits take
-  hours a mode at one core each, and they ran slower here beside DRC, the
-  own checks and a CI rehearsal than in the run of 5383f3e (runs/top_12),
-  where they ended within 3 h 40 min. Next: run the clock group first and
-  alone in a session, on this layout.
-* Top size: 58,652 cells against 51,000 (57740ce). Most of the excess is the
+* Top size: 58,652 cells against 51,000 (807d6ff). Most of the excess is the
   splitter's byte rotation with its joins and row queues (about 17,400 cells
   by trial, runs/rtl_02) and the 16 x 512 read buffer. Storing the payload
   unrotated would remove most of the first, but the requirements (section
@@ -154,10 +145,11 @@ What stands in the way, in short:
   (0 rule violations). The command cannot judge this rule on a slice that
   holds the kit's empty SRAM layouts: a 'tool:' row.
 * Clock skew counted over the scan lockup latches: the own flat check
-  leaves the 32 negative-level lockup latches out; they arrive 55 to 65 ps
-  after the latest top flop, so counted as registers the top's own spread
-  is 122.6 ps at SS against the 100 ps limit (runs/top_12, on the previous
-  layout; the own check gives 89.1 ps for the flops on 57740ce).
+  leaves the 32 negative-level lockup latches out. In sign-off's timing of
+  the top (807d6ff) they arrive 18.7 to 43.3 ps after the latest top flop,
+  and the top's own clock pins spread over 92.1 ps with them, under the
+  100 ps limit; across both levels with the latches the spread has not been
+  measured (the own check gives 89.1 ps for the flops of both levels).
 * Weaknesses of the new bench cases, found in writing them: while rst_n
   is low the bench's MAC does not count the beats that the block takes, so
   a packet whose beats are taken at edges 1 to 3 is offered again whole
@@ -199,7 +191,8 @@ PATH=/usr/local/bin:/usr/bin:/bin HOME=... bash .ci/run`), at a lower
 priority beside the top's whole sign-off run and the own power checks, it
 ended `ci: 7 passed, 0 failed` in 57.5 minutes (35 minutes on 72f058f
 beside three sign-off groups). The commits after 65a1408 change only the
-README, runs/ and the pending list.
+README, runs/, runs/signoff.csv, the pending list and one sentence of the
+interface; CI on the landed 33ce3dd passed in 1,902 seconds.
 
 `make signoff` (scripts/signoff.sh) takes both levels from a clean checkout to
 GDS, runs the sign-off command whole on each, writes the hand-off views and
@@ -216,7 +209,8 @@ with sign-off 1.6d at bf638b3 on a rebuild on a new machine (135
 minutes, audits stopped at the same point for lack of session time,
 runs/top_11), and at 5383f3e on another rebuild, started as soon as both
 levels were built, where the audits ended and the run took 3 h 40 min
-(runs/top_12).
+(runs/top_12), and at 807d6ff on a rebuild on a new machine, alone on the
+machine, in about 3 h 38 min (SIGNOFF OPEN, runs/top_15).
 
 | target | what it does |
 |---|---|
