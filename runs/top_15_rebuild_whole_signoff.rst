@@ -94,3 +94,10 @@ the latest top flop (729.4 ps), and without them the spread is 48.7 ps. The
 own flat check over both levels (89.1 ps at SS) still leaves the latches
 out, so the spread over every storage element of both levels is not
 measured, and the pending row clock_skew_latches stays.
+
+CI rehearsal
+------------
+
+On a clean clone of 59ce33c with an empty HOME (``env -i
+PATH=/usr/local/bin:/usr/bin:/bin HOME=... bash .ci/run``), alone on the
+machine, 02:48 to 03:05: ``ci: 7 passed, 0 failed`` (16.7 minutes).

@@ -186,13 +186,10 @@ its placement checks, the floorplan and scan check (and its failing case),
 the SLVT share check (and its failing case), equivalence of the placed slice
 with the RTL, the slice's early sign-off, the slice's timing views, the top's
 synthesis and the top's early sign-off. It ends with a line `ci: N passed, N
-failed`. On a clean clone of 65a1408 with an empty HOME (`env -i
-PATH=/usr/local/bin:/usr/bin:/bin HOME=... bash .ci/run`), at a lower
-priority beside the top's whole sign-off run and the own power checks, it
-ended `ci: 7 passed, 0 failed` in 57.5 minutes (35 minutes on 72f058f
-beside three sign-off groups). The commits after 65a1408 change only the
-README, runs/, runs/signoff.csv, the pending list and one sentence of the
-interface; CI on the landed 33ce3dd passed in 1,902 seconds.
+failed`. On a clean clone of 59ce33c with an empty HOME (`env -i
+PATH=/usr/local/bin:/usr/bin:/bin HOME=... bash .ci/run`), alone on the
+machine, it ended `ci: 7 passed, 0 failed` in 16.7 minutes (runs/top_15).
+Later commits change only the README and runs/.
 
 `make signoff` (scripts/signoff.sh) takes both levels from a clean checkout to
 GDS, runs the sign-off command whole on each, writes the hand-off views and
